@@ -1,0 +1,28 @@
+# Blueberry-FC bank partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 60000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# clocks by mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.022]
