@@ -225,6 +225,12 @@ every entry removed by a     ``FLUSH_EXPORTS`` waits
 flush
 ============================ ============== ================================
 
+Export space is reserved ahead. A lookup that carries a restart grant holds
+one FIFO entry from the request crossbar until its result, and a flush holds
+one for each EVICT that it sends. Every other export sees the FIFO as full
+when all its free entries are reserved, so a record exported alone can be
+dropped while entries are still free.
+
 The export FIFO holds 16 entries. The order of exports from one cycle, and
 between different flows, is the design's. Two exports of one flow leave in
 the order in which their lives ended. With no drop, the packets and bytes of
@@ -311,11 +317,11 @@ Flush
 
 Writing 1 to ``FLUSH`` starts a flush within 32 ``ring_clk`` cycles, or once
 the core leaves reset if ``rst_n`` is low. Writing 1 while a flush runs has no
-further effect. A flush first exports the transit set and lets every
-operation in flight finish, then evicts every way of every bank and exports
-what it finds. While it runs, no new flow is inserted (its records take
-status 6) and every entry that a walk displaces is exported instead of being
-carried on. Records of flows that are still held keep merging until their
+further effect. A flush first stops issuing INSERT and SWAP, exports the
+transit set and waits until every operation in flight has answered. It then
+evicts every way of every bank and exports what it finds. While it runs, no
+new flow is inserted (its records take status 6) and a victim that a SWAP
+already in flight returns is exported instead of being carried on. Records of flows that are still held keep merging until their
 entry is evicted. When ``FLUSH`` reads 0 again, the table and the transit set
 are empty and every entry they held has entered the export FIFO.
 
@@ -433,7 +439,15 @@ such cycle. INSERT, SWAP and a restart need a slot in the same way. An
 INSERT or SWAP that could find no slot free at the bank input, counting the
 slots that operations ahead of it may take, is answered busy without reading
 the macros, and that cycle is used for draining. EVICT needs no slot and is
-never busy.
+never busy. It frees the write buffer slot of its way, if there is one.
+
+A merge into a way whose slot is draining, or has drained but is still
+visible to forwarding, writes that slot again and never takes a second slot
+for the same way. The busy check at the bank input counts the slots that are
+free after the merge of the same cycle, less one for every LOOKUP and every
+INSERT or SWAP that is not busy in the three stages ahead. A slot that has
+drained counts as taken until the compare of the last read issued before its
+drain.
 
 A SWAP's victim is the lowest-numbered way that holds no write buffer slot,
 or ``req_way`` when every way holds one. An EVICT frees the way in its valid
