@@ -1,0 +1,18 @@
+# Commands of synthesis, layout and equivalence checking, included by the Makefile.
+# Versions and the step each tool runs are in tools/README.rst.
+
+SYNTH_THREADS ?= 4
+LAYOUT_THREADS ?= 4
+
+# $(call synthesize,LEVEL,OUT_DIR,SOURCES)
+synthesize = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
+  || { tail -20 $(2)/synth.log; exit 1; }
+
+# $(call layout,SCRIPT,LOG)
+layout = LAYOUT_THREADS=$(LAYOUT_THREADS) laypnr -exit $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); exit 1; }
+
+# $(call equivalence,JOB)
+equivalence = eqcheck --config $(1)
+
+tool_versions = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
