@@ -1,0 +1,59 @@
+# Layout settings for both levels. The stage script sets level first.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set project [file normalize [file dirname [info script]]/..]
+set threads 4
+if {[info exists ::env(LAYOUT_THREADS)]} {
+  set threads $::env(LAYOUT_THREADS)
+}
+set_thread_count $threads
+
+# timing views, slow corner
+foreach vt {L SL} {
+  foreach group {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
+                 SEQ_%sVT_SS_nldm_220123.lib SIMPLE_%sVT_SS_nldm_211120.lib.gz} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# physical views, read by the first stage only
+set physical_views [list \
+  $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/fakeram_256x128.lef]
+
+# routing layers
+if {$level eq "bfc_bank"} {
+  set top_signal_layer M6
+} else {
+  set top_signal_layer M7
+}
+
+# cells that neither synthesis nor repair may use
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set hold_buffer BUFx2_ASAP7_75t_L
+
+# Load the database of a stage with its constraints and wire values.
+proc open_stage {odb} {
+  global project level
+  read_db $odb
+  read_sdc $project/constraints/$level.sdc
+  set_layout_settings
+}
+
+proc set_layout_settings {} {
+  global platform top_signal_layer layout_dont_use
+  source $platform/setRC.tcl
+  # The platform's clock wire value (51 ohm/um) is far above M5's 19, where the tree is routed.
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-$top_signal_layer -clock M2-$top_signal_layer
+  set_dont_use $layout_dont_use
+}
+
+# power straps, also read by the pin plan to keep M6 pins off the straps
+array set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+array set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
