@@ -336,20 +336,28 @@ Reset            Effect alone                                Minimum low time
 ================ =========================================== =================
 ``rst_n``        Empties the table, the transit set, the     64 ``clk``
                  export FIFO and every pipeline. Clears the  cycles and
-                 core counters. Records in flight get no     6 ``ring_clk``
-                 result. ``res_valid`` and ``exp_valid`` are cycles
-                 0 while it lasts. The ring keeps running,
+                 core counters. Records in flight are        6 ``ring_clk``
+                 dropped, and ``res_valid`` and              cycles
+                 ``exp_valid`` are 0, as described below.
+                 The ring keeps running,
                  reads ``STATUS`` bit 1 as 1, and the
                  core reloads the settings when it ends. A
                  pending flush waits for its end.
 ``ring_rst_n``   Returns every ring register to its reset    16 ``ring_clk``
                  value and drops any frame in progress.      cycles and
-                 ``ring_out_valid`` is 0 while it lasts.     64 ``clk``
+                 ``ring_out_valid`` is 0 while it holds.     64 ``clk``
                  The core keeps its table and traffic, and   cycles
                  takes the reset values of the settings
                  when the ring side leaves reset. A flush
                  already running in the core completes.
 ================ =========================================== =================
+
+A reset takes hold within five rising edges of its own clock after its pin
+falls. A record sampled at or after the first rising edge at which ``rst_n``
+is low gets no result. Results of earlier records, and a transfer on
+``exp_``, may still appear in the first five cycles after the fall, and none
+appear after that until the reset ends. In the same way ``ring_out_valid``
+falls within five ``ring_clk`` edges of ``ring_rst_n`` falling.
 
 A reset ends three rising edges of its own clock after its pin goes high:
 with ``rst_n`` high at edges *k*, *k* + 1 and *k* + 2, a record sampled at
@@ -451,9 +459,9 @@ drain.
 
 A SWAP's victim is the lowest-numbered way that holds no write buffer slot,
 or ``req_way`` when every way holds one. An EVICT frees the way in its valid
-bits. After ``rst_n`` every bucket is empty. A LOOKUP, INSERT or SWAP whose
-key is already present in another way of the bucket is not checked for; the
-top never issues one.
+bits. After ``rst_n`` every bucket is empty. The bank does not check
+that an INSERT or SWAP carries a key that is absent from the bucket, because
+the top never sends one that is present.
 
 ``rsp_valid`` is high for exactly one cycle for each operation, and 0 while
 ``rst_n`` is low and for five cycles after.

@@ -48,7 +48,7 @@ package bfc_pkg;
     key_t        key;
   } record_t;
 
-  // table entry; bits [127:0] are the key macro word minus flags, see entry_key_word
+  // table entry
   typedef struct packed {
     logic [7:0]  flags;
     logic [31:0] last_ts;
@@ -84,13 +84,13 @@ package bfc_pkg;
   // result status on res_data[63:61]
   typedef enum logic [2:0] {
     RES_HIT              = 3'd0,
-    RES_RESTART          = 3'd1,
-    RES_TRANSIT          = 3'd2,
-    RES_NEW              = 3'd3,
-    RES_UNMERGED_BUFFER  = 3'd4,
-    RES_UNMERGED_QUEUE   = 3'd5,
-    RES_UNMERGED_LIMIT   = 3'd6,
-    RES_UNMERGED_FLUSH   = 3'd7
+    RES_TRANSIT          = 3'd1,
+    RES_NEW              = 3'd2,
+    RES_RESTART          = 3'd3,
+    RES_RESTART_TRANSIT  = 3'd4,
+    RES_UNMERGED_BUFFER  = 3'd5,
+    RES_UNMERGED_QUEUE   = 3'd6,
+    RES_UNMERGED_LIMIT   = 3'd7
   } res_status_t;
 
   // result word
@@ -150,7 +150,7 @@ package bfc_pkg;
     return folded;
   endfunction
 
-  // table B hash: fold of each chunk rotated left by its index mod 10, then inverted
+  // table B hash: fold of each chunk rotated left by (3 * chunk + 1) mod 10, then inverted
   function automatic logic [9:0] hash_b(key_t key);
     logic [119:0] bits;
     logic [9:0] folded;
