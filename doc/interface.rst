@@ -252,8 +252,9 @@ Byte   Content
 ====== ============================================================
 0      hop count
 1      command: bit 0 is 1 for a write and 0 for a read, bit 6 is
-       set by the serving block for an unknown register, bit 7 is
-       set by the serving block, bits 5:1 are carried unchanged
+       set by the serving block for an unknown register and carried
+       otherwise, bit 7 is set by the serving block, bits 5:1 are
+       carried unchanged
 2      register address
 3 to 6 data, least significant byte first
 ====== ============================================================
@@ -263,8 +264,9 @@ receives a hop count of 0 serves the frame: it sets bit 7 of byte 1, and bit
 6 too if the address is not in the map. A read replaces bytes 3 to 6 with the
 register's value (0 for an unknown address). A write takes bytes 3 to 6 into
 the register when byte 6 has arrived; a write to a read-only or unknown
-register changes nothing. A frame that loses ``ring_in_valid`` before its
-seventh byte is forwarded as it is but not served, and the next valid byte
+register changes nothing. A frame that loses ``ring_in_valid`` before its seventh byte is not served:
+a write changes no register. Its bytes are still forwarded two cycles later,
+with whatever changes were already made to them, and the next valid byte
 starts a new frame. The first valid byte after ``ring_rst_n`` ends starts a
 frame.
 
@@ -300,7 +302,8 @@ Address Name              Kind Content                               Reset
 ======= ================= ==== ===================================== ============
 
 Bits of a register that the table does not name read 0, and writes to them
-are ignored. Counters are 32 bits wide and wrap. They count in the core and
+are ignored. Counters are 32 bits wide and wrap. Their reset value is that of
+the core's reset, and a ring reset alone does not clear them. They count in the core and
 are copied to the ring side continuously. A counter read returns the value
 that the core's counter held at some time in the previous microsecond, and
 the exact value once the core has had no event for a microsecond.
