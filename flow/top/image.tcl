@@ -1,0 +1,31 @@
+# Picture of the placed bfc_top, drawn by openroad from the placement DEF:
+#   QT_QPA_PLATFORM=offscreen openroad -exit flow/top/image.tcl
+
+set project [file normalize [file dirname [info script]]/../..]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set stage_dir $project/build/top
+set bank_lef $project/build/bank/bfc_bank.lef
+if {[info exists ::env(BANK_LEF)]} {
+  set bank_lef $::env(BANK_LEF)
+}
+set image $project/doc/images/bfc_top_placed.png
+if {[info exists ::env(TOP_IMAGE)]} {
+  set image $::env(TOP_IMAGE)
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $bank_lef
+read_def $stage_dir/place.def
+
+# cells, banks and pins, without the power grid and the tap cells
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Layers/M6 false} \
+  -display_option {Layers/M7 false} \
+  -display_option {Layers/M8 false} \
+  -display_option {Layers/M9 false} \
+  $image

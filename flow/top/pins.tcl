@@ -1,0 +1,70 @@
+# bfc_top pins: records west, results and export east, control north at the hub
+
+set level bfc_top
+source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/views.tcl
+set stage_dir $project/build/top
+
+read_liberty $bank_lib
+open_stage $stage_dir/floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Edges follow the banks: the row gap lies between the rows and the hub between
+# the inner columns.
+proc bank_edge {name side} {
+  global block dbu
+  set box [[$block findInst $name] getBBox]
+  return [expr {[$box $side] / double($dbu)}]
+}
+set gap_bottom [bank_edge u_bank_b0 yMax]
+set gap_top [bank_edge u_bank_a0 yMin]
+set hub_left [bank_edge u_bank_a1 xMax]
+set hub_right [bank_edge u_bank_a2 xMin]
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+set west [port_names {rec_*}]
+set east [port_names {res_* exp_*}]
+set north [port_names {clk ring_clk rst_n ring_rst_n scan_en scan_in* scan_out* ring_in_* ring_out_*}]
+set all_ports [port_names {*}]
+if {[llength $all_ports] != [llength $west] + [llength $east] + [llength $north]} {
+  error "pins: [llength $all_ports] ports, but the plan places [expr {[llength $west] + [llength $east] + [llength $north]}]"
+}
+
+# Pins go on every track of M4 and M6 along the row gap, which is what the
+# east side's 323 pins need. The count is checked before placing.
+set horizontal {M4 M6}
+set vertical {M5}
+proc track_count {layers length} {
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach name $layers {
+    set pitch [expr {[[$tech findLayer $name] getPitch] / double([$tech getDbUnitsPerMicron])}]
+    incr count [expr {int(floor($length / $pitch))}]
+  }
+  return $count
+}
+set gap_tracks [track_count $horizontal [expr {$gap_top - $gap_bottom}]]
+set hub_tracks [track_count $vertical [expr {$hub_right - $hub_left}]]
+foreach {side names tracks} [list west $west $gap_tracks east $east $gap_tracks north $north $hub_tracks] {
+  puts [format "pins: %s edge %d pins on %d tracks (%.0f%%)" $side [llength $names] $tracks \
+    [expr {100.0 * [llength $names] / $tracks}]]
+  if {[llength $names] > $tracks} {
+    error "pins: the $side edge has room for $tracks pins, not [llength $names]"
+  }
+}
+
+set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $gap_bottom $gap_top]
+set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $gap_bottom $gap_top]
+set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" $hub_left $hub_right]
+place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 1 -min_distance_in_tracks
+
+write_db $stage_dir/pins.odb
