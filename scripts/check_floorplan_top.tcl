@@ -1,6 +1,6 @@
 # bfc_top floorplan check: outline, bank orientations, channels, keep-outs,
 # pin sides and routing layers of a floorplanned or placed database.
-#   FLOORPLAN_DB=build/top/place.odb laypnr -exit scripts/check_floorplan_top.tcl
+#   run in the layout tool: make check-floorplan-top
 
 set project [file normalize [file dirname [info script]]/..]
 set database $project/build/top/place.odb
