@@ -12,7 +12,8 @@ module bfc_export_port (
   input  bfc_pkg::entry_t fifo_entry,
   output logic            exp_valid,
   input  logic            exp_ready,
-  output logic [255:0]    exp_data
+  output logic [255:0]    exp_data,
+  output logic            transferred
 );
 
   import bfc_pkg::*;
@@ -64,6 +65,15 @@ module bfc_export_port (
     end
 
     assign skid[index] = held;
+  end
+
+  // transfers, counted in the hub one cycle later
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      transferred <= 1'b0;
+    end else begin
+      transferred <= exp_valid && exp_ready;
+    end
   end
 
   // output register

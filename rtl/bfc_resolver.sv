@@ -30,7 +30,8 @@ module bfc_resolver (
   input  logic [23:0]              pkt_limit,
   input  logic                     flush_start,
   output logic                     flush_busy,
-  output logic [15:0][1:0]         count_increment
+  output logic [15:0][1:0]         count_increment,
+  input  logic                     export_transferred
 );
 
   import bfc_pkg::*;
@@ -452,7 +453,7 @@ module bfc_resolver (
     increment[COUNT_KICKS] = {1'b0, kick_event};
     increment[COUNT_WALK_EXPORTS] = {1'b0, walk_export_event};
     increment[COUNT_FLUSH_EXPORTS] = {1'b0, flush_export_event} + {1'b0, evict_export};
-    increment[COUNT_EXPORTS] = {1'b0, export_valid && export_ready};
+    increment[COUNT_EXPORTS] = {1'b0, export_transferred};
   end
 
   always_ff @(posedge clk) begin

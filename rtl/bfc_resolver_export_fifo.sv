@@ -1,6 +1,6 @@
 // Export FIFO of the resolver. It holds sixteen entries, counting the staging
-// register that takes the decision's export one cycle before it is written,
-// and keeps the free space that is not reserved for granted lookups and
+// register that takes the decision's export one cycle before it is written
+// and the head register that feeds the export port, and keeps the free space that is not reserved for granted lookups and
 // EVICTs in flight. Two entries can be written per cycle: the staged decision
 // export first, then a transit slot export or an EVICT response.
 module bfc_resolver_export_fifo (
@@ -52,6 +52,11 @@ module bfc_resolver_export_fifo (
   logic [ENTRIES-1:0] entry_write;
   logic [ENTRIES-1:0] entry_clk;
   entry_t [ENTRIES-1:0] entries;
+  logic              array_valid;
+  logic              head_load;
+  logic              head_valid;
+  logic              head_clk;
+  entry_t            head_entry;
 
   // space checks
   // A record exported alone may use the entry that its own grant releases in
@@ -150,12 +155,38 @@ module bfc_resolver_export_fifo (
       read_pointer <= '0;
     end else begin
       write_pointer <= write_pointer + {3'd0, write_count};
-      read_pointer <= read_pointer + {4'd0, pop};
+      read_pointer <= read_pointer + {4'd0, head_load};
     end
   end
 
-  // head
-  assign export_valid = (write_pointer != read_pointer) && reset_n;
-  assign export_entry = entries[read_pointer[3:0]];
+  // head register
+  // The head leaves the hub for the east edge through about 360 um of wire, so
+  // the 16:1 read select is kept in the cycle before it.
+  assign array_valid = write_pointer != read_pointer;
+  assign head_load = array_valid && (!head_valid || pop);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  bfc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_entry <= entries[read_pointer[3:0]];
+  end
+
+  assign export_valid = head_valid;
+  assign export_entry = head_entry;
 
 endmodule

@@ -152,6 +152,7 @@ module bfc_top (
   logic                   flush_start;
   logic                   flush_busy;
   logic [15:0][1:0]       count_increment;
+  logic                   export_transferred;
 
   bfc_resolver u_resolver (
     .clk             (clk),
@@ -178,7 +179,8 @@ module bfc_top (
     .pkt_limit       (pkt_limit),
     .flush_start     (flush_start),
     .flush_busy      (flush_busy),
-    .count_increment (count_increment)
+    .count_increment (count_increment),
+    .export_transferred (export_transferred)
   );
 
   // crossbars
@@ -457,7 +459,8 @@ module bfc_top (
     .fifo_entry (export_entry),
     .exp_valid  (exp_valid),
     .exp_ready  (exp_ready),
-    .exp_data   (exp_data)
+    .exp_data   (exp_data),
+    .transferred (export_transferred)
   );
 
   // register ring and settings
