@@ -77,3 +77,36 @@ doc/images/bfc_bank_placed.png: $(BANK_LAYOUT)/place.def flow/picture.tcl
 
 check-floorplan-bank: $(BANK_LAYOUT)/place.def
 	$(PYTHON) scripts/check_floorplan.py bfc_bank $<
+
+# stages and checks kept in their own fragments
+-include flow/bank/backend.mk
+-include flow/top/top.mk
+-include flow/early.mk
+-include tools/equivalence.mk
+-include protocol/model.mk
+-include tb/bench.mk
+
+# sign-off configurations
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: lock function-bank function-top ci ci-steps
+
+lock:
+	$(SIGNOFF) lock
+
+function-bank:
+	$(SIGNOFF) run signoff/bfc_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff-function/bfc_bank
+
+function-top:
+	$(SIGNOFF) run signoff/bfc_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff-function/bfc_top
+
+# continuous integration: each step's target, run in this order by scripts/ci_steps.sh
+CI_STEPS := lock function-bank function-top place-bank check-floorplan-bank early-bank equiv-bank \
+  place-top check-floorplan-top early-top equiv-top
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci:
+	scripts/ci_steps.sh
