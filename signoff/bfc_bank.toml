@@ -22,7 +22,7 @@ name = "fakeram_256x128"
 [[timing.port]]
 name = ["req_*", "rst_n"]
 modes = ["func"]
-input_pct = [2.0, 45.0]
+input_pct = [2.1, 45.0]
 
 [[timing.port]]
 name = ["rsp_*"]
