@@ -38,7 +38,11 @@ set_register_policy keep
 set_keep_registers
 
 # design
+# The top keeps the modules whose cells the floorplan places by name (edge
+# registers, export port) or reports by group (crossbars, configuration). The
+# netlist is flat, and every cell of a kept module begins with its path.
 if {$level eq "bfc_top"} {
+  set_keep_hierarchy {bfc_pipe_register bfc_result_out bfc_export_port bfc_config bfc_request_xbar bfc_response_xbar}
   read_rtl -top bfc_top -blackbox bfc_bank {*}$sources
 } else {
   read_rtl -top bfc_bank {*}$sources
@@ -52,7 +56,7 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 5 > $out_dir/paths.txt
-write_netlist $out_dir/$level.v
+write_netlist -flat -paths $out_dir/$level.v
 
 # threshold flavours
 set total 0
