@@ -116,27 +116,16 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clock crossings
 # clk and ring_clk are asynchronous and meet only in the configuration unit's toggle handshakes, whose data is
-# held until the receiving side has taken it. Every data and toggle wire into the other domain must arrive
-# within one core period, so the data is settled before the synchronized toggle that samples it.
+# held until the receiving side has taken it. Every data and toggle wire into the other domain, the enables
+# of the ring side's clock gates included, must arrive within one core period, so the data is settled before
+# the synchronized toggle that samples it. The bound is set between the clocks and so covers every endpoint.
 set handshake_bound 740.7
-set core_config_registers {}
-set ring_config_registers {}
-foreach register [all_registers -clock clk] {
-    if {[string match u_config.* [get_full_name $register]]} {
-        lappend core_config_registers $register
-    }
-}
-foreach register [all_registers -clock ring_clk] {
-    if {[string match u_config.* [get_full_name $register]]} {
-        lappend ring_config_registers $register
-    }
-}
-set_max_delay $handshake_bound -ignore_clock_latency -from [get_clocks clk] -to $ring_config_registers
-set_max_delay $handshake_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $core_config_registers
+set_max_delay $handshake_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $handshake_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The receiving side reads held data only after the synchronized toggle, so the handshake and not the wire
 # provides hold across the crossing.
-set_false_path -hold -from [get_clocks clk] -to $ring_config_registers
-set_false_path -hold -from [get_clocks ring_clk] -to $core_config_registers
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -103,8 +103,52 @@ figure "row gap" [format %.3f $row_gap] [expr {$row_gap > 0 && $row_gap <= 12.0 
 
 # keep-outs
 # Outside the hub, cells may stand only in the row gap, and there only as
-# repeaters, edge units or the tie cells of the outer banks' feedthrough inputs.
+# repeaters, edge units or tie cells. Every member of a region must stand in
+# its region's box, the hub column included.
 set edge_units {u_input.* u_result_out.* u_export_port.*}
+set edge_groups {west_edge result_feed east_edge}
+set region_boxes {}
+foreach region [$block getRegions] {
+  foreach boundary [$region getBoundaries] {
+    dict lappend region_boxes [$region getName] [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+  }
+}
+foreach name [concat hub $edge_groups] {
+  figure "region $name" [expr {[dict exists $region_boxes $name] ? "present" : "missing"}] [dict exists $region_boxes $name]
+}
+set strays 0
+set stray_example ""
+foreach group [$block getGroups] {
+  set name [$group getName]
+  if {![dict exists $region_boxes $name]} {
+    continue
+  }
+  foreach inst [$group getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside 0
+    foreach bounds [dict get $region_boxes $name] {
+      lassign $bounds x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      incr strays
+      if {$stray_example eq ""} {
+        set stray_example "[$inst getName] of $name at [format {%.3f %.3f} [um $x] [um $y]]"
+      }
+    }
+  }
+}
+figure "region members outside their box" $strays [expr {$strays == 0}]
+if {$strays} {
+  puts "check_floorplan_top: for example $stray_example"
+}
 set outside 0
 set in_channels 0
 set gap_other 0
@@ -136,7 +180,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set edge_cell 0
+  set group [$inst getGroup]
+  set edge_cell [expr {$group ne "NULL" && [$group getName] in $edge_groups}]
   foreach pattern $edge_units {
     if {[string match $pattern $name]} {
       set edge_cell 1

@@ -1,4 +1,4 @@
-# bfc_bank pins, placed after the grid so that M6 pins keep off the M6 straps
+# bfc_bank pins: links on M4 at the east edge near the south end, outer feedthrough pins west
 
 set level bfc_bank
 source [file dirname [info script]]/../common.tcl
@@ -43,69 +43,62 @@ foreach pin $planned {
   }
 }
 
-# M6 strap bands, widened by one track on each side
-set bands {}
-foreach supply {VDD VSS} {
-  foreach swire [[$block findNet $supply] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
-        lappend bands [list [expr {double([$box yMin]) / $dbu - 0.064}] [expr {double([$box yMax]) / $dbu + 0.064}]]
-      }
-    }
-  }
+# slots on every M4 track from 2 um up
+# All signal pins are on M4, because a copy mirrored top to bottom can have
+# only one horizontal layer on the top's tracks. Every track is used, so the
+# east edge ends below the band's top at the macro keep-out.
+set track_offset 0.012
+set track_pitch 0.048
+set first_track 42
+set band_top 68.04
+set slot_count [expr {2 * [llength $own_pins] + 2 + [llength $control_pins]}]
+set last_y [expr {$track_offset + $track_pitch * ($first_track + $slot_count - 1)}]
+if {$last_y + $track_pitch > $band_top} {
+  error [format "pins: %d slots reach %.3f um, above the band top at %.3f um" $slot_count $last_y $band_top]
 }
-if {![llength $bands]} {
-  error "pins: no M6 straps found"
+proc slot_y {slot} {
+  global track_offset track_pitch first_track
+  return [expr {$track_offset + $track_pitch * ($first_track + $slot)}]
 }
 
-# slots on every second track of M4 and M6, from 2 um up
-set slots {}
-for {set track 42} {0.012 + 0.048 * $track < 90} {incr track 2} {
-  lappend slots [list [expr {0.012 + 0.048 * $track}] M4]
-}
-for {set track 32} {0.016 + 0.064 * $track < 90} {incr track 2} {
-  set y [expr {0.016 + 0.064 * $track}]
-  set clear 1
-  foreach band $bands {
-    if {$y + 0.016 > [lindex $band 0] && $y - 0.016 < [lindex $band 1]} {
-      set clear 0
-      break
-    }
-  }
-  if {$clear} {
-    lappend slots [list $y M6]
-  }
-}
-set slots [lsort -real -index 0 $slots]
-
-# Each link bit takes two neighbouring slots on the east edge, the bank's own pin
-# and the feedthrough's hub-side pin. The feedthrough's outer pin on the west edge
-# repeats the own pin's height and layer, so it faces the same pin of the outer
-# bank across the channel, and the crossing runs straight. Clock, reset and scan
-# pins follow the links on the east edge.
+# Each link bit takes two neighbouring tracks on the east edge, the bank's own
+# pin and the feedthrough's hub-side pin. The feedthrough's outer pin on the
+# west edge repeats the own pin's height, so it faces the same pin of the outer
+# bank across the channel and the crossing runs straight. Clock, reset and scan
+# pins follow the links on the east edge after two free tracks.
 set slot 0
 foreach own $own_pins hub $hub_through_pins outer $outer_through_pins {
-  lassign [lindex $slots $slot] y layer
-  place_pin -pin_name $own -layer $layer -location [list $die_width $y] -force_to_die_boundary
-  place_pin -pin_name $outer -layer $layer -location [list 0 $y] -force_to_die_boundary
-  lassign [lindex $slots [expr {$slot + 1}]] y layer
-  place_pin -pin_name $hub -layer $layer -location [list $die_width $y] -force_to_die_boundary
+  set y [slot_y $slot]
+  place_pin -pin_name $own -layer M4 -location [list $die_width $y] -force_to_die_boundary
+  place_pin -pin_name $outer -layer M4 -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name $hub -layer M4 -location [list $die_width [slot_y [expr {$slot + 1}]]] -force_to_die_boundary
   incr slot 2
 }
-incr slot 4
+incr slot 2
 foreach pin $control_pins {
-  lassign [lindex $slots $slot] y layer
-  place_pin -pin_name $pin -layer $layer -location [list $die_width $y] -force_to_die_boundary
+  place_pin -pin_name $pin -layer M4 -location [list $die_width [slot_y $slot]] -force_to_die_boundary
   incr slot
 }
 
+# read back: one layer, on track, highest pin
 set highest 0
+set off_plan 0
 foreach pin $planned {
   foreach bpin [[$block findBTerm $pin] getBPins] {
-    set highest [expr {max($highest, [[$bpin getBBox] yMax])}]
+    foreach box [$bpin getBoxes] {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set track [expr {($centre - $track_offset) / $track_pitch}]
+      if {[[$box getTechLayer] getName] ne "M4" || abs($track - round($track)) > 1e-3} {
+        incr off_plan
+      }
+      set highest [expr {max($highest, [$box yMax])}]
+    }
   }
 }
-puts [format "pins: %d east, %d west, highest %.3f um above the south edge" \
+if {$off_plan} {
+  error "pins: $off_plan pin shapes off the M4 tracks"
+}
+puts [format "pins: %d east, %d west, all on M4 tracks, highest %.3f um above the south edge" \
   [expr {[llength $own_pins] + [llength $hub_through_pins] + [llength $control_pins]}] \
   [llength $outer_through_pins] [expr {double($highest) / $dbu}]]
 

@@ -1,4 +1,4 @@
-# bfc_top floorplan: die, banks, rows, regions and keep-outs
+# bfc_top floorplan: die, banks, rows, regions, taps and the outer banks' ties
 
 set level bfc_top
 source [file dirname [info script]]/../common.tcl
@@ -47,14 +47,17 @@ set bank_master [[$block findInst u_bank_a0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
-# Columns 0 and 3 sit on the west and east edges of the core, 8 um channels
-# separate them from the inner columns, and the hub takes what is left.
+# Columns 0 and 3 stand 0.54 um inside the die edges, 8 um channels separate
+# them from the inner columns, and the hub takes what is left. The strips along
+# the die edges carry the tie wires of the outer banks' ft_rsp_in pins, which
+# face the die edge.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
+set strip 0.54
 set channel 8.0
-set column_x [list $core_left [expr {$core_left + $bank_width + $channel}] \
-  [expr {$core_right - 2 * $bank_width - $channel}] [expr {$core_right - $bank_width}]]
+set column_x [list [expr {$core_left + $strip}] [expr {$core_left + $strip + $bank_width + $channel}] \
+  [expr {$core_right - $strip - 2 * $bank_width - $channel}] [expr {$core_right - $strip - $bank_width}]]
 
 # The rows of banks sit just under 12 um apart around the middle. place_macro
 # moves each bank by up to 0.1 um where its pins would miss the track grid, so
@@ -119,22 +122,22 @@ foreach entry $rows {
 puts "floorplan: $kept rows in the hub and the row gap"
 
 # regions
-# The three register sites in the row gap are regions of their own. The hub is
-# no region: the placer closes a region to every cell outside its group, and
-# the hub must take the buffers of repair and of the clock tree. Its cells are
-# held to the column by the rows and by the blockages below.
+# Every cell belongs to a region: the hub column or one of the three register
+# sites in the row gap. Cells that repair adds later join the region they are
+# placed in, and those left in the open row gap are its repeaters.
 set edge_width 24.0
 set feed_width 20.0
 set east_width 60.0
 set feed_centre [expr {($hub_right + $die_width - $east_width) / 2}]
 set sites [list \
+  hub [list $hub_left 0.0 $hub_right $die_height] \
   west_edge [list 0.0 $gap_bottom $edge_width $gap_top] \
   result_feed [list [expr {$feed_centre - $feed_width / 2}] $gap_bottom [expr {$feed_centre + $feed_width / 2}] $gap_top] \
   east_edge [list [expr {$die_width - $east_width}] $gap_bottom $die_width $gap_top]]
 set members {
   west_edge {u_input.*}
-  result_feed {u_result_out.u_feed.*}
-  east_edge {u_result_out.u_output.* u_export_port.*}
+  result_feed {u_result_out.u_gap.*}
+  east_edge {u_result_out.u_edge.* u_export_port.*}
 }
 set groups {}
 foreach {name box} $sites {
@@ -158,9 +161,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {$home ne "hub"} {
-    [dict get $groups $home] addInst $inst
-  }
+  [dict get $groups $home] addInst $inst
   dict incr counts $home
 }
 dict for {name count} $counts {
@@ -170,21 +171,142 @@ dict for {name count} $counts {
   puts "floorplan: $name holds $count cells"
 }
 
-# keep-outs
-# The row gap outside the hub and the register sites takes repeaters only. Its
-# blockages are hard through global placement, which would spread hub logic
-# into the gap, and placement makes them soft before repair.
-set open_spans [list \
-  [list $edge_width $hub_left] \
-  [list $hub_right [expr {$feed_centre - $feed_width / 2}]] \
-  [list [expr {$feed_centre + $feed_width / 2}] [expr {$die_width - $east_width}]]]
-foreach span $open_spans {
-  lassign $span x0 x1
-  odb::dbBlockage_create $block [um $x0] [um $gap_bottom] [um $x1] [um $gap_top]
-}
-
 # taps
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x 0 -halo_width_y 0
+
+# ties of the outer banks
+# The outer banks' feedthrough inputs (and their scan inputs) are tied low.
+# Every run of up to 96 such pins along one bank edge gets one tie cell in the
+# row gap under the channel or the edge strip, whose wire climbs beside the
+# pins, in place of one tie cell for every pin.
+set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
+set tie_pin [lindex $tie_low 1]
+set tie_run 96
+proc tie_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+  }
+  return ""
+}
+set row_orient {}
+set gap_row_ys {}
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  dict set row_orient $y [$row getOrient]
+  if {$y >= [um $gap_bottom] && $y + $row_height <= [um $gap_top]} {
+    lappend gap_row_ys $y
+  }
+}
+set gap_row_ys [lsort -integer -unique $gap_row_ys]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+proc occupied {x y width} {
+  global taken
+  if {![dict exists $taken $y]} {
+    return 0
+  }
+  foreach span [dict get $taken $y] {
+    if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+set tie_count 0
+set tied_pins 0
+foreach name {u_bank_a0 u_bank_a3 u_bank_b0 u_bank_b3} {
+  set bank [$block findInst $name]
+  set box [$bank getBBox]
+  set bank_left [expr {[$box xMin] / double($dbu)}]
+  set bank_right [expr {[$box xMax] / double($dbu)}]
+  set north [expr {[$box yMin] / double($dbu) > $gap_top - 1.0}]
+  set sides {die {} channel {}}
+  foreach iterm [$bank getITerms] {
+    if {[tie_net $iterm] eq ""} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set side [expr {min($x - $core_left, $core_right - $x) < $strip + 1.0 ? "die" : "channel"}]
+    dict lappend sides $side [list $y $iterm]
+  }
+  dict for {side pins} $sides {
+    # nearest pins first, so the first tie takes the shortest wire
+    if {$north} {
+      set pins [lsort -real -index 0 $pins]
+    } else {
+      set pins [lsort -real -index 0 -decreasing $pins]
+    }
+    # Ties stand just inside the end cap at the die edge, or 0.54 um into the
+    # channel, and step away from the die edge past a tap.
+    set tie_width [expr {[$tie_master getWidth] / double($dbu)}]
+    set west [expr {$bank_left < $die_width / 2}]
+    set step [expr {$west ? $site_width : -$site_width}]
+    if {$side eq "die"} {
+      set tie_x [expr {$west ? $core_left + 0.108 : $core_right - 0.108 - $tie_width}]
+    } else {
+      set tie_x [expr {$west ? $bank_right + 0.54 : $bank_left - 0.54 - $tie_width}]
+    }
+    set runs [expr {([llength $pins] + $tie_run - 1) / $tie_run}]
+    for {set run 0} {$run < $runs} {incr run} {
+      set tie_name "tie_${name}_${side}_$run"
+      set tie [odb::dbInst_create $block $tie_master $tie_name]
+      set net [odb::dbNet_create $block $tie_name]
+      [$tie findITerm $tie_pin] connect $net
+      foreach entry [lrange $pins [expr {$run * $tie_run}] [expr {($run + 1) * $tie_run - 1}]] {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $net
+        incr tied_pins
+      }
+      set row_y [lindex $gap_row_ys [expr {$north ? "end-$run" : $run}]]
+      set site_x [expr {int(round([um $tie_x] / double($site_width))) * $site_width}]
+      while {[occupied $site_x $row_y [$tie_master getWidth]]} {
+        incr site_x $step
+      }
+      $tie setOrient [dict get $row_orient $row_y]
+      $tie setLocation $site_x $row_y
+      $tie setPlacementStatus FIRM
+      $net setDoNotTouch 1
+      incr tie_count
+    }
+  }
+}
+if {$tie_count == 0} {
+  error "floorplan: no tied pins found on the outer banks"
+}
+puts "floorplan: $tied_pins outer bank pins on $tie_count tie cells"
+
+# ties left without loads
+foreach net [$block getNets] {
+  set loads 0
+  set tie_driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tie_driven 1
+    } else {
+      incr loads
+    }
+  }
+  if {$tie_driven && $loads == 0} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
 
 write_db $stage_dir/floorplan.odb

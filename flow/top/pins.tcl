@@ -6,7 +6,7 @@ source [file dirname [info script]]/views.tcl
 set stage_dir $project/build/top
 
 read_liberty $bank_lib
-open_stage $stage_dir/floorplan.odb
+open_stage $stage_dir/scan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
