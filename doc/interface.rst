@@ -147,7 +147,12 @@ key's two hashes pick one bucket in each table:
 * hash A is the XOR of the twelve 10-bit pieces ``key[10i+9:10i]``, *i* = 0
   to 11;
 * hash B is the inverse of the XOR of the same pieces, each rotated left
-  within its 10 bits by (3 *i* + 1) mod 10 places.
+  within its 10 bits by (3 *i* + 1) mod 10 places, and of bits 9:0 of the
+  source port once more.
+
+The extra term keeps the parities of the two hashes apart. Without it every
+key bit would count once in each hash, both would have the key's parity, and
+half of the pairs of buckets could never occur.
 
 Bits 9:8 of a hash give the bank and bits 7:0 the bucket. A flow can stand
 in either of its two buckets, in any way.

@@ -150,14 +150,17 @@ package bfc_pkg;
     return folded;
   endfunction
 
-  // table B hash: fold of each chunk rotated left by (3 * chunk + 1) mod 10, then inverted
+  // table B hash: fold of each chunk rotated left by (3 * chunk + 1) mod 10,
+  // inverted, with the low ten bits of the source port folded in once more.
+  // Every key bit counted once would tie the parity of hash B to that of hash
+  // A, and half of the bucket pairs could then never occur.
   function automatic logic [9:0] hash_b(key_t key);
     logic [119:0] bits;
     logic [9:0] folded;
     logic [9:0] piece;
     int turn;
     bits = key;
-    folded = '0;
+    folded = key.src_port[9:0];
     for (int chunk = 0; chunk < 12; chunk++) begin
       piece = bits[chunk*10 +: 10];
       turn = (chunk * 3 + 1) % 10;
