@@ -1,0 +1,230 @@
+Verification
+============
+
+The testbench of ``bfc_top`` was written from the interface specification
+alone, without reading the RTL. It drives records, the collector and the
+register ring at the ports, and a reference model judges every result, every
+export and every ring byte. Of the RTL it uses only the package, for the
+formats, the two hash functions and ``record_entry``.
+
+Structure
+---------
+
+================================ ==============================================
+File                             Contents
+================================ ==============================================
+``tb/bfc_tb.sv``                 module ``bfc_tb``: clocks, the one ``dut``,
+                                 drivers, monitors, ring and reset tasks
+``tb/bfc_runs.svh``              the runs, one task each, chosen by ``+test``
+``model/bfc_model.sv``           package ``bfc_model``: result codes, register
+                                 map, ring forwarding rule and the flow checker
+``tb/bench.mk``                  ``make bench`` and ``make bench-four-state``
+================================ ==============================================
+
+Records, ``exp_ready`` and the ring bytes are driven on falling edges, and
+outputs are sampled on rising edges. Each process draws from its own
+xorshift generator seeded from ``+seed``, so a seed gives the same stimulus in
+either simulator. The record driver stamps every record with the cycle
+number as its timestamp, which makes every record, and so every one-packet
+export, unique. In idle cycles ``rec_data`` carries random bits with
+``rec_valid`` low.
+
+Every run starts with both resets low from time 0 for exactly their minimum
+length (64 ``clk`` and 6 ``ring_clk`` cycles for ``rst_n``, 16 ``ring_clk``
+and 64 ``clk`` cycles for ``ring_rst_n``). Registers start at random values
+in the two-state build and unknown in the four-state one, so every run also
+starts from an arbitrary state. No output is judged before a reset has acted.
+
+The reference model
+-------------------
+
+The model follows each flow through its lives. A life starts with a result
+of status new (2) or restart (3, 4) and ends with an export. For every result
+the model checks:
+
+* the byte count and flags against the flow's copy (the record's own for
+  statuses 2 to 7),
+* that a hit or restart in table names one of the flow's two buckets, and
+  that every other status has zero location fields,
+* that the status fits the flow: hits, transits, restarts and statuses 5 and
+  7 only for a flow that is held, restarts and status 7 only at or above a
+  packet limit in force, merges only below one.
+
+A status new or 6 for a flow that the model still holds means a walk or a
+flush ended its life unseen. The model then owes that life's export.
+Statuses 5, 6 and 7 owe a one-packet export of the record, which may be
+dropped. A restart owes the old entry, which may not.
+
+Exports are matched 16 cycles after their transfer, once every record that
+can be inside them has had its result. An export must equal an owed
+one-packet entry, the oldest ended life of its flow, or the flow's live copy,
+which it then ends. Exports of one flow must leave in the order in which
+their lives ended. An ended life must leave within 1,024 cycles with
+``exp_ready`` high, because it has already left the transit set (this bound
+is the bench's own, the specification gives none).
+
+The packet limit is kept as a set of windows. A ring write makes the new
+value valid from 13 cycles before its last byte and keeps the old one for
+32 ``ring_clk`` cycles plus 16 ns and 21 ``clk`` cycles after it. The end of
+a ring reset does the same with the reset value. After a core reset the
+core's own reset value 0xFFFFFF is also accepted for that window, because
+the core reloads its settings through the handshake.
+
+Counters are checked at quiet points. The bench stops records, waits until
+any flush has ended and ``exp_valid`` has been low for 64 cycles, then waits
+1.3 us, reads all sixteen counters and checks:
+
+============================ ==================================================
+Counter                      Expected value
+============================ ==================================================
+``RECORDS``                  results seen since the core's reset
+``HITS`` to ``UNMERGED_LIMIT`` results of each status (``UNMERGED_QUEUE`` plus
+                             ``UNMERGED_FLUSH`` against status 6)
+``SAT_EXPORTS``              results with status 3 or 4
+``EXPORTS``                  transfers seen
+``EXPORT_DROPS``             one-packet exports owed and never seen
+``WALK_EXPORTS`` plus        exported lives that did not end by a restart
+``FLUSH_EXPORTS``
+``INSERTS``                  at most ``NEW_FLOWS`` plus ``KICKS``
+============================ ==================================================
+
+With no flush since the core's reset, ``NEW_FLOWS`` must equal ``INSERTS``
+plus ``WALK_EXPORTS``, which shows that every insert has completed. After a
+full flush ``NEW_FLOWS`` must equal ``WALK_EXPORTS`` plus ``FLUSH_EXPORTS``.
+At every quiet point no ended life may still be owed, and ``STATUS`` must
+read 0 and ``PKT_LIMIT`` the master value.
+
+Every run ends with a flush. When ``FLUSH`` reads 0 and the FIFO has
+drained, the model must hold no flow and owe no life, and the packets and
+bytes of all accepted records must equal those exported plus those dropped.
+
+Checks in every run
+-------------------
+
+* Each accepted record gets its result exactly 13 cycles later, and
+  ``res_valid`` is never high otherwise. The latency is also measured by
+  pairing results with records in order.
+* ``res_valid``, ``exp_valid`` and ``ring_out_valid`` are never unknown once
+  a reset has acted, and data are never unknown while valid.
+* ``exp_valid`` stays high with ``exp_data`` unchanged until the transfer,
+  and does not change between the falling edge, where ``exp_ready`` is
+  driven, and the next rising edge.
+* ``res_valid``, ``exp_valid`` and ``ring_out_valid`` are 0 from 8 edges of
+  their clock into a reset. The specification times the end of a reset but
+  not how soon a falling pin acts, and the RTL drops its outputs 6 edges in.
+* Every ring byte leaves exactly two ``ring_clk`` cycles after it arrived,
+  with valid high exactly then. A mirror of the frame parser checks byte 0
+  (hop count minus one), the serving bits 7 and 6, the address, the data of
+  writes and forwarded frames, and read data of ``ID``, ``PKT_LIMIT`` and
+  unknown addresses. Bytes of a frame cut short leave before the cut is
+  known, so each may carry either its own value or the served one.
+* A watchdog ends a run after 200 us of simulated time (``+watchdog_us``).
+
+Runs
+----
+
+=============== ============================================= ===========================
+``+test=``      What it drives and checks                     Rules and review cases
+=============== ============================================= ===========================
+workload        2,500 flows with a Zipf-like mix and packet   fixed latency, sustained
+                trains, one record every clock, 4,000 cycles  rate, conservation
+                of warm-up, then a window of 20,000 cycles
+                with ``exp_ready`` high 97% of the time.
+                Prints ``FIGURE records_per_cycle`` (results
+                with status 0 to 4 per clock of the window)
+                and ``FIGURE latency_cycles``, and requires a
+                hit in all eight banks.
+flows           one new flow every cycle (transit, then hits  record merging, review 1
+                after a pause), an active flow in the insert
+                queue with new flows behind it (none may get
+                status 6), alternating keys, a new flow every
+                cycle, short trains, one flow at every
+                spacing from 1 to 24 cycles
+walks           a bucket pair that ping-pongs (``KICKS`` at   cuckoo walk, review 3
+                least 8 and a walk export), 48 flows in a
+                2 by 2 cluster of buckets, and the hold
+                bound: every table A resident active every
+                six cycles, flows join the full pair, new
+                flows behind must get in
+limits          a bank pair read every cycle (status 5        statuses 3 to 7,
+                required), the same pair hit every other      review 5, 6, 11, 12, 17
+                cycle while inserts target it, 40 new flows
+                into a full pair (status 6), limit 3 (3 and 4
+                required), ``exp_ready`` low at the limit (7
+                required), limit 0 (no merge)
+backpressure    600 flows at limit 12 with random, bursty     export rules,
+                and held-low ``exp_ready``, drops required    ``EXPORT_DROPS``
+flush           TCP flows whose flags change, read back by a  flush, review 4, 10, 13,
+                flush, a flush with ``exp_ready`` held low,   15, 16
+                a flush during live traffic, inserts and
+                walks (nothing held before the request may
+                survive), a flush requested in core reset
+                (``UNMERGED_FLUSH`` must move after it)
+ring            every register, unknown addresses, writes to  register ring
+                read-only registers, unnamed bits, hop counts
+                other than 0, frames cut at every length,
+                back-to-back frames, 3,000 cycles of random
+                bytes, counters after traffic
+resets          ``rst_n`` and ``ring_rst_n`` alone in mid     resets, review 7, 14
+                traffic, both in either order, a record and
+                a ring byte in the first cycle after each,
+                a ring reset at every byte of a write frame,
+                a core reset at every byte of one, resets at
+                ring cycles -6 to 33 around a write and
+                writes around the rising edge of ``rst_n``,
+                each followed by a check of the core's limit
+review          lookups 1 to 12 cycles behind an INSERT of    review 1, 2, 6, 9, 11
+                the same bucket, residents behind a SWAP,
+                reads around buffer drains, a hot bank with
+                a full buffer while inserts and a walk target
+                it, busy retries, a flow held in the queue
+                past the limit
+random          six rounds of mixed traffic, a hot pair, new  all of the above at random
+                flows, random limit writes and flushes, each
+                with a random collector
+=============== ============================================= ===========================
+
+``+trace`` prints every result and export. ``+seed=N`` selects the
+stimulus.
+
+Running
+-------
+
+``make bench`` builds the bench with Verilator and runs every run, and
+``make bench-four-state`` runs them in the four-state simulator (tools/ says
+which). A run passes only when its last line is ``BENCH PASS``. Failures
+print ``BENCH ERROR`` lines with the cycle and end with ``BENCH FAIL``.
+
+Results on the RTL
+------------------
+
+All ten runs were run against the RTL in ``rtl/`` with seed 1 under both
+targets, and with seeds 2 to 5 under Verilator. All of them passed. The
+workload gave ``records_per_cycle`` 1.0000 and ``latency_cycles`` 13. The ten
+runs took 9.0 s of wall time under Verilator and 7.5 s in the four-state
+simulator, on one thread each.
+
+Every check was first seen to fail on a behavioral stand-in with a planted
+fault: latency 12, a wrong byte count, flags not merged, a lost restart
+export, ``exp_data`` changed before its transfer, a double insert, a wrong
+drop count, hop count not decremented, the unknown bit on a known address,
+the limit taken at the start of a ring reset, an entry left by a flush, and
+an unknown ``res_valid`` after reset.
+
+Not checked
+-----------
+
+* Which way a walk displaces, the export order of different flows, and when
+  within its window a new limit applies.
+* Whether a record that got status 5 found the buffer full, and whether
+  ``INSERTS`` and ``KICKS`` have their exact values. Only the bounds above
+  are checked.
+* The split of status 6 between ``UNMERGED_QUEUE`` and ``UNMERGED_FLUSH``
+  near the start and end of a flush, and counter values read during
+  traffic.
+* ``STATUS`` bit 0 during a flush, and a write of 0 to ``FLUSH`` while one
+  runs.
+* ``scan_out`` and scan shift, which the layout stitches.
+* A new flow whose walk is starved because its bank is read in every cycle.
+  The specification bounds no wait for that case. In the RTL the insert
+  queue then stops taking new flows for other banks until traffic pauses.

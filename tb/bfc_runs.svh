@@ -1,0 +1,930 @@
+// Runs of the bfc_top testbench, one per +test= value
+
+  // Zipf-like draw over a set of flows, with packet trains
+  int unsigned zipf_bound [$];
+  int unsigned zipf_total;
+  int unsigned last_flow;
+
+  task automatic zipf_setup(input int unsigned flows);
+    real weight;
+    real sum;
+    zipf_bound.delete();
+    sum = 0.0;
+    for (int index = 0; index < flows; index++) sum += 1.0 / real'(index + 1);
+    zipf_total = 0;
+    for (int index = 0; index < flows; index++) begin
+      weight = 1.0 / real'(index + 1);
+      zipf_total += int'(weight / sum * 1.0e6) + 1;
+      zipf_bound.push_back(zipf_total);
+    end
+  endtask
+
+  function automatic int unsigned zipf_draw();
+    int unsigned pick;
+    int low;
+    int high;
+    int middle;
+    pick = below(zipf_total);
+    low = 0;
+    high = zipf_bound.size() - 1;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (zipf_bound[middle] > pick) high = middle;
+      else low = middle + 1;
+    end
+    return low;
+  endfunction
+
+  function automatic int unsigned traffic_flow(int unsigned train_percent);
+    if (!chance(train_percent)) last_flow = zipf_draw();
+    return last_flow;
+  endfunction
+
+  // run 1: sustained workload
+  task automatic run_workload();
+    int unsigned flows;
+    int warmup;
+    int window;
+    flows = 2500;
+    warmup = 4000;
+    window = 20000;
+    zipf_setup(flows);
+    ready_mode = READY_RANDOM;
+    ready_percent = 97;
+    for (int step = 0; step < warmup + window; step++) begin
+      if (step == warmup) begin
+        // the window is the records that the driver applies from here on
+        drain_records();
+        window_first = cycle + 1;
+        window_last = cycle + window;
+      end
+      put(traffic_record(flow_key(traffic_flow(30))));
+    end
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    $display("FIGURE records_per_cycle %0.4f", real'(window_merged) / real'(window));
+    for (int bank = 0; bank < 8; bank++) begin
+      if (bank_latency[bank] >= 0 && bank_latency[bank] != RESULT_LATENCY) begin
+        fail($sformatf("latency %0d in bank %0d of table %0d", bank_latency[bank], bank % 4, bank / 4));
+      end
+      require(bank_latency[bank] >= 0, $sformatf("a hit in bank %0d of table %0d", bank % 4, bank / 4));
+    end
+    if (latency_min != latency_max) fail($sformatf("latency ranges from %0d to %0d", latency_min, latency_max));
+    $display("FIGURE latency_cycles %0d", latency_max);
+    ready_mode = READY_HIGH;
+    settle();
+    check_counters(0, "workload");
+    flush_and_check("workload");
+  endtask
+
+  // run 2: back-to-back and new flows
+  task automatic run_flows();
+    key_t key;
+    key_t behind [$];
+    key_t first;
+    key_t second;
+    key_t third;
+    key_t keys [$];
+
+    // one new flow every cycle stays in the insert queue
+    clear_phase();
+    first = fresh_key();
+    for (int index = 0; index < 200; index++) put(traffic_record(first));
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    require(phase_status[STATUS_TRANSIT] >= 150, "same new flow every cycle merges in transit");
+    put_idle(40);
+    for (int index = 0; index < 100; index++) put(traffic_record(first));
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    require(phase_status[STATUS_HIT] >= 50, "the flow hits once inserted");
+
+    // An active flow that cannot leave the insert queue must not hold back
+    // the new flows behind it.
+    clear_phase();
+    key = fresh_key();
+    for (int step = 0; step < 400; step++) begin
+      if (step % 10 == 5) begin
+        behind.push_back(fresh_key());
+        put(traffic_record(behind[behind.size() - 1]));
+      end else if (step % 2 == 0) begin
+        put(traffic_record(key));
+      end else begin
+        put_idle(1);
+      end
+    end
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    if (phase_status[STATUS_UNMERGED_QUEUE] != 0) begin
+      fail($sformatf("insert queue stopped behind an active flow: %0d of %0d new flows with status 6",
+                     phase_status[STATUS_UNMERGED_QUEUE], behind.size()));
+    end
+    put_idle(40);
+    clear_phase();
+    foreach (behind[index]) put(traffic_record(behind[index]));
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    require(phase_status[STATUS_HIT] == longint'(behind.size()), "flows behind an active queue entry inserted");
+
+    // two and three keys alternating
+    clear_phase();
+    second = fresh_key();
+    third = fresh_key();
+    for (int index = 0; index < 200; index++) put(traffic_record(index % 2 ? second : third));
+    put_idle(40);
+    for (int index = 0; index < 200; index++) put(traffic_record(index % 2 ? second : third));
+    for (int index = 0; index < 300; index++) begin
+      case (below(3))
+        0: put(traffic_record(first));
+        1: put(traffic_record(second));
+        default: put(traffic_record(third));
+      endcase
+    end
+
+    // a new flow every cycle
+    for (int index = 0; index < 300; index++) begin
+      keys.push_back(fresh_key());
+      put(traffic_record(keys[index]));
+    end
+    put_idle(50);
+    for (int index = 0; index < 300; index++) put(traffic_record(keys[index]));
+
+    // new flows repeating one to four times in a row, mixed with known ones
+    for (int index = 0; index < 400; index++) begin
+      key_t key;
+      key = chance(50) ? fresh_key() : keys[below(keys.size())];
+      keys.push_back(key);
+      repeat (1 + below(4)) put(traffic_record(key));
+    end
+
+    // one flow at every spacing from 1 to 24 cycles
+    for (int gap = 1; gap <= 24; gap++) begin
+      key_t key;
+      key = fresh_key();
+      for (int index = 0; index < 6; index++) begin
+        put(traffic_record(key));
+        put_idle(gap - 1);
+      end
+    end
+    settle();
+    check_counters(0, "flows");
+    flush_and_check("flows");
+  endtask
+
+  // run 3: cuckoo walks and the hold bound
+  task automatic run_walks();
+    key_t family [$];
+    key_t cluster [$];
+    key_t residents [$];
+    key_t others [$];
+    logic [9:0] bucket_a;
+    logic [9:0] bucket_b;
+
+    // a pair of buckets that ping-pong: every walk reaches eight kicks
+    bucket_a = 10'(random32());
+    bucket_b = 10'(random32());
+    hash_family(bucket_a, bucket_b, 20, family);
+    for (int index = 0; index < 8; index++) begin
+      put(traffic_record(family[index]));
+      put_idle(30);
+    end
+    for (int index = 8; index < 20; index++) begin
+      put(traffic_record(family[index]));
+      put_idle(150);
+    end
+    // every flow of the family again, each once or in a train
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 20; index++) begin
+        repeat (1 + below(3)) put(traffic_record(family[below(20)]));
+        put_idle(below(12));
+      end
+    end
+    settle();
+    check_counters(0, "walks");
+    require(counter_value[10] >= 8, "a walk of eight kicks");
+    require(counter_value[11] >= 1, "a walk export");
+
+    // a small cluster of buckets, far more flows than ways
+    clear_phase();
+    for (int index = 0; index < 48; index++) begin
+      cluster.push_back(key_with_hashes({bucket_a[9:2], 2'(below(2))} ^ 10'h155,
+                                        {bucket_b[9:2], 2'(below(2))} ^ 10'h0AA));
+    end
+    for (int step = 0; step < 2500; step++) begin
+      if (chance(70)) put(traffic_record(cluster[below(cluster.size())]));
+      else put_idle(1);
+    end
+    settle();
+    check_counters(0, "cluster");
+
+    // Hold bound: the residents of a full pair are each active every four
+    // cycles, so any victim is active. New flows behind the walk must still
+    // get in.
+    clear_phase();
+    bucket_a = bucket_a ^ 10'h2C3;
+    bucket_b = bucket_b ^ 10'h1D9;
+    hash_family(bucket_a, bucket_b, 14, residents);
+    for (int index = 0; index < 8; index++) begin
+      put(traffic_record(residents[index]));
+      put_idle(30);
+    end
+    wait_cycles(100);
+    // Each table A resident has a record every six cycles, so one of its
+    // lookups is always in flight, and two idle slots let the walk's SWAP and
+    // the buffer drains in. Only two flows join the full pair, because an
+    // active victim may stay in the insert queue.
+    for (int step = 0; step < 3000; step++) begin
+      if (step % 6 < 4) begin
+        put(traffic_record(residents[step % 6]));
+      end else if (step == 148 || step == 1504) begin
+        put(traffic_record(residents[step < 1000 ? 8 : 9]));
+      end else if (step % 6 == 4 && step / 6 % 4 == 0) begin
+        others.push_back(fresh_key());
+        put(traffic_record(others[others.size() - 1]));
+      end else begin
+        put_idle(1);
+      end
+    end
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    require(phase_status[STATUS_TRANSIT] >= 20, "an active victim merging in transit");
+    if (phase_status[STATUS_UNMERGED_QUEUE] != 0) begin
+      fail($sformatf("insert queue stopped draining behind an active victim: %0d records with status 6",
+                     phase_status[STATUS_UNMERGED_QUEUE]));
+    end
+    clear_phase();
+    foreach (others[index]) put(traffic_record(others[index]));
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    require(phase_status[STATUS_HIT] >= longint'(others.size()) - 2, "new flows behind the walk were inserted");
+    settle();
+    check_counters(0, "hold");
+    require(counter_value[10] >= 1, "kicks behind an active victim");
+    flush_and_check("walks");
+  endtask
+
+  // run 4: full write buffer, full insert queue and saturation
+  task automatic run_limits();
+    key_t hot [$];
+    key_t family [$];
+    key_t saturating [$];
+    key_t key;
+
+    // hot bank pair read every cycle, so its buffer can never drain
+    clear_phase();
+    for (int index = 0; index < 24; index++) begin
+      hot.push_back(key_in_banks(2'd1, 2'd1));
+      put(traffic_record(hot[index]));
+      put_idle(20);
+    end
+    for (int step = 0; step < 600; step++) put(traffic_record(hot[step % 24]));
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    require(phase_status[STATUS_UNMERGED_BUFFER] >= 1, "status 5 with a bank read every cycle");
+    settle();
+    check_counters(0, "buffer");
+
+    // the hot pair hit every other cycle while inserts target it, then
+    // traffic stops and every insert must complete
+    for (int step = 0; step < 1500; step++) begin
+      if (step % 2) put(traffic_record(hot[below(24)]));
+      else if (step % 6 == 0) put(traffic_record(key_in_banks(2'd1, 2'd1)));
+      else put(traffic_record(key_in_banks(2'd2, 2'd0)));
+    end
+    settle();
+    check_counters(0, "busy retries");
+
+    // new flows into a full pair back to back
+    clear_phase();
+    hash_family(10'(random32()), 10'(random32()), 48, family);
+    for (int index = 0; index < 8; index++) begin
+      put(traffic_record(family[index]));
+      put_idle(30);
+    end
+    for (int index = 8; index < 48; index++) put(traffic_record(family[index]));
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    require(phase_status[STATUS_UNMERGED_QUEUE] >= 1, "status 6 with a full insert queue");
+    settle();
+    check_counters(0, "queue");
+
+    // small packet limit: restarts in the table and in transit
+    clear_phase();
+    set_limit(24'd3);
+    for (int index = 0; index < 16; index++) begin
+      saturating.push_back(fresh_key());
+      put(traffic_record(saturating[index]));
+      put_idle(20);
+    end
+    for (int step = 0; step < 400; step++) put(traffic_record(saturating[below(16)]));
+    key = fresh_key();
+    for (int step = 0; step < 20; step++) put(traffic_record(key));
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    require(phase_status[STATUS_RESTART_TABLE] >= 1, "status 3");
+    require(phase_status[STATUS_RESTART_TRANSIT] >= 1, "status 4");
+
+    // the limit reached while the collector holds exp_ready low
+    clear_phase();
+    ready_mode = READY_LOW;
+    for (int step = 0; step < 600; step++) put(traffic_record(saturating[below(16)]));
+    drain_records();
+    wait_cycles(200);
+    require(phase_status[STATUS_UNMERGED_LIMIT] >= 1, "status 7 with exp_ready low");
+    ready_mode = READY_HIGH;
+    settle();
+    check_counters(0, "saturation");
+
+    // limit 0 restarts every later record
+    clear_phase();
+    set_limit(24'd0);
+    for (int step = 0; step < 200; step++) put(traffic_record(saturating[below(4)]));
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    require(phase_status[STATUS_HIT] + phase_status[STATUS_TRANSIT] == 0, "no merge under limit 0");
+    set_limit(LIMIT_RESET);
+    settle();
+    check_counters(0, "limit 0");
+    flush_and_check("limits");
+  endtask
+
+  // run 5: export backpressure and drops
+  task automatic run_backpressure();
+    zipf_setup(600);
+    set_limit(24'd12);
+    for (int phase = 0; phase < 4; phase++) begin
+      case (phase)
+        0: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 50;
+        end
+        1: begin
+          ready_mode = READY_BURSTS;
+          ready_percent = 2;
+        end
+        2: begin
+          ready_mode = READY_LOW;
+        end
+        default: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 10;
+        end
+      endcase
+      for (int step = 0; step < 2500; step++) begin
+        if (chance(85)) put(traffic_record(flow_key(traffic_flow(40))));
+        else put_idle(1);
+      end
+      settle();
+      check_counters(0, $sformatf("backpressure %0d", phase));
+    end
+    require(counter_value[14] > 0, "drops counted in EXPORT_DROPS");
+    ready_mode = READY_BURSTS;
+    ready_percent = 3;
+    flush_and_check("backpressure");
+  endtask
+
+  // run 6: flush
+  task automatic run_flush();
+    key_t tcp [$];
+    key_t family [$];
+    longint requested;
+    logic [31:0] value;
+
+    // TCP flows whose flags change, read back by the flush
+    for (int index = 0; index < 400; index++) begin
+      key_t key;
+      key = fresh_key();
+      key.protocol = 8'd6;
+      tcp.push_back(key);
+    end
+    foreach (tcp[index]) put(make_record(tcp[index], 16'd74, 8'h02));
+    for (int step = 0; step < 2000; step++) begin
+      put(make_record(tcp[below(400)], packet_length(), chance(50) ? 8'h10 : 8'h18));
+    end
+    foreach (tcp[index]) if (index % 2) put(make_record(tcp[index], 16'd66, 8'h11));
+    settle();
+    check_counters(0, "tcp");
+    flush_and_check("flush idle");
+
+    // flush with the collector holding exp_ready low, so evictions meet a full FIFO
+    foreach (tcp[index]) put(make_record(tcp[index], packet_length(), 8'h10));
+    settle();
+    ready_mode = READY_LOW;
+    ring_write(REG_CONTROL, 32'd1);
+    wait_cycles(3000);
+    ready_mode = READY_BURSTS;
+    ready_percent = 5;
+    wait_flush_end("flush with exp_ready low");
+    ready_mode = READY_HIGH;
+    settle();
+    model.check_empty(cycle);
+    check_counters(1, "flush with exp_ready low");
+
+    // flush while traffic, inserts and walks are live
+    hash_family(10'(random32()), 10'(random32()), 30, family);
+    for (int index = 0; index < 8; index++) begin
+      put(traffic_record(family[index]));
+      put_idle(30);
+    end
+    zipf_setup(1500);
+    for (int step = 0; step < 3000; step++) put(traffic_record(flow_key(traffic_flow(20))));
+    drain_records();
+    // New flows into the full pair just before and while the flush starts,
+    // so walks are live when it does.
+    for (int index = 8; index < 16; index++) begin
+      put(traffic_record(family[index]));
+      put_idle(6);
+    end
+    drain_records();
+    requested = cycle;
+    fork
+      flush("flush live");
+      begin
+        for (int step = 0; step < 4000; step++) begin
+          if (step < 200 && step % 12 == 0) put(traffic_record(family[16 + step / 12 % 14]));
+          else if (step % 40 == 0) put(traffic_record(family[8 + below(22)]));
+          else if (chance(10)) put(traffic_record(fresh_key()));
+          else put(traffic_record(flow_key(traffic_flow(20))));
+        end
+      end
+    join
+    // nothing held from before the request may survive the flush
+    settle();
+    void'(model.held_since_before(requested, 1));
+    flush_and_check("flush after live");
+    require(counter_value[10] >= 8, "walks live around the flush");
+
+    // flush requested while the core is in reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(12);
+    ring_write(REG_CONTROL, 32'd1);
+    ring_read(REG_CONTROL, value);
+    if (value !== 32'd1) fail($sformatf("CONTROL reads %08h with a flush pending in reset", value));
+    ring_read(REG_STATUS, value);
+    if (value[1] !== 1'b1) fail($sformatf("STATUS reads %08h while the core is in reset", value));
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+    clear_phase();
+    for (int step = 0; step < 1500; step++) put(traffic_record(fresh_key()));
+    drain_records();
+    do begin
+      ring_read(REG_CONTROL, value);
+    end while (value[0] === 1'b1);
+    settle();
+    check_counters(0, "flush after reset");
+    require(counter_value[7] > 0, "a flush pending in reset runs after it");
+    flush_and_check("flush end");
+  endtask
+
+  // run 7: the register ring
+  task automatic run_ring();
+    logic [7:0] frame [7];
+    logic [7:0] reply [7];
+    logic [31:0] value;
+    logic [7:0] address;
+
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_CONTROL, 32'd0, "CONTROL");
+    expect_register(REG_STATUS, 32'd0, "STATUS");
+    expect_register(REG_PKT_LIMIT, 32'h00FF_FFFF, "PKT_LIMIT");
+    for (int index = 0; index < 16; index++) expect_register(REG_RECORDS + 8'(index), 32'd0, "counter");
+
+    // unknown addresses read 0 and take no write
+    for (int index = 0; index < 24; index++) begin
+      address = index < 12 ? 8'h04 + 8'(index) : 8'(8'h20 + random32() % 8'hE0);
+      ring_write(address, random32());
+      expect_register(address, 32'd0, "unknown");
+    end
+    expect_register(REG_PKT_LIMIT, 32'h00FF_FFFF, "PKT_LIMIT after unknown writes");
+
+    // read-only registers take no write, unnamed bits read 0
+    ring_write(REG_ID, 32'h0BAD_F00D);
+    ring_write(REG_STATUS, 32'hFFFF_FFFF);
+    ring_write(REG_RECORDS, 32'h0000_1234);
+    ring_write(REG_EXPORTS, 32'h0000_0042);
+    expect_register(REG_ID, ID_VALUE, "ID after write");
+    expect_register(REG_STATUS, 32'd0, "STATUS after write");
+    expect_register(REG_RECORDS, 32'd0, "RECORDS after write");
+    expect_register(REG_EXPORTS, 32'd0, "EXPORTS after write");
+    ring_write(REG_PKT_LIMIT, 32'h1234_5678);
+    expect_register(REG_PKT_LIMIT, 32'h0034_5678, "PKT_LIMIT bits 23:0");
+    ring_write(REG_PKT_LIMIT, 32'hFFFF_FFFF);
+    expect_register(REG_PKT_LIMIT, 32'h00FF_FFFF, "PKT_LIMIT all ones");
+    ring_write(REG_CONTROL, 32'hFFFF_FFFE);
+    expect_register(REG_CONTROL, 32'd0, "CONTROL bit 0 clear");
+
+    // hop counts other than 0 are forwarded, not served
+    for (int index = 0; index < 12; index++) begin
+      frame[0] = index < 4 ? 8'(index + 1) : 8'(random32() | 32'h1);
+      frame[1] = {1'(random32()), 6'(random32()), 1'b1};
+      frame[2] = REG_PKT_LIMIT;
+      for (int position = 3; position < 7; position++) frame[position] = 8'(random32());
+      ring_transfer(frame, 7, reply);
+      frame[1][0] = 1'b0;
+      ring_transfer(frame, 7, reply);
+    end
+    expect_register(REG_PKT_LIMIT, 32'h00FF_FFFF, "PKT_LIMIT after forwarded writes");
+
+    // frames cut short are not served, the next valid byte starts a frame
+    for (int length = 1; length < 7; length++) begin
+      frame[0] = 8'd0;
+      frame[1] = command_bits(1'b1);
+      frame[2] = REG_PKT_LIMIT;
+      frame[3] = 8'h05;
+      frame[4] = 8'h00;
+      frame[5] = 8'h00;
+      frame[6] = 8'h00;
+      ring_transfer(frame, length, reply);
+      expect_register(REG_PKT_LIMIT, 32'h00FF_FFFF, $sformatf("PKT_LIMIT after a frame cut at %0d bytes", length));
+    end
+
+    // back-to-back frames and random streams, checked byte by byte
+    while (ring_busy) @(negedge ring_clk);
+    ring_busy = 1;
+    for (int index = 0; index < 5 * 7; index++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      case (index % 7)
+        0: ring_in_data = 8'(index / 7 % 2);
+        1: ring_in_data = 8'h00;
+        2: ring_in_data = index / 7 % 2 ? REG_ID : 8'h30;
+        default: ring_in_data = 8'(random32());
+      endcase
+    end
+    for (int index = 0; index < 3000; index++) begin
+      @(negedge ring_clk);
+      ring_in_valid = chance(80);
+      ring_in_data = chance(30) ? 8'd0 : 8'(random32());
+      // keep the stream from writing settings
+      if (ring_in_valid && mirror_previous && mirror_position == 0 && ring_in_data[0]) ring_in_data[0] = 1'b0;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    wait_ring(4);
+    ring_busy = 0;
+    expect_register(REG_PKT_LIMIT, 32'h00FF_FFFF, "PKT_LIMIT after random stream");
+    expect_register(REG_ID, ID_VALUE, "ID after random stream");
+    require(frames_cut > 20 && frames_forwarded > 20 && frames_served > 50, "served, forwarded and cut frames");
+
+    // counters over the ring after some traffic
+    zipf_setup(200);
+    for (int step = 0; step < 2000; step++) put(traffic_record(flow_key(traffic_flow(30))));
+    settle();
+    check_counters(0, "ring");
+    flush_and_check("ring");
+  endtask
+
+  // limit probe: a fresh flow with a few records back to back, judged by the
+  // model against the limit in force
+  task automatic probe_limit(input int records);
+    key_t key;
+    key = fresh_key();
+    for (int index = 0; index < records; index++) put(traffic_record(key));
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+  endtask
+
+  // run 8: resets
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [7:0] frame [7];
+    logic [7:0] reply [7];
+    zipf_setup(300);
+
+    // rst_n alone in mid traffic, records every cycle through it
+    set_limit(24'd5);
+    fork
+      for (int step = 0; step < 1500; step++) put(traffic_record(flow_key(traffic_flow(30))));
+      begin
+        wait_cycles(500);
+        core_reset_pulse();
+      end
+      begin
+        wait_cycles(520);
+        ring_read(REG_STATUS, value);
+        if (value[1] !== 1'b1) fail($sformatf("STATUS reads %08h while the core is in reset", value));
+      end
+    join
+    settle();
+    check_counters(0, "core reset");
+    probe_limit(8);
+
+    // ring_rst_n alone in mid traffic; the core then uses the reset limit
+    fork
+      for (int step = 0; step < 1500; step++) put(traffic_record(flow_key(traffic_flow(30))));
+      begin
+        wait_cycles(500);
+        ring_reset_pulse();
+        wait_ring_ready();
+        ring_read(REG_ID, value);
+        if (value !== ID_VALUE) fail("first frame after the ring reset not served");
+        expect_register(REG_PKT_LIMIT, 32'h00FF_FFFF, "PKT_LIMIT after the ring reset");
+      end
+    join
+    wait_limit_window();
+    probe_limit(8);
+    settle();
+    check_counters(0, "ring reset");
+
+    // both together and in either order
+    for (int order = 0; order < 3; order++) begin
+      set_limit(24'd4);
+      fork
+        for (int step = 0; step < 800; step++) put(traffic_record(flow_key(traffic_flow(30))));
+        begin
+          wait_cycles(300);
+          case (order)
+            0: fork
+                 core_reset_pulse();
+                 ring_reset_pulse();
+               join
+            1: fork
+                 core_reset_pulse();
+                 begin
+                   wait_cycles(30);
+                   ring_reset_pulse();
+                 end
+               join
+            default: fork
+                 ring_reset_pulse();
+                 begin
+                   wait_cycles(30);
+                   core_reset_pulse();
+                 end
+               join
+          endcase
+        end
+      join
+      wait_limit_window();
+      probe_limit(8);
+      settle();
+      check_counters(0, $sformatf("both resets %0d", order));
+    end
+
+    // an access in the first cycle after each reset ends
+    fork
+      core_reset_pulse();
+      begin
+        // records every cycle from before the end of the reset on
+        wait_cycles(50);
+        for (int step = 0; step < 60; step++) put(traffic_record(fresh_key()));
+      end
+    join
+    drain_records();
+    ring_reset_pulse();
+    // ring_transfer drives at the second falling edge from here, so byte 0
+    // is sampled at the third rising edge with ring_rst_n high
+    @(negedge ring_clk);
+    ring_read(REG_ID, value);
+    if (value !== ID_VALUE) fail("read in the first ring cycle after reset not served");
+
+    // ring reset in each cycle of a frame: the write is dropped
+    for (int offset = 0; offset < 8; offset++) begin
+      frame[0] = 8'd0;
+      frame[1] = 8'h01;
+      frame[2] = REG_PKT_LIMIT;
+      frame[3] = 8'd7;
+      frame[4] = 8'd0;
+      frame[5] = 8'd0;
+      frame[6] = 8'd0;
+      fork
+        ring_transfer(frame, 7, reply);
+        begin
+          repeat (offset + 1) @(negedge ring_clk);
+          ring_reset_pulse();
+        end
+      join
+      wait_ring_ready();
+      expect_register(REG_PKT_LIMIT, 32'h00FF_FFFF, $sformatf("PKT_LIMIT after a ring reset at frame byte %0d", offset));
+    end
+    wait_limit_window();
+    probe_limit(9);
+
+    // core reset in each cycle of a frame: the ring serves it and the core takes the value
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        ring_write(REG_PKT_LIMIT, 32'd2 + 32'(offset % 3));
+        begin
+          repeat (offset + 1) @(negedge ring_clk);
+          core_reset_pulse();
+        end
+      join
+      wait_core_ready();
+      wait_limit_window();
+      expect_register(REG_PKT_LIMIT, 32'd2 + 32'(offset % 3), "PKT_LIMIT written during a core reset");
+      probe_limit(6);
+    end
+
+    // a reset in each cycle of the settings handshake and around the core's reset edges
+    for (int offset = -6; offset < 40; offset += (offset < 12 ? 1 : 7)) begin
+      logic [31:0] limit;
+      limit = 32'd2 + 32'(offset & 3);
+      fork
+        begin
+          if (offset < 0) repeat (-offset) @(negedge ring_clk);
+          ring_write(REG_PKT_LIMIT, limit);
+        end
+        begin
+          if (offset > 0) repeat (offset) @(negedge ring_clk);
+          if (offset % 2) core_reset_pulse();
+          else begin
+            @(negedge clk);
+            rst_n = 1'b0;
+            wait_cycles(64);
+            // the write lands around the rising edge
+            fork
+              ring_write(REG_PKT_LIMIT, limit + 32'd1);
+              begin
+                repeat (3 + (offset & 7)) @(negedge ring_clk);
+                @(negedge clk);
+                rst_n = 1'b1;
+              end
+            join
+            limit = limit + 32'd1;
+          end
+        end
+      join
+      wait_core_ready();
+      wait_limit_window();
+      expect_register(REG_PKT_LIMIT, limit, $sformatf("PKT_LIMIT around a core reset at %0d", offset));
+      probe_limit(6);
+    end
+    for (int offset = 0; offset < 20; offset += (offset < 10 ? 1 : 3)) begin
+      fork
+        ring_write(REG_PKT_LIMIT, 32'd3);
+        begin
+          repeat (7 + offset) @(negedge ring_clk);
+          ring_reset_pulse();
+        end
+      join
+      wait_ring_ready();
+      wait_limit_window();
+      expect_register(REG_PKT_LIMIT, 32'h00FF_FFFF, $sformatf("PKT_LIMIT after a ring reset %0d cycles behind a write", offset));
+      probe_limit(6);
+    end
+    settle();
+    check_counters(0, "resets");
+    flush_and_check("resets");
+  endtask
+
+  // run 9: directed cases of the plan review
+  task automatic run_review();
+    key_t family [$];
+    key_t bank_flows [$];
+    key_t others [$];
+    key_t key;
+    key_t neighbour;
+    logic [9:0] hash;
+
+    // lookups 1 to 12 cycles behind an INSERT of the same bucket
+    for (int gap = 1; gap <= 12; gap++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        key = fresh_key();
+        hash = hash_a(key);
+        neighbour = key_with_hashes(hash, hash_b(fresh_key()));
+        put(traffic_record(neighbour));
+        put_idle(30);
+        put(traffic_record(key));
+        put_idle(gap - 1);
+        put(traffic_record(variant ? neighbour : key));
+        put(traffic_record(key));
+        put_idle(gap);
+        put(traffic_record(key));
+        put(traffic_record(neighbour));
+        put_idle(30);
+      end
+    end
+
+    // lookups of the residents behind a SWAP; their victim is any of them
+    hash_family(10'(random32()), 10'(random32()), 24, family);
+    for (int index = 0; index < 8; index++) begin
+      put(traffic_record(family[index]));
+      put_idle(30);
+    end
+    for (int index = 8; index < 24; index++) begin
+      put(traffic_record(family[index]));
+      for (int gap = 0; gap < 40; gap++) begin
+        if (chance(40)) put(traffic_record(family[below(index + 1)]));
+        else put_idle(1);
+      end
+      put_idle(100);
+    end
+    settle();
+    check_counters(0, "swap races");
+
+    // reads around buffer drains: one bank pair, random gaps
+    for (int index = 0; index < 6; index++) bank_flows.push_back(key_in_banks(2'd2, 2'd3));
+    foreach (bank_flows[index]) begin
+      put(traffic_record(bank_flows[index]));
+      put_idle(20);
+    end
+    for (int step = 0; step < 3000; step++) begin
+      case (below(4))
+        0: put_idle(1);
+        1: put(traffic_record(key_in_banks(2'd0, 2'd0)));
+        default: put(traffic_record(bank_flows[below(6)]));
+      endcase
+    end
+    settle();
+    check_counters(0, "drains");
+
+    // a hot bank with a full buffer while inserts and a walk target it;
+    // then traffic stops and every insert must complete
+    family.delete();
+    hash_family({2'd1, 8'(random32())}, {2'd1, 8'(random32())}, 16, family);
+    for (int index = 0; index < 24; index++) bank_flows.push_back(key_in_banks(2'd1, 2'd1));
+    foreach (bank_flows[index]) begin
+      if (index >= 6) put(traffic_record(bank_flows[index]));
+      put_idle(10);
+    end
+    for (int index = 0; index < 8; index++) begin
+      put(traffic_record(family[index]));
+      put_idle(30);
+    end
+    clear_phase();
+    for (int step = 0; step < 3000; step++) begin
+      if (step % 50 == 25 && step / 50 < 8) put(traffic_record(family[8 + step / 50]));
+      else if (step % 10 == 5) put(traffic_record(key_in_banks(2'd1, 2'd1)));
+      else put(traffic_record(bank_flows[6 + below(18)]));
+    end
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    require(phase_status[STATUS_UNMERGED_BUFFER] >= 1, "full buffer in the hot bank");
+    settle();
+    check_counters(0, "hot bank");
+
+    // traffic to one bank every other cycle plus inserts to it, then nothing
+    for (int step = 0; step < 2000; step++) begin
+      if (step % 2) put(traffic_record(bank_flows[6 + below(18)]));
+      else if (step % 8 == 0) put(traffic_record(key_in_banks(2'd1, 2'd1)));
+      else put(traffic_record(key_in_banks(2'd3, 2'd0)));
+    end
+    settle();
+    check_counters(0, "busy retries");
+
+    // a flow held in the insert queue for more records than the limit
+    clear_phase();
+    set_limit(24'd3);
+    key = fresh_key();
+    for (int index = 0; index < 40; index++) put(traffic_record(key));
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    require(phase_status[STATUS_RESTART_TRANSIT] >= 5, "transit copy restarts at the limit");
+    set_limit(LIMIT_RESET);
+    settle();
+    check_counters(0, "transit limit");
+    flush_and_check("review");
+  endtask
+
+  // run 10: random mix of everything
+  task automatic run_random();
+    key_t family [$];
+    zipf_setup(800);
+    hash_family(10'(random32()), 10'(random32()), 24, family);
+    for (int round = 0; round < 6; round++) begin
+      ready_mode = below(4);
+      ready_percent = ready_mode == READY_BURSTS ? 2 + below(4) : 30 + below(70);
+      fork
+        begin
+          for (int step = 0; step < 2000; step++) begin
+            case (below(10))
+              0: put_idle(1 + below(4));
+              1: put(traffic_record(family[below(24)]));
+              2: put(traffic_record(fresh_key()));
+              default: put(traffic_record(flow_key(traffic_flow(40))));
+            endcase
+          end
+        end
+        begin
+          wait_cycles(below(1000));
+          case (below(4))
+            0: ring_write(REG_PKT_LIMIT, 32'(1 + below(20)));
+            1: ring_write(REG_PKT_LIMIT, 32'h00FF_FFFF);
+            2: ring_write(REG_CONTROL, 32'd1);
+            default: ;
+          endcase
+        end
+      join
+      settle();
+      check_counters(0, $sformatf("random %0d", round));
+    end
+    flush_and_check("random");
+  endtask
+
+  task automatic run_selected();
+    case (test_name)
+      "workload": run_workload();
+      "flows": run_flows();
+      "walks": run_walks();
+      "limits": run_limits();
+      "backpressure": run_backpressure();
+      "flush": run_flush();
+      "ring": run_ring();
+      "resets": run_resets();
+      "review": run_review();
+      "random": run_random();
+      default: fail({"unknown run ", test_name});
+    endcase
+  endtask
