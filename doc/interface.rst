@@ -176,7 +176,8 @@ of these rules that applies.
    record (status restart in table); otherwise the record is exported alone
    and the entry is unchanged (status unmerged, limit).
 3. The key is in a bucket but the bank has no slot: the record is exported
-   alone (status unmerged, buffer).
+   alone (status unmerged, buffer). A flow in the transit set never gets this
+   status.
 4. The key is in the transit set: the record is merged into the transit
    copy (status transit), or restarts it as in rule 2 (status restart in
    transit or unmerged, limit). The packet limit applies to transit copies
@@ -197,8 +198,10 @@ it into one bucket and carries the displaced entry (the victim) to the
 victim's other bucket, for at most eight kicks. The walk's carried entry is
 exported after the eighth kick, or when it could not be issued for 16
 cycles because the same flow kept arriving, unless the insert queue has a
-free slot for it. Which way a walk displaces is the design's choice; the
-bench never depends on it.
+free slot for it. Which way a walk displaces, and in which order queued flows are inserted,
+is the design's choice. A queued flow whose banks are busy in every cycle can
+wait, and hold back the queue, for as long as that traffic lasts, so under
+such traffic new flows can meet a full queue.
 
 The packet limit is the ``PKT_LIMIT`` register. An entry restarts when its
 packet count before the merge is at or above it. Because a count is at most
@@ -311,12 +314,14 @@ are ignored. Counters are 32 bits wide and wrap. Their reset value is that of
 the core's reset, and a ring reset alone does not clear them. They count in the core and
 are copied to the ring side continuously. A counter read returns the value
 that the core's counter held at some time in the previous microsecond, and
-the exact value once the core has had no event for a microsecond.
+the exact value once the core's counter has not changed for a microsecond.
 
 The ring side holds the master copy of ``PKT_LIMIT`` and ``CONTROL``. The
 core applies a new ``PKT_LIMIT`` within 32 ``ring_clk`` cycles after the
-frame's last byte. Records in between are merged under either value. The
-core takes the full set of settings again whenever either reset ends, so
+frame's last byte. Records in between are merged under either value. From
+the end of ``rst_n`` until the settings arrive, the core uses a limit of
+0x00FFFFFF. The core takes the full set of settings again whenever either
+reset ends, so
 its limit always equals the register that a read returns, once 32
 ``ring_clk`` cycles have passed since the last write or reset.
 
@@ -324,8 +329,11 @@ Flush
 -----
 
 Writing 1 to ``FLUSH`` starts a flush within 32 ``ring_clk`` cycles, or once
-the core leaves reset if ``rst_n`` is low. Writing 1 while a flush runs has no
-further effect. A flush first stops issuing INSERT and SWAP, exports the
+the core leaves reset if ``rst_n`` is low. ``FLUSH`` and ``STATUS`` bit 0 read
+1 from the write until the flush has ended. Writing 1 while a flush runs, or
+writing 0 at any time, has no further effect. Around the start and the end of
+a flush a record of a new flow may be counted in either ``UNMERGED_QUEUE`` or
+``UNMERGED_FLUSH``. A flush first stops issuing INSERT and SWAP, exports the
 transit set and waits until every operation in flight has answered. It then
 evicts every way of every bank and exports what it finds. While it runs, no
 new flow is inserted (its records take status 6) and a victim that a SWAP
@@ -360,12 +368,12 @@ Reset            Effect alone                                Minimum low time
                  already running in the core completes.
 ================ =========================================== =================
 
-A reset takes hold within five rising edges of its own clock after its pin
+A reset takes hold within eight rising edges of its own clock after its pin
 falls. A record sampled at or after the first rising edge at which ``rst_n``
 is low gets no result. Results of earlier records, and a transfer on
-``exp_``, may still appear in the first five cycles after the fall, and none
+``exp_``, may still appear in the first eight cycles after the fall, and none
 appear after that until the reset ends. In the same way ``ring_out_valid``
-falls within five ``ring_clk`` edges of ``ring_rst_n`` falling.
+falls within eight ``ring_clk`` edges of ``ring_rst_n`` falling.
 
 A reset ends three rising edges of its own clock after its pin goes high:
 with ``rst_n`` high at edges *k*, *k* + 1 and *k* + 2, a record sampled at

@@ -21,23 +21,34 @@ name = "fakeram_256x128"
 # partition budgets, as the bank SDC sets them (shares of the 740.7 ps period)
 [[timing.port]]
 name = ["req_*", "rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_pct = [2.1, 45.0]
 
 [[timing.port]]
 name = ["rsp_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = ["ft_req_in*", "ft_rsp_in*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_pct = [0.0, 35.0]
 
 [[timing.port]]
 name = ["ft_req_out*", "ft_rsp_out*"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_pct = [0.0, 35.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [2.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
 
 [[inserted]]
 hold = { scan_en = 0 }
