@@ -1,0 +1,13 @@
+# Early sign-off of each level's placed layout: constraints and taps, before routing.
+
+BUILD ?= build
+SIGNOFF ?= signoff
+EARLY_CORES ?= 4
+
+.PHONY: early-bank early-top
+
+early-bank: $(BUILD)/bank/place.def
+	$(SIGNOFF) run signoff/bfc_bank.toml -j $(EARLY_CORES) --early $< --out $(BUILD)/signoff-early/bfc_bank
+
+early-top: $(BUILD)/top/place.def
+	$(SIGNOFF) run signoff/bfc_top.toml -j $(EARLY_CORES) --early $< --out $(BUILD)/signoff-early/bfc_top
