@@ -21,7 +21,7 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "bfc_bank"
-lef = "build/bank/bfc_bank.lef"
+lef = "build/bank/views/bfc_bank.lef"
 gds = "build/bank/final.gds"
 lib = { slow = "build/bank/views/bfc_bank_SS.lib", typical = "build/bank/views/bfc_bank_TT.lib", fast = "build/bank/views/bfc_bank_FF.lib" }
 

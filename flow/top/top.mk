@@ -2,8 +2,8 @@
 # after content_stamp and the bank placement rules.
 
 TOP_LAYOUT := $(BUILD)/top
-TOP_BANK_LEF ?= $(BANK_LAYOUT)/bfc_bank.lef
-TOP_BANK_LIB ?= $(BANK_LAYOUT)/bfc_bank_slow.lib
+TOP_BANK_LEF ?= $(BANK_LAYOUT)/views/bfc_bank.lef
+TOP_BANK_LIB ?= $(BANK_LAYOUT)/views/bfc_bank_SS.lib
 TOP_COMMON := flow/common.tcl flow/top/views.tcl constraints/bfc_top.sdc /opt/signoff/sdc.tcl $(TOP_BANK_LIB)
 top_layout = BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) $(call layout,$(1),$(2))
 
