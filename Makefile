@@ -102,8 +102,8 @@ function-top:
 	$(SIGNOFF) run signoff/bfc_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff-function/bfc_top
 
 # continuous integration: each step's target, run in this order by scripts/ci_steps.sh
-CI_STEPS := lock function-bank function-top place-bank check-floorplan-bank early-bank equiv-bank \
-  place-top check-floorplan-top early-top equiv-top
+CI_STEPS := lock function-bank function-top place-bank check-floorplan-bank early-bank route-bank views-bank \
+  equiv-bank place-top check-floorplan-top early-top equiv-top
 
 ci-steps:
 	@echo $(CI_STEPS)
