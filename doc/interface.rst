@@ -368,6 +368,9 @@ Reset            Effect alone                                Minimum low time
                  already running in the core completes.
 ================ =========================================== =================
 
+Both conditions of a minimum low time must hold, for example 64 ``clk``
+cycles and at least 24 ns for ``rst_n``.
+
 A reset takes hold within eight rising edges of its own clock after its pin
 falls. A record sampled at or after the first rising edge at which ``rst_n``
 is low gets no result. Results of earlier records, and a transfer on

@@ -1,0 +1,181 @@
+Project checks
+==============
+
+Sign-off judges timing, layout, power and the testbench, but a few of the
+specification's targets and two simulations are left to the project. We run
+them with ``make scan-shift-bank``, ``make scan-shift-top``, ``make four-state``
+and ``make check-targets`` (all four with ``make project-checks``). Each one
+reads what the flow has already built and rebuilds nothing. Each prints its
+figures and exits non-zero on any miss, and a missing input is a failure, never
+a pass. The recipes are in ``scripts/checks.mk``, and the simulator command
+they use is in ``tools/checks.mk``. Work files go to ``build/checks/``.
+
+Scan shift
+----------
+
+The scan shift simulation runs a stitched netlist in shift mode
+(``scan_en`` = 1) with a 10 ns clock, through every chain at once. The
+testbench (``tests/scan/scan_shift_tb.sv``) first shifts zeros through every
+chain, then a pseudo-random pattern whose first bit is a one. The cycle at
+which that one reaches ``scan_out`` is the measured length, and the rest of
+the pattern must follow it exactly. Functional inputs are left unconnected,
+so they are unknown throughout, because shift must not depend on them.
+
+Before the simulation, ``scripts/scan_shift.py prepare`` reads the chain list
+that the stitch writes (chain, position, instance) and checks it against the
+netlist. Every listed instance must be a scan flop of the netlist, none may be
+listed twice, positions must run from 0 without gaps, and the number of scan
+flops in the netlist must equal the number listed. The expected length of a
+chain is its number of flops. Its expected polarity follows from the number of
+inverting flops on it. The kit's ``SDFHx*`` has only a QN output, so every flop
+inverts, and a chain of even length comes out unchanged.
+
+The cell models are written at run time by ``scripts/cell_models.py`` from the
+kit's slow-corner Liberty (LVT and SLVT), for exactly the cells that the
+netlist uses. Combinational cells come from their ``function``, flops from
+their ``ff`` group, and the clock gate from its gating type. Fill and tap cells
+become empty modules. The SRAM model is ``tb/models/fakeram_256x128.sv``.
+
+A chain passes when its measured length equals the listed length, its
+polarity is the expected one, no sample after the first *length* cycles is
+unknown, and no bit of the pattern is wrong.
+
+==================== =================================================
+Level                Inputs
+==================== =================================================
+``bfc_bank``         ``build/bank/final.v``, ``build/bank/stitch_chains.txt``
+``bfc_top``          ``build/top/final.v`` with ``build/bank/final.v``,
+                     ``build/top/stitch_chains.txt``
+==================== =================================================
+
+The top's list must name every flop of its 17 chains, the bank flops on each
+core chain included, with ``/`` between the bank instance and the flop. The
+ring chain (bit 16) is clocked by ``ring_clk``, which the testbench drives
+with the same 10 ns clock as ``clk``.
+
+The check does not cover capture, the scan enable tree's timing, or hold on
+the chains. Those are timing questions for sign-off's shift mode.
+
+Four-state reset
+----------------
+
+The four-state simulation runs the RTL of ``bfc_top`` with every register
+unknown at time 0 (``tests/four_state/four_state_tb.sv``). Both resets are
+held low from time 0 for exactly their minimum lengths from the interface
+specification, section Resets: ``rst_n`` for 64 ``clk`` cycles (longer than
+its 6 ``ring_clk`` cycles) and ``ring_rst_n`` for 16 ``ring_clk`` cycles
+(longer than its 64 ``clk`` cycles). Every input is at a defined value the
+whole time. Three edges after each pin rises the reset has ended, and from
+then on a monitor samples its signals at every rising edge of its clock:
+
+* ``res_valid`` and ``exp_valid`` on ``clk``, ``ring_out_valid`` on ``ring_clk``,
+* ``rsp_valid`` of each of the eight ``bfc_bank`` instances,
+* ``ce_in`` and ``we_in`` of each of the 64 ``fakeram_256x128`` instances.
+
+The bank and SRAM monitors are bound into every instance of the module, and
+each one registers itself, so the run fails unless all 74 monitors exist and
+each saw at least one edge. After 600 idle cycles, 2,400 records of 96 flows
+arrive one per cycle, with ``exp_ready`` high, and three ring frames (a read
+of ``ID``, a write of ``PKT_LIMIT`` with its reset value, and its read-back)
+pass on the ring. The run also fails unless the start was unknown, every
+record gave a result and all 21 ring bytes came back. Any unknown sample is
+printed with the monitor's instance path and time, which names the control
+output that an unreset register reaches.
+
+This is not the sign-off testbench. It checks only that the named controls
+are known, not their values, and it leaves data buses unchecked. Note that
+RTL simulation takes the else branch of an ``if`` whose condition is unknown,
+so an unknown that reaches a control only through such a condition can be
+missed here. In the failing run below, the unknown ``rsp_valid`` of every bank
+still let every record through to a known ``res_valid``.
+
+Targets
+-------
+
+``scripts/check_targets.py`` checks the targets that sign-off does not
+measure, one line each with its figure and PASS, FAIL or MISSING.
+
+=================================== ================================== ============
+Target                              Read from                          Bound
+=================================== ================================== ============
+SLVT share, each level synthesized  ``build/synth/LEVEL/vt.txt``       at most 35%
+SLVT share, each level placed       ``build/bank/final.def`` or        at most 35%
+                                    ``place.def``, ``build/top/`` the
+                                    same
+Top outline, west-east to           the top's DEF ``DIEAREA``          2.1 to 2.3
+south-north
+Bank utilization at the floorplan   synthesized bank netlist, its      60% to 64%
+                                    cells' LEF areas over the core of
+                                    ``build/bank/place.def``
+Record-to-result latency            ``FIGURE latency_cycles`` in       one value,
+                                    ``build/tb/workload.log``          at most 16
+SRAM power in the bank's power run  sign-off's                         3 mW each,
+                                    ``build/signoff/bfc_bank/power/``  8 SRAMs
+                                    ``instances.tsv``
+=================================== ================================== ============
+
+The placed SLVT share leaves out fill, tap and decap cells, the SRAMs and the
+bank partitions at the top. The utilization target is the one that the
+floorplan starts from, so it is taken from the netlist that enters the
+floorplan. The figure after placement is printed as well, but it is not
+judged, because repair adds cells there. The latency figure counts only when
+the workload run ended with ``BENCH PASS``, because that run fails on any bank
+whose latency differs from the others. The SRAM power is the timer's figure
+for each macro on the workload, before any power that a configuration adds
+for a macro.
+
+Results
+-------
+
+These are the runs on the databases built so far (bank back end through
+final, top through placement, no sign-off power run yet).
+
+====================== =====================================================
+Check                  Result
+====================== =====================================================
+``scan-shift-bank``    PASS: chains 0 and 1 each 3,132 flops, measured
+                       3,132, unchanged, no unknown or wrong bit; 6,264 scan
+                       flops in ``final.v``, all on the chains
+``scan-shift-top``     FAIL: ``build/top/final.v`` is missing (the top is
+                       not stitched yet)
+``four-state``         PASS: 74 monitors, 265,875 edges checked, none
+                       unknown; 2,400 results, 21 ring bytes
+``check-targets``      FAIL: 7 PASS and 1 MISSING (no sign-off power run)
+====================== =====================================================
+
+=================================== ===============================
+Target                              Figure
+=================================== ===============================
+SLVT share, bfc_bank synthesized    3.5% (892 of 25,608)
+SLVT share, bfc_top synthesized     6.7% (2,963 of 44,079)
+SLVT share, bfc_bank ``final.def``  9.5% (3,804 of 39,974)
+SLVT share, bfc_top ``place.def``   13.0% (8,491 of 65,234)
+Top outline                         2.202 (720.0 x 327.0 um)
+Bank utilization at the floorplan   63.0% (15,383 of 24,406 um2)
+Bank utilization after placement    68.2% (not judged)
+Record-to-result latency            13 cycles, bench passed
+SRAM power                          MISSING
+=================================== ===============================
+
+The bank's scan shift run was repeated by hand in Icarus Verilog with the
+same testbench, models and netlist, and gave the same two passing lines.
+
+Each check was also run once on a bad input, and each failed as it should:
+
+====================== =====================================================
+Check                  Bad input and result
+====================== =====================================================
+``scan-shift-bank``    A copy of ``final.v`` in which the SI of chain 0,
+                       position 5 was moved to the QN of position 3, so
+                       position 4 is skipped. Chain 0 measured 3,131,
+                       inverted, and failed; chain 1 passed.
+``four-state``         A copy of ``bfc_bank_merge.sv`` in which the response
+                       valid register has no reset and loads only when the
+                       pipeline is valid. All eight ``rsp_valid`` monitors
+                       reported unknown from the first checked edge.
+``check-targets``      A build folder with a synthesized SLVT share of 40%,
+                       a top die of 720 x 360 um, a workload log without its
+                       latency line, a power table with one SRAM at 2.1 mW,
+                       and then a netlist read twice (126.1% utilization)
+                       and a latency of 17. Each of these lines failed.
+====================== =====================================================
