@@ -89,21 +89,25 @@ check-floorplan-bank: $(BANK_LAYOUT)/place.def
 
 # sign-off configurations
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 
-.PHONY: lock function-bank function-top ci ci-steps
+.PHONY: lock function function-bank function-top ci ci-steps
+
+# both levels' function checks side by side
+function:
+	$(MAKE) -j 2 function-bank function-top
 
 lock:
 	$(SIGNOFF) lock
 
 function-bank:
-	$(SIGNOFF) run signoff/bfc_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff-function/bfc_bank
+	$(SIGNOFF) run signoff/bfc_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff-function/bfc_bank
 
 function-top:
-	$(SIGNOFF) run signoff/bfc_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff-function/bfc_top
+	$(SIGNOFF) run signoff/bfc_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff-function/bfc_top
 
 # continuous integration: each step's target, run in this order by scripts/ci_steps.sh
-CI_STEPS := lock function-bank function-top place-bank check-floorplan-bank early-bank route-bank views-bank \
+CI_STEPS := lock function place-bank check-floorplan-bank early-bank route-bank views-bank \
   equiv-bank place-top check-floorplan-top early-top equiv-top
 
 ci-steps:

@@ -12,6 +12,10 @@ set image $project/doc/images/bfc_top_placed.png
 if {[info exists ::env(TOP_IMAGE)]} {
   set image $::env(TOP_IMAGE)
 }
+set resolution 0.25
+if {[info exists ::env(TOP_IMAGE_RESOLUTION)]} {
+  set resolution $::env(TOP_IMAGE_RESOLUTION)
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -20,7 +24,7 @@ read_lef $bank_lef
 read_def $stage_dir/place.def
 
 # cells, banks and pins, without the power grid and the tap cells
-save_image -resolution 0.25 \
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
