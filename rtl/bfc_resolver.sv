@@ -195,15 +195,16 @@ module bfc_resolver (
   logic         room_hint;
   logic         record_room;
 
-  // merge into the transit copy
+  // Merge into the transit copy. The matched copy holds the record's own key,
+  // so the key is taken from the record and the slot write needs no key select.
   always_comb begin
     merged = match_entry;
+    merged.key = decided.key;
     merged.packets = match_entry.packets + 24'd1;
     merged.bytes = match_entry.bytes + {24'd0, decided.length};
     merged.last_ts = decided.timestamp;
     merged.flags = match_entry.flags | decided.flags;
   end
-
 
   // decision
   logic [2:0]  status;

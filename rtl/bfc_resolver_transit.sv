@@ -2,8 +2,9 @@
 // queue and one holds the walk's carried entry. A queue entry is sent as an
 // INSERT to table A, then table B, then waits for the walk, whose SWAPs write
 // each victim back into the same slot. One slot is read per cycle, either for
-// an operation or for an export, chosen a cycle ahead so that its key can be
-// compared with the lookups in flight (rule 2) from registers.
+// an operation or for an export, chosen a cycle ahead. Every slot keeps its own
+// compares with the lookups in flight (rule 2) and with the packet limit, so the
+// choice and the decision read only registered bits.
 module bfc_resolver_transit (
   input  logic                     clk,
   input  logic                     reset_n,
@@ -52,6 +53,24 @@ module bfc_resolver_transit (
   localparam int SLOTS = INSERT_QUEUE_DEPTH + 1;
   localparam int FLIGHT = BANK_LATENCY + 2;
 
+  // Count at or above a bound, combined from four-bit groups as a tree. A
+  // plain >= was synthesized as a ripple chain, the longest path of the top.
+  function automatic logic at_or_above(logic [23:0] count, logic [23:0] bound);
+    logic [5:0] above;
+    logic [5:0] equal;
+    logic [2:0] pair_above;
+    logic [2:0] pair_equal;
+    for (int group = 0; group < 6; group++) begin
+      above[group] = count[4*group +: 4] > bound[4*group +: 4];
+      equal[group] = count[4*group +: 4] == bound[4*group +: 4];
+    end
+    for (int pair = 0; pair < 3; pair++) begin
+      pair_above[pair] = above[2*pair+1] || (equal[2*pair+1] && above[2*pair]);
+      pair_equal[pair] = equal[2*pair+1] && equal[2*pair];
+    end
+    return pair_above[2] || (pair_equal[2] && (pair_above[1] || (pair_equal[1] && (pair_above[0] || pair_equal[0]))));
+  endfunction
+
   // slot state
   logic [SLOTS-1:0]       valid;
   logic [SLOTS-1:0]       walk;
@@ -61,6 +80,9 @@ module bfc_resolver_transit (
   logic [SLOTS-1:0]       export_pending;
   logic [SLOTS-1:0]       export_walk;
   logic [SLOTS-1:0]       match;
+  logic [SLOTS-1:0][6:1]  window_hit;
+  logic [SLOTS-1:0]       blocked;
+  logic [SLOTS-1:0]       at_limit;
   entry_t [SLOTS-1:0]     entry;
   logic [SLOTS-1:0][9:0]  slot_hash_a;
   logic [SLOTS-1:0][9:0]  slot_hash_b;
@@ -75,12 +97,12 @@ module bfc_resolver_transit (
   logic                   candidate_valid;
   logic                   candidate_export;
   logic [3:0]             candidate;
-  logic                   candidate_blocked;
   logic [3:0]             round_robin;
 
   // operations in flight
   logic [FLIGHT:1]        flight_valid;
   logic [FLIGHT:1][3:0]   flight_slot;
+  logic [FLIGHT:1]        flight_table;
 
   // slot selectors
   logic [SLOTS-1:0]       candidate_onehot;
@@ -96,14 +118,17 @@ module bfc_resolver_transit (
   logic [SLOTS-1:0]       walk_onehot;
   logic [SLOTS-1:0]       waiting_ready;
   logic [SLOTS-1:0]       start_onehot;
-  logic [SLOTS-1:0]       key_match;
-  logic [SLOTS-1:0]       at_limit;
+  logic [SLOTS-1:0]       lookup_hit;
+  logic [SLOTS-1:0]       blocked_next;
+  logic [SLOTS-1:0]       limit_reached;
+  logic [SLOTS-1:0]       limit_after_merge;
 
   // per-cycle decisions
   logic                   candidate_ready_export;
   logic                   candidate_ready_op;
   logic                   candidate_walk;
   logic [9:0]             candidate_hash;
+  logic                   candidate_blocked;
   logic                   conflict;
   logic                   issue;
   logic                   walk_active;
@@ -127,6 +152,18 @@ module bfc_resolver_transit (
   logic [9:0]             victim_hash_a;
   logic [9:0]             victim_hash_b;
   logic                   victim_match;
+  logic [5:0]             victim_hit;
+  logic                   victim_at_limit;
+
+  // compares of the key and count that a slot receives
+  logic [5:0]             write_hit;
+  logic                   write_merged;
+
+  // packet limit beside the slots
+  logic [23:0]            limit;
+  logic [23:0]            limit_less_one;
+  logic                   limit_zero;
+  logic                   limit_at_one;
 
   // next candidate
   logic [SLOTS-1:0]       export_choice;
@@ -136,9 +173,6 @@ module bfc_resolver_transit (
   logic                   next_valid;
   logic                   next_export;
   logic [3:0]             next_index;
-  logic [SLOTS-1:0]       next_onehot;
-  key_t                   next_key;
-  logic                   next_blocked;
 
   // one-hot of the candidate
   always_comb begin
@@ -161,6 +195,7 @@ module bfc_resolver_transit (
     op_table = 1'b0;
     candidate_ready_export = 1'b0;
     candidate_ready_op = 1'b0;
+    candidate_blocked = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (candidate_onehot[slot]) begin
         slot_entry = slot_entry | entry[slot];
@@ -169,6 +204,7 @@ module bfc_resolver_transit (
         op_table = table_b[slot];
         candidate_ready_export = valid[slot] && !in_flight[slot] && (export_pending[slot] || flush_busy);
         candidate_ready_op = ready_op[slot];
+        candidate_blocked = blocked[slot];
       end
     end
   end
@@ -189,22 +225,16 @@ module bfc_resolver_transit (
     end
   end
 
-  // The limit compare runs on every slot from registers, in parallel with the
-  // match select, to keep it out of the merge loop.
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      at_limit[slot] = entry[slot].packets >= pkt_limit;
-    end
-  end
-
-  // match with the lookup at its decision
+  // Match with the lookup at its decision. The entry is selected without the
+  // export of this cycle, which only clears match_any, to keep the export
+  // choice out of the merge add.
   always_comb begin
     match_vector = match & valid & ~leave;
     match_any = |match_vector;
     match_at_limit = |(match_vector & at_limit);
     match_entry = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (match_vector[slot]) begin
+      if (match[slot] && valid[slot]) begin
         match_entry = match_entry | entry[slot];
       end
     end
@@ -234,7 +264,7 @@ module bfc_resolver_transit (
     end
   end
 
-  assign response = op_response[|(response_onehot & table_b)];
+  assign response = op_response[flight_table[FLIGHT]];
   assign response_inserted = response_valid && response.valid && (response.status == RSP_INSERTED);
   assign response_full = response_valid && response.valid && (response.status == RSP_FULL) && !(|(response_onehot & walk));
   assign response_swapped = response_valid && response.valid && (response.status == RSP_SWAPPED) && (|(response_onehot & walk));
@@ -395,24 +425,77 @@ module bfc_resolver_transit (
     assign slot_hash_b[slot] = held_hash_b;
   end
 
-  // Match bits for the next decision, compared one cycle early. A slot written
-  // in this cycle takes its bit from the key it receives instead.
+  // Window hits. Bit k of a slot is set when its key equals the key of delay
+  // stage k, and the bits move down with the stages. Only the lookup entering
+  // the window is compared with every slot. A slot written in this cycle takes
+  // its bits from the key it receives, compared with stages 0 to 5. The bit
+  // leaving stage 6 becomes the match for the next decision. The blocked bit
+  // of every slot is registered for the candidate chosen in this cycle, which
+  // is never a slot written in this cycle.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      lookup_hit[slot] = window_valid[0] && (entry[slot].key == window_key[0]);
+      blocked_next[slot] = lookup_hit[slot] || (|window_hit[slot]);
+    end
+  end
+
+  always_comb begin
+    for (int stage = 0; stage < 6; stage++) begin
+      write_hit[stage] = window_valid[stage] && (write_entry.key == window_key[stage]);
+      victim_hit[stage] = window_valid[stage] && (response.entry.key == window_key[stage]);
+    end
+  end
+
   assign victim_match = window_valid[6] && (response.entry.key == window_key[6]);
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (new_onehot[slot]) begin
+        window_hit[slot] <= write_hit;
+        match[slot] <= window_valid[6] && window_same_key;
+      end else if (victim_write[slot]) begin
+        window_hit[slot] <= victim_hit;
+        match[slot] <= victim_match;
+      end else begin
+        window_hit[slot] <= {window_hit[slot][5:1], lookup_hit[slot]};
+        match[slot] <= window_hit[slot][6];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    blocked <= blocked_next;
+  end
+
+  // At-limit bits for the next decision, from the count each slot will hold.
+  // A merged count is compared as count >= limit - 1 beside the add. The limit
+  // is copied here because its register stands far away, so the bits see a
+  // new pkt_limit two cycles late, which the settings path allows.
+  always_ff @(posedge clk) begin
+    limit <= pkt_limit;
+    limit_less_one <= pkt_limit - 24'd1;
+    limit_zero <= pkt_limit == '0;
+    limit_at_one <= pkt_limit <= 24'd1;
+  end
+
+  assign write_merged = match_any && !match_at_limit;
+  assign victim_at_limit = at_or_above(response.entry.packets, limit);
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      key_match[slot] = window_valid[6] && (entry[slot].key == window_key[6]);
+      limit_reached[slot] = at_or_above(entry[slot].packets, limit);
+      limit_after_merge[slot] = limit_zero || at_or_above(entry[slot].packets, limit_less_one);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (new_onehot[slot]) begin
-        match[slot] <= window_valid[6] && window_same_key;
-      end else if (victim_write[slot]) begin
-        match[slot] <= victim_match;
+      if (victim_write[slot]) begin
+        at_limit[slot] <= victim_at_limit;
+      end else if (new_onehot[slot] || matched_onehot[slot]) begin
+        at_limit[slot] <= write_merged ? limit_after_merge[slot] : limit_at_one;
       end else begin
-        match[slot] <= key_match[slot];
+        at_limit[slot] <= limit_reached[slot];
       end
     end
   end
@@ -426,8 +509,12 @@ module bfc_resolver_transit (
     end
   end
 
+  // The table of an operation travels with it, because the slot's table bit
+  // holds still while it is in flight, and this keeps the slot decode out of
+  // the response select.
   always_ff @(posedge clk) begin
     flight_slot <= {flight_slot[FLIGHT-1:1], candidate};
+    flight_table <= {flight_table[FLIGHT-1:1], op_table};
   end
 
   // Next candidate. The current candidate is always passed over, so a blocked
@@ -475,43 +562,16 @@ module bfc_resolver_transit (
     end
   end
 
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      next_onehot[slot] = (next_index == 4'(slot));
-    end
-  end
-
-  always_comb begin
-    next_key = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (next_onehot[slot]) begin
-        next_key = next_key | entry[slot].key;
-      end
-    end
-  end
-
-  // rule 2 compare
-  always_comb begin
-    next_blocked = 1'b0;
-    for (int stage = 0; stage < 7; stage++) begin
-      if (window_valid[stage] && (window_key[stage] == next_key)) begin
-        next_blocked = 1'b1;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       candidate_valid <= 1'b0;
       candidate_export <= 1'b0;
       candidate <= '0;
-      candidate_blocked <= 1'b0;
       round_robin <= '0;
     end else begin
       candidate_valid <= next_valid;
       candidate_export <= next_export;
       candidate <= next_index;
-      candidate_blocked <= next_blocked;
       if (next_valid && !next_export && !(|walk_choice)) begin
         round_robin <= (next_index == 4'(SLOTS - 1)) ? 4'd0 : next_index + 4'd1;
       end
