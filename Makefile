@@ -85,6 +85,7 @@ check-floorplan-bank: $(BANK_LAYOUT)/place.def
 -include tools/equivalence.mk
 -include protocol/model.mk
 -include tb/bench.mk
+-include tools/poppy.mk
 -include scripts/checks.mk
 
 # sign-off configurations
