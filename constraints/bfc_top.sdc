@@ -106,10 +106,11 @@ if {$mode eq "func"} {
 
 # resets
 # rst_n and ring_rst_n are asynchronous at the pins and reach only the first stages of their synchronizers.
-# The input delay of 0 only starts their paths at the pin. The bound below replaces the setup check and keeps
-# the wire from the north edge to the hub within half a core period.
-set_input_delay {*}$outside 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# The input delay of 0 only starts their paths at the pin, on the ideal clock edge rather than at the
+# registers' mean arrival, because an asynchronous edge has no relation to the tree's latency. The bound
+# below replaces the setup check and keeps the wire from the north edge to the hub within half a core period.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 370 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # A synchronizer's first stage samples an asynchronous edge, so hold against either clock means nothing there.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
