@@ -7,8 +7,9 @@ gap between the rows. Table A is the north row and table B the south row.
 Columns 0 and 1 lie west of the hub and columns 2 and 3 east of it. The hub
 holds all of the top's logic but the edge units, which sit at the two ends
 of the row gap. The scripts are in ``flow/top`` (floorplan, scan swap, pins,
-power grid, placement) and every object is found by query, so the numbers
-below follow from the bank abstract and the die size.
+power grid, placement, scan stitching, clock trees, routing and the final
+database) and every object is found by query, so the numbers below follow
+from the bank abstract and the die size.
 
 .. image:: images/bfc_top_placed.png
    :width: 100%
@@ -294,3 +295,166 @@ channels and hub width, the regions (no member outside its box), the row gap
 (only repeaters, tie cells and edge units outside the hub), the pin sides
 and the routing layers. The tie wires and the pin access at the hub edges
 are not checked before detailed routing.
+
+Scan chains
+-----------
+
+The chains are stitched by location after placement (``make stitch-top``).
+Each of the 16 core chains runs through one bank chain, with about an eighth
+of the top's ``clk`` flops split around it. Chain 16 holds the ``ring_clk``
+flops alone.
+
+======= ============================================ ============== ==============
+Chain   Path                                         Flops          Top share
+======= ============================================ ============== ==============
+c < 16  ``scan_in[c]``, top flops, lockup latch,     4,013 or 4,014 881 or 882
+        bank ``u_bank_*`` chain ``c % 2`` of bank
+        ``c / 2`` (a0 to a3, then b0 to b3), lockup
+        latch, top flops, ``scan_out[c]``
+16      ``scan_in[16]``, ``ring_clk`` flops,         628            628
+        ``scan_out[16]``
+======= ============================================ ============== ==============
+
+A bank chain holds 3,132 flops. The top's 14,101 ``clk`` flops are sorted
+along a Hilbert curve over the die, with the flops behind one clock gate
+kept together in the order of the curve. The sorted list is cut into 16
+stretches of equal length, and each bank chain takes the stretch whose
+centre lies nearest its ``scan_in`` pin. The stretch is split at the flop
+nearest that pin, so the chain leaves the top's flops for the bank and comes
+back at one place. The grouping by clock gate matters for hold. With the
+curve alone, neighbours in a chain often sat under different gates, whose
+subtrees reached one such pair 54 ps apart at the fast corner, and 5,400
+shift paths missed hold there before repair. With the grouping, seven did.
+
+A lockup latch (``DLLx1_ASAP7_75t_L``, transparent while ``clk`` is low)
+stands where a chain enters and where it leaves a bank, 32 in all. It holds
+the bit for half a period past the launching edge, so hold across the
+crossing does not depend on the skew between the top's tree and the bank's.
+The latches of the inner banks stand in the hub beside the pins. The outer
+banks' scan pins face the channel, which has no rows, so their 16 latches
+stand in the row gap near the channel. The floorplan check runs on the
+placed database and does not see them. After routing, the paths into and
+out of the latches meet setup at the functional period by 12.6 ps or more
+at SS and hold by 21.4 ps or more at FF, and a latch gives the flop after it
+about 350 ps of hold.
+
+Stitching removes the 14,740 tie cells that held SI and the banks' scan
+inputs low. The outer banks' tie cells that serve other pins too stay. The
+old ``scan_en`` buffers of placement are removed and a new tree is built
+(one root at the pin, 32 group and 461 leaf buffers of up to 40 pins), which
+repair then buffers to 10 levels over the 14,813 loads (flops, clock gates
+and bank pins).
+
+The chain list ``build/top/stitch_chains.txt`` has the bank's own format,
+one line per flop with chain, position and instance. A bank's flops are
+listed as ``u_bank_a0/<flop>``, taken from the bank's list. The latches have
+no position, because they neither delay nor invert a bit. The final stage
+traces every chain in the routed database, through buffers, latches and
+the bank, and stops if a chain differs from the list. The scan shift
+simulation of the project checks (``scripts/scan_shift.py``) passes on the
+routed netlists of the top and the bank, with every one of the 17 chains as
+long as listed and of the listed polarity.
+
+The constraints hold ``scan_en`` by case analysis in each mode. The layout
+frees it, so that the shift paths (QN to SI) are timed at the functional
+period and get hold repair. Its own paths are cut in the layout only,
+because sign-off never times them.
+
+Clock trees
+-----------
+
+The ``clk`` tree has 14,147 sinks (the scan flops, 32 lockup latches, 6
+synchronizer flops and the 8 bank pins) and 1,495 buffers (``BUFx12``), 7
+to 17 levels deep. The bank views carry the bank's insertion delay
+(``max_clock_tree_path``, 269 ps at SS and 161 ps at FF for a sharp edge),
+and the tree builder reaches each bank pin about that much earlier than the
+top's registers. It is asked for at most 30 ps of skew (``tools/hooks``),
+and after extraction the top's registers span 50 ps at SS. The ``ring_clk``
+tree has 638 sinks and 118 buffers in 6 levels.
+
+The regions of the placement are removed before the tree is built. The tree
+builder and the repairs legalize their new cells inside the call, and the
+legalizer keeps cells of no region out of every region's box. With the
+regions kept, the hub's tree buffers went into the open row gap, one leaf
+280 um from its registers, with 800 ps of slew and 650 ps of skew. From this
+stage on, cells move only by legalization.
+
+Before the tree is built, each of the 76 clock gates moves to the middle of
+the registers that it drives. Bit by bit, the registers of an export FIFO
+entry or a transit slot are spread over the whole hub column (up to 299 um),
+while the placer had left their gates beside the enable logic, up to 120 um
+from the middle. Each gated branch then ran the length of the hub, and its
+gate saw ``clk`` up to 250 ps before its registers, which took that much
+from every enable path. With the gates moved, the worst setup slack of
+``clk`` at SS after extraction went from -109 to -95 ps and the total from
+-59.4 to -36.4 ns (see the run records).
+
+Clock arrival after extraction, midway between early and late, in ps:
+
+================================= =============== ===============
+Sinks                             SS              FF
+================================= =============== ===============
+top registers, mean               533.2           318.4
+top registers, earliest to latest 502.5 to 552.2  304.2 to 335.1
+bank ``clk`` pins                 267.3 to 277.9  159.1 to 171.1
+bank pins plus bank insertion     536 to 547      320 to 332
+``ring_clk`` registers            162.1 to 165.4  95.1 to 98.0
+================================= =============== ===============
+
+The bank's registers thus see ``clk`` within about 15 ps of the top's mean
+(the bank's own spread comes on top). The registers on port paths
+(``u_input``, ``u_export_port`` and ``u_result_out.u_edge``) lie within
+26 ps of the mean at both corners.
+
+The gates still see ``clk`` early, because the tree builder puts most of a
+gated branch below its gate: the gate of transit slot 2 at 362 ps (SS,
+midway between early and late) against 533 ps for the mean register. The
+gate enables of the resolver are therefore its worst setup ends (see below).
+
+Hold is repaired at both corners after the tree with 5 ps in hand, which
+took 2,192 buffers. With the chains in curve order alone, a margin of 10
+ran into the repair's cap of 20% of the cells (11,400 buffers).
+
+Routing
+-------
+
+Global routing uses M2 to M7 and keeps back 5% of M2 for pin access and
+nothing on the layers above. M8 and M9 carry only the power grid. On the
+global routes, setup is repaired at SS and FF and hold with a margin of 0,
+which still pads the ends that meet hold narrowly (2,292 buffers). Without
+the padding (a margin just under 0) the fast corner read -0.2 to -6.3 ps
+after extraction in trial runs. The kit's LEF has no antenna rules, so the antenna check counts
+nothing, and the stage stops if it ever does. Detailed routing is followed
+by fill.
+
+The figures of the flow as it stands, with the bank's views of its second
+route:
+
+=============================== ================================
+Figure                          Value
+=============================== ================================
+global route overflow           0 (usage 14.0%, M4 the fullest)
+router violations               0
+hold buffers, tree and routes   2,192 and 2,292
+cells (taps and fill left out)  57,850
+setup WNS at SS                 -95 ps (clk), -215 ps (reset bound)
+setup TNS at SS                 -36.4 ns (1,796 ends)
+hold WNS at SS and FF           +20.5 ps and +1.4 ps
+runtime (4 threads)             stitch 3 s, tree 30 s, route
+                                76 s, final 9 s, GDS 60 s
+=============================== ================================
+
+Setup and hold are after extraction at the final stage. All but two of the
+ends that miss setup lie in the resolver, most of them in the transit unit
+(1,508) and the export FIFO (235), led by the gate enables of the export
+FIFO's staging register (-95 ps) and of the transit slots (-88 ps). The
+worst end of all is the bound on the path from ``rst_n`` to its
+synchronizer (-215 ps). Once the tree is built, the input delay of
+``rst_n`` counts from a register's clock arrival (``-reference_pin``), so
+about 530 ps of clock latency fall within the 370 ps bound.
+
+The final stage writes ``build/top/final.odb``, DEF, netlist (also with
+supplies), SDC and SPEF, and ``make final-top`` streams the GDS with the
+bank's own GDS as the layout of ``bfc_bank``. The extracted limits report
+lists 2,220 slew violations, all on the tie nets of the outer banks
+(``ft_req_in`` and ``ft_rsp_in``, up to 2.25 ns), which are constant.

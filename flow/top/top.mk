@@ -48,3 +48,49 @@ doc/images/bfc_top_placed.png: $(TOP_LAYOUT)/place.def flow/top/image.tcl $(TOP_
 	@mkdir -p $(@D)
 	BANK_LEF=$(TOP_BANK_LEF) TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl \
 	  > $(TOP_LAYOUT)/picture.log 2>&1 || { tail -20 $(TOP_LAYOUT)/picture.log; exit 1; }
+
+# Top back end after placement: scan stitching, clock trees, routing, final
+# database and GDS, timed with the bank's slow and fast views.
+TOP_BANK_FAST_LIB ?= $(BANK_LAYOUT)/views/bfc_bank_FF.lib
+TOP_BANK_CHAINS ?= $(BANK_LAYOUT)/stitch_chains.txt
+TOP_BANK_GDS ?= $(BANK_LAYOUT)/final.gds
+TOP_BACKEND_COMMON := flow/common.tcl flow/top/views.tcl flow/top/corners.tcl constraints/bfc_top.sdc \
+  /opt/signoff/sdc.tcl $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB)
+top_backend = BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) BANK_FAST_LIB=$(TOP_BANK_FAST_LIB) \
+  BANK_CHAINS=$(TOP_BANK_CHAINS) LAYOUT_HOOKS=$(CURDIR)/tools/hooks $(call layout,$(1),$(2))
+TOP_GDS_SOURCES := $(BANK_GDS_SOURCES) $(TOP_BANK_LEF) $(TOP_BANK_GDS)
+
+.PHONY: stitch-top cts-top route-top final-top gds-top
+
+stitch-top: $(TOP_LAYOUT)/stitch.odb
+cts-top: $(TOP_LAYOUT)/cts.odb
+route-top: $(TOP_LAYOUT)/route.odb
+final-top: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.gds
+gds-top: $(TOP_LAYOUT)/final.gds
+
+$(eval $(call content_stamp,stitch-top,flow/top/scan_stitch.tcl $(TOP_BACKEND_COMMON) $(TOP_BANK_CHAINS) $(TOP_LAYOUT)/place.odb))
+$(eval $(call content_stamp,cts-top,flow/top/cts.tcl tools/hooks/top_cts.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/stitch.odb))
+$(eval $(call content_stamp,route-top,flow/top/route.tcl tools/hooks/top_route.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/cts.odb))
+$(eval $(call content_stamp,final-top,flow/top/final.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/stitch_chains.txt $(TOP_LAYOUT)/route.odb))
+$(eval $(call content_stamp,gds-top,flow/stream_out.py $(TOP_GDS_SOURCES) $(TOP_LAYOUT)/final.def))
+
+$(TOP_LAYOUT)/stitch.odb $(TOP_LAYOUT)/stitch_chains.txt &: $(BUILD)/stamps/stitch-top.sha256
+	$(call top_backend,flow/top/scan_stitch.tcl,$(TOP_LAYOUT)/stitch.log)
+
+$(TOP_LAYOUT)/cts.odb: $(BUILD)/stamps/cts-top.sha256
+	$(call top_backend,flow/top/cts.tcl,$(TOP_LAYOUT)/cts.log)
+
+$(TOP_LAYOUT)/route.odb: $(BUILD)/stamps/route-top.sha256
+	$(call top_backend,flow/top/route.tcl,$(TOP_LAYOUT)/route.log)
+
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef &: $(BUILD)/stamps/final-top.sha256
+	$(call top_backend,flow/top/final.tcl,$(TOP_LAYOUT)/final.log)
+
+# The bank's own GDS is merged as the layout of the bfc_bank macro. The LEF files
+# go by full path, because the GDS writer looks for a relative one in the DEF's
+# folder, where it missed the bank's abstract with only a warning.
+$(TOP_LAYOUT)/final.gds: $(BUILD)/stamps/gds-top.sha256
+	$(KLAYOUT_PYTHON) flow/stream_out.py --def $(TOP_LAYOUT)/final.def \
+	  --lyt $(word 1,$(TOP_GDS_SOURCES)) $(foreach lef,$(filter %.lef,$(TOP_GDS_SOURCES)),--lef $(abspath $(lef))) \
+	  $(foreach gds,$(filter %.gds,$(TOP_GDS_SOURCES)),--gds $(gds)) --allow-empty '^fakeram_' \
+	  --out $@ > $(TOP_LAYOUT)/gds.log 2>&1 || { tail -20 $(TOP_LAYOUT)/gds.log; exit 1; }

@@ -1,0 +1,61 @@
+# bfc_top routing: global route, repair on its wires, detailed route and fill
+
+set level bfc_top
+source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/corners.tcl
+set stage_dir $project/build/top
+set corners {SS FF}
+open_built_stage $stage_dir/cts.odb $corners
+set block [ord::get_db_block]
+
+# global route
+# M2 keeps a twentieth of its room back for pin access, and the layers above
+# keep none. With the bank's values (half of M2, a third of M3, 0.15 above) 513
+# gcell edges overflowed here, and with a tenth of M2 one edge did, though
+# detailed routing closed without a violation in every case. M8 and M9 carry
+# the power grid alone.
+set_global_routing_layer_adjustment M2 0.05
+set_global_routing_layer_adjustment M3-M7 0
+global_route -congestion_report_file $stage_dir/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners groute $corners
+
+# repair on global routes
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+# A hold margin of 0 still pads the ends that meet hold narrowly. Under 0 no
+# end is padded, and in trial runs the fast corner then read -0.2 to -6.3 ps
+# after extraction.
+set hold_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 0 -max_buffer_percent 40
+puts "route: hold repair on global routes added [expr {[llength [$block getInsts]] - $hold_before}] cells"
+detailed_placement
+global_route -end_incremental
+puts "route: repair on global routes added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+estimate_parasitics -global_routing
+report_corners grepair $corners
+
+# antennas
+# The kit's technology LEF has no antenna rules and the kit has no diode cell,
+# so a violation here can only mean a changed LEF: stop rather than go on.
+set antenna_violations [check_antennas -report_file $stage_dir/route_antennas.rpt]
+if {$antenna_violations} {
+  error "route: $antenna_violations antenna violations, and no diode cell to repair them"
+}
+
+# detailed route
+detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/top_route.tcl
+}
+
+# fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# reports
+report_design_area
+write_db $stage_dir/route.odb

@@ -1,0 +1,46 @@
+Top back-end runs
+=================
+
+Every run below starts from the same placed top (``build/top/place.odb``,
+65,234 cells) and goes on from scan stitching. The bank is timed by its
+views, which were rebuilt from the bank's second route while these runs went
+on. The trees of t01 to t11 were built against the views of the first route.
+The second route's slow view, which reads about 15 ps more clock insertion,
+timed t06 to t11 from the global route on and t12 and t13 throughout, with
+the first route's fast view. t14 and t15 use both views of the second route. Hold is the
+worst slack at FF and TNS the total negative setup slack at SS, in ps, after
+the stage named. Overflow counts the gcell edges over capacity at the first
+global route, and DRC the router's violations after detailed routing. Cells
+leave out taps and fill. Runtime is wall time of the stages that the run
+changed, on 4 threads, but t06 to t11 ran two at a time on 2 threads each
+and have no runtime here.
+
+===== ===================================== ====== ====== ========== ======== ===== ====== ============
+Run   Change                                Stage  Hold   TNS        Overflow DRC   Cells  Runtime
+===== ===================================== ====== ====== ========== ======== ===== ====== ============
+t01   first flow: regions kept, chains in   tree   -238.2 -1,843,611 .        .     .      tree 54 s
+      curve order, hold margin 10
+t02   regions removed, ``scan_en`` paths    tree   +1.0   -52,669    .        .     .      tree 33 s
+      cut, hold margin 5 (cap 40%)
+t03   t02 with chains grouped by clock gate tree   +5.8   -56,611    .        .     .      tree 32 s
+t04   t03 routed with the bank's layer      route  .      .          513      0     .      route 70 s
+      room and ``repair_design``
+t05   t04 with layer room 0.3, 0.2, 0.1     final  +3.2   -38,330    59       0     59,235 route 86 s
+      and no ``repair_design``
+t06   layer room 0.2, 0.1, 0.05             final  +4.2   -39,638    8        0     59,082 .
+t07   t06 with hold margin 0 on routes      final  +4.3   -34,754    8        0     59,009 .
+t08   t06 with hold margin -0.1 on routes   final  -6.3   -37,385    8        0     54,933 .
+t09   layer room 0.1, 0.05, 0, margin -0.1  final  -0.2   -25,334    2        0     55,782 .
+t10   layer room 0.1, 0, 0, margin 0        final  +0.9   -32,933    0        0     63,934 .
+t11   t10 with hold margin -0.1             final  -4.0   -42,469    0        0     59,264 .
+t12   t10 from stitching, new slow view     final  +2.9   -58,581    1        0     58,855 all 1 min 53 s
+t13   t12 with 5% of M2 kept back           final  +1.4   -69,973    0        0     59,375 route 75 s
+t14   t13 from stitching, new fast view     final  -1.0   -59,425    0        0     61,392 all 1 min 54 s
+t15   t14 with the clock gates moved to the final  +1.4   -36,373    0        0     57,850 all 1 min 55 s
+      middle of their registers
+===== ===================================== ====== ====== ========== ======== ===== ====== ============
+
+Layer room gives the share of M2, M3 and M4 to M7 that global routing keeps
+back. t15 is the flow as committed. The records are
+``top_t01_t02_regions.rst``, ``top_t03_chain_order.rst``,
+``top_t04_t13_routing.rst`` and ``top_t15_clock_gates.rst``.
