@@ -15,13 +15,14 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 # Options and commands of the layout tool's own, sourced by the stage scripts
 export LAYOUT_HOOKS := $(CURDIR)/tools/hooks
 
-.PHONY: stitch-bank cts-bank route-bank final-bank gds-bank views-bank
+.PHONY: stitch-bank cts-bank route-bank final-bank gds-bank views-bank picture-routed-bank
 
 stitch-bank: $(BANK_LAYOUT)/stitch.odb
 cts-bank: $(BANK_LAYOUT)/cts.odb
 route-bank: $(BANK_LAYOUT)/route.odb
 final-bank: $(BANK_LAYOUT)/final.odb $(BANK_LAYOUT)/final.gds
 gds-bank: $(BANK_LAYOUT)/final.gds
+picture-routed-bank: doc/images/bfc_bank_routed.png
 views-bank: $(BANK_LAYOUT)/views/bfc_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_LAYOUT)/views/bfc_bank_$(corner).lib)
 
 $(eval $(call content_stamp,stitch-bank,flow/bank/scan_stitch.tcl tools/hooks/bank_stitch.tcl $(LAYOUT_COMMON) $(BANK_LAYOUT)/place.odb))
@@ -56,3 +57,9 @@ $(BANK_LAYOUT)/views/bfc_bank_%.lib: $(BUILD)/stamps/views-bank-%.sha256
 	VIEW_CORNER=$* $(call layout,flow/bank/views.tcl,$(BANK_LAYOUT)/views/views_$*.log)
 
 $(BANK_LAYOUT)/views/bfc_bank.lef: $(BANK_LAYOUT)/views/bfc_bank_SS.lib
+
+# The routed picture is committed; this target writes it again from the final DEF.
+doc/images/bfc_bank_routed.png: $(BANK_LAYOUT)/final.def flow/bank/picture_routed.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/bank/picture_routed.tcl \
+	  > $(BANK_LAYOUT)/picture_routed.log 2>&1 || { tail -20 $(BANK_LAYOUT)/picture_routed.log; exit 1; }

@@ -31,6 +31,8 @@ set_layout_settings
 # facing one column. The four groups stand back to back along the north edge.
 # The macro bottom sits on a row edge that is also on the M4 grid (69.12 um), so
 # the SRAM pins are on track and no partial row is left under the macros.
+# The SRAM's M4 obstruction is wide metal, which needs 0.072 um to the next macro,
+# so each counter macro sits one site west of the group's east end (0.074 um gap).
 set block [ord::get_db_block]
 set keys {}
 set counters {}
@@ -63,20 +65,23 @@ set group_width [expr {($core_right - $core_left) / 4}]
 set site_width 0.054
 for {set group 0} {$group < 4} {incr group} {
   set group_left [expr {$core_left + $group * $group_width}]
-  set counter_offset [expr {floor(($group_width - $macro_width) / $site_width) * $site_width}]
+  set counter_offset [expr {(floor(($group_width - $macro_width) / $site_width) - 1) * $site_width}]
   place_macro -macro_name [lindex $keys $group 1] -exact -orientation MY \
     -location [list $group_left $macro_bottom]
   place_macro -macro_name [lindex $counters $group 1] -exact -orientation R0 \
     -location [list [expr {$group_left + $counter_offset}] $macro_bottom]
 }
-set column_width [expr {floor(($group_width - $macro_width) / $site_width) * $site_width - $macro_width}]
+set column_width [expr {(floor(($group_width - $macro_width) / $site_width) - 1) * $site_width - $macro_width}]
 puts [format "floorplan: group width %.3f um, column %.3f um" $group_width $column_width]
 
 # taps
-# Rows stop 1.08 um short of the macros' bottom edges and run up to their pin edges.
+# Rows stop 1.08 um short of the macros' bottom edges and one site short of their
+# sides. The followpin rails end with the rows, and a rail that touched the SRAM's
+# M1 and M2 obstruction was a short at every row of the column. The site also keeps
+# the rails' line ends out of the keep-out at the key macros' lower corners.
 # Every row piece, the short ones in the columns too, begins and ends with a tap.
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x 0 -halo_width_y 1.08
+  -halo_width_x $site_width -halo_width_y 1.08
 
 # hold reserve
 # Soft strips of 1.08 um along the SRAM pin edges keep the placer's logic out and

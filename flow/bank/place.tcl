@@ -1,4 +1,4 @@
-# bfc_bank placement: timing-driven global placement, port buffers, repair and legalization
+# bfc_bank placement: timing-driven global placement, port buffers, design rule repair and legalization
 
 set level bfc_bank
 source [file dirname [info script]]/../common.tcl
@@ -9,13 +9,12 @@ open_stage $stage_dir/pins.odb
 global_placement -timing_driven -routability_driven -density 0.72
 
 # repair
+# Setup is left to the repair after the clock tree. Here, with ideal clocks and
+# 11.9 ps in hand, it resized 3,721 cells, took the utilization over the plan's
+# 68% and left 41 tracks of overflow at the router against 14 without it.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-# Repair keeps each cell's threshold flavour, because swaps to SLVT took the share
-# to 34.6% at placement, against the 35% cap, before the tree and hold repair.
-set_opt_config -keep_sizing_vt 1
-repair_timing -setup -setup_margin 0 -skip_vt_swap
 detailed_placement
 check_placement -verbose
 
@@ -32,6 +31,10 @@ write_def $stage_dir/place.def
 write_abstract_lef -bloat_occupied_layers $stage_dir/bfc_bank.lef
 
 # congestion
-# A global route gives the overflow by layer and the crowded places. It is not
-# saved, and the router starts anew after the clock tree.
+# A global route with the routing stage's layer adjustments gives the overflow
+# by layer and the crowded places. It is not saved, and the router starts anew
+# after the clock tree.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M6 0.15
 global_route -allow_congestion -verbose -congestion_report_file $stage_dir/place_congestion.rpt

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 # global route
 # M2 gives up half its room to pin access, M3 a third. The upper layers keep
 # most of theirs, because the feedthrough buses cross the die on M4 and M6.
+# The placement's congestion check uses the same values.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M6 0.15
@@ -19,11 +20,14 @@ estimate_parasitics -global_routing
 report_corners groute $corners
 
 # repair on global routes
+# Hold is repaired with 25 ps in hand, because extraction takes 5 to 8 ps off the
+# fast corner's hold slack on these wires, and flat timing at the top reads hold
+# inside a block another 4 to 6 ps worse. With 10 in hand the bank kept 4.9 ps.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 set_opt_config -keep_sizing_vt 1
 repair_timing -setup -setup_margin 0 -skip_vt_swap
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 25
 detailed_placement
 global_route -end_incremental
 puts "route: repair on global routes added [expr {[llength [$block getInsts]] - $cells_before}] cells"

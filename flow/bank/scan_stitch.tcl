@@ -20,17 +20,19 @@ proc output_net {inst} {
 }
 
 # old scan_en buffers
-# Synthesis left deep buffer chains on scan_en. They are removed, and the tree is
-# built anew below once the chains are stitched.
+# Synthesis left deep buffer chains on scan_en, and the timing-driven placement
+# adds buffer trees with inverter pairs. They are removed, and the tree is built
+# anew below once the chains are stitched. Inverters are followed with their
+# parity, and a pin that would need the inverted enable stops the stage.
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
   error "scan_stitch: no net scan_en"
 }
 set enable_pins {}
 set enable_buffers {}
-set pending [list $scan_enable]
+set pending [list [list $scan_enable 0]]
 while {[llength $pending]} {
-  set net [lindex $pending 0]
+  lassign [lindex $pending 0] net inverted
   set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -38,12 +40,14 @@ while {[llength $pending]} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match INV* $master]} {
-      error "scan_stitch: inverter [$inst getName] on the scan_en tree"
-    }
     if {[string match BUF* $master]} {
       lappend enable_buffers $inst
-      lappend pending [output_net $inst]
+      lappend pending [list [output_net $inst] $inverted]
+    } elseif {[string match INV* $master]} {
+      lappend enable_buffers $inst
+      lappend pending [list [output_net $inst] [expr {!$inverted}]]
+    } elseif {$inverted} {
+      error "scan_stitch: [$inst getName]/[[$iterm getMTerm] getName] takes the inverted scan_en"
     } else {
       lappend enable_pins $iterm
     }

@@ -1,0 +1,62 @@
+Bank layout runs
+================
+
+Every run below went from the bank netlist of 25,616 cells to the final
+database. Setup is the worst slack at the slow corner (SS) and hold the worst
+at the fast corner (FF), both after extraction at the final stage, in ps. TNS
+is the total negative setup slack at SS, in ps. Overflow is the global
+route's excess in tracks before and after the repair on global routes. DRC
+counts the router's violations after detailed routing. Area is the design
+area of cells and macros, with the core utilization. Runtime is wall time on
+4 threads, for the whole flow or for the stage that the run changed.
+
+===  ==================================  =====  =====  ======  =====  =============  =====  ============  =============
+Run  Change                              Stage  Setup  TNS     Hold   Overflow       DRC    Area (um2)    Runtime
+===  ==================================  =====  =====  ======  =====  =============  =====  ============  =============
+r01  committed flow                      final  +9.8   0       +4.9   48 / 51        2,503  17,011 (70%)  route 59 s
+r02  macro spacing, row halo, hold       final  +9.2   0       +10.5  41 / 75        0      17,350 (71%)  all 100 s
+     margin 20 at route
+r03  r02 with placement density 0.50     final  +13.1  0       +11.4  592 / 557      0      17,355 (71%)  all 75 s
+r04  r02 with the columns kept free      final  +3.7   0       +7.3   284 / 938      0      17,157 (70%)  all 81 s
+r05  r02 with hold margin 25 at route    final  +10.4  0       +13.6  41 / 85        0      17,469 (72%)  route 98 s
+r06  r05 with SI on the flop's own QN    final  -20.1  -138.6  +5.1   3,323 / 2,631  0      17,263 (71%)  all 205 s
+     in place of tie cells
+r07  r05 with hold margin 25 at the      final  +6.7   0       +13.2  44 / 95        0      17,546 (72%)  all 133 s
+     clock tree too
+r08  r05 with 0.10 in place of 0.15 on   final  +8.0   0       +16.2  468 / 203      0      17,485 (72%)  route 49 s
+     M4 to M6 in global routing
+r09  r05 without setup repair at         final  +16.3  0       +16.2  14 / 61        0      17,489 (72%)  all 97 s
+     placement
+===  ==================================  =====  =====  ======  =====  =============  =====  ============  =============
+
+r02, r05 and r09 were kept, the others were taken back. The records are
+``r02_router_violations.rst``, ``r03_r04_congestion.rst``,
+``r05_hold_margin.rst``, ``r06_r07_rejected.rst`` (which also covers r08)
+and ``r09_placement_repair.rst``.
+
+Sign-off
+--------
+
+r09 was run through every sign-off check. It failed on coverage and
+mutants, which judge the top's bench, and coverage was on no pending row, so
+the verdict was FAIL. A later run of coverage alone, on a newer bench, passed
+it. Mutants stand on the pending list with this run's figure.
+
+======================== ============================ ===========
+Check                    Figure                       Bar
+======================== ============================ ===========
+setup, SS                +25.0 ps                     0
+hold, FF                 +14.9 ps (a scan path)       0
+port registers, SS       14.3 ps from the mean        37.0 ps
+port registers, FF       7.4 ps from the mean         37.0 ps
+clock slew, TT           25.8 ps                      60 ps
+static drop, VDD         0.69%                        1.0%
+drc, 55 of 272 windows   40,057 markers, all in 12    none in
+                         rules that stock blocks      other rules
+                         break too
+lvs                      pass
+branch coverage          87.7%                        90%
+mutants caught           20 of 30 (66.7%)             85%
+======================== ============================ ===========
+
+The figures went to ``signoff.csv`` with ``--record``.
