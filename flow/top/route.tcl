@@ -17,7 +17,10 @@ set block [ord::get_db_block]
 # the power grid alone.
 set_global_routing_layer_adjustment M2 0.05
 set_global_routing_layer_adjustment M3-M7 0
-global_route -congestion_report_file $stage_dir/route_congestion.rpt -verbose
+# A handful of overflowed edges at the hub's corners can remain after the
+# first pass. They are let through to detailed routing, which must then
+# close with no violation; the router's count is checked after it.
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $stage_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners groute $corners
 
@@ -49,6 +52,16 @@ if {$antenna_violations} {
 detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)/top_route.tcl
+}
+set router_violations 0
+if {[file exists $stage_dir/route_drc.rpt]} {
+  set report [open $stage_dir/route_drc.rpt]
+  set router_violations [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+puts "route: $router_violations router violations"
+if {$router_violations} {
+  error "route: $router_violations violations left after detailed routing"
 }
 
 # fill
