@@ -44,3 +44,6 @@ Layer room gives the share of M2, M3 and M4 to M7 that global routing keeps
 back. t15 is the flow as committed. The records are
 ``top_t01_t02_regions.rst``, ``top_t03_chain_order.rst``,
 ``top_t04_t13_routing.rst`` and ``top_t15_clock_gates.rst``.
+
+Runs t16 to t19 start again from synthesis after the resolver's timing fix;
+their record is ``top_t16_t19_after_resolver_fix.rst``.
