@@ -60,3 +60,33 @@ mutants caught           20 of 30 (66.7%)             85%
 ======================== ============================ ===========
 
 The figures went to ``signoff.csv`` with ``--record``.
+
+Sizing and the first synthesis
+------------------------------
+
+``WAYS`` stays at its planned value of 4. The first synthesis of each level
+at full size gave the bank 25,616 cells (6,264 registers) against the plan's
+30,000, and the top 44,087 cells (14,745 registers) against 35,000, both
+below the specification's planned sizes of 60,000 and 70,000. A smaller
+``WAYS`` would only shrink the bank, which is already under its estimate.
+
+Top runs
+--------
+
+The top's placement runs are below; its back-end runs are in
+``top_runs.rst``. Setup is at SS with ideal clocks and estimated wires.
+
+===== ====================================== ======= ========== ======== ============= =======
+Run   Change                                 Setup   TNS        Overflow Cells (taps)  SLVT
+===== ====================================== ======= ========== ======== ============= =======
+p01   real netlist, flavours kept            -137.7  -107,966   0        65,835        7.9%
+p02   p01 with SLVT swaps in repair          -66.4   -8,076     0        65,234        13.0%
+p03   resolver with registered rule-2 and    +43.2   0          0        .             .
+      at-limit bits
+===== ====================================== ======= ========== ======== ============= =======
+
+The p02 misses were all in the resolver: one cycle picked a transit slot,
+selected its key and compared it with the seven rule-2 window keys (24 logic
+levels), and the packet-limit compare steered the decision. p03 keeps a
+registered bit per slot for each and reaches +43.2 ps, with the resolver's
+worst path at +46.9 ps.
