@@ -264,7 +264,9 @@ foreach name {u_bank_a0 u_bank_a3 u_bank_b0 u_bank_b3} {
     for {set run 0} {$run < $runs} {incr run} {
       set tie_name "tie_${name}_${side}_$run"
       set tie [odb::dbInst_create $block $tie_master $tie_name]
-      set net [odb::dbNet_create $block $tie_name]
+      # A net named like its instance breaks Verilog readers, which keep one
+      # namespace for both.
+      set net [odb::dbNet_create $block ${tie_name}_low]
       [$tie findITerm $tie_pin] connect $net
       foreach entry [lrange $pins [expr {$run * $tie_run}] [expr {($run + 1) * $tie_run - 1}]] {
         set iterm [lindex $entry 1]

@@ -13,6 +13,11 @@ set block [ord::get_db_block]
 # over the whole column, so the crossbar wires have room on M5 and M7.
 global_placement -timing_driven -density 0.45
 
+# port buffers
+# Every input and output that switches gets a buffer beside its pin, so the
+# logic behind a port never sees the outside load or driver directly.
+buffer_ports -inputs -outputs
+
 # repair
 # Repair may swap cells to SLVT here. The top starts at 7% SLVT, far under the
 # 35% cap, and the swaps stay within the hub's logic paths.

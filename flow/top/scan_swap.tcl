@@ -19,7 +19,7 @@ if {$scan_enable eq "NULL"} {
 # one tie, split per load below
 set tie_master [$db findMaster [lindex $tie_low 0]]
 set tie [odb::dbInst_create $block $tie_master scan_tie_low]
-set tie_net [odb::dbNet_create $block scan_tie_low]
+set tie_net [odb::dbNet_create $block scan_tie_low_net]
 [$tie findITerm [lindex $tie_low 1]] connect $tie_net
 
 set swapped 0
