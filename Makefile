@@ -87,6 +87,7 @@ check-floorplan-bank: $(BANK_LAYOUT)/place.def
 -include tb/bench.mk
 -include tools/poppy.mk
 -include scripts/checks.mk
+-include scripts/flat_timing.mk
 
 # sign-off configurations
 SIGNOFF ?= signoff
