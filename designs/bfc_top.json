@@ -67,7 +67,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=flows +seed=1",
+      "+test=walks +seed=1",
+      "+test=limits +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=flush +seed=1",
+      "+test=ring +seed=1",
+      "+test=resets +seed=1",
+      "+test=review +seed=1",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

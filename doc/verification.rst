@@ -27,7 +27,15 @@ xorshift generator seeded from ``+seed``, so a seed gives the same stimulus in
 either simulator. The record driver stamps every record with the cycle
 number as its timestamp, which makes every record, and so every one-packet
 export, unique. In idle cycles ``rec_data`` carries random bits with
-``rec_valid`` low.
+``rec_valid`` low. TCP records carry the usual flag combinations and, one in
+twenty, a random flags byte.
+
+Flow keys are made from an index, which sits in the low 24 bits of the
+source address and the low byte of the VRF, so that different indices give
+different keys. The other fields are mixed from the index. Most flows are TCP
+(6) or UDP (17), and the rest carry random and other common protocol numbers,
+so every key bit takes both values within a run and every bank and bucket
+is reached.
 
 Every run starts with both resets low from time 0 for exactly their minimum
 length (64 ``clk`` and 6 ``ring_clk`` cycles for ``rst_n``, 16 ``ring_clk``
@@ -55,6 +63,35 @@ flush ended its life unseen. The model then owes that life's export.
 Statuses 5, 6 and 7 owe a one-packet export of the record, which may be
 dropped. A restart owes the old entry, which may not.
 
+Only the walk and a flush end a life unseen, and the walk only touches
+flows whose table A bucket was full (interface specification, sections The
+table and Export). The model counts the held flows of each
+table A bucket. Once a bucket has had five (four in the table and one more),
+it is marked crowded until a flush has emptied the block. For a flow whose
+bucket was never crowded, and with no flush requested since the last quiet
+point, the model requires that:
+
+* a hit or restart in table names table A, because a queued flow goes to its
+  table A bucket when that has a free way,
+* a record never gets status new or 6 while the flow is held, since the flow
+  cannot have been displaced,
+* its live copy is never exported, since only a restart, the walk's carried
+  entry or a flush can end a life.
+
+Entries move only when the walk displaces a victim, and leave only through
+a flush or a reset. The model notes the place (table, bank, bucket and way)
+of every hit and restart in table between two quiet points. If ``KICKS`` has
+not changed over that interval and no flush was requested, each flow must
+have kept one place and no two flows may have shared one (section The
+table: every held flow is in exactly one place). If no bucket was crowded in
+the interval, ``KICKS`` and ``WALK_EXPORTS`` must not have changed either.
+
+The workload's second part also relies on the buffer rules of the bank
+(section The bank partition bfc_bank). A bank that has not been read for 16
+cycles has written back every slot, so its eight slots are free. If the bank
+is then read in every cycle, eight merges into different ways get a slot
+each, and a ninth finds none and must get status 5.
+
 Exports are matched 16 cycles after their transfer, once every record that
 can be inside them has had its result. An export must equal an owed
 one-packet entry, the oldest ended life of its flow, or the flow's live copy,
@@ -74,19 +111,19 @@ Counters are checked at quiet points. The bench stops records, waits until
 any flush has ended and ``exp_valid`` has been low for 64 cycles, then waits
 1.3 us, reads all sixteen counters and checks:
 
-============================ ==================================================
-Counter                      Expected value
-============================ ==================================================
-``RECORDS``                  results seen since the core's reset
+============================== ==================================================
+Counter                        Expected value
+============================== ==================================================
+``RECORDS``                    results seen since the core's reset
 ``HITS`` to ``UNMERGED_LIMIT`` results of each status (``UNMERGED_QUEUE`` plus
-                             ``UNMERGED_FLUSH`` against status 6)
-``SAT_EXPORTS``              results with status 3 or 4
-``EXPORTS``                  transfers seen
-``EXPORT_DROPS``             one-packet exports owed and never seen
-``WALK_EXPORTS`` plus        exported lives that did not end by a restart
+                               ``UNMERGED_FLUSH`` against status 6)
+``SAT_EXPORTS``                results with status 3 or 4
+``EXPORTS``                    transfers seen
+``EXPORT_DROPS``               one-packet exports owed and never seen
+``WALK_EXPORTS`` plus          exported lives that did not end by a restart
 ``FLUSH_EXPORTS``
-``INSERTS``                  at most ``NEW_FLOWS`` plus ``KICKS``
-============================ ==================================================
+``INSERTS``                    at most ``NEW_FLOWS`` plus ``KICKS``
+============================== ==================================================
 
 With no flush since the core's reset, ``NEW_FLOWS`` must equal ``INSERTS``
 plus ``WALK_EXPORTS``, which shows that every insert has completed. After a
@@ -127,13 +164,14 @@ Runs
 ``+test=``      What it drives and checks                     Rules and review cases
 =============== ============================================= ===========================
 workload        2,500 flows with a Zipf-like mix and packet   fixed latency, sustained
-                trains, one record every clock, 4,000 cycles  rate, conservation
-                of warm-up, then a window of 20,000 cycles
-                with ``exp_ready`` high 97% of the time.
-                Prints ``FIGURE records_per_cycle`` (results
+                trains, one record every clock, 4,000 cycles  rate, conservation,
+                of warm-up, then a window of 20,000 cycles    table places, write
+                with ``exp_ready`` high 97% of the time.      buffer, cuckoo walk in
+                Prints ``FIGURE records_per_cycle`` (results  every bank
                 with status 0 to 4 per clock of the window)
                 and ``FIGURE latency_cycles``, and requires a
-                hit in all eight banks.
+                hit in all eight banks. After a flush, the
+                second part fills the table (below).
 flows           one new flow every cycle (transit, then hits  record merging, review 1
                 after a pause), an active flow in the insert
                 queue with new flows behind it (none may get
@@ -146,17 +184,23 @@ walks           a bucket pair that ping-pongs (``KICKS`` at   cuckoo walk, revie
                 bound: every table A resident active every
                 six cycles, flows join the full pair, new
                 flows behind must get in
-limits          a bank pair read every cycle (status 5        statuses 3 to 7,
-                required), the same pair hit every other      review 5, 6, 11, 12, 17
-                cycle while inserts target it, 40 new flows
+limits          each bank pair in turn read every cycle       statuses 3 to 7,
+                (status 5 required in each), one pair hit     review 5, 6, 11, 12, 17
+                every other cycle while inserts target it,
+                40 new flows
                 into a full pair (status 6), limit 3 (3 and 4
                 required), ``exp_ready`` low at the limit (7
                 required), limit 0 (no merge)
 backpressure    600 flows at limit 12 with random, bursty     export rules,
-                and held-low ``exp_ready``, drops required    ``EXPORT_DROPS``
+                and held-low ``exp_ready``, drops required,   ``EXPORT_DROPS``
+                then restarts in transit at limit 2 while
+                records exported alone are dropped (no drop
+                may be counted for a restart)
 flush           TCP flows whose flags change, read back by a  flush, review 4, 10, 13,
-                flush, a flush with ``exp_ready`` held low,   15, 16
-                a flush during live traffic, inserts and
+                flush, a flush while seven new flows wait in  15, 16
+                the insert queue (they must leave as flush
+                exports), a flush with ``exp_ready`` held
+                low, a flush during live traffic, inserts and
                 walks (nothing held before the request may
                 survive), a flush requested in core reset
                 (``UNMERGED_FLUSH`` must move after it)
@@ -184,6 +228,26 @@ random          six rounds of mixed traffic, a hot pair, new  all of the above a
                 with a random collector
 =============== ============================================= ===========================
 
+The second part of the workload drives the table close to full, because
+most faults of one bank, bucket or way only show where a flow is held:
+
+1. 7,600 new flows arrive, more slowly as the table fills, with records of
+   known flows in between. About 84% of the ways end up holding a flow, both
+   tables are used and walks run in every bank (``KICKS`` at least 200).
+2. Every held flow gets one record, in random order and with no new flow,
+   so no place may change. At least 64 flows must be seen in each way of each
+   bank of both tables.
+3. Each of the eight banks in turn, after an idle stretch of 16 cycles, gets
+   ten records back to back of flows that it holds. The first eight must
+   merge and the ninth and tenth must get status 5. A longer burst then
+   fills its buffer and must give status 5 again, and gaps let it drain.
+4. The flow in way 2 of each bank gets 2,200 records of 60,000 to 65,535
+   bytes, so the byte counts written back to the macros pass 2**27.
+5. Every held flow gets one more record at limit 2, which restarts the
+   entries of every bank in place and exports their old contents.
+6. A flush runs while held flows keep arriving, so EVICTs meet ways whose
+   buffer slots are still dirty.
+
 ``+trace`` prints every result and export. ``+seed=N`` selects the
 stimulus.
 
@@ -201,8 +265,14 @@ Results on the RTL
 All ten runs were run against the RTL in ``rtl/`` with seed 1 under both
 targets, and with seeds 2 to 5 under Verilator. All of them passed. The
 workload gave ``records_per_cycle`` 1.0000 and ``latency_cycles`` 13. The ten
-runs took 9.0 s of wall time under Verilator and 7.5 s in the four-state
-simulator, on one thread each.
+runs took 13.5 s of wall time under Verilator, 4.2 s of it in the workload,
+and 8.7 s in the four-state simulator including its build, on one
+thread each.
+
+The second part of the workload ends its fill with 6,927 inserts into the
+8,192 ways, 1,065 kicks and 70 walk exports (seed 1). Every bank gave
+status 5 in its burst, and at least 64 flows were seen in each way of each
+bank of both tables.
 
 Every check was first seen to fail on a behavioral stand-in with a planted
 fault: latency 12, a wrong byte count, flags not merged, a lost restart
@@ -211,14 +281,28 @@ drop count, hop count not decremented, the unknown bit on a known address,
 the limit taken at the start of a ring reset, an entry left by a flush, and
 an unknown ``res_valid`` after reset.
 
+The rules added for the table, the buffer and the walk counters were each
+seen to fail on a mutant of the RTL: two flows reported at one place (way
+bit 0 of the result stuck at 0), a flow in table B although its table A
+bucket was never full (a victim sent to a wrong bucket), a lost flow (a way
+compare stuck), a queued flow exported with no flush (a walk export taken
+by the wrong slot), ``WALK_EXPORTS`` moving with no walk (queued flows
+marked as walk entries), the eighth merge after an idle stretch answered
+with status 5 (a slot that never drains, a busy slot taken as free), and an
+``EXPORT_DROPS`` count that a restart in transit changed.
+
 Not checked
 -----------
 
-* Which way a walk displaces, the export order of different flows, and when
-  within its window a new limit applies.
-* Whether a record that got status 5 found the buffer full, and whether
-  ``INSERTS`` and ``KICKS`` have their exact values. Only the bounds above
-  are checked.
+* Which way a walk displaces, the order in which queued flows are served,
+  the export order of different flows, and when within its window a new
+  limit applies.
+* How often the ring side sends the settings to the core, as long as a new
+  limit arrives within its window.
+* Whether a record that got status 5 found the buffer full, except in the
+  directed case of the workload's second part, and whether ``INSERTS`` and ``KICKS`` have
+  their exact values. Only the bounds above are checked.
+* Which bank's buffer a status 5 met, because its location fields are 0.
 * The split of status 6 between ``UNMERGED_QUEUE`` and ``UNMERGED_FLUSH``
   near the start and end of a flush, and counter values read during
   traffic.

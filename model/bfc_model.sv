@@ -184,6 +184,30 @@ package bfc_model;
     longint        total_status[8];
     longint        total_results;
 
+    // Held flows for each table A bucket. A flow can sit in table B, be
+    // displaced or be carried by the walk only when its table A bucket was
+    // full, so with fewer than five held flows on a bucket (four in the table
+    // and the one arriving) none of that can have happened.
+    int            bucket_held[1024];
+    bit            bucket_crowded[1024];
+    bit            flush_active;
+
+    // Places reported by hits and restarts in table since the last quiet
+    // point. Entries move only when the walk displaces a victim, and leave
+    // only through a flush or a reset, so with KICKS unchanged and no flush a
+    // flow keeps its place and no two flows share one.
+    // The holders are kept in plain arrays, because exists() on an
+    // associative array with a 13-bit index returned 1 for every index in
+    // the two-state simulator.
+    logic [12:0]   place_of[logic [119:0]];
+    bit            holder_valid[8192];
+    logic [119:0]  holder_key[8192];
+    string         place_faults[$];
+    bit            walk_possible;
+    bit            interval_flushed;
+    logic [31:0]   kicks_before;
+    logic [31:0]   walk_exports_before;
+
     function new();
       limits.push_back('{LIMIT_RESET, 0, FOREVER});
       clear_counts();
@@ -218,6 +242,14 @@ package bfc_model;
         if (flows[key].held) held_lives_lost++;
       end
       flows.delete();
+      foreach (bucket_held[index]) begin
+        bucket_held[index] = 0;
+        bucket_crowded[index] = 0;
+      end
+      clear_places();
+      walk_possible = 0;
+      kicks_before = 0;
+      walk_exports_before = 0;
       singles.delete();
       seen.delete();
       overdue.delete();
@@ -270,6 +302,78 @@ package bfc_model;
       end
     endfunction
 
+    // every change of a flow's held bit goes through here
+    function void set_held(flow_state state, logic [119:0] key, bit value);
+      logic [9:0] bucket;
+      bucket = hash_a(key_t'(key));
+      if (state.held == value) return;
+      state.held = value;
+      if (value) begin
+        bucket_held[bucket]++;
+        if (bucket_held[bucket] >= 5) begin
+          bucket_crowded[bucket] = 1;
+          walk_possible = 1;
+        end
+      end else begin
+        bucket_held[bucket]--;
+      end
+    endfunction
+
+    // A flow that never met a full table A bucket is only ever in that bucket.
+    function bit never_walked(logic [119:0] key);
+      return !bucket_crowded[hash_a(key_t'(key))] && !flush_active;
+    endfunction
+
+    function void flush_requested();
+      flush_active = 1;
+      interval_flushed = 1;
+    endfunction
+
+    function void clear_places();
+      place_of.delete();
+      foreach (holder_valid[index]) holder_valid[index] = 0;
+      place_faults.delete();
+      interval_flushed = flush_active;
+    endfunction
+
+    function string place_text(logic [12:0] place);
+      return $sformatf("table %0d bank %0d bucket %0d way %0d", place[12], place[11:10], place[9:2], place[1:0]);
+    endfunction
+
+    function void note_place(logic [119:0] key, logic [12:0] place, longint cycle);
+      if (place_of.exists(key) && place_of[key] != place) begin
+        place_faults.push_back($sformatf("cycle %0d: key %030h moved from %s to %s", cycle, key,
+                                         place_text(place_of[key]), place_text(place)));
+      end
+      if (holder_valid[place] && holder_key[place] != key) begin
+        place_faults.push_back($sformatf("cycle %0d: keys %030h and %030h both at %s", cycle,
+                                         holder_key[place], key, place_text(place)));
+      end
+      place_of[key] = place;
+      holder_valid[place] = 1;
+      holder_key[place] = key;
+    endfunction
+
+    // At a quiet point, with the counters just read. Judges the places and
+    // the walk counters of the interval since the previous quiet point.
+    function void close_interval(logic [31:0] kicks, logic [31:0] walk_exports, longint cycle, string label);
+      if (kicks == kicks_before && !interval_flushed) begin
+        foreach (place_faults[index]) begin
+          if (index < 5) fail(cycle, {label, ": place changed with no kick and no flush, ", place_faults[index]});
+          else errors++;
+        end
+      end
+      if (!walk_possible && (kicks != kicks_before || walk_exports != walk_exports_before)) begin
+        fail(cycle, $sformatf("%s: KICKS %0d to %0d and WALK_EXPORTS %0d to %0d although no table A bucket was ever full",
+                              label, kicks_before, kicks, walk_exports_before, walk_exports));
+      end
+      kicks_before = kicks;
+      walk_exports_before = walk_exports;
+      walk_possible = 0;
+      flush_active = 0;
+      clear_places();
+    endfunction
+
     function flow_state flow(logic [119:0] key);
       if (!flows.exists(key)) flows[key] = new();
       return flows[key];
@@ -312,6 +416,10 @@ package bfc_model;
           fail(record_cycle + RESULT_LATENCY,
                $sformatf("location is not the flow's bucket in its table (hash %03h), %s", hash, where));
         end
+        if (result.table_b && never_walked(record.key)) begin
+          fail(record_cycle + RESULT_LATENCY, {"in table B although its table A bucket was never full, ", where});
+        end
+        note_place(record.key, {result.table_b, result.bank, result.bucket, result.way}, record_cycle);
       end else if ({result.table_b, result.bank, result.bucket, result.way} != '0) begin
         fail(record_cycle + RESULT_LATENCY, {"location fields not 0, ", where});
       end
@@ -320,7 +428,7 @@ package bfc_model;
         STATUS_HIT, STATUS_TRANSIT: begin
           if (!state.held) begin
             fail(record_cycle + RESULT_LATENCY, {"merged into a flow that the block does not hold, ", where});
-            state.held = 1;
+            set_held(state, record.key, 1);
             state.live = own;
           end else begin
             if (!limit_may_merge(packets_before, record_cycle)) begin
@@ -345,7 +453,7 @@ package bfc_model;
             end
             end_life(state, record.key, state.live);
           end
-          state.held = 1;
+          set_held(state, record.key, 1);
           state.live = own;
           state.live_start = record_cycle;
           check_running(own, result, record_cycle, where);
@@ -355,10 +463,11 @@ package bfc_model;
         STATUS_NEW: begin
           if (state.held) begin
             // a walk or flush ended the old life unseen
+            lost_check(record.key, where, record_cycle);
             end_life(state, record.key, state.live);
             unseen_ends++;
           end
-          state.held = 1;
+          set_held(state, record.key, 1);
           state.live = own;
           state.live_start = record_cycle;
           check_running(own, result, record_cycle, where);
@@ -381,15 +490,24 @@ package bfc_model;
 
         default: begin
           if (state.held) begin
+            lost_check(record.key, where, record_cycle);
             end_life(state, record.key, state.live);
             unseen_ends++;
-            state.held = 0;
+            set_held(state, record.key, 0);
           end
           owe_single(own);
           check_running(own, result, record_cycle, where);
           return 0;
         end
       endcase
+    endfunction
+
+    // Only the walk and a flush end a life unseen.
+    function void lost_check(logic [119:0] key, string where, longint record_cycle);
+      if (never_walked(key)) begin
+        fail(record_cycle + RESULT_LATENCY,
+             {"a held flow was not found although its table A bucket was never full and no flush ran, ", where});
+      end
     endfunction
 
     function void owe_single(entry_t own);
@@ -479,7 +597,10 @@ package bfc_model;
         if (state.ended.size() > 0) begin
           fail(cycle, {"live copy exported before an earlier life, ", entry_text(entry)});
         end
-        state.held = 0;
+        if (never_walked(entry.key)) begin
+          fail(cycle, {"exported with no flush although its table A bucket was never full, ", entry_text(entry)});
+        end
+        set_held(state, entry.key, 0);
         life_exports++;
         return;
       end
@@ -535,6 +656,7 @@ package bfc_model;
       longint shown;
       match_all();
       shown = 0;
+      foreach (bucket_crowded[index]) bucket_crowded[index] = bucket_held[index] >= 5;
       foreach (flows[key]) begin
         state = flows[key];
         if (state.held) begin

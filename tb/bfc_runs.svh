@@ -40,6 +40,148 @@
     return last_flow;
   endfunction
 
+  // flows that the model holds, in random order
+  task automatic held_keys(input key_t keys [$], ref key_t held [$]);
+    key_t swap;
+    int unsigned other;
+    held.delete();
+    foreach (keys[index]) begin
+      if (model.flows.exists(keys[index]) && model.flows[keys[index]].held) held.push_back(keys[index]);
+    end
+    for (int index = held.size() - 1; index > 0; index--) begin
+      other = below(index + 1);
+      swap = held[index];
+      held[index] = held[other];
+      held[other] = swap;
+    end
+  endtask
+
+  // Second part of the workload: a nearly full table, so that every bank,
+  // bucket and way of both tables holds flows, walks run in every bank and
+  // every bank's buffer fills.
+  task automatic fill_table();
+    key_t keys [$];
+    key_t held [$];
+    key_t hot [$];
+    logic [12:0] place;
+    int fill;
+
+    // Fill. New flows come more slowly as the table fills and walks grow
+    // longer, with records of known flows in between.
+    fill = 7600;
+    ready_mode = READY_RANDOM;
+    ready_percent = 95;
+    while (keys.size() < fill) begin
+      keys.push_back(fresh_key());
+      put(traffic_record(keys[keys.size() - 1]));
+      repeat (1 + keys.size() * 6 / fill) put(traffic_record(keys[below(keys.size())]));
+    end
+    settle();
+    check_counters(0, "fill");
+    require(counter_value[10] >= 200, "victims displaced while the table fills");
+
+    // every held flow once, back to back, with no new flow: nothing may move
+    last_place.delete();
+    held_keys(keys, held);
+    foreach (held[index]) put(traffic_record(held[index]));
+    settle();
+    check_counters(0, "every flow");
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int way = 0; way < 4; way++) begin
+        int count;
+        count = 0;
+        foreach (last_place[key]) if (last_place[key][12:10] == 3'(bank) && last_place[key][1:0] == 2'(way)) count++;
+        require(count >= 64, $sformatf("flows in way %0d of bank %0d of table %0d", way, bank % 4, bank / 4));
+      end
+    end
+
+    // Each bank in turn is read in every cycle by flows that it holds, so
+    // its buffer fills, and then with gaps, so it drains between reads.
+    for (int bank = 0; bank < 8; bank++) begin
+      hot.delete();
+      foreach (last_place[key]) begin
+        place = last_place[key];
+        if (place[12:10] == 3'(bank) && hot.size() < 24) hot.push_back(key_t'(key));
+      end
+
+      // After an idle stretch all eight slots are free. Eight flows at
+      // different places of the bank merge back to back, and the ninth and
+      // tenth find no slot, because the bank is read in every cycle and so
+      // cannot drain.
+      put_idle(16);
+      drain_records();
+      result_log.delete();
+      result_logging = 1;
+      for (int index = 0; index < 10; index++) put(traffic_record(hot[index]));
+      drain_records();
+      wait_cycles(RESULT_LATENCY + 2);
+      result_logging = 0;
+      if (result_log.size() != 10) fail($sformatf("%0d results for ten records", result_log.size()));
+      foreach (result_log[index]) begin
+        if (result_log[index].status != (index < 8 ? STATUS_HIT : STATUS_UNMERGED_BUFFER)) begin
+          fail($sformatf("record %0d of ten to bank %0d of table %0d after an idle stretch got status %0d",
+                         index + 1, bank % 4, bank / 4, result_log[index].status));
+        end
+      end
+
+      clear_phase();
+      for (int step = 0; step < 72; step++) put(traffic_record(hot[step % hot.size()]));
+      for (int step = 0; step < 96; step++) begin
+        put(traffic_record(hot[below(hot.size())]));
+        put_idle(below(3));
+      end
+      put_idle(24);
+      drain_records();
+      wait_cycles(RESULT_LATENCY + 2);
+      require(phase_status[STATUS_UNMERGED_BUFFER] >= 1,
+              $sformatf("a full buffer in bank %0d of table %0d", bank % 4, bank / 4));
+    end
+    settle();
+    check_counters(0, "hot banks");
+
+    // Near-maximum lengths on the way-2 flow of each bank, so the byte counts
+    // written back to the macros pass 2**27.
+    hot.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      foreach (last_place[key]) begin
+        place = last_place[key];
+        if (place[12:10] == 3'(bank) && place[1:0] == 2'd2) begin
+          hot.push_back(key_t'(key));
+          break;
+        end
+      end
+    end
+    for (int step = 0; step < 2200 * hot.size(); step++) begin
+      put(make_record(hot[step % hot.size()], 16'(60000 + below(5536)), 8'h10));
+    end
+    settle();
+    check_counters(0, "long packets");
+
+    // every held flow again under a limit that restarts each entry in place
+    set_limit(24'd2);
+    held_keys(keys, held);
+    foreach (held[index]) begin
+      put(traffic_record(held[index]));
+      if (index % 2) put_idle(1);
+    end
+    drain_records();
+    set_limit(LIMIT_RESET);
+    settle();
+    check_counters(0, "restarts");
+
+    // A flush while held flows keep arriving. Each merges until its entry is
+    // evicted, so EVICTs also meet ways whose buffer slots are still dirty.
+    held_keys(keys, held);
+    fork
+      flush("table");
+      for (int step = 0; step < 4000; step++) put(traffic_record(held[below(held.size())]));
+    join
+    settle();
+    model.check_empty(cycle);
+    model.check_conservation(cycle, "table");
+    check_counters(1, "table");
+  endtask
+
   // run 1: sustained workload
   task automatic run_workload();
     int unsigned flows;
@@ -75,6 +217,7 @@
     settle();
     check_counters(0, "workload");
     flush_and_check("workload");
+    fill_table();
   endtask
 
   // run 2: back-to-back and new flows
@@ -270,17 +413,21 @@
     key_t saturating [$];
     key_t key;
 
-    // hot bank pair read every cycle, so its buffer can never drain
-    clear_phase();
-    for (int index = 0; index < 24; index++) begin
-      hot.push_back(key_in_banks(2'd1, 2'd1));
-      put(traffic_record(hot[index]));
-      put_idle(20);
+    // each bank pair in turn read every cycle, so its buffer can never drain
+    for (int bank = 0; bank < 4; bank++) begin
+      key_t pair [$];
+      clear_phase();
+      for (int index = 0; index < 24; index++) begin
+        pair.push_back(key_in_banks(2'(bank), 2'(bank)));
+        put(traffic_record(pair[index]));
+        put_idle(20);
+      end
+      for (int step = 0; step < 300; step++) put(traffic_record(pair[step % 24]));
+      drain_records();
+      wait_cycles(RESULT_LATENCY + 2);
+      require(phase_status[STATUS_UNMERGED_BUFFER] >= 1, $sformatf("status 5 with bank %0d read every cycle", bank));
+      if (bank == 1) hot = pair;
     end
-    for (int step = 0; step < 600; step++) put(traffic_record(hot[step % 24]));
-    drain_records();
-    wait_cycles(RESULT_LATENCY + 2);
-    require(phase_status[STATUS_UNMERGED_BUFFER] >= 1, "status 5 with a bank read every cycle");
     settle();
     check_counters(0, "buffer");
 
@@ -378,6 +525,26 @@
       check_counters(0, $sformatf("backpressure %0d", phase));
     end
     require(counter_value[14] > 0, "drops counted in EXPORT_DROPS");
+
+    // Restarts in transit while the FIFO is nearly full, mixed with records
+    // exported alone that are dropped. A restart has its entry reserved, so
+    // it never adds to EXPORT_DROPS.
+    clear_phase();
+    set_limit(24'd2);
+    ready_mode = READY_RANDOM;
+    ready_percent = 15;
+    for (int round = 0; round < 300; round++) begin
+      key_t key;
+      key = fresh_key();
+      repeat (3 + below(4)) put(traffic_record(key));
+      put(traffic_record(flow_key(traffic_flow(40))));
+    end
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    require(phase_status[STATUS_RESTART_TRANSIT] >= 50, "restarts in transit under backpressure");
+    set_limit(24'd12);
+    settle();
+    check_counters(0, "transit restarts");
     ready_mode = READY_BURSTS;
     ready_percent = 3;
     flush_and_check("backpressure");
@@ -387,6 +554,7 @@
   task automatic run_flush();
     key_t tcp [$];
     key_t family [$];
+    key_t waiting [$];
     longint requested;
     logic [31:0] value;
 
@@ -405,6 +573,21 @@
     settle();
     check_counters(0, "tcp");
     flush_and_check("flush idle");
+
+    // A flush while new flows wait in the insert queue, kept there by their
+    // own records in flight. No table A bucket is ever full, so no walk runs
+    // and the queued flows must leave as flush exports.
+    for (int index = 0; index < 7; index++) waiting.push_back(fresh_key());
+    fork
+      for (int step = 0; step < 700; step++) put(traffic_record(waiting[step % 7]));
+      begin
+        wait_cycles(300);
+        ring_write(REG_CONTROL, 32'd1);
+      end
+    join
+    settle();
+    check_counters(0, "flush with a busy queue");
+    require(counter_value[13] >= 7, "queued flows exported by the flush");
 
     // flush with the collector holding exp_ready low, so evictions meet a full FIFO
     foreach (tcp[index]) put(make_record(tcp[index], packet_length(), 8'h10));
@@ -910,6 +1093,9 @@
       settle();
       check_counters(0, $sformatf("random %0d", round));
     end
+    // a flush cannot end while the collector holds exp_ready low
+    ready_mode = READY_BURSTS;
+    ready_percent = 3;
     flush_and_check("random");
   endtask
 

@@ -119,6 +119,13 @@ module bfc_tb;
   longint  window_merged;
   longint  phase_status [8];
 
+  // last place that a hit or restart in table reported for each flow
+  logic [12:0] last_place [logic [119:0]];
+
+  // results in order, while a run asks for them
+  bit          result_logging;
+  result_t     result_log [$];
+
   // export checking
   bit           exp_valid_at_negedge;
   bit           exp_held;
@@ -282,6 +289,10 @@ module bfc_tb;
           result = res_data;
           if (trace) $display("TRACE %0d result %s for %s", cycle, result_text(result), entry_text(record_entry(record)));
           merged = model.check_result(record, result, cycle - RESULT_LATENCY);
+          if (result.status == STATUS_HIT || result.status == STATUS_RESTART_TABLE) begin
+            last_place[record.key] = {result.table_b, result.bank, result.bucket, result.way};
+          end
+          if (result_logging) result_log.push_back(result);
           phase_status[result.status]++;
           if (result.status == STATUS_HIT || result.status == STATUS_RESTART_TABLE) begin
             bank_latency[{result.table_b, result.bank}] = latency;
@@ -410,6 +421,7 @@ module bfc_tb;
     if (address == REG_CONTROL && data[0]) begin
       flush_requests++;
       flushes_since_reset++;
+      model.flush_requested();
     end
   endfunction
 
@@ -578,6 +590,7 @@ module bfc_tb;
     if (pick < 3) return 8'h02;
     if (pick < 6) return 8'h11;
     if (pick < 40) return 8'h18;
+    if (pick < 45) return 8'(random32());
     return 8'h10;
   endfunction
 
@@ -587,18 +600,29 @@ module bfc_tb;
 
   logic [31:0] run_salt;
 
-  // a distinct five-tuple for each index
+  // A distinct key for each index. The index sits in the low bits of the
+  // source address and VRF, and the other fields are mixed from it, so every
+  // key bit takes both values in a run. Most flows are TCP or UDP.
   function automatic key_t flow_key(int unsigned index);
     key_t key;
     logic [31:0] mix;
+    logic [31:0] more;
     mix = (index ^ run_salt) * 32'h9E3779B1;
     mix = mix ^ (mix >> 15);
-    key.src_addr = {8'd10, 24'(index)};
-    key.dst_addr = {8'd10, 8'd200, mix[15:0]};
-    key.src_port = 16'd1024 + mix[31:20];
-    key.dst_port = mix[16] ? 16'd443 : 16'd4791;
-    key.protocol = mix[17] ? 8'd6 : 8'd17;
-    key.vrf = {8'd0, run_salt[7:0] ^ 8'(index >> 24)};
+    more = (mix ^ 32'h7F4A_7C15) * 32'h85EB_CA6B;
+    more = more ^ (more >> 13);
+    key.src_addr = {more[31:24], 24'(index)};
+    key.dst_addr = {more[23:8], mix[15:0]};
+    key.src_port = mix[31:16];
+    key.dst_port = mix[16] ? (mix[17] ? 16'd443 : 16'd4791) : {more[7:0], mix[7:0]};
+    case (mix[20:18])
+      3'd0, 3'd1, 3'd2: key.protocol = 8'd6;
+      3'd3, 3'd4: key.protocol = 8'd17;
+      3'd5: key.protocol = more[15:8];
+      3'd6: key.protocol = more[16] ? 8'd132 : 8'd47;
+      default: key.protocol = more[16] ? 8'd50 : 8'd58;
+    endcase
+    key.vrf = {more[7:0] ^ mix[27:20], run_salt[7:0] ^ 8'(index >> 24)};
     return key;
   endfunction
 
@@ -739,6 +763,7 @@ module bfc_tb;
     read_counters();
     owed = model.lives_owed();
     if (owed != 0) fail($sformatf("%s: %0d ended lives not exported after the export FIFO drained", label, owed));
+    model.close_interval(counter_value[10], counter_value[11], cycle, label);
     expect_count(0, model.records, "RECORDS");
     expect_count(1, model.status_count[STATUS_HIT], "HITS");
     expect_count(2, model.status_count[STATUS_TRANSIT], "TRANSITS");
