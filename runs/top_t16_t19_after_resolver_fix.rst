@@ -46,6 +46,7 @@ t16   committed flow, current RTL    +44.3    -16.4      -527.2     -4.0   0    
 t17   tie runs of 8 pins             .        .          .          .      98   .        .
 t18   tie runs of 96 with a buffer   .        -28.6      -58.7      +3.8   0    2,220    .
 t19   committed flow                 +43.7    -5.2       -15.0      +1.4   0    2,220    58,734
+t20   port buffers, tie nets renamed .        -4.5       -4.6       +4.9   0    2,220    .
 ===== ============================== ======== ========== ========== ====== ==== ======== ============
 
 What is left: five setup ends at -5.2 ps and a fast-corner hold margin of
@@ -53,3 +54,8 @@ What is left: five setup ends at -5.2 ps and a fast-corner hold margin of
 slew, whose cause is the wire in the edge strip. A wider strip between the
 outer banks and the die edge, with tie cells beside the pins, would remove
 it, at the cost of a wider die before it is frozen.
+
+t20 adds a buffer at every port and names the tie nets apart from the tie
+cells, after the whole sign-off run on t19 found nine unbuffered inputs and
+stopped its netlist reader on those names. Its setup misses are two ends at
+-4.5 ps, and its floorplan and early sign-off checks pass.
