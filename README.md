@@ -16,46 +16,49 @@ table B south, the hub column at the middle and the row gap between the rows.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on commit `HEAD` of
-this README's own commit unless a row says otherwise. Layout figures of
-`bfc_bank` are after extraction at its final stage; those of `bfc_top` are at
-placement, with ideal clocks and estimated wires, so they are estimates.
-SRAM timing rests on the typical-only fakeram view, so every slack is an
-estimate too.
+The figures come from commit `853f9d6` and the runs named in the last column
+(records in `runs/`). Layout figures are after extraction at each level's
+final stage. SRAM timing and power rest on the typical-only fakeram view, so
+they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate | 1 record per clock | 1.0000 | testbench, `+test=workload` |
 | Record-to-result latency | one value, at most 16 | 13 in all eight banks | testbench, every run |
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps, setup uncertainty 22 ps | bank +10.4 ps; top -66.4 ps at placement | bank run r05 (runs/runs.rst); top placement, doc/floorplan_top.rst |
-| Hold at FF, 8 ps uncertainty | met | bank +13.6 ps; top not built yet | bank run r05 |
-| Outline | about 2.2:1, long west to east | 720 x 327 um, 2.202 | top placement |
-| Bank utilization at start | 62% | 63.0% at the floorplan, 72% routed | `make check-targets`, bank run r05 |
+| Core clock at SS, 0.63 V, 100 C | 740.7 ps, 22 ps setup uncertainty | bank +25.0 ps; top -4.5 ps on 2 ends | bank sign-off on r09; top back-end run t20 |
+| Hold at FF, 8 ps uncertainty | met | bank +14.9 ps; top +4.9 ps | bank sign-off on r09; top run t20 |
+| Flat timing across both levels | no negative slack | func SS -109.0 ps, shift met | `make flat-timing` on top run t14 (stale) |
+| Outline | about 2.2:1, long west to east | 720 x 327 um, 2.202 | top floorplan |
+| Bank utilization at start | 62% | 63.0% at the floorplan, 72% routed | `make check-targets`, bank r09 |
 | Plain channels | at most 12 um | row gap 11.928 um, channels 8.000 um | `make check-floorplan-top` |
-| Routing layers | bank M1 to M6, top to M7, M8 and M9 power | bank routed on M1 to M6; top not routed yet | bank run r05 |
-| SLVT share | at most 35% of cells | bank 9.5%, top 13.0% | `make check-targets` |
-| Static IR drop | 3% per rail (2% top, 1% bank) | not measured yet | |
-| Cells | about 30,000 per bank, 35,000 at the top | bank 25,616, top 44,087 after synthesis | `make synth-bank`, `make synth-top` |
-| Mutants caught (top bench) | 85% of 30, 70% of 20 in control | 67%, 65% | sign-off mutants run |
-
+| Routing layers | bank M1 to M6, top to M7, M8 and M9 power | as specified | floorplan checks, sign-off routing |
+| SLVT share | at most 35% of cells | bank 11.9%, top 13.0% | `make check-floorplan-bank`, `make check-targets` |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.69%; top not measured | bank sign-off on r09 |
+| Cells | about 30,000 per bank, 35,000 at the top | bank 25,616, top 44,213 after synthesis | `make synth-bank`, `make synth-top` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 90%, 85%; bank 80% | sign-off function runs |
+| Coverage | 90% of lines and branches | 97.1% and 95.8% (workload run alone) | sign-off coverage run |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off on bank r09 and top t19 |
 
 ## Status
 
-The design is not signed off. What is closed and what is open:
+The design is not signed off. `signoff/pending` lists every open item with its
+figure.
 
 * Closed: the specification, the interface and the review table; the two
   protocol models, which pass and catch each broken variant; the RTL of both
-  levels at full size (`WAYS` = 4); the testbench, whose ten runs pass on the
-  RTL in two-state and four-state simulation; equivalence of each level's
-  last netlist with its RTL; the bank partition routed with no router
-  violation and setup and hold met after extraction.
-* Open: the top's placed timing (-66.4 ps, in the resolver's rule-2
-  candidate pick and its packet-limit compare); mutants (20 of 30 and 13 of
-  20 caught, against 26 and 14); coverage; the top's clock tree, routing and
-  GDS; the bank's whole sign-off run; flat timing across both levels; IR
-  drop. Each miss of a sign-off check is listed in `signoff/pending`.
-
-
+  levels at full size (`WAYS` = 4); the testbench, whose ten runs pass in
+  two-state and four-state simulation, with the top's mutants and coverage
+  above their bars; equivalence of each level's last netlist with its RTL;
+  the scan shift simulation through all 17 chains and the four-state reset
+  run; both levels routed with no router violation, with DRC and LVS passing.
+* Open: the bank's mutants (24 of 30 against 26), which keep the bank's run,
+  and so the top's check of levels, from passing; two setup ends at -4.5 ps
+  at the top, for an ECO stage that is not written yet; flat timing, last
+  run on an older top; the slew of the outer banks' tie nets (2.28 ns, from
+  wires in the 0.54 um strip at the die edge); the top's netlist checks,
+  power and IR drop, which failed on tie net names that the flow has fixed
+  since and have not been re-run; the top's row in `runs/signoff.csv`. RTL
+  freeze has not been declared.
 ## Building
 
 Every result is rebuilt from the committed files by make. The build folder
@@ -70,6 +73,9 @@ Every result is rebuilt from the committed files by make. The build folder
 | `make place-bank`, `make route-bank`, `make views-bank` | the bank partition to placement, routing and its views |
 | `make place-top` | the top level to placement |
 | `make equiv-bank`, `make equiv-top` | equivalence of each level's last netlist with the RTL |
+| `make route-top`, `make final-top` | the top level to routing and its final database and GDS |
+| `make flat-timing` | timing across both levels with extracted parasitics |
+| `make scan-shift-bank`, `make scan-shift-top`, `make four-state`, `make check-targets` | the project's own checks |
 | `make early-bank`, `make early-top` | early sign-off of each level's constraints on its placed layout |
 
 The project needs the sign-off command `signoff` (its configurations are
@@ -90,4 +96,6 @@ their versions and the steps that each runs, are listed in
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
 | [doc/verification.rst](doc/verification.rst) | the testbench and the reference model |
 | [doc/floorplan_bank.rst](doc/floorplan_bank.rst), [doc/floorplan_top.rst](doc/floorplan_top.rst) | the floorplans |
+| [doc/bank_paths.rst](doc/bank_paths.rst) | each bank's request and response path, stage by stage |
+| [doc/project_checks.rst](doc/project_checks.rst) | the project's own checks |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs and their records |
