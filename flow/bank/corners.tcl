@@ -62,7 +62,7 @@ proc corner_tns {corner path_delay} {
 }
 
 # One line a corner: setup and hold slack, failing ends, skew, and the mean and
-# spread of the register clock arrivals (the signoff helper's sinks, SRAMs left out).
+# spread of the register clock arrivals (the registers that sign-off averages, SRAMs left out).
 proc report_corners {stage corners} {
   set arrivals [::clock_arrival::sinks clk]
   foreach corner $corners {
