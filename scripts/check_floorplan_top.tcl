@@ -35,7 +35,7 @@ set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set ratio [expr {$die_width / $die_height}]
-figure "die width" [format %.3f $die_width] [expr {abs($die_width - 720.0) <= 10.0}] um
+figure "die width" [format %.3f $die_width] [expr {abs($die_width - 723.456) <= 10.0}] um
 figure "die height" [format %.3f $die_height] [expr {abs($die_height - 327.0) <= 10.0}] um
 figure "outline ratio" [format %.3f $ratio] [expr {abs($ratio - 2.2) <= 0.05}]
 
@@ -103,7 +103,8 @@ figure "row gap" [format %.3f $row_gap] [expr {$row_gap > 0 && $row_gap <= 12.0 
 
 # keep-outs
 # Outside the hub, cells may stand only in the row gap, and there only as
-# repeaters, edge units or tie cells. Every member of a region must stand in
+# repeaters, edge units or tie cells, and in the tie rows beside the outer
+# banks, and there only as tie cells. Every member of a region must stand in
 # its region's box, the hub column included.
 set edge_units {u_input.* u_result_out.* u_export_port.*}
 set edge_groups {west_edge result_feed east_edge}
@@ -149,6 +150,24 @@ figure "region members outside their box" $strays [expr {$strays == 0}]
 if {$strays} {
   puts "check_floorplan_top: for example $stray_example"
 }
+# A tie cell beside the outer banks must stand within a few microns of every
+# pin it drives.
+proc tie_reach {inst} {
+  set box [$inst getBBox]
+  set reach 0
+  foreach iterm [[[$inst findITerm L] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set distance [expr {abs(([$pin xMin] + [$pin xMax] - [$box xMin] - [$box xMax]) / 2.0) + \
+      abs(([$pin yMin] + [$pin yMax] - [$box yMin] - [$box yMax]) / 2.0)}]
+    set reach [expr {max($reach, [um $distance])}]
+  }
+  return $reach
+}
+set side_ties 0
+set side_tie_reach 0
 set outside 0
 set in_channels 0
 set gap_other 0
@@ -170,6 +189,11 @@ foreach inst [$block getInsts] {
     continue
   }
   if {$y < $gap_bottom || $y > $gap_top} {
+    if {[string match TIE* $master_name]} {
+      incr side_ties
+      set side_tie_reach [expr {max($side_tie_reach, [tie_reach $inst])}]
+      continue
+    }
     incr outside
     foreach table {a b} pair {{0 1} {2 3}} {
       lassign $pair west east
@@ -199,6 +223,8 @@ foreach inst [$block getInsts] {
   }
 }
 figure "cells outside hub and row gap" $outside [expr {$outside == 0}]
+figure "tie cells beside outer banks" $side_ties [expr {$side_ties > 0}]
+figure "farthest tie load" [format %.3f $side_tie_reach] [expr {$side_tie_reach <= 3.0}] um
 figure "cells in the 8 um channels" $in_channels [expr {$in_channels == 0}]
 figure "row gap tie cells" $gap_ties 1
 figure "row gap logic not repeater or edge" $gap_other [expr {$gap_other == 0}]

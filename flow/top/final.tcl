@@ -6,7 +6,7 @@ source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/corners.tcl
 set stage_dir $project/build/top
 set corners {SS FF}
-open_built_stage $stage_dir/route.odb $corners
+open_built_stage $stage_dir/eco.odb $corners
 set block [ord::get_db_block]
 
 # chain check

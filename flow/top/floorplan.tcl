@@ -17,7 +17,11 @@ link_design bfc_top
 read_sdc $project/constraints/bfc_top.sdc
 
 # die
-set die_width 720.0
+# The strips along the west and east edges are a bank-width step (1.728 um)
+# wider than 0.54 um, so every copy keeps its place on the site, M5 and M7
+# grids. They hold the tie cells of the outer banks' die-side inputs.
+set strip [expr {0.54 + 1.728}]
+set die_width [expr {720.0 - 2 * 0.54 + 2 * $strip}]
 set die_height 327.0
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -47,14 +51,11 @@ set bank_master [[$block findInst u_bank_a0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
-# Columns 0 and 3 stand 0.54 um inside the die edges, 8 um channels separate
-# them from the inner columns, and the hub takes what is left. The strips along
-# the die edges carry the tie wires of the outer banks' ft_rsp_in pins, which
-# face the die edge.
+# Columns 0 and 3 stand a strip's width inside the die edges, 8 um channels
+# separate them from the inner columns, and the hub takes what is left.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
-set strip 0.54
 set channel 8.0
 set column_x [list [expr {$core_left + $strip}] [expr {$core_left + $strip + $bank_width + $channel}] \
   [expr {$core_right - $strip - 2 * $bank_width - $channel}] [expr {$core_right - $strip - $bank_width}]]
@@ -91,15 +92,75 @@ puts [format "floorplan: bank %.3f x %.3f um, hub %.3f to %.3f um (%.3f wide), r
   $gap_bottom $gap_top [expr {$gap_top - $gap_bottom}]]
 
 # rows
-# Cells may stand only in the hub column and in the row gap. Every other row
-# piece is removed, so the channels and the strips along the north and south
-# edges stay empty.
+# Cells may stand in the hub column and in the row gap. The outer banks' tied
+# pins get short rows of their own at the bank edge, in the edge strips and the
+# channels, each just wide enough for a tie cell between two end caps. Every
+# other row piece is removed, so the channels and strips stay empty otherwise.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-set hub_lo [expr {int(ceil([um $hub_left] / double($site_width))) * $site_width}]
-set hub_hi [expr {int(floor([um $hub_right] / double($site_width))) * $site_width}]
-set die_hi [expr {int(floor([um $die_width] / double($site_width))) * $site_width}]
+proc site_floor {value} {
+  global site_width
+  return [expr {int(floor($value / double($site_width))) * $site_width}]
+}
+proc site_ceil {value} {
+  global site_width
+  return [expr {int(ceil($value / double($site_width))) * $site_width}]
+}
+set hub_lo [site_ceil [um $hub_left]]
+set hub_hi [site_floor [um $hub_right]]
+set die_hi [site_floor [um $die_width]]
+
+set tap_width [[[ord::get_db] findMaster $tap_master] getWidth]
+set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
+set tie_pin [lindex $tie_low 1]
+set tie_width [$tie_master getWidth]
+set tie_row_width [expr {2 * $tap_width + $tie_width}]
+proc tie_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+  }
+  return ""
+}
+set tie_groups {}
+foreach name {u_bank_a0 u_bank_a3 u_bank_b0 u_bank_b3} {
+  set box [[$block findInst $name] getBBox]
+  set west [expr {[$box xMin] < [um [expr {$die_width / 2}]]}]
+  set middle [expr {[$box xMin] + [$box dx] / 2}]
+  # One free site keeps the rails off the bank's edge.
+  set west_end [expr {[site_floor [expr {[$box xMin] - 1}]] - $tie_row_width}]
+  set east_end [expr {[site_ceil [expr {[$box xMax] + 1}]]}]
+  if {$west} {
+    set pieces [list west_strip $west_end west_channel $east_end]
+  } else {
+    set pieces [list east_channel $west_end east_strip $east_end]
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[tie_net $iterm] eq "" || [string match scan_in* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set index [expr {($x < $middle) ? 0 : 2}]
+    set piece [lindex $pieces $index]
+    set left [lindex $pieces [expr {$index + 1}]]
+    set row_y [expr {($y / $row_height) * $row_height}]
+    dict lappend tie_groups [list $piece $row_y $left] $iterm
+  }
+}
+set tie_rows {}
+dict for {home iterms} $tie_groups {
+  lassign $home piece row_y left
+  dict lappend tie_rows $row_y $piece $left
+}
+
 set rows {}
 foreach row [$block getRows] {
   lappend rows [list [$row getName] [lindex [$row getOrigin] 1] [$row getOrient]]
@@ -109,17 +170,22 @@ set kept 0
 foreach entry $rows {
   lassign $entry name y orient
   if {$y >= [um $gap_bottom] && $y + $row_height <= [um $gap_top]} {
-    set left 0
-    set right $die_hi
+    set pieces [list $name 0 $die_hi]
   } else {
-    set left $hub_lo
-    set right $hub_hi
+    set pieces [list $name $hub_lo $hub_hi]
   }
-  set count [expr {($right - $left) / $site_width}]
-  odb::dbRow_create $block $name $site $left $y $orient HORIZONTAL $count $site_width
-  incr kept
+  if {[dict exists $tie_rows $y]} {
+    foreach {piece left} [dict get $tie_rows $y] {
+      lappend pieces ${name}_$piece $left [expr {$left + $tie_row_width}]
+    }
+  }
+  foreach {row_name left right} $pieces {
+    set count [expr {($right - $left) / $site_width}]
+    odb::dbRow_create $block $row_name $site $left $y $orient HORIZONTAL $count $site_width
+    incr kept
+  }
 }
-puts "floorplan: $kept rows in the hub and the row gap"
+puts "floorplan: $kept rows in the hub, the row gap and beside the outer banks' tied pins"
 
 # regions
 # Every cell belongs to a region: the hub column or one of the three register
@@ -176,35 +242,14 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x 0 -halo_width_y 0
 
 # ties of the outer banks
-# The outer banks' feedthrough inputs (and their scan inputs) are tied low.
-# Every run of up to 96 such pins along one bank edge gets one tie cell in the
-# row gap under the channel or the edge strip, whose wire climbs beside the
-# pins, in place of one tie cell for every pin.
-set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
-set tie_pin [lindex $tie_low 1]
-set tie_run 96
-proc tie_net {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-  }
-  return ""
-}
+# The outer banks' feedthrough inputs are tied low (their scan inputs stay on
+# the synthesized ties until the chains are stitched). Each
+# tie row holds one tie cell between its end caps, which drives the pins whose
+# centres lie within the row's height, so every tie wire is a few microns long.
 set row_orient {}
-set gap_row_ys {}
 foreach row [$block getRows] {
-  set y [lindex [$row getOrigin] 1]
-  dict set row_orient $y [$row getOrient]
-  if {$y >= [um $gap_bottom] && $y + $row_height <= [um $gap_top]} {
-    lappend gap_row_ys $y
-  }
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
-set gap_row_ys [lsort -integer -unique $gap_row_ys]
 set taken {}
 foreach inst [$block getInsts] {
   if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
@@ -226,71 +271,36 @@ proc occupied {x y width} {
 }
 set tie_count 0
 set tied_pins 0
-foreach name {u_bank_a0 u_bank_a3 u_bank_b0 u_bank_b3} {
-  set bank [$block findInst $name]
-  set box [$bank getBBox]
-  set bank_left [expr {[$box xMin] / double($dbu)}]
-  set bank_right [expr {[$box xMax] / double($dbu)}]
-  set north [expr {[$box yMin] / double($dbu) > $gap_top - 1.0}]
-  set sides {die {} channel {}}
-  foreach iterm [$bank getITerms] {
-    if {[tie_net $iterm] eq ""} {
-      continue
-    }
-    set pin_box [$iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-    set side [expr {min($x - $core_left, $core_right - $x) < $strip + 1.0 ? "die" : "channel"}]
-    dict lappend sides $side [list $y $iterm]
+set most 0
+dict for {home iterms} $tie_groups {
+  lassign $home piece row_y left
+  set site_x [expr {$left + $tap_width}]
+  if {[occupied $site_x $row_y $tie_width]} {
+    error "floorplan: the tie row of $piece at [expr {$row_y / double($dbu)}] um has no room between its end caps"
   }
-  dict for {side pins} $sides {
-    # nearest pins first, so the first tie takes the shortest wire
-    if {$north} {
-      set pins [lsort -real -index 0 $pins]
-    } else {
-      set pins [lsort -real -index 0 -decreasing $pins]
-    }
-    # Ties stand just inside the end cap at the die edge, or 0.54 um into the
-    # channel, and step away from the die edge past a tap.
-    set tie_width [expr {[$tie_master getWidth] / double($dbu)}]
-    set west [expr {$bank_left < $die_width / 2}]
-    set step [expr {$west ? $site_width : -$site_width}]
-    if {$side eq "die"} {
-      set tie_x [expr {$west ? $core_left + 0.108 : $core_right - 0.108 - $tie_width}]
-    } else {
-      set tie_x [expr {$west ? $bank_right + 0.54 : $bank_left - 0.54 - $tie_width}]
-    }
-    set runs [expr {([llength $pins] + $tie_run - 1) / $tie_run}]
-    for {set run 0} {$run < $runs} {incr run} {
-      set tie_name "tie_${name}_${side}_$run"
-      set tie [odb::dbInst_create $block $tie_master $tie_name]
-      # A net named like its instance breaks Verilog readers, which keep one
-      # namespace for both.
-      set net [odb::dbNet_create $block ${tie_name}_low]
-      [$tie findITerm $tie_pin] connect $net
-      foreach entry [lrange $pins [expr {$run * $tie_run}] [expr {($run + 1) * $tie_run - 1}]] {
-        set iterm [lindex $entry 1]
-        $iterm disconnect
-        $iterm connect $net
-        incr tied_pins
-      }
-      set row_y [lindex $gap_row_ys [expr {$north ? "end-$run" : $run}]]
-      set site_x [expr {int(round([um $tie_x] / double($site_width))) * $site_width}]
-      while {[occupied $site_x $row_y [$tie_master getWidth]]} {
-        incr site_x $step
-      }
-      $tie setOrient [dict get $row_orient $row_y]
-      $tie setLocation $site_x $row_y
-      $tie setPlacementStatus FIRM
-      $net setDoNotTouch 1
-      incr tie_count
-    }
+  set bank [[[lindex $iterms 0] getInst] getName]
+  set tie_name "tie_${bank}_${piece}_[expr {$row_y / $row_height}]"
+  set tie [odb::dbInst_create $block $tie_master $tie_name]
+  # A net named like its instance breaks Verilog readers, which keep one
+  # namespace for both.
+  set net [odb::dbNet_create $block ${tie_name}_low]
+  [$tie findITerm $tie_pin] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+    incr tied_pins
   }
+  $tie setOrient [dict get $row_orient $row_y]
+  $tie setLocation $site_x $row_y
+  $tie setPlacementStatus FIRM
+  $net setDoNotTouch 1
+  set most [expr {max($most, [llength $iterms])}]
+  incr tie_count
 }
 if {$tie_count == 0} {
   error "floorplan: no tied pins found on the outer banks"
 }
-puts "floorplan: $tied_pins outer bank pins on $tie_count tie cells"
+puts "floorplan: $tied_pins outer bank pins on $tie_count tie cells, at most $most on one"
 
 # ties left without loads
 foreach net [$block getNets] {

@@ -3,6 +3,7 @@
 set level bfc_top
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/grid.tcl
 set stage_dir $project/build/top
 
 read_liberty $bank_lib
@@ -23,10 +24,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch 10.8 -offset 2.7
+# The tie rows in the edge strips and channels are joined to the row gap's
+# rails by one pair of M3 straps each, which leaves M4 to the banks' pins.
+foreach piece {west_strip west_channel east_channel east_strip} {
+  set rows [lmap row [$block getRows] {expr {[string match *_$piece [$row getName]] ? $row : [continue]}}]
+  if {![llength $rows]} {
+    error "pdn: no tie rows in $piece"
+  }
+  set box [[lindex $rows 0] getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  add_pdn_stripe -grid top -layer M3 -width 0.018 -spacing 0.054 -pitch 20.0 \
+    -offset [expr {$centre - 0.045}] -number_of_straps 1
+}
+# Over the hub's edges the M7 via stacks would block the M4 tracks into the
+# inner banks' pins, so the straps keep their place against the banks.
+add_pdn_stripe -grid top -layer M7 -width $m7_strap(width) -pitch $m7_strap(pitch) -offset $m7_strap(offset)
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 25.0 -offset 6.25
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 25.0 -offset 6.25
 add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
 # The default via arrays from M8 to M9 break the GDS wire rules; 0.114 um cuts pass.

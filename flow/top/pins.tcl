@@ -3,6 +3,7 @@
 set level bfc_top
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/grid.tcl
 set stage_dir $project/build/top
 
 read_liberty $bank_lib
@@ -62,9 +63,20 @@ foreach {side names tracks} [list west $west $gap_tracks east $east $gap_tracks 
   }
 }
 
+# North pins keep off the M7 straps, whose via stacks reach down to the rails
+# of the top row at the die edge and would short M5 pins under them.
+set excluded {}
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set half_width [expr {$m7_strap(width) / 2 + 0.1}]
+for {set x $m7_strap(offset)} {$x < $die_width} {set x [expr {$x + $m7_strap(pitch) / 2}]} {
+  if {$x + $half_width > $hub_left && $x - $half_width < $hub_right} {
+    lappend excluded -exclude [format "top:%.3f-%.3f" [expr {$x - $half_width}] [expr {$x + $half_width}]]
+  }
+}
+
 set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $gap_bottom $gap_top]
 set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $gap_bottom $gap_top]
 set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" $hub_left $hub_right]
-place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 1 -min_distance_in_tracks {*}$excluded
 
 write_db $stage_dir/pins.odb

@@ -4,7 +4,7 @@
 TOP_LAYOUT := $(BUILD)/top
 TOP_BANK_LEF ?= $(BANK_LAYOUT)/views/bfc_bank.lef
 TOP_BANK_LIB ?= $(BANK_LAYOUT)/views/bfc_bank_SS.lib
-TOP_COMMON := flow/common.tcl flow/top/views.tcl constraints/bfc_top.sdc /opt/signoff/sdc.tcl $(TOP_BANK_LIB)
+TOP_COMMON := flow/common.tcl flow/top/views.tcl flow/top/grid.tcl constraints/bfc_top.sdc /opt/signoff/sdc.tcl $(TOP_BANK_LIB)
 top_layout = BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) $(call layout,$(1),$(2))
 
 .PHONY: floorplan-top scan-top pins-top pdn-top place-top check-floorplan-top picture-top
@@ -60,18 +60,20 @@ top_backend = BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) BANK_FAST_LIB=$(
   BANK_CHAINS=$(TOP_BANK_CHAINS) LAYOUT_HOOKS=$(CURDIR)/tools/hooks $(call layout,$(1),$(2))
 TOP_GDS_SOURCES := $(BANK_GDS_SOURCES) $(TOP_BANK_LEF) $(TOP_BANK_GDS)
 
-.PHONY: stitch-top cts-top route-top final-top gds-top
+.PHONY: stitch-top cts-top route-top eco-top final-top gds-top
 
 stitch-top: $(TOP_LAYOUT)/stitch.odb
 cts-top: $(TOP_LAYOUT)/cts.odb
 route-top: $(TOP_LAYOUT)/route.odb
+eco-top: $(TOP_LAYOUT)/eco.odb
 final-top: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.gds
 gds-top: $(TOP_LAYOUT)/final.gds
 
 $(eval $(call content_stamp,stitch-top,flow/top/scan_stitch.tcl $(TOP_BACKEND_COMMON) $(TOP_BANK_CHAINS) $(TOP_LAYOUT)/place.odb))
 $(eval $(call content_stamp,cts-top,flow/top/cts.tcl tools/hooks/top_cts.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/stitch.odb))
 $(eval $(call content_stamp,route-top,flow/top/route.tcl tools/hooks/top_route.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/cts.odb))
-$(eval $(call content_stamp,final-top,flow/top/final.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/stitch_chains.txt $(TOP_LAYOUT)/route.odb))
+$(eval $(call content_stamp,eco-top,flow/top/eco.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/route.odb))
+$(eval $(call content_stamp,final-top,flow/top/final.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/stitch_chains.txt $(TOP_LAYOUT)/eco.odb))
 $(eval $(call content_stamp,gds-top,flow/stream_out.py $(TOP_GDS_SOURCES) $(TOP_LAYOUT)/final.def))
 
 $(TOP_LAYOUT)/stitch.odb $(TOP_LAYOUT)/stitch_chains.txt &: $(BUILD)/stamps/stitch-top.sha256
@@ -82,6 +84,9 @@ $(TOP_LAYOUT)/cts.odb: $(BUILD)/stamps/cts-top.sha256
 
 $(TOP_LAYOUT)/route.odb: $(BUILD)/stamps/route-top.sha256
 	$(call top_backend,flow/top/route.tcl,$(TOP_LAYOUT)/route.log)
+
+$(TOP_LAYOUT)/eco.odb: $(BUILD)/stamps/eco-top.sha256
+	$(call top_backend,flow/top/eco.tcl,$(TOP_LAYOUT)/eco.log)
 
 $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef &: $(BUILD)/stamps/final-top.sha256
 	$(call top_backend,flow/top/final.tcl,$(TOP_LAYOUT)/final.log)

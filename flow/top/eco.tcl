@@ -1,0 +1,112 @@
+# bfc_top timing ECO on the routed database: extracted timing, repair, reroute of the touched nets
+
+set level bfc_top
+source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/corners.tcl
+set stage_dir $project/build/top
+set corners {SS FF}
+open_built_stage $stage_dir/route.odb $corners
+set block [ord::get_db_block]
+
+# The repair works on extracted wires, the same extraction as the final stage.
+proc extracted_timing {} {
+  global platform stage_dir
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $stage_dir/eco_in.spef
+  read_spef $stage_dir/eco_in.spef
+}
+extracted_timing
+report_corners eco_in $corners
+
+# Margins of 2 ps at both corners cover the difference between this session's
+# extraction and sign-off's, which was within a few picoseconds in earlier runs.
+set setup_margin 2.0
+set hold_margin 2.0
+set setup_before [corner_slack SS max]
+set hold_before [corner_slack FF min]
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
+  puts "eco: setup $setup_before ps and hold $hold_before ps meet the margins, nothing to repair"
+  write_db $stage_dir/eco.odb
+  exit
+}
+
+# placement before repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Only new and resized cells may move: every other cell is locked while the
+# legalizer runs.
+remove_fillers
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets whose pins were added, resized or moved
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name kept} $before {
+  if {[$block findInst $name] eq "NULL" && ![string match FILLER* [lindex $kept 0]]} {
+    incr removed
+  }
+}
+puts "eco: $changed cells added, resized or moved, $removed removed, [dict size $touched] nets to reroute"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+# reroute
+detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set router_violations 0
+if {[file exists $stage_dir/eco_drc.rpt]} {
+  set report [open $stage_dir/eco_drc.rpt]
+  set router_violations [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+puts "eco: $router_violations router violations"
+if {$router_violations} {
+  error "eco: $router_violations violations left after detailed routing"
+}
+
+# fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+extracted_timing
+report_corners eco_out $corners
+write_db $stage_dir/eco.odb
