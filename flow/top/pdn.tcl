@@ -63,6 +63,10 @@ check_power_grid -net VSS
 # the same net, for the static drop analysis.
 set bump_pitch 50.0
 set bumps [open $stage_dir/bumps.toml w]
+puts $bumps "# bfc_top bump sites, the static drop analysis's feed points"
+puts $bumps "# Written by flow/top/pdn.tcl (make pdn-top), which fails while the committed"
+puts $bumps "# copy in signoff/ differs."
+puts $bumps "\[power\]"
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set strap_x {}

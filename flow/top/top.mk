@@ -32,8 +32,12 @@ $(TOP_LAYOUT)/scan.odb: $(BUILD)/stamps/scan-top.sha256
 $(TOP_LAYOUT)/pins.odb: $(BUILD)/stamps/pins-top.sha256
 	$(call top_layout,flow/top/pins.tcl,$(TOP_LAYOUT)/pins.log)
 
+# The bump sites that sign-off feeds the grid from are committed beside its
+# configuration, so the grid must still put them on its M9 straps.
 $(TOP_LAYOUT)/pdn.odb: $(BUILD)/stamps/pdn-top.sha256
 	$(call top_layout,flow/top/pdn.tcl,$(TOP_LAYOUT)/pdn.log)
+	@cmp -s $(TOP_LAYOUT)/bumps.toml signoff/bfc_top_bumps.toml || \
+	  { echo "pdn-top: the bump sites differ from signoff/bfc_top_bumps.toml"; rm -f $@; exit 1; }
 
 $(TOP_LAYOUT)/place.odb $(TOP_LAYOUT)/place.def &: $(BUILD)/stamps/place-top.sha256
 	$(call top_layout,flow/top/place.tcl,$(TOP_LAYOUT)/place.log)
