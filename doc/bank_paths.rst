@@ -51,25 +51,22 @@ places, reads each level's extracted parasitics (the bank's once for each
 copy) and times each mode at SS and FF with propagated clocks and the top's
 constraints. It fails on any negative setup or hold slack.
 
-The figures below come from one run of ``make flat-timing-func`` on these
-inputs:
+The figures below come from one run of ``make flat-timing`` on run t21 of
+the top (see the top run records):
 
-* the top's final netlist, SPEF and database of a top back-end run later
-  than t13 in the top back-end runs record, whose ``final.v`` has SHA-256
-  ``c7672b674016b875...`` (61,392 cells without taps and fill), taken from
-  ``build/top`` as that run left it;
+* the top's final netlist and SPEF of run t21 (``build/top/final.v``,
+  SHA-256 ``09dc5d004e9abf86...``, 59,759 cells without taps and fill),
+  whose SPEF served both corners;
 * the bank's final netlist (``build/bank/final.v``) with sign-off's
   extraction of the bank (``build/signoff/bfc_bank/parasitics``).
 
 Both layouts are routed and extracted, so no figure rests on placement
 alone. The SRAM has only a typical view, derated by 10 % at both corners, so
 the figures of the SRAM and read register stages, whose paths end at or
-start from the macros, are estimates. The top is still being closed, so the
-figures must be taken again on the committed top. The wire lengths were read
-from the routed database of the same top run and from the bank's final
-database. An earlier form of the script, which gave each corner's
-parasitics a name, ran in OpenSTA on the same inputs. It read the same worst
-slack at SS (-109.0 ps), and every slack in the tables below within 6 ps.
+start from the macros, are estimates. The wire lengths were read from the
+final databases of the same top run and of the bank. An earlier form of the
+script, which gave each corner's parasitics a name, ran in OpenSTA on the
+inputs of top run t14 and agreed with it within 6 ps on every slack.
 
 Links
 -----
@@ -90,21 +87,21 @@ example).
 Bank      Place  Request (um)       Response (um)      Feedthrough
                  median / longest   median / longest   (um, median)
 ========= ====== ================== ================== =============
-u_bank_a0 outer  191 / 245          194 / 312          165 / 172
-u_bank_a1 inner  14 / 59            8 / 20             .
-u_bank_a2 inner  13 / 56            32 / 64            .
-u_bank_a3 outer  189 / 238          224 / 371          165 / 172
-u_bank_b0 outer  193 / 246          191 / 320          165 / 172
-u_bank_b1 inner  15 / 71            4 / 14             .
-u_bank_b2 inner  15 / 49            33 / 65            .
-u_bank_b3 outer  189 / 248          223 / 344          165 / 172
+u_bank_a0 outer  191 / 250          192 / 346          165 / 173
+u_bank_a1 inner  13 / 33            4 / 11             .
+u_bank_a2 inner  13 / 46            29 / 63            .
+u_bank_a3 outer  189 / 237          223 / 391          165 / 173
+u_bank_b0 outer  192 / 226          209 / 340          165 / 173
+u_bank_b1 inner  16 / 51            22 / 37            .
+u_bank_b2 inner  13 / 88            30 / 57            .
+u_bank_b3 outer  189 / 237          222 / 351          165 / 173
 ========= ====== ================== ================== =============
 
 The feedthrough column gives the request and the response crossing. A
-request bit to an outer bank takes two repeaters at the top (median) and two
-more inside the inner bank, and one to an inner bank takes one. Most
-response bits take none at the top. The packet limit's nets run up to
-275 um, from the one register to all eight banks.
+request bit takes one repeater at the top (median), whether its bank is
+inner or outer, and one to an outer bank takes two more inside the inner
+bank. Most response bits take none at the top. The packet limit's nets run
+up to 299 um at the top, from the one register to all eight banks.
 
 Timing
 ------
@@ -120,25 +117,26 @@ Bank      Request crossbar Request link     Response link    Link hold at
           (edge 4)         (edge 5)         (edge 10)        FF, request /
           slack / delay    slack / delay    slack / delay    response
 ========= ================ ================ ================ ============
-u_bank_a0 63.6 / 614.5     92.6 / 515.8     90.6 / 563.6     104.5 / 96.2
-u_bank_a1 38.3 / 630.7     251.5 / 379.3    242.4 / 424.4    48.9 / 16.2
-u_bank_a2 52.4 / 609.0     259.0 / 386.1    274.7 / 396.8    52.0 / 12.7
-u_bank_a3 65.2 / 604.4     106.8 / 502.6    136.4 / 510.0    111.7 / 89.4
-u_bank_b0 70.0 / 612.4     80.2 / 562.5     84.3 / 524.5     86.4 / 118.1
-u_bank_b1 68.1 / 613.7     174.6 / 457.3    265.9 / 372.6    44.7 / 38.4
-u_bank_b2 71.3 / 617.9     191.3 / 449.4    286.9 / 353.5    37.5 / 28.1
-u_bank_b3 72.3 / 616.3     103.3 / 550.4    123.7 / 493.7    85.4 / 113.3
+u_bank_a0 83.6 / 580.4     135.2 / 503.0    59.2 / 590.5     99.0 / 108.8
+u_bank_a1 73.5 / 590.4     261.9 / 395.3    168.8 / 453.6    23.8 / 44.9
+u_bank_a2 78.7 / 586.6     238.0 / 403.7    221.0 / 407.3    25.8 / 39.2
+u_bank_a3 78.6 / 586.5     134.8 / 500.7    59.9 / 565.3     90.2 / 107.1
+u_bank_b0 78.5 / 588.3     89.8 / 541.0     97.8 / 553.8     107.4 / 108.0
+u_bank_b1 76.4 / 589.5     190.0 / 449.4    249.8 / 400.4    31.1 / 39.5
+u_bank_b2 82.2 / 584.0     182.1 / 470.8    274.5 / 344.0    28.1 / 35.4
+u_bank_b3 81.9 / 583.4     70.5 / 568.4     123.5 / 509.6    86.7 / 96.6
 ========= ================ ================ ================ ============
 
-The worst request into ``u_bank_a0`` and ``u_bank_a3`` is an entry bit (for
-example ``request_entry[86]`` to ``u_bank_a0/in_entry[86]``). Into the other
-six banks it is a bit of the packet limit, whose one register drives all
-eight banks. The outer banks' links are slower than those of the inner bank
-beside them by 100 to 140 ps on the request and 110 to 155 ps on the
-response, and they still keep at least 80 ps. The request crossbar stage is
-the hub's own logic, from the resolver's transit entries and the hash
-register to the bank's request register, so its slack follows where those
-registers sit in the hub rather than the bank's distance.
+The worst request into every bank is a bit of the packet limit (for example
+``u_request_xbar.limit[0]`` to ``u_bank_a0/in_limit[0]``), whose one
+register drives all eight banks. The worst response is an entry bit in seven
+banks (``u_merge.rsp_entry``) and a status bit in ``u_bank_b2``. The outer
+banks' links are slower than those of the inner bank beside them by 100 to
+127 ps on the request and 110 to 161 ps on the response, and they still keep
+at least 59 ps. The request crossbar stage is the hub's own logic, from the
+resolver's transit entries (``u_transit.candidate``) to the bank's request
+register, so its slack follows where those registers sit in the hub rather
+than the bank's distance.
 
 The stages inside a bank read the same in all eight copies, within 0.1 ps,
 because each copy has its own clock tree and wires, and the top's clock
@@ -155,11 +153,13 @@ Edge Stage                  Slack   Delay  Worst path
 9    response register      27.9    668.9  ``cmp_bypass_way`` to ``rsp_entry``
 ==== ====================== ======= ====== =========================================
 
-Every bank path therefore meets setup at SS and hold at FF in this run, with
-25.1 ps at the SRAM stage as the least setup margin and 12.7 ps as the least
-link hold (the response of ``u_bank_a2``). The run as a whole fails: setup at
-SS has a worst slack of -109.0 ps and 2,194 failing endpoints. Its worst
-paths are in the hub (the resolver's clock gate enables and the export
-FIFO's stage), not on the bank paths above. In shift mode the same inputs
-pass, with 344.9 ps of setup slack at SS and 2.5 ps of hold slack at FF.
-
+Every bank path therefore meets setup at SS and hold at FF in run t21, with
+25.1 ps at the SRAM stage as the least setup margin and 23.8 ps as the least
+link hold (the request of ``u_bank_a1``). The functional run as a whole
+passes, with a worst setup slack of +6.6 ps at SS (into the resolver's
+``u_transit.match[8]``) and a worst hold slack of +6.9 ps at FF (the scan
+path into the export port's ``exp_data[121]``), both on the top's own paths.
+The shift mode passes too, with +338.6 ps of setup at SS and +6.4 ps of hold
+at FF. Its FF figures read the top's parasitics from sign-off's extraction
+of the top, which appeared while the run went on, and not from the final
+stage's SPEF.

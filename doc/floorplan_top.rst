@@ -1,22 +1,25 @@
 bfc_top floorplan
 =================
 
-The top level is a die of 720 x 327 um (2.2:1) holding the eight bank
+The top level is a die of 723.456 x 327 um (2.21:1) holding the eight bank
 partitions in two rows of four, a hub column at the middle and a 12 um row
 gap between the rows. Table A is the north row and table B the south row.
 Columns 0 and 1 lie west of the hub and columns 2 and 3 east of it. The hub
 holds all of the top's logic but the edge units, which sit at the two ends
 of the row gap. The scripts are in ``flow/top`` (floorplan, scan swap, pins,
-power grid, placement, scan stitching, clock trees, routing and the final
-database) and every object is found by query, so the numbers below follow
-from the bank abstract and the die size.
+power grid, placement, scan stitching, clock trees, routing, a timing ECO on
+the routed database and the final database) and every object is found by
+query, so the numbers below follow from the bank abstract and the die size.
+Figures without a run name are those of run t21, the flow as committed.
 
 .. image:: images/bfc_top_placed.png
    :width: 100%
 
 The picture is drawn by ``make picture-top`` from the placed DEF. It shows
 the banks, the hub column, the row gap with its repeaters, the two register
-sites at the ends of the gap and the result feed site east of the hub.
+sites at the ends of the gap and the result feed site east of the hub. The
+tie rows beside the outer banks are 0.378 um wide and too thin to show at
+this scale.
 
 Placement of the banks
 ----------------------
@@ -24,9 +27,14 @@ Placement of the banks
 The bank abstract is 160.704 x 155.520 um. Its width is a multiple of
 1.728 um and its height of 8.64 um, so the site, M5 and M7 grids and the row
 grid line up with every copy. Across the die we have four banks, two 8 um
-channels and two edge strips of 0.54 um, which leaves the hub::
+channels and two edge strips of 2.268 um, which leaves the hub::
 
-   720 - 4 x 160.704 - 2 x 8 - 2 x 0.54 = 60.10 um
+   723.456 - 4 x 160.704 - 2 x 8 - 2 x 2.268 = 60.104 um
+
+The edge strips hold the tie rows of the outer banks' die-side pins (see
+Ties of the outer banks). Each strip is 0.54 um plus one bank step of
+1.728 um, so every copy keeps its place on the site, M5 and M7 grids. Until
+run t20 the strips were 0.54 um wide and the die 720 um.
 
 The rows take ``327 - 2 x 155.52 = 15.96`` um of which 12 um is the row
 gap. The rest is split between the north and south edges (about 2 um each,
@@ -35,14 +43,14 @@ with no rows).
 ========= ============ ================ =================================
 Instance  Orientation  Origin (um)      Note
 ========= ============ ================ =================================
-u_bank_a0 R0           0.540, 169.488   outer, feeds through u_bank_a1
-u_bank_a1 R0           169.244, 169.488 inner, abuts the hub
-u_bank_a2 MY           390.034, 169.488 inner, abuts the hub
-u_bank_a3 MY           558.738, 169.488 outer, feeds through u_bank_a2
-u_bank_b0 MX           0.540, 2.040     outer, feeds through u_bank_b1
-u_bank_b1 MX           169.244, 2.040   inner, abuts the hub
-u_bank_b2 R180         390.034, 2.040   inner, abuts the hub
-u_bank_b3 R180         558.738, 2.040   outer, feeds through u_bank_b2
+u_bank_a0 R0           2.268, 169.488   outer, feeds through u_bank_a1
+u_bank_a1 R0           170.972, 169.488 inner, abuts the hub
+u_bank_a2 MY           391.762, 169.488 inner, abuts the hub
+u_bank_a3 MY           560.466, 169.488 outer, feeds through u_bank_a2
+u_bank_b0 MX           2.268, 2.040     outer, feeds through u_bank_b1
+u_bank_b1 MX           170.972, 2.040   inner, abuts the hub
+u_bank_b2 R180         391.762, 2.040   inner, abuts the hub
+u_bank_b3 R180         560.466, 2.040   outer, feeds through u_bank_b2
 ========= ============ ================ =================================
 
 The abstract is drawn as the north-west copy, with its pins on the east edge
@@ -50,7 +58,7 @@ near the south end. The mirrored copies make every bank face the hub with
 its pin edge and keep all pins within 56.3 um of the row gap. The banks are
 placed with ``place_macro``, which moves each copy by a few nanometres so
 that its pins land on the top's tracks. This makes the row gap 11.928 um,
-the hub 60.086 um (329.948 to 390.034 um) and the east strip 0.558 um. The
+the hub 60.086 um (331.676 to 391.762 um) and the east strip 2.286 um. The
 channels are 8.000 um wide.
 
 A mirrored copy can have its pins on track on only one horizontal layer. The
@@ -65,9 +73,10 @@ floorplan, section Pins).
 Rows and regions
 ----------------
 
-Standard cell rows exist only in the hub column (south edge to north edge)
-and in the row gap (west edge to east edge). The channels and the edge
-strips have no rows, so no cell can stand there, repeaters included.
+Standard cell rows exist in the hub column (south edge to north edge), in
+the row gap (west edge to east edge) and in the short tie rows beside the
+outer banks' tied pins. Apart from the tie rows, the channels and the edge
+strips have no rows, so no other cell can stand there, repeaters included.
 
 Every cell of the netlist belongs to one of four regions, and the placer and
 the legalizer keep a region's cells inside its box. The hub is a region too,
@@ -80,15 +89,17 @@ repeaters.
 =========== ================================================ ================== =========== ========
 Region      Members                                          Box x (um)         Cells       Area
 =========== ================================================ ================== =========== ========
-hub         everything else                                  329.948 to 390.034 60,873      46%
-west_edge   ``u_input``                                      0 to 24            571         33%
-result_feed ``u_result_out.u_gap``                           515.017 to 535.017 202         13%
-east_edge   ``u_result_out.u_edge`` and ``u_export_port``    660 to 720         2,320       57%
+hub         everything else                                  331.676 to 391.762 60,978      47%
+west_edge   ``u_input``                                      0 to 24            737         36%
+result_feed ``u_result_out.u_gap``                           517.609 to 537.609 209         13%
+east_edge   ``u_result_out.u_edge`` and ``u_export_port``    663.456 to 723.456 2,646       60%
 =========== ================================================ ================== =========== ========
 
 The hub box runs the full die height and the three sites the height of the
 row gap. Cells and area are those after placement, with the area as a share
-of the region's box. The members are found by name, so synthesis keeps the
+of the region's box. The 2,107 placed cells in no region are the row gap's
+1,295 repeaters and 812 tie cells, the 804 of the tie rows and the 8 that
+hold the outer banks' scan inputs until stitching. The members are found by name, so synthesis keeps the
 modules ``bfc_pipe_register``, ``bfc_result_out``, ``bfc_export_port``,
 ``bfc_config`` and the two crossbars, and writes a flat netlist in which
 every cell of a kept module begins with its path (``u_export_port._12_``).
@@ -98,22 +109,43 @@ the reports readable by group.
 Ties of the outer banks
 -----------------------
 
-The outer banks (columns 0 and 3) have no use for their feedthrough inputs
-and scan inputs, which are tied low. That is 563 pins on each outer bank,
-296 on the channel edge (``ft_req_in`` and ``scan_in``) and 267 on the die
-edge (``ft_rsp_in``). A tie cell for each pin would put 2,252 tie cells in
-the row gap, far from most of their pins.
+The outer banks (columns 0 and 3) have no use for their feedthrough inputs,
+which are tied low. That is 561 pins on each outer bank, 294 ``ft_req_in``
+pins on the channel edge and 267 ``ft_rsp_in`` pins on the die edge. Their
+two ``scan_in`` pins stay on the tie cells from synthesis until the chains
+are stitched.
 
-Instead, each run of up to 96 neighbouring pins on one bank edge shares one
-tie cell, which gives 28 tie cells (4 on each channel edge, 3 on each die
-edge). The tie cells are fixed in the gap rows next to the bank, one row
-each, 0.54 um into the channel or just inside the end cap at the die edge.
-The tie wire climbs beside the pin column on M5 and reaches each pin with a
-short M4 stub on the pin's own track. On the channel edge these tracks are
-free, because the straight links use the other tracks. On the die edge the
-bank stands 0.54 um inside the die for this wire, since a pin flush with the
-die edge could not be reached from outside the bank's obstruction. The tie
-nets are kept out of repair, so they are neither split nor buffered.
+Each tied pin's row gets a short row piece of its own at the bank edge, in
+the channel for ``ft_req_in`` and in the edge strip for ``ft_rsp_in``. The
+piece is seven sites (0.378 um) wide and holds an end cap, one
+``TIELOx1_ASAP7_75t_L`` and another end cap. It stands one site off the
+bank, because rails flush with the bank edge touch the bank's obstruction.
+The tie cell drives the pins whose centres lie within its row, at most three
+(the pins are on M4 at a pitch of 0.048 um and a row is 0.27 um high), so
+every tie wire is a short stub. The farthest load is 0.42 um from its tie
+cell:
+
+================================= ==============================
+Figure                            Value
+================================= ==============================
+tied pins, four outer banks       2,244
+tie cells (and tie rows)          804, 201 on each outer bank
+tie cells of one bank             105 in the channel, 96 in the strip
+pins on one tie cell, most        3
+farthest load                     0.42 um
+================================= ==============================
+
+The tie cells are fixed and their nets are kept out of repair, so they are
+neither split nor buffered. The rows' rails reach the grid through M3 straps
+(see Power grid).
+
+Up to run t20 each run of up to 96 neighbouring pins shared one of 28 tie
+cells in the row gap, whose wire climbed beside the pins in the 0.54 um strip
+or in the channel. Those wires were long enough for 2,220 slew violations of
+up to 2.28 ns at the final stage. Smaller runs crowded the strip with wires,
+and a buffer after each tie cell left the slews almost unchanged, which is
+why the tie cells moved next to their pins (see the run records of t16 to
+t19 and of t21).
 
 Pin plan
 --------
@@ -134,6 +166,10 @@ north  ``clk``, ``ring_clk``, ``rst_n``,           57    1251      5%
 The 434 tracks of the row gap are 248 on M4 (pitch 0.048 um) and 186 on M6
 (pitch 0.064 um) in 11.93 um. The east edge does not fit at two tracks a
 pin (217 places), which is why the pins are allowed on adjacent tracks.
+
+The north pins keep 0.1 um clear of every M7 strap over the hub. The straps'
+via stacks reach down to the rails of the top row at the die edge, and in a
+first try of run t21 an M5 pin under one of them shorted to it.
 
 Link routing
 ------------
@@ -164,28 +200,28 @@ Inside the east register site each exported bit has an input wire from the
 hub, two skid registers, a 2:1 select and the output register. The 16:1 read
 select of the export FIFO stays in the hub, in the cycle before the FIFO's
 head register, so only one wire per bit crosses the gap. The placer keeps
-each bit's three registers within a few rows of each other (0.81 um apart in
-the median bit, 2.16 um at most) and its output register near the height of
-its pin (0.36 um in the median bit), so a vertical cut through the site
-crosses about one net per bit. In the
-placement below 330 to 357 nets cross each cut of the east site and 181 to
-183 each cut of the west site, against the 434 tracks of M4 and M6. The
-trial placement on a throwaway netlist had seen 873 to 889 nets there. The
-real netlist needs no change to the export port for this.
+each bit's three registers within a few rows of each other and its output
+register near the height of its pin, so a vertical cut through the site
+crosses about one net per bit. In the placement of run t21, 306 to 343
+nets cross each 1 um cut of the east site and 154 to 177 each cut of the
+west site, against the 434 tracks of M4 and M6. The trial placement on a
+throwaway netlist had seen 873 to 889 nets there. The real netlist needs no
+change to the export port for this.
 
 Power grid
 ----------
 
 The bank's supply pins are its M6 straps. The top grid is:
 
-====== ========= ======== ======= ================================
-Layer  Direction Width    Pitch   Joined to
-====== ========= ======== ======= ================================
-M1, M2 rails     0.018    0.54    each other, and M2 to M7
-M7     up        0.288    10.8    bank M6 straps, M8
-M8     across    1.6      25      M7, M9
-M9     up        1.6      25      M8, bumps
-====== ========= ======== ======= ================================
+====== ========= ======== ============ ================================
+Layer  Direction Width    Pitch        Joined to
+====== ========= ======== ============ ================================
+M1, M2 rails     0.018    0.54         each other, and M2 to M3 and M7
+M3     up        0.018    4 pairs      tie row rails, row gap rails
+M7     up        0.288    10.8         bank M6 straps, M8
+M8     across    1.6      25           M7, M9
+M9     up        1.6      25           M8, bumps
+====== ========= ======== ============ ================================
 
 VDD and VSS alternate within each pitch. The rails join M7 through stacked
 vias, with no M5 or M6 straps, because those layers carry the hub's pin
@@ -196,6 +232,20 @@ rules. Bump sites stand 50 um apart along every M9 strap, at its crossings
 with M8 straps of the same net, which gives 203 sites for each net. The power
 grid script writes them in the form of the sign-off's power sources to
 ``build/top/bumps.toml``. The drop has not been analysed yet.
+
+The first M7 strap's centre line is 4.428 um from the west edge, so the
+straps keep their place against the banks (``flow/top/grid.tcl``, read by
+the power grid and the pin plan). Over the hub's edges the via stacks would
+block the M4 tracks into the inner banks' pins. In a first try of run t21
+the straps kept their old offset of 2.7 um after the strips were widened,
+and the router counted 1,633 shorts at the via stacks over the hub's new
+edges.
+
+No M7 strap crosses the tie rows beside the outer banks. Each of their four
+columns (west strip, west channel, east channel, east strip) therefore gets
+one pair of M3 straps, 0.054 um apart, down the middle of its tie rows for
+the full die height. The pair joins the tie rows' M2 rails to those of the
+row gap and leaves M4 to the banks' pins.
 
 Scan
 ----
@@ -217,61 +267,39 @@ needed because repair places buffers on the straight line between driver
 and load, which often runs over a bank, and the legalizer then moves them
 up to 220 um. A second repair sees the legal places and mends the wires.
 
-The figures below are from the first run on the real netlist: the top
-netlist of ``make synth-top`` (44,087 cells, 14,745 registers, 6.7% SLVT),
-the bank abstract of ``make place-bank``, and a bank timing model written
-from the placed bank at the slow corner with ideal clocks, which stands in
-for the bank's own Liberty view. The first column keeps every cell's
-threshold flavour in repair, as the bank does. The second, which is the
-flow as it stands, lets repair swap cells to SLVT, because the top starts
-far under the 35% cap.
+Repair may swap cells to SLVT, unlike the bank's, because the top starts
+far under the 35% cap. In the first placements of the real netlist this took
+the worst setup slack from -137.7 to -66.4 ps (p01 and p02 in the runs
+table). The misses left in p02 lay in the resolver and led to its registered
+rule-2 blocked and at-limit bits per transit slot (p03).
 
-========================================= ============== ==============
-Figure                                    Flavours kept  SLVT swaps
-========================================= ============== ==============
-cells (without 4,222 taps)                65,835         65,234
-scan flops, plain synchronizer flops      14,729, 16     14,729, 16
-tie cells (scan inputs, outer banks)      14,783         14,783
-SLVT share of cells                       7.9%           13.0%
-worst setup slack                         -137.7 ps      -66.4 ps
-total negative slack                      -107,966 ps    -8,076 ps
-endpoints that miss                       2,353          697
-global route overflow                     0              0
-========================================= ============== ==============
+The figures of the placement in run t21 are:
 
-Worst path of each group in the flow as it stands:
+========================================= ==============
+Figure                                    Value
+========================================= ==============
+cells (without 5,830 taps)                66,677
+scan flops, plain synchronizer flops      14,857, 16
+tie cells (scan inputs, outer banks)      15,695
+SLVT share of cells                       5.0%
+worst setup slack                         +55.8 ps
+total negative slack                      0
+global route overflow                     0
+========================================= ==============
+
+Worst path of each group:
 
 ============== ========= ========================================================
 Group          Slack     Path
 ============== ========= ========================================================
-feed           +293.3 ps ``u_input`` to ``u_feed``, along the west half of the gap
-request links  +177.0 ps ``u_request_xbar`` to ``u_bank_b0/req_limit``
-response links +156.5 ps ``u_bank_a3/rsp_entry`` through ``u_bank_a2`` to
+feed           +281.8 ps ``u_input`` to ``u_feed``, along the west half of the gap
+request links  +135.4 ps ``u_request_xbar.limit[23]`` to ``u_bank_b3/req_limit[23]``
+response links +74.9 ps  ``u_bank_a0/rsp_entry[74]`` through ``u_bank_a1`` to
                          ``u_response_xbar``
-resolver       -66.4 ps  ``u_transit.candidate`` to ``u_transit.candidate_blocked``
-export         -2.8 ps   export FIFO head register to the skid registers
-result         +260.1 ps ``u_result_out.u_edge`` to ``res_valid``
+resolver       +55.8 ps  ``u_transit.candidate[1]`` to ``u_transit.round_robin[1]``
+export         +75.8 ps  ``exp_ready`` to ``u_export_port.fifo_ready``
+result         +221.6 ps ``hub_reset_n`` to ``u_result_out.u_gap.valid_out``
 ============== ========= ========================================================
-
-All endpoints that miss but two lie in the resolver: the transit slots'
-``held_entry`` registers (573, worst -28.0 ps), the export FIFO's staging
-register (105, worst -37.4 ps), a few counters and the candidate check. Two
-paths need RTL changes:
-
-* ``candidate_blocked`` (-66.4 ps, 24 logic levels) picks the next transit
-  slot, selects its key and compares it with the seven window keys in one
-  cycle. A blocked bit kept for each slot, updated as the window moves, would
-  leave only a 16:1 select of that bit after the pick.
-* The packet limit compare (``at_limit`` in the transit unit) feeds the
-  decision, which then steers the entry into the staging register and the 16
-  transit slots (worst -37.4 ps from ``pkt_limit``). A registered
-  ``at_limit`` bit for each slot, set when the slot's packet count or the
-  limit is written, would take the 24-bit compare out of that cycle.
-
-The export path misses by 2.8 ps on two bits because the FIFO's head
-register stands 120 um north of the row gap in the hub and the wire then
-runs about 330 um east. Holding the head register near the gap would mend
-it.
 
 The trial global route (clock nets left for the tree) has no overflow on
 any layer:
@@ -279,22 +307,22 @@ any layer:
 ===== ======== =====
 Layer Usage    Over
 ===== ======== =====
-M2    16.6%    0
-M3    17.9%    0
-M4    27.2%    0
-M5    17.4%    0
-M6    24.1%    0
-M7    2.7%     0
+M2    15.9%    0
+M3    18.8%    0
+M4    27.1%    0
+M5    18.4%    0
+M6    23.9%    0
+M7    2.8%     0
 ===== ======== =====
 
-The tightest global route cell is at (387.6, 153.9) um, at 113% of what
-detailed routing can fill, where the pins of ``u_bank_b2`` meet the hub.
-The floorplan check (``make check-floorplan-top``) passes on this run. It
-holds the placed database to the outline, the bank orientations, the
-channels and hub width, the regions (no member outside its box), the row gap
-(only repeaters, tie cells and edge units outside the hub), the pin sides
-and the routing layers. The tie wires and the pin access at the hub edges
-are not checked before detailed routing.
+The tightest global route cell is at (355.7, 51.3) um in the hub's south
+half, at 115% of what detailed routing can fill. The floorplan check (``make
+check-floorplan-top``) passes on this placement. It holds the placed
+database to the outline, the bank orientations, the channels and hub width,
+the regions (no member outside its box), the row gap (only repeaters, tie
+cells and edge units outside the hub), the tie cells beside the outer banks
+(no load farther than 3 um), the pin sides and the routing layers. The pin
+access at the hub edges is not checked before detailed routing.
 
 Scan chains
 -----------
@@ -307,7 +335,7 @@ flops alone.
 ======= ============================================ ============== ==============
 Chain   Path                                         Flops          Top share
 ======= ============================================ ============== ==============
-c < 16  ``scan_in[c]``, top flops, lockup latch,     4,013 or 4,014 881 or 882
+c < 16  ``scan_in[c]``, top flops, lockup latch,     4,021 or 4,022 889 or 890
         bank ``u_bank_*`` chain ``c % 2`` of bank
         ``c / 2`` (a0 to a3, then b0 to b3), lockup
         latch, top flops, ``scan_out[c]``
@@ -315,34 +343,36 @@ c < 16  ``scan_in[c]``, top flops, lockup latch,     4,013 or 4,014 881 or 882
         ``scan_out[16]``
 ======= ============================================ ============== ==============
 
-A bank chain holds 3,132 flops. The top's 14,101 ``clk`` flops are sorted
+A bank chain holds 3,132 flops. The top's 14,229 ``clk`` flops are sorted
 along a Hilbert curve over the die, with the flops behind one clock gate
 kept together in the order of the curve. The sorted list is cut into 16
 stretches of equal length, and each bank chain takes the stretch whose
 centre lies nearest its ``scan_in`` pin. The stretch is split at the flop
 nearest that pin, so the chain leaves the top's flops for the bank and comes
 back at one place. The grouping by clock gate matters for hold. With the
-curve alone, neighbours in a chain often sat under different gates, whose
-subtrees reached one such pair 54 ps apart at the fast corner, and 5,400
-shift paths missed hold there before repair. With the grouping, seven did.
+curve alone (run t02), neighbours in a chain often sat under different
+gates, whose subtrees reached one such pair 54 ps apart at the fast corner,
+and 5,400 shift paths missed hold there before repair. With the grouping
+(t03), seven did.
 
 A lockup latch (``DLLx1_ASAP7_75t_L``, transparent while ``clk`` is low)
 stands where a chain enters and where it leaves a bank, 32 in all. It holds
 the bit for half a period past the launching edge, so hold across the
 crossing does not depend on the skew between the top's tree and the bank's.
 The latches of the inner banks stand in the hub beside the pins. The outer
-banks' scan pins face the channel, which has no rows, so their 16 latches
-stand in the row gap near the channel. The floorplan check runs on the
-placed database and does not see them. After routing, the paths into and
-out of the latches meet setup at the functional period by 12.6 ps or more
-at SS and hold by 21.4 ps or more at FF, and a latch gives the flop after it
-about 350 ps of hold.
+banks' scan pins face the channel, which has only the tie rows, so their 16
+latches stand in the row gap near the channel. The floorplan check runs on the
+placed database and does not see them. In the flat timing of run t21 (see
+the bank paths note), the paths from the latches into the banks meet setup
+at the functional period by 38.6 ps or more at SS and hold by 385.2 ps or
+more at FF, and those from the banks into the latches by 60.2 ps and
+82.9 ps.
 
-Stitching removes the 14,740 tie cells that held SI and the banks' scan
-inputs low. The outer banks' tie cells that serve other pins too stay. The
+Stitching removes the 14,876 tie cells that held SI and the banks' scan
+inputs low. The tie rows of the outer banks' feedthrough inputs stay. The
 old ``scan_en`` buffers of placement are removed and a new tree is built
-(one root at the pin, 32 group and 461 leaf buffers of up to 40 pins), which
-repair then buffers to 10 levels over the 14,813 loads (flops, clock gates
+(one root at the pin, 30 group and 452 leaf buffers of up to 40 pins), which
+repair then buffers to 9 levels over the 14,941 loads (flops, clock gates
 and bank pins).
 
 The chain list ``build/top/stitch_chains.txt`` has the bank's own format,
@@ -352,8 +382,8 @@ no position, because they neither delay nor invert a bit. The final stage
 traces every chain in the routed database, through buffers, latches and
 the bank, and stops if a chain differs from the list. The scan shift
 simulation of the project checks (``scripts/scan_shift.py``) passes on the
-routed netlists of the top and the bank, with every one of the 17 chains as
-long as listed and of the listed polarity.
+routed netlists of run t21 and of the bank, with every one of the 17 chains
+as long as listed and of the listed polarity.
 
 The constraints hold ``scan_en`` by case analysis in each mode. The layout
 frees it, so that the shift paths (QN to SI) are timed at the functional
@@ -363,14 +393,14 @@ because sign-off never times them.
 Clock trees
 -----------
 
-The ``clk`` tree has 14,147 sinks (the scan flops, 32 lockup latches, 6
-synchronizer flops and the 8 bank pins) and 1,495 buffers (``BUFx12``), 7
+The ``clk`` tree has 14,275 sinks (the scan flops, 32 lockup latches, 6
+synchronizer flops and the 8 bank pins) and 1,662 buffers (``BUFx12``), 6
 to 17 levels deep. The bank views carry the bank's insertion delay
-(``max_clock_tree_path``, 269 ps at SS and 161 ps at FF for a sharp edge),
+(``max_clock_tree_path``, 269 ps at SS and 166 ps at FF for a sharp edge),
 and the tree builder reaches each bank pin about that much earlier than the
 top's registers. It is asked for at most 30 ps of skew (``tools/hooks``),
-and after extraction the top's registers span 50 ps at SS. The ``ring_clk``
-tree has 638 sinks and 118 buffers in 6 levels.
+and after extraction the top's registers span 58 ps at SS. The ``ring_clk``
+tree has 638 sinks and 113 buffers in 5 levels.
 
 The regions of the placement are removed before the tree is built. The tree
 builder and the repairs legalize their new cells inside the call, and the
@@ -385,35 +415,38 @@ entry or a transit slot are spread over the whole hub column (up to 299 um),
 while the placer had left their gates beside the enable logic, up to 120 um
 from the middle. Each gated branch then ran the length of the hub, and its
 gate saw ``clk`` up to 250 ps before its registers, which took that much
-from every enable path. With the gates moved, the worst setup slack of
-``clk`` at SS after extraction went from -109 to -95 ps and the total from
--59.4 to -36.4 ns (see the run records).
+from every enable path. With the gates moved (run t15), the worst setup
+slack of ``clk`` at SS after extraction went from -109 to -95 ps and the
+total from -59.4 to -36.4 ns (see the run records).
 
 Clock arrival after extraction, midway between early and late, in ps:
 
 ================================= =============== ===============
 Sinks                             SS              FF
 ================================= =============== ===============
-top registers, mean               533.2           318.4
-top registers, earliest to latest 502.5 to 552.2  304.2 to 335.1
-bank ``clk`` pins                 267.3 to 277.9  159.1 to 171.1
-bank pins plus bank insertion     536 to 547      320 to 332
-``ring_clk`` registers            162.1 to 165.4  95.1 to 98.0
+top registers, mean               532.2           322.0
+top registers, earliest to latest 499.2 to 557.5  304.7 to 345.1
+bank ``clk`` pins                 264.1 to 294.6  162.4 to 179.3
+bank pins plus bank insertion     534 to 564      328 to 345
+``ring_clk`` registers            141.9 to 145.2  83.4 to 86.4
+``u_input`` registers             499.2 to 514.4  305.0 to 312.8
+``u_export_port`` registers       501.3 to 527.8  305.7 to 321.6
+``u_result_out.u_edge`` registers 501.6 to 518.3  305.9 to 315.0
 ================================= =============== ===============
 
-The bank's registers thus see ``clk`` within about 15 ps of the top's mean
-(the bank's own spread comes on top). The registers on port paths
-(``u_input``, ``u_export_port`` and ``u_result_out.u_edge``) lie within
-26 ps of the mean at both corners.
+The bank's registers thus see ``clk`` up to 32 ps after the top's mean at SS
+and 23 ps at FF (the bank's own spread comes on top). The registers on port
+paths (``u_input``, ``u_export_port`` and ``u_result_out.u_edge``) all see
+it early, by up to 33 ps at SS and 17 ps at FF.
 
 The gates still see ``clk`` early, because the tree builder puts most of a
-gated branch below its gate: the gate of transit slot 2 at 362 ps (SS,
-midway between early and late) against 533 ps for the mean register. The
-gate enables of the resolver are therefore its worst setup ends (see below).
+gated branch below its gate: the gate of transit slot 2 at 374 ps (SS,
+midway between early and late) against 532 ps for the mean register. The
+enable paths lose that time, and in run t21 they still meet setup.
 
 Hold is repaired at both corners after the tree with 5 ps in hand, which
-took 2,192 buffers. With the chains in curve order alone, a margin of 10
-ran into the repair's cap of 20% of the cells (11,400 buffers).
+took 1,996 buffers. With the chains in curve order alone (run t01), a margin
+of 10 ran into the repair's cap of 20% of the cells (11,400 buffers).
 
 Routing
 -------
@@ -421,40 +454,73 @@ Routing
 Global routing uses M2 to M7 and keeps back 5% of M2 for pin access and
 nothing on the layers above. M8 and M9 carry only the power grid. On the
 global routes, setup is repaired at SS and FF and hold with a margin of 0,
-which still pads the ends that meet hold narrowly (2,292 buffers). Without
+which still pads the ends that meet hold narrowly (2,701 buffers). Without
 the padding (a margin just under 0) the fast corner read -0.2 to -6.3 ps
-after extraction in trial runs. The kit's LEF has no antenna rules, so the antenna check counts
-nothing, and the stage stops if it ever does. Detailed routing is followed
-by fill.
+after extraction in runs t08, t09 and t11. The kit's LEF has no antenna
+rules, so the antenna check counts nothing, and the stage stops if it ever
+does. Detailed routing is followed by fill, and the stage fails on any
+router violation.
 
-The figures of the flow as it stands, with the bank's views of its second
-route:
+Timing ECO
+----------
 
-=============================== ================================
+The routed database then goes through a timing ECO (``make eco-top``). The
+stage extracts the wires as the final stage does and times both corners. If
+setup at SS or hold at FF is under 2 ps, it repairs setup and then hold with
+2 ps of margin, which covers the difference we have seen between this
+extraction and sign-off's. Only new and resized cells may move, since
+every other cell is locked while the legalizer runs. The nets of the cells
+that were added, resized or moved lose their wires and are routed again,
+and the stage fails on any router violation.
+
+In run t21 the routed database read -17.12 ps of setup at SS on four ends of
+``u_export_port`` (``fifo_ready``, ``count[0]``, ``count[1]`` and
+``read_pointer``) and +6.96 ps of hold at FF. The setup repair resized four
+cells, among them the ``exp_ready`` port buffer, and the hold repair added
+226 buffers and resized 29 cells on ends that met hold narrowly. The 451
+nets of the 253 changed cells were routed again with no violation.
+
+Final figures
+-------------
+
+The figures of run t21, with the bank's views:
+
+=============================== ========================================
 Figure                          Value
-=============================== ================================
-global route overflow           0 (usage 14.0%, M4 the fullest)
-router violations               0
-hold buffers, tree and routes   2,192 and 2,292
-cells (taps and fill left out)  57,850
-setup WNS at SS                 -95 ps (clk), -215 ps (reset bound)
-setup TNS at SS                 -36.4 ns (1,796 ends)
-hold WNS at SS and FF           +20.5 ps and +1.4 ps
-runtime (4 threads)             stitch 3 s, tree 30 s, route
-                                76 s, final 9 s, GDS 60 s
-=============================== ================================
+=============================== ========================================
+global route overflow           0 (usage 14.4%, M4 the fullest at 30.3%)
+router violations               0 after routing, 0 after the ECO
+hold buffers                    1,996 (tree), 2,701 (routes), 226 (ECO)
+cells (taps and fill left out)  59,759, with 5,830 taps
+setup WNS at SS                 +4.49 ps (-17.12 ps before the ECO)
+setup TNS at SS                 0
+hold WNS at SS and FF           +22.15 ps and +6.87 ps
+slew, load and fanout misses    0
+=============================== ========================================
 
-Setup and hold are after extraction at the final stage. All but two of the
-ends that miss setup lie in the resolver, most of them in the transit unit
-(1,508) and the export FIFO (235), led by the gate enables of the export
-FIFO's staging register (-95 ps) and of the transit slots (-88 ps). The
-worst end of all is the bound on the path from ``rst_n`` to its
-synchronizer (-215 ps). Once the tree is built, the input delay of
-``rst_n`` counts from a register's clock arrival (``-reference_pin``), so
-about 530 ps of clock latency fall within the 370 ps bound.
+Setup and hold are after extraction at the final stage. The worst setup end
+is ``u_export_port.count[0]`` (+4.49 ps), on the path from ``exp_ready``
+through the port buffer, one full adder and four hold buffers. Its budget
+counts from the registers' mean clock arrival, 572.0 ps with the late
+derate, while the capturing register sees ``clk`` at 470.7 ps with the early
+derate, so about 100 ps of the cycle are gone before the port's own delay.
+The closest hold at FF is on the shift paths into the export port's output
+registers (``exp_data[121]``, +6.87 ps). The bound from ``rst_n`` to its
+synchronizer meets with 338.6 ps, because the reset pins' paths start on the
+ideal clock edge.
 
 The final stage writes ``build/top/final.odb``, DEF, netlist (also with
 supplies), SDC and SPEF, and ``make final-top`` streams the GDS with the
 bank's own GDS as the layout of ``bfc_bank``. The extracted limits report
-lists 2,220 slew violations, all on the tie nets of the outer banks
-(``ft_req_in`` and ``ft_rsp_in``, up to 2.25 ns), which are constant.
+is empty. Up to run t20 it listed 2,220 slew violations of up to 2.28 ns,
+all on the long tie nets of the outer banks (see Ties of the outer banks).
+
+.. image:: images/bfc_top_routed.png
+   :width: 100%
+
+The routed picture is drawn from the final DEF by
+``flow/top/picture_routed.tcl``. It shows the signal wires on M2 to M7
+without the rails, the power grid and the vias: the hub column full of
+wires, the record, result and export buses along the row gap, and the
+straight links across the four channels between the outer and inner banks.
+The banks themselves show only their obstructions.

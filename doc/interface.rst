@@ -43,6 +43,16 @@ the rising edge of ``clk``. The ring ports use the rising edge of
 ignored. The RTL declares the scan ports; its ``scan_out`` is 0 and the
 chains are stitched in the layout.
 
+With ``scan_en`` high, each chain moves one bit on every rising edge of its
+clock, ``clk`` for chains 0 to 15 and ``ring_clk`` for chain 16. The scan
+flop of the kit has only an inverted output, so every flop inverts the bit
+it passes on, and a chain with an odd number of flops delivers the
+complement of what entered it. Lockup latches and buffers do not invert.
+Each core chain runs through one bank chain of 3,132 flops. The layout
+writes every chain's flops in shift order to its chain list, and a tester
+takes the length and polarity of each chain from that list. In back-end run
+t21 the core chains hold 4,021 or 4,022 flops and chain 16 holds 628.
+
 Formats
 -------
 
@@ -429,6 +439,9 @@ The request bus packs, from bit 0 up: ``valid``, ``op`` (2), ``bucket``
 response bus packs ``valid``, ``status`` (4), ``way`` (2), ``mask`` (4) and
 ``entry`` (256). ``ft_req_out`` equals ``ft_req_in`` and ``ft_rsp_out``
 equals ``ft_rsp_in``, through buffers only.
+
+The bank has two scan chains of 3,132 flops each, clocked by ``clk``. Every
+flop inverts, and with an even count neither chain inverts as a whole.
 
 An operation presented in cycle *n* gets its response in cycle *n* + 5. One
 operation can be presented every cycle. Each operation takes effect as an

@@ -1,8 +1,8 @@
 Top back-end runs
 =================
 
-Every run below starts from the same placed top (``build/top/place.odb``,
-65,234 cells) and goes on from scan stitching. The bank is timed by its
+Runs t01 to t15 start from the same placed top (``build/top/place.odb``,
+65,234 cells) and go on from scan stitching. The bank is timed by its
 views, which were rebuilt from the bank's second route while these runs went
 on. The trees of t01 to t11 were built against the views of the first route.
 The second route's slow view, which reads about 15 ps more clock insertion,
@@ -41,9 +41,29 @@ t15   t14 with the clock gates moved to the final  +1.4   -36,373    0        0 
 ===== ===================================== ====== ====== ========== ======== ===== ====== ============
 
 Layer room gives the share of M2, M3 and M4 to M7 that global routing keeps
-back. t15 is the flow as committed. The records are
+back. t15 was the committed flow at the end of these runs. The records are
 ``top_t01_t02_regions.rst``, ``top_t03_chain_order.rst``,
 ``top_t04_t13_routing.rst`` and ``top_t15_clock_gates.rst``.
 
-Runs t16 to t19 start again from synthesis after the resolver's timing fix;
-their record is ``top_t16_t19_after_resolver_fix.rst``.
+Runs from synthesis
+-------------------
+
+Runs t16 to t20 start again from synthesis after the resolver's timing fix,
+and t21 after the tie rows and the timing ECO. Setup and hold are after
+extraction at the final stage, and slew misses are those of the final
+stage's limits report.
+
+===== =================================== ========= ======== ======= ==== ======== ======
+Run   Change                              Setup SS  TNS      Hold FF DRC  Slew     Cells
+                                                                          misses
+===== =================================== ========= ======== ======= ==== ======== ======
+t16   committed flow, current RTL         -16.4     -527.2   -4.0    0    2,220    59,403
+t19   committed flow                      -5.2      -15.0    +1.4    0    2,220    58,734
+t20   port buffers, tie nets renamed      -4.5      -4.6     +4.9    0    2,220    .
+t21   tie rows beside the outer banks,    +4.49     0        +6.87   0    0        59,759
+      2.268 um edge strips, timing ECO
+===== =================================== ========= ======== ======= ==== ======== ======
+
+t21 is the flow as committed. The records are
+``top_t16_t19_after_resolver_fix.rst`` (t16 to t20, with the trials t17 and
+t18) and ``top_t21_tie_rows_eco.rst``.

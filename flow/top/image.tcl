@@ -1,5 +1,7 @@
 # Picture of the placed bfc_top, drawn by openroad from the placement DEF:
 #   QT_QPA_PLATFORM=offscreen openroad -exit flow/top/image.tcl
+# The README's small picture is the same with TOP_IMAGE=doc/images/bfc_top_small.png
+# and TOP_IMAGE_RESOLUTION=0.9.
 
 set project [file normalize [file dirname [info script]]/../..]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -17,6 +19,7 @@ if {[info exists ::env(TOP_IMAGE_RESOLUTION)]} {
   set resolution $::env(TOP_IMAGE_RESOLUTION)
 }
 
+set_thread_count 2
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef

@@ -64,7 +64,7 @@ top_backend = BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) BANK_FAST_LIB=$(
   BANK_CHAINS=$(TOP_BANK_CHAINS) LAYOUT_HOOKS=$(CURDIR)/tools/hooks $(call layout,$(1),$(2))
 TOP_GDS_SOURCES := $(BANK_GDS_SOURCES) $(TOP_BANK_LEF) $(TOP_BANK_GDS)
 
-.PHONY: stitch-top cts-top route-top eco-top final-top gds-top
+.PHONY: stitch-top cts-top route-top eco-top final-top gds-top picture-routed-top
 
 stitch-top: $(TOP_LAYOUT)/stitch.odb
 cts-top: $(TOP_LAYOUT)/cts.odb
@@ -103,3 +103,11 @@ $(TOP_LAYOUT)/final.gds: $(BUILD)/stamps/gds-top.sha256
 	  --lyt $(word 1,$(TOP_GDS_SOURCES)) $(foreach lef,$(filter %.lef,$(TOP_GDS_SOURCES)),--lef $(abspath $(lef))) \
 	  $(foreach gds,$(filter %.gds,$(TOP_GDS_SOURCES)),--gds $(gds)) --allow-empty '^fakeram_' \
 	  --out $@ > $(TOP_LAYOUT)/gds.log 2>&1 || { tail -20 $(TOP_LAYOUT)/gds.log; exit 1; }
+
+picture-routed-top: doc/images/bfc_top_routed.png
+
+# The routed picture is committed; this target draws it again from the final DEF.
+doc/images/bfc_top_routed.png: $(TOP_LAYOUT)/final.def flow/top/picture_routed.tcl $(TOP_BANK_LEF)
+	@mkdir -p $(@D)
+	BANK_LEF=$(TOP_BANK_LEF) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture_routed.tcl \
+	  > $(TOP_LAYOUT)/picture_routed.log 2>&1 || { tail -20 $(TOP_LAYOUT)/picture_routed.log; exit 1; }
