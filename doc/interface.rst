@@ -208,10 +208,15 @@ it into one bucket and carries the displaced entry (the victim) to the
 victim's other bucket, for at most eight kicks. The walk's carried entry is
 exported after the eighth kick, or when it could not be issued for 16
 cycles because the same flow kept arriving, unless the insert queue has a
-free slot for it. Which way a walk displaces, and in which order queued flows are inserted,
-is the design's choice. A queued flow whose banks are busy in every cycle can
-wait, and hold back the queue, for as long as that traffic lasts, so under
-such traffic new flows can meet a full queue.
+free slot for it. Which way a walk names in its SWAP, and in which order
+queued flows are inserted, is the design's choice. The way that a SWAP
+displaces follows the bank's victim rule (see the bank partition below), and
+the walk's first SWAP goes to table A. A queued flow whose banks are busy in
+every cycle can wait, and hold back the queue, for as long as that traffic
+lasts, so under such traffic new flows can meet a full queue. A queued flow
+is held back only while its bank has no cycle free of its table's lookups,
+or no write buffer slot for the INSERT. With a free cycle every few cycles
+and a slot to spare, it is inserted while that traffic lasts.
 
 The packet limit is the ``PKT_LIMIT`` register. An entry restarts when its
 packet count before the merge is at or above it. Because a count is at most
@@ -490,7 +495,8 @@ drained counts as taken until the compare of the last read issued before its
 drain.
 
 A SWAP's victim is the lowest-numbered way that holds no write buffer slot,
-or ``req_way`` when every way holds one. An EVICT frees the way in its valid
+or ``req_way`` when every way holds one. A way counts as holding a slot when
+the slot is taken in the cycle in which the SWAP reads the bucket. An EVICT frees the way in its valid
 bits. After ``rst_n`` every bucket is empty. The bank does not check
 that an INSERT or SWAP carries a key that is absent from the bucket, because
 the top never sends one that is present.

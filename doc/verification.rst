@@ -222,7 +222,14 @@ review          lookups 1 to 12 cycles behind an INSERT of    review 1, 2, 6, 9,
                 reads around buffer drains, a hot bank with
                 a full buffer while inserts and a walk target
                 it, busy retries, a flow held in the queue
-                past the limit
+                past the limit, three kicks through idle
+                buckets (each displaces way 0), a walk into
+                a bucket whose ways 0 to 2 hold slots (way 3
+                is displaced), eight places that take all
+                eight slots and merge again into them (two
+                more get status 5), and a new flow that must
+                be inserted while its bank has a free cycle
+                in every five and a slot to spare
 random          six rounds of mixed traffic, a hot pair, new  all of the above at random
                 flows, random limit writes and flushes, each
                 with a random collector

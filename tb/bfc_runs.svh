@@ -952,6 +952,349 @@
     flush_and_check("resets");
   endtask
 
+  // table place of each flow, from one spaced record per flow
+  task automatic locate(input key_t keys [$], ref logic [12:0] places [$]);
+    foreach (keys[index]) begin
+      last_place.delete(keys[index]);
+      put(traffic_record(keys[index]));
+      put_idle(5);
+    end
+    put_idle(40);
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    places.delete();
+    foreach (keys[index]) begin
+      if (last_place.exists(keys[index])) begin
+        places.push_back(last_place[keys[index]]);
+      end else begin
+        fail($sformatf("flow %0d of a directed case did not hit in the table", index));
+        places.push_back('1);
+      end
+    end
+  endtask
+
+  function automatic logic [12:0] place_code(logic table_b, logic [9:0] hash, logic [1:0] way);
+    return {table_b, hash, way};
+  endfunction
+
+  // Records of the given flows back to back, each with its expected status.
+  task automatic burst_statuses(input key_t keys [$], input logic [2:0] statuses [$], input string label);
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    result_log.delete();
+    result_logging = 1;
+    foreach (keys[index]) put(traffic_record(keys[index]));
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    result_logging = 0;
+    if (result_log.size() != keys.size()) begin
+      fail($sformatf("%s: %0d results for %0d records", label, result_log.size(), keys.size()));
+    end else begin
+      foreach (result_log[index]) begin
+        if (result_log[index].status != statuses[index]) begin
+          fail($sformatf("%s: record %0d of %0d got status %0d, expected %0d", label, index + 1,
+                         keys.size(), result_log[index].status, statuses[index]));
+        end
+      end
+    end
+  endtask
+
+  // Three kicks through buckets in which no way holds a write buffer slot,
+  // after an idle stretch. Each SWAP must then displace way 0, whatever way
+  // the walk names, and each victim moves on to its other table.
+  task automatic walk_victims();
+    key_t first [$];
+    key_t second [$];
+    key_t third [$];
+    key_t everyone [$];
+    logic [12:0] old_places [$];
+    logic [12:0] new_places [$];
+    logic [12:0] expected [$];
+    logic [9:0] bucket_a;
+    logic [9:0] bucket_g;
+    logic [9:0] bucket_r;
+    logic [9:0] bucket_h;
+    logic [31:0] kicks_start;
+    logic [31:0] kicks_end;
+    logic [31:0] walk_exports_start;
+    logic [31:0] walk_exports_end;
+    int victim [3];
+    key_t newcomer;
+
+    // Table A buckets a and g in bank 0, table B buckets r and h. A key's
+    // two hashes have equal parity.
+    bucket_r = 10'(random32());
+    bucket_a = {2'd0, 8'(random32())};
+    if (^bucket_a != ^bucket_r) bucket_a[0] = ~bucket_a[0];
+    do begin
+      bucket_g = {2'd0, 8'(random32())};
+      if (^bucket_g != ^bucket_r) bucket_g[0] = ~bucket_g[0];
+    end while (bucket_g == bucket_a);
+    do begin
+      bucket_h = 10'(random32());
+      if (^bucket_h != ^bucket_g) bucket_h[0] = ~bucket_h[0];
+    end while (bucket_h == bucket_r);
+
+    // g holds the third group, so the second group goes to r in table B,
+    // and a holds the first group
+    hash_family(bucket_g, bucket_h, 4, third);
+    hash_family(bucket_g, bucket_r, 4, second);
+    hash_family(bucket_a, bucket_r, 5, first);
+    newcomer = first.pop_back();
+    foreach (third[index]) begin
+      put(traffic_record(third[index]));
+      put_idle(30);
+    end
+    foreach (second[index]) begin
+      put(traffic_record(second[index]));
+      put_idle(40);
+    end
+    foreach (first[index]) begin
+      put(traffic_record(first[index]));
+      put_idle(30);
+    end
+    everyone = {first, second, third};
+    locate(everyone, old_places);
+    victim = '{-1, -1, -1};
+    foreach (everyone[index]) begin
+      if (old_places[index] == place_code(1'b0, bucket_a, 2'd0)) victim[0] = index;
+      if (old_places[index] == place_code(1'b1, bucket_r, 2'd0)) victim[1] = index;
+      if (old_places[index] == place_code(1'b0, bucket_g, 2'd0)) victim[2] = index;
+    end
+    if (victim[0] < 0 || victim[1] < 0 || victim[2] < 0) begin
+      fail("walk victims: the three full buckets were not filled as planned");
+      return;
+    end
+    settle();
+    ring_read(REG_KICKS, kicks_start);
+    ring_read(REG_WALK_EXPORTS, walk_exports_start);
+
+    // The newcomer finds both of its buckets full and starts a walk of
+    // three kicks: a, then r, then g, and the last victim goes to h.
+    put(traffic_record(newcomer));
+    put_idle(200);
+    settle();
+    ring_read(REG_KICKS, kicks_end);
+    ring_read(REG_WALK_EXPORTS, walk_exports_end);
+    if (kicks_end - kicks_start != 32'd3 || walk_exports_end != walk_exports_start) begin
+      fail($sformatf("walk victims: KICKS moved by %0d and WALK_EXPORTS by %0d, expected 3 and 0",
+                     kicks_end - kicks_start, walk_exports_end - walk_exports_start));
+    end
+
+    expected = old_places;
+    expected[victim[0]] = old_places[victim[1]];
+    expected[victim[1]] = old_places[victim[2]];
+    expected[victim[2]] = place_code(1'b1, bucket_h, 2'd0);
+    everyone.push_back(newcomer);
+    expected.push_back(old_places[victim[0]]);
+    locate(everyone, new_places);
+    foreach (everyone[index]) begin
+      if (new_places[index] !== expected[index]) begin
+        fail($sformatf("walk victims: flow %0d found at %s, expected at %s", index,
+                       model.place_text(new_places[index]), model.place_text(expected[index])));
+      end
+    end
+    held_victim(bucket_r, bucket_h);
+  endtask
+
+  // A walk into a bucket whose ways 0 to 2 merge in every period of five
+  // cycles, with the fifth cycle free for operations. Those ways then hold
+  // write buffer slots whenever the SWAP can enter, so it must displace way 3.
+  // The period is odd so that the free cycle meets either phase of a resolver
+  // that offers a lone transit entry only every other cycle.
+  task automatic held_victim(input logic [9:0] full_b, input logic [9:0] other_b);
+    key_t family [$];
+    key_t newcomer [$];
+    key_t by_way [4];
+    logic [12:0] old_places [$];
+    logic [12:0] new_places [$];
+    logic [9:0] bucket_a;
+    logic [9:0] bucket_s;
+    logic [31:0] kicks_start;
+    logic [31:0] kicks_end;
+    bit found [4];
+
+    do begin
+      bucket_a = {2'd0, 8'(random32())};
+      if (^bucket_a != ^full_b) bucket_a[0] = ~bucket_a[0];
+    end while (model.bucket_held[bucket_a] != 0);
+    do begin
+      bucket_s = 10'(random32());
+      if (^bucket_s != ^bucket_a) bucket_s[0] = ~bucket_s[0];
+    end while (bucket_s == full_b || bucket_s == other_b);
+    hash_family(bucket_a, bucket_s, 4, family);
+    hash_family(bucket_a, full_b, 1, newcomer);
+    foreach (family[index]) begin
+      put(traffic_record(family[index]));
+      put_idle(30);
+    end
+    locate(family, old_places);
+    foreach (family[index]) begin
+      if (old_places[index][12] == 1'b0 && old_places[index][11:2] == bucket_a) begin
+        by_way[old_places[index][1:0]] = family[index];
+        found[old_places[index][1:0]] = 1;
+      end
+    end
+    foreach (found[way]) begin
+      if (!found[way]) begin
+        fail("held victim: the bucket was not filled as planned");
+        return;
+      end
+    end
+    settle();
+    ring_read(REG_KICKS, kicks_start);
+
+    // The newcomer meets both buckets full, and its INSERTs and the SWAP can
+    // only use the last cycle of a period.
+    for (int period = 0; period < 120; period++) begin
+      for (int way = 0; way < 3; way++) put(traffic_record(by_way[way]));
+      put(traffic_record(by_way[0]));
+      if (period == 4) put(traffic_record(newcomer[0]));
+      else put_idle(1);
+    end
+    settle();
+    ring_read(REG_KICKS, kicks_end);
+    if (kicks_end - kicks_start != 32'd1) begin
+      fail($sformatf("held victim: KICKS moved by %0d, expected 1", kicks_end - kicks_start));
+    end
+    family = {by_way[0], by_way[1], by_way[2], by_way[3], newcomer[0]};
+    locate(family, new_places);
+    for (int index = 0; index < 3; index++) begin
+      if (new_places[index] !== place_code(1'b0, bucket_a, 2'(index))) begin
+        fail($sformatf("held victim: the flow of way %0d, which held a slot, moved to %s", index,
+                       model.place_text(new_places[index])));
+      end
+    end
+    if (new_places[3] !== place_code(1'b1, bucket_s, 2'd0)) begin
+      fail($sformatf("held victim: the flow of way 3 found at %s, expected in its empty table B bucket",
+                     model.place_text(new_places[3])));
+    end
+    if (new_places[4] !== place_code(1'b0, bucket_a, 2'd3)) begin
+      fail($sformatf("held victim: the newcomer found at %s, expected in way 3", model.place_text(new_places[4])));
+    end
+  endtask
+
+  // Eight places of one bank take all eight write buffer slots, in the order
+  // in which they merge, and each merges again into its own slot while the
+  // bank is read in every cycle. Two more places find no slot. The last slot
+  // is given way 2 once and way 3 once.
+  task automatic slot_order();
+    key_t family [$];
+    key_t everyone [$];
+    logic [12:0] places [$];
+    key_t by_way [3][4];
+    logic [2:0] statuses [$];
+    key_t order [$];
+    key_t burst [$];
+    bit found [3][4];
+
+    for (int group = 0; group < 3; group++) begin
+      logic [9:0] target;
+      do begin
+        target = {2'd0, 8'(random32())};
+      end while (model.bucket_held[target] != 0);
+      family.delete();
+      hash_family(target, 10'(random32()), 4, family);
+      foreach (family[index]) begin
+        put(traffic_record(family[index]));
+        put_idle(30);
+        everyone.push_back(family[index]);
+      end
+    end
+    locate(everyone, places);
+    foreach (everyone[index]) begin
+      int group;
+      group = index / 4;
+      if (places[index][12] != 1'b0 || places[index][11:2] != hash_a(everyone[index])) begin
+        fail($sformatf("slot order: flow %0d not in its table A bucket", index));
+        return;
+      end
+      by_way[group][places[index][1:0]] = everyone[index];
+      found[group][places[index][1:0]] = 1;
+    end
+    foreach (found[group, way]) begin
+      if (!found[group][way]) begin
+        fail("slot order: a bucket was not filled as planned");
+        return;
+      end
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      order.delete();
+      for (int way = 0; way < 4; way++) order.push_back(by_way[0][way]);
+      order.push_back(by_way[1][0]);
+      order.push_back(by_way[1][1]);
+      order.push_back(by_way[1][round ? 2 : 3]);
+      order.push_back(by_way[1][round ? 3 : 2]);
+      burst = {order, order, by_way[2][0], by_way[2][1]};
+      statuses.delete();
+      foreach (burst[index]) statuses.push_back(index < 16 ? STATUS_HIT : STATUS_UNMERGED_BUFFER);
+      put_idle(40);
+      burst_statuses(burst, statuses, $sformatf("slot order %0d", round));
+    end
+  endtask
+
+  // A new flow must be inserted while its bank is read in four cycles of
+  // every five by flows that keep four write buffer slots. At each free cycle
+  // three lookups are ahead of the INSERT and four slots are free, so one is
+  // left for it. The kept slots are 0 to 3 in the first case. In the second a
+  // flow of another bucket takes slot 0 first and then lets it go, so they
+  // are 1 to 4. The period is odd for the same reason as in held_victim.
+  task automatic spare_slot();
+    for (int variant = 0; variant < 2; variant++) begin
+      key_t family [$];
+      key_t extra;
+      key_t newcomer;
+      logic [12:0] places [$];
+      logic [9:0] target;
+      do begin
+        target = {2'd0, 8'(random32())};
+      end while (model.bucket_held[target] != 0);
+      hash_family(target, 10'(random32()), 4, family);
+      foreach (family[index]) begin
+        put(traffic_record(family[index]));
+        put_idle(30);
+      end
+      if (variant == 1) begin
+        do begin
+          extra = key_in_banks(2'd0, 2'(random32()));
+        end while (model.bucket_held[hash_a(extra)] != 0 || hash_a(extra) == target);
+        put(traffic_record(extra));
+        put_idle(30);
+        family.push_front(extra);
+      end
+      locate(family, places);
+      if (variant == 1) void'(family.pop_front());
+      foreach (places[index]) begin
+        if (places[index][12] != 1'b0 || places[index][11:10] != 2'd0) begin
+          fail("spare slot: a flow was not placed in table A bank 0");
+          return;
+        end
+      end
+      do begin
+        newcomer = key_in_banks(2'd0, 2'(random32()));
+      end while (model.bucket_held[hash_a(newcomer)] != 0);
+
+      result_log.delete();
+      result_logging = 1;
+      if (variant == 1) put(traffic_record(extra));
+      for (int period = 0; period < 100; period++) begin
+        foreach (family[index]) put(traffic_record(family[index]));
+        if (period == 2) put(traffic_record(newcomer));
+        else put_idle(1);
+      end
+      put(traffic_record(newcomer));
+      drain_records();
+      wait_cycles(RESULT_LATENCY + 2);
+      result_logging = 0;
+      if (result_log.size() == 0 || result_log[result_log.size() - 1].status != STATUS_HIT) begin
+        fail($sformatf("spare slot %0d: a new flow was not inserted while its bank had a free cycle in five and a slot for it",
+                       variant));
+      end
+      put_idle(40);
+    end
+  endtask
+
   // run 9: directed cases of the plan review
   task automatic run_review();
     key_t family [$];
@@ -960,6 +1303,12 @@
     key_t key;
     key_t neighbour;
     logic [9:0] hash;
+
+    walk_victims();
+    slot_order();
+    spare_slot();
+    settle();
+    check_counters(0, "victims and slots");
 
     // lookups 1 to 12 cycles behind an INSERT of the same bucket
     for (int gap = 1; gap <= 12; gap++) begin
