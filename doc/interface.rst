@@ -234,19 +234,19 @@ unchanged, until the transfer. ``exp_valid`` does not depend on
 
 These entries are exported:
 
-============================ ============== ================================
-Entry                        Counter        When the export FIFO is full
-============================ ============== ================================
-a record exported alone      unmerged ones  dropped and counted in
-(statuses 5, 6, 7), as a                    ``EXPORT_DROPS``
+============================ ================= ================================
+Entry                        Counter           When the export FIFO is full
+============================ ================= ================================
+a record exported alone      unmerged ones     dropped and counted in
+(statuses 5, 6, 7), as a                       ``EXPORT_DROPS``
 one-packet entry
-the old entry of a restart   ``SAT_EXPORTS`` never full for it, because
-                                            space is reserved
-the walk's last carried      ``WALK_EXPORTS`` waits; it stays in the transit
-entry                                       set meanwhile
+the old entry of a restart   ``SAT_EXPORTS``   never full for it, because
+                                               space is reserved
+the walk's last carried      ``WALK_EXPORTS``  waits; it stays in the transit
+entry                                          set meanwhile
 every entry removed by a     ``FLUSH_EXPORTS`` waits
 flush
-============================ ============== ================================
+============================ ================= ================================
 
 Export space is reserved ahead. A lookup that carries a restart grant holds
 one FIFO entry from the request crossbar until its result, and a flush holds
