@@ -295,34 +295,34 @@ frame.
 
 Registers:
 
-======= ================= ==== ===================================== ============
-Address Name              Kind Content                               Reset
-======= ================= ==== ===================================== ============
-0x00    ``ID``            RO   0x42464301                            0x42464301
-0x01    ``CONTROL``       RW   bit 0 ``FLUSH``: write 1 to start a   0
-                               flush; reads 1 until it has ended
-0x02    ``STATUS``        RO   bit 0 flush running, bit 1 core in    bit 1 set
-                               reset                                 while
-                                                                     ``rst_n``
-                                                                     is low
-0x03    ``PKT_LIMIT``     RW   bits 23:0, the packet limit           0x00FFFFFF
-0x10    ``RECORDS``       RO   records accepted                      0
-0x11    ``HITS``          RO   results with status hit               0
-0x12    ``TRANSITS``      RO   results with status transit           0
-0x13    ``NEW_FLOWS``     RO   results with status new               0
-0x14    ``RESTARTS``      RO   results with status 3 or 4            0
-0x15    ``UNMERGED_BUF``  RO   results with status 5                 0
-0x16    ``UNMERGED_QUEUE`` RO  results with status 6 outside a flush 0
-0x17    ``UNMERGED_FLUSH`` RO  results with status 6 during a flush  0
-0x18    ``UNMERGED_LIMIT`` RO  results with status 7                 0
-0x19    ``INSERTS``       RO   entries written into a free way       0
-0x1A    ``KICKS``         RO   victims displaced by the walk         0
-0x1B    ``WALK_EXPORTS``  RO   walk entries exported                 0
-0x1C    ``SAT_EXPORTS``   RO   old entries exported by a restart     0
-0x1D    ``FLUSH_EXPORTS`` RO   entries exported by a flush           0
-0x1E    ``EXPORT_DROPS``  RO   exports dropped at a full FIFO        0
-0x1F    ``EXPORTS``       RO   entries transferred on ``exp_``       0
-======= ================= ==== ===================================== ============
+======= ================== ==== ===================================== ============
+Address Name               Kind Content                               Reset
+======= ================== ==== ===================================== ============
+0x00    ``ID``             RO   0x42464301                            0x42464301
+0x01    ``CONTROL``        RW   bit 0 ``FLUSH``: write 1 to start a   0
+                                flush; reads 1 until it has ended
+0x02    ``STATUS``         RO   bit 0 flush running, bit 1 core in    bit 1 set
+                                reset                                 while
+                                                                      ``rst_n``
+                                                                      is low
+0x03    ``PKT_LIMIT``      RW   bits 23:0, the packet limit           0x00FFFFFF
+0x10    ``RECORDS``        RO   records accepted                      0
+0x11    ``HITS``           RO   results with status hit               0
+0x12    ``TRANSITS``       RO   results with status transit           0
+0x13    ``NEW_FLOWS``      RO   results with status new               0
+0x14    ``RESTARTS``       RO   results with status 3 or 4            0
+0x15    ``UNMERGED_BUF``   RO   results with status 5                 0
+0x16    ``UNMERGED_QUEUE`` RO   results with status 6 outside a flush 0
+0x17    ``UNMERGED_FLUSH`` RO   results with status 6 during a flush  0
+0x18    ``UNMERGED_LIMIT`` RO   results with status 7                 0
+0x19    ``INSERTS``        RO   entries written into a free way       0
+0x1A    ``KICKS``          RO   victims displaced by the walk         0
+0x1B    ``WALK_EXPORTS``   RO   walk entries exported                 0
+0x1C    ``SAT_EXPORTS``    RO   old entries exported by a restart     0
+0x1D    ``FLUSH_EXPORTS``  RO   entries exported by a flush           0
+0x1E    ``EXPORT_DROPS``   RO   exports dropped at a full FIFO        0
+0x1F    ``EXPORTS``        RO   entries transferred on ``exp_``       0
+======= ================== ==== ===================================== ============
 
 Bits of a register that the table does not name read 0, and writes to them
 are ignored. Counters are 32 bits wide and wrap. Their reset value is that of
