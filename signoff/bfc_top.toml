@@ -27,9 +27,9 @@ lib = { slow = "build/bank/views/bfc_bank_SS.lib", typical = "build/bank/views/b
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank_*/scan_in*"]
 stage = "layout"
-reason = "the scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+reason = "the scan chains are stitched after placement; the RTL declares the ports, ties scan_out low and ties the banks' scan inputs, which the chains then drive through lockup latches"
 
 [[allow]]
 what = "latch"

@@ -42,6 +42,52 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 global_route -start_incremental
+
+# Hold buffers that setup can no longer afford
+# Hold repair on the global routes pads ends against clock arrivals that the
+# final tree no longer has. Where such buffers sit on a path that misses setup
+# and the path's hold slack is ample, they are taken out, each counted at
+# 12 ps of hold, before setup is repaired.
+set hold_buffer_ps 12.0
+set spare_hold_ps 10.0
+set taken {}
+set merged_nets {}
+foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+  set on_path {}
+  set hold_slack 1e9
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {[string match hold* $name] && [string match BUF* [get_property $inst ref_name]] && [lsearch -exact $on_path $name] < 0} {
+      lappend on_path $name
+      set hold_slack [expr {min($hold_slack, [get_property [get_pins $name/Y] slack_min])}]
+    }
+  }
+  set budget [expr {$hold_slack - $hold_margin - $spare_hold_ps}]
+  foreach name $on_path {
+    if {[dict exists $taken $name] || $budget < $hold_buffer_ps} {
+      continue
+    }
+    dict set taken $name 1
+    set budget [expr {$budget - $hold_buffer_ps}]
+    set buffer [$block findInst $name]
+    foreach iterm [$buffer getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend merged_nets [$net getName]
+      }
+    }
+  }
+}
+if {[dict size $taken]} {
+  remove_buffers [dict keys $taken]
+}
+puts "eco: [dict size $taken] hold buffers taken off paths that miss setup"
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set locked {}
@@ -82,6 +128,12 @@ dict for {name kept} $before {
   }
 }
 puts "eco: $changed cells added, resized or moved, $removed removed, [dict size $touched] nets to reroute"
+foreach name $merged_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

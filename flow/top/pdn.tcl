@@ -39,8 +39,8 @@ foreach piece {west_strip west_channel east_channel east_strip} {
 # Over the hub's edges the M7 via stacks would block the M4 tracks into the
 # inner banks' pins, so the straps keep their place against the banks.
 add_pdn_stripe -grid top -layer M7 -width $m7_strap(width) -pitch $m7_strap(pitch) -offset $m7_strap(offset)
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 25.0 -offset 6.25
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 25.0 -offset 6.25
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 12.5 -offset 6.25
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 12.5 -offset 6.25
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M2 M7}
@@ -52,16 +52,23 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # A bank's supply pins are its M6 straps. The default V6 arrays stand 34 nm
 # apart against the 45 nm that the rules ask, so the cuts are spread.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells bfc_bank -grid_over_boundary
+# Over the banks the grid has its own M7 straps, twice as dense as the core's
+# and wider, because the drop analysis draws each bank's current from the
+# middle of its M6 straps and the first M7 strap was up to 5.4 um away.
+add_pdn_stripe -grid bank -layer M7 -width 0.416 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid bank -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 # bump sites
-# Bumps stand 50 um apart on every M9 strap, at its crossings with M8 straps of
-# the same net, for the static drop analysis.
+# Each net's bumps stand on a 25 x 50 um grid, on every other M9 strap of the
+# net and at its crossings with M8 straps of the same net, for the static drop
+# analysis.
 set bump_pitch 50.0
+set bump_column_pitch 25.0
 set bumps [open $stage_dir/bumps.toml w]
 puts $bumps "# bfc_top bump sites, the static drop analysis's feed points"
 puts $bumps "# Written by flow/top/pdn.tcl (make pdn-top), which fails while the committed"
@@ -86,6 +93,14 @@ foreach net_name {VDD VSS} {
   }
   set strap_x [lsort -real -unique $strap_x]
   set strap_y [lsort -real -unique $strap_y]
+  set columns {}
+  set last_x -1e9
+  foreach x $strap_x {
+    if {$x - $last_x >= $bump_column_pitch - 1e-3} {
+      lappend columns $x
+      set last_x $x
+    }
+  }
   set points {}
   set last_y -1e9
   foreach y $strap_y {
@@ -93,7 +108,7 @@ foreach net_name {VDD VSS} {
       continue
     }
     set last_y $y
-    foreach x $strap_x {
+    foreach x $columns {
       lappend points [format {["M9", %.3f, %.3f]} $x $y]
     }
   }
