@@ -218,23 +218,52 @@ Layer  Direction Width    Pitch        Joined to
 ====== ========= ======== ============ ================================
 M1, M2 rails     0.018    0.54         each other, and M2 to M3 and M7
 M3     up        0.018    4 pairs      tie row rails, row gap rails
-M7     up        0.288    10.8         bank M6 straps, M8
-M8     across    1.6      25           M7, M9
-M9     up        1.6      25           M8, bumps
+M7     up        0.288    10.8         rails (hub, row gap, channels)
+M7     up        0.416    5.4          bank M6 straps, over each bank
+M8     across    1.6      12.5         M7, M9
+M9     up        1.6      12.5         M8, bumps
 ====== ========= ======== ============ ================================
 
 VDD and VSS alternate within each pitch. The rails join M7 through stacked
 vias, with no M5 or M6 straps, because those layers carry the hub's pin
-escapes and the row gap wires. The M6 to M7 vias use a cut pitch of 0.34 by
+escapes and the row gap wires. Over the banks the core grid's M7 straps give
+way to the bank grid's own, which are wider and twice as dense and join the
+bank's M6 straps and M8. The M6 to M7 vias use a cut pitch of 0.34 by
 0.08 um, since the default arrays stand 34 nm apart against the 45 nm of
 the V6 spacing rule. The M8 to M9 vias use 0.114 um to pass the GDS wire
-rules. Bump sites stand 50 um apart along every M9 strap, at its crossings
-with M8 straps of the same net, which gives 203 sites for each net. The power
-grid script writes them in the form of the sign-off's power sources to
-``build/top/bumps.toml``. The drop has not been analysed yet.
+rules. Each net has 203 bump sites on a 25 x 50 um grid, on every other M9
+strap of the net and at its crossings with M8 straps of the same net. The
+power grid script writes them in the form of the sign-off's power sources
+to ``build/top/bumps.toml``, and the stage fails while that list differs from
+the copy that sign-off reads (``signoff/bfc_top_bumps.toml``).
 
-The first M7 strap's centre line is 4.428 um from the west edge, so the
-straps keep their place against the banks (``flow/top/grid.tcl``, read by
+The grid took its present form in run t22. With the t21 grid (M7 only at
+0.288 um every 10.8 um, M8 and M9 every 25 um) the whole sign-off run read
+a static drop of 2.47% on VDD and 2.36% on VSS against the top's 2%, with
+every M9 strap as a feed point. The analysis draws each bank's current from
+the middle of its M6 straps, and the nearest M7 strap of the same net was up
+to 5.4 um away along a bank strap. A scratch run of the same analysis on the
+bump sites compared the candidates with the banks' currents alone:
+
+=================================================== ======= =======
+Grid                                                VDD     VSS
+=================================================== ======= =======
+t21                                                 2.75%   2.81%
+M8 and M9 every 12.5 um                             1.99%   1.86%
+the same, M7 every 5.4 um over the whole die        1.39%   1.42%
+the same, M8 and M9 as t21 but bank grid M7         1.90%   2.04%
+M8 and M9 every 12.5 um and bank grid M7 (taken)    1.47%   1.56%
+=================================================== ======= =======
+
+In the second and third rows every M9 strap carried bumps, twice as many
+as in the others, so they read low. The third also puts via stacks 1.5 um
+from the inner banks' pin edges and twice as many across the row gap, so
+the last was taken. On t22's final layout, with t21's instance powers, the scratch run
+reads 1.48% on VDD and 1.80% on VSS, the worst point at the west end of the
+row gap.
+
+The first core M7 strap's centre line is 4.428 um from the west edge, so
+the straps keep their place against the banks (``flow/top/grid.tcl``, read by
 the power grid and the pin plan). Over the hub's edges the via stacks would
 block the M4 tracks into the inner banks' pins. In a first try of run t21
 the straps kept their old offset of 2.7 um after the strips were widened,
@@ -466,48 +495,54 @@ Timing ECO
 
 The routed database then goes through a timing ECO (``make eco-top``). The
 stage extracts the wires as the final stage does and times both corners. If
-setup at SS or hold at FF is under 2 ps, it repairs setup and then hold with
+setup at SS or hold at FF is under 2 ps, it first takes hold buffers off the
+paths that miss setup, where the path's hold slack at FF pays for them
+(12 ps a buffer, 10 ps kept in hand), and then repairs setup and hold with
 2 ps of margin, which covers the difference we have seen between this
-extraction and sign-off's. Only new and resized cells may move, since
-every other cell is locked while the legalizer runs. The nets of the cells
-that were added, resized or moved lose their wires and are routed again,
-and the stage fails on any router violation.
+extraction and sign-off's. Only new and resized cells may move, since every
+other cell is locked while the legalizer runs. The nets of the cells that
+were added, resized or moved, and the nets that a removed buffer joined,
+lose their wires and are routed again, and the stage fails on any router
+violation.
 
-In run t21 the routed database read -17.12 ps of setup at SS on four ends of
-``u_export_port`` (``fifo_ready``, ``count[0]``, ``count[1]`` and
-``read_pointer``) and +6.96 ps of hold at FF. The setup repair resized four
-cells, among them the ``exp_ready`` port buffer, and the hold repair added
-226 buffers and resized 29 cells on ends that met hold narrowly. The 451
-nets of the 253 changed cells were routed again with no violation.
+The hold buffers come from the hold repair on the global routes, which pads
+ends against clock arrivals that the tree no longer has once the wires are
+extracted. In run t22 the paths from ``exp_ready`` into ``u_export_port``
+carried four such buffers each and read -107.7 ps of setup at SS, while
+their hold slack at FF was +63 ps. The ECO took 27 hold buffers off, and the
+repair changed 329 cells. The 601 nets were routed again with no violation.
+In run t21, before buffers could be taken off, the same paths read
+-17.1 ps and the repair alone closed them.
 
 Final figures
 -------------
 
-The figures of run t21, with the bank's views:
+The figures of run t22, with the bank's views:
 
 =============================== ========================================
 Figure                          Value
 =============================== ========================================
-global route overflow           0 (usage 14.4%, M4 the fullest at 30.3%)
+global route overflow           0 (usage 15.5%, M4 the fullest at 30.6%)
 router violations               0 after routing, 0 after the ECO
-hold buffers                    1,996 (tree), 2,701 (routes), 226 (ECO)
-cells (taps and fill left out)  59,759, with 5,830 taps
-setup WNS at SS                 +4.49 ps (-17.12 ps before the ECO)
+hold buffers                    1,941 (tree), 1,573 (routes), 27 taken
+                                off by the ECO
+cells (taps and fill left out)  58,406, with 5,830 taps
+setup WNS at SS                 +4.70 ps (-107.74 ps before the ECO)
 setup TNS at SS                 0
-hold WNS at SS and FF           +22.15 ps and +6.87 ps
+hold WNS at SS and FF           +22.59 ps and +7.35 ps
 slew, load and fanout misses    0
 =============================== ========================================
 
 Setup and hold are after extraction at the final stage. The worst setup end
-is ``u_export_port.count[0]`` (+4.49 ps), on the path from ``exp_ready``
-through the port buffer, one full adder and four hold buffers. Its budget
-counts from the registers' mean clock arrival, 572.0 ps with the late
-derate, while the capturing register sees ``clk`` at 470.7 ps with the early
-derate, so about 100 ps of the cycle are gone before the port's own delay.
-The closest hold at FF is on the shift paths into the export port's output
-registers (``exp_data[121]``, +6.87 ps). The bound from ``rst_n`` to its
-synchronizer meets with 338.6 ps, because the reset pins' paths start on the
-ideal clock edge.
+is the enable of the export port's output clock gate
+(``u_export_port.u_output_gate``, +4.70 ps), then a transit match register
+(+8.27 ps) and ``fifo_ready`` (+8.38 ps). The export port's registers see
+``clk`` about 100 ps before the registers' mean arrival at SS with the
+derates, which the port budget of ``exp_ready`` counts from. The closest
+hold at FF is on the shift paths into the export port's output registers
+(``exp_data[182]``, +7.35 ps). The bound from ``rst_n`` to its synchronizer
+meets with 338.7 ps, because the reset pins' paths start on the ideal clock
+edge.
 
 The final stage writes ``build/top/final.odb``, DEF, netlist (also with
 supplies), SDC and SPEF, and ``make final-top`` streams the GDS with the

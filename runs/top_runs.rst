@@ -49,7 +49,7 @@ Runs from synthesis
 -------------------
 
 Runs t16 to t20 start again from synthesis after the resolver's timing fix,
-and t21 after the tie rows and the timing ECO. Setup and hold are after
+t21 after the tie rows and the timing ECO, and t22 after the grid change. Setup and hold are after
 extraction at the final stage, and slew misses are those of the final
 stage's limits report.
 
@@ -62,8 +62,10 @@ t19   committed flow                      -5.2      -15.0    +1.4    0    2,220 
 t20   port buffers, tie nets renamed      -4.5      -4.6     +4.9    0    2,220    .
 t21   tie rows beside the outer banks,    +4.49     0        +6.87   0    0        59,759
       2.268 um edge strips, timing ECO
+t22   bank grid M7, M8 and M9 at 12.5 um, +4.70     0        +7.35   0    0        58,406
+      ECO takes stale hold buffers off
 ===== =================================== ========= ======== ======= ==== ======== ======
 
-t21 is the flow as committed. The records are
+t22 is the flow as committed. The records are
 ``top_t16_t19_after_resolver_fix.rst`` (t16 to t20, with the trials t17 and
-t18) and ``top_t21_tie_rows_eco.rst``.
+t18), ``top_t21_tie_rows_eco.rst`` and ``top_t22_grid.rst``.

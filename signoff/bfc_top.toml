@@ -26,10 +26,10 @@ gds = "build/bank/final.gds"
 lib = { slow = "build/bank/views/bfc_bank_SS.lib", typical = "build/bank/views/bfc_bank_TT.lib", fast = "build/bank/views/bfc_bank_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank_*/scan_in*"]
+hold = { scan_en = 0, "u_bank_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after placement; the RTL declares the ports, ties scan_out low and ties the banks' scan inputs, which the chains then drive through lockup latches"
+reason = "the scan chains are stitched after placement; the RTL declares the ports, ties scan_out low and ties the banks' scan inputs, which the chains then drive through lockup latches; a bank reads scan_in only while scan_en is high, as its own sign-off compares it"
 
 [[allow]]
 what = "latch"

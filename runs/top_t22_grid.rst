@@ -1,0 +1,58 @@
+t22: a denser grid over the banks, and stale hold buffers off setup paths
+=========================================================================
+
+The whole sign-off run on t21 passed every timing, routing, DRC and LVS
+check of the top but one, the static drop: 2.47% on VDD and 2.36% on VSS
+against the top's 2%, with every M9 strap as a feed point. The worst points
+were the banks, at the middle of their M6 straps::
+
+   fail drop/VDD: 2.4701 % (at most 2), 17.3 mV at u_bank_b3 (640.818, 79.983)
+   fail drop/VSS: 2.3583 % (at most 2), 16.5 mV at u_bank_a2 (472.114, 246.681)
+
+The analysis draws each bank's 37 mW from the middle of its M6 straps, and
+the current then runs along a 0.288 um bank strap to the nearest M7 strap of
+its net, up to 5.4 um away, and along M7 to M8 straps 25 um apart. We
+measured the candidates with a scratch copy of the same analysis (OpenROAD's
+static solver, the kit's resistances, the 203 bump sites of each net as feed
+points and the banks' currents alone, which are 296 of the 321 mW). Those
+runs are not kept. The figures are in the top floorplan note, section Power
+grid. The grid taken keeps the core M7 straps where they were (hub, row gap
+and channels, so no via stack moves nearer the inner banks' pins) and gives
+the bank grid its own M7 straps, 0.416 um wide and every 5.4 um a net, with
+M8 and M9 every 12.5 um. The bump sites stay on a 25 x 50 um grid a net.
+The scratch analysis read 1.47% and 1.56% with the banks alone, and 1.48%
+and 1.80% on t22's final layout with t21's instance powers.
+
+The new grid changed placement and routing enough that the routed database
+read -107.7 ps at SS before the ECO, on paths from ``exp_ready`` into
+``u_export_port``. Each carried four hold buffers from the hold repair on
+the global routes, where the fast corner had read -53.9 ps of hold on 30
+ends. On the extracted final tree those paths had +63 ps of hold at FF::
+
+   hold32537 62.930420 -24.676636     (hold slack at FF, setup slack at SS, ps)
+   hold32538 62.930420 -24.676636
+   hold30954 62.930420 -24.676636
+   hold30955 62.930420 -24.676636
+
+The ECO stage's first version only repaired, and ended at -24.7 ps on 14
+ends. It now takes hold buffers off paths that miss setup where the path's
+hold slack pays for them, at 12 ps each with 10 ps kept in hand, before it
+repairs. It took off 27 and changed 329 cells, and the 601 nets were routed
+again with no violation.
+
+==================================== ============ ============
+Figure                               t21          t22
+==================================== ============ ============
+M7 over the banks (um, pitch a net)  0.288, 10.8  0.416, 5.4
+M8 and M9 pitch a net (um)           25           12.5
+setup WNS at SS before the ECO (ps)  -17.12       -107.74
+setup WNS at SS, final (ps)          +4.49        +4.70
+hold WNS at FF, final (ps)           +6.87        +7.35
+hold buffers taken off by the ECO    .            27
+router violations                    0            0
+slew misses                          0            0
+cells (taps and fill left out)       59,759       58,406
+==================================== ============ ============
+
+The drop of t22 is measured by its whole sign-off run. The floorplan check
+passes on t22's placement.
