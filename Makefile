@@ -26,13 +26,15 @@ versions:
 	@$(tool_versions)
 
 # Content stamps: a stage runs again only when the sha256 of its inputs (and its
-# settings) changes, whatever the files' dates say.
+# settings) changes, whatever the files' dates say. The scratch file carries
+# the shell's process number, so that two makes walking the same stamps at
+# once do not take each other's.
 # $(call content_stamp,NAME,INPUT_FILES,SETTINGS)
 define content_stamp
 $(BUILD)/stamps/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(strip $(3))'; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { echo '$(strip $(3))'; sha256sum $(2); } > $$$$new && \
+	  if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call content_stamp,synth-bank,tools/synth.tcl constraints/bfc_bank.sdc /opt/signoff/sdc.tcl $(BANK_SOURCES),$(BANK_SOURCES)))
@@ -89,31 +91,5 @@ check-floorplan-bank: $(BANK_LAYOUT)/place.def
 -include scripts/checks.mk
 -include scripts/flat_timing.mk
 
-# sign-off configurations
-SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 6
-
-.PHONY: lock function function-bank function-top ci ci-steps
-
-# both levels' function checks side by side
-function:
-	$(MAKE) -j 2 function-bank function-top
-
-lock:
-	$(SIGNOFF) lock
-
-function-bank:
-	$(SIGNOFF) run signoff/bfc_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff-function/bfc_bank
-
-function-top:
-	$(SIGNOFF) run signoff/bfc_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff-function/bfc_top
-
-# continuous integration: each step's target, run in this order by scripts/ci_steps.sh
-CI_STEPS := lock function place-bank check-floorplan-bank early-bank route-bank views-bank \
-  equiv-bank place-top check-floorplan-top early-top equiv-top
-
-ci-steps:
-	@echo $(CI_STEPS)
-
-ci:
-	scripts/ci_steps.sh
+# function checks, CI and the whole sign-off run
+include scripts/ci.mk
