@@ -127,8 +127,8 @@ for a macro.
 Results
 -------
 
-These are the runs on the databases built so far (bank back end through
-final, top through placement, no sign-off power run yet).
+These are the runs on the final databases of bank run r09 and top run t22
+(``make project-checks``), after the bank's second whole sign-off run.
 
 ====================== =====================================================
 Check                  Result
@@ -136,25 +136,27 @@ Check                  Result
 ``scan-shift-bank``    PASS: chains 0 and 1 each 3,132 flops, measured
                        3,132, unchanged, no unknown or wrong bit; 6,264 scan
                        flops in ``final.v``, all on the chains
-``scan-shift-top``     FAIL: ``build/top/final.v`` is missing (the top is
-                       not stitched yet)
+``scan-shift-top``     PASS: 17 chains, 4,021 or 4,022 flops in chains 0 to
+                       15 and 628 in chain 16, each measured as listed with
+                       its listed polarity; 64,969 scan flops in the top's and
+                       the banks' netlists, all on the chains
 ``four-state``         PASS: 74 monitors, 265,875 edges checked, none
                        unknown; 2,400 results, 21 ring bytes
-``check-targets``      FAIL: 7 PASS and 1 MISSING (no sign-off power run)
+``check-targets``      PASS: 8 of 8
 ====================== =====================================================
 
 =================================== ===============================
 Target                              Figure
 =================================== ===============================
 SLVT share, bfc_bank synthesized    3.5% (892 of 25,608)
-SLVT share, bfc_top synthesized     6.7% (2,963 of 44,079)
-SLVT share, bfc_bank ``final.def``  9.5% (3,804 of 39,974)
-SLVT share, bfc_top ``place.def``   13.0% (8,491 of 65,234)
-Top outline                         2.202 (720.0 x 327.0 um)
+SLVT share, bfc_top synthesized     4.1% (1,831 of 44,205)
+SLVT share, bfc_bank ``final.def``  8.9% (3,697 of 41,616)
+SLVT share, bfc_top ``final.def``   13.4% (7,835 of 58,406)
+Top outline                         2.212 (723.5 x 327.0 um)
 Bank utilization at the floorplan   63.0% (15,383 of 24,406 um2)
-Bank utilization after placement    68.2% (not judged)
+Bank utilization after placement    68.0% (not judged)
 Record-to-result latency            13 cycles, bench passed
-SRAM power                          MISSING
+SRAM power                          3.80 to 3.93 mW, each of 8
 =================================== ===============================
 
 The bank's scan shift run was repeated by hand in Icarus Verilog with the

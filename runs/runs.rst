@@ -37,29 +37,40 @@ and ``r09_placement_repair.rst``.
 Sign-off
 --------
 
-r09 was run through every sign-off check. It failed on coverage and
-mutants, which judge the top's bench, and coverage was on no pending row, so
-the verdict was FAIL. A later run of coverage alone, on a newer bench, passed
-it. Mutants stand on the pending list with this run's figure.
+r09 was first run through every sign-off check on the bench of that time.
+It failed on coverage and mutants, which judge the top's bench. The bench
+then gained its placement, table-order and walk-counter checks and, later,
+the review run's victim, slot-order and spare-slot cases. The flow rebuilt
+r09 from its clock tree on from unchanged inputs, to a byte-identical final
+DEF, and the second whole run on it passed every check (SIGNOFF PASS)::
+
+   PASS  coverage     3 of 3 items passed, 1613 s
+   PASS  ir           2 of 2 items passed, 2010 s
+   PASS  drc          3 of 3 items passed, 2151 s
+   PASS  gatesim      20 of 20 items passed, 2254 s
+   PASS  mutants      2 of 2 items passed, 2358 s
+   SIGNOFF PASS bfc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 ======================== ============================ ===========
 Check                    Figure                       Bar
 ======================== ============================ ===========
-setup, SS                +25.0 ps                     0
+setup, SS                +25.0 ps (func)              0
 hold, FF                 +14.9 ps (a scan path)       0
-port registers, SS       14.3 ps from the mean        37.0 ps
-port registers, FF       7.4 ps from the mean         37.0 ps
+port registers           14.3 ps from the mean        37.0 ps
 clock slew, TT           25.8 ps                      60 ps
-static drop, VDD         0.69%                        1.0%
+static drop, VDD         0.69% (4.8 mV)               1.0%
+power, workload          36.6 mW                      .
 drc, 55 of 272 windows   40,057 markers, all in 12    none in
                          rules that stock blocks      other rules
                          break too
 lvs                      pass
-branch coverage          87.7%                        90%
-mutants caught           20 of 30 (66.7%)             85%
+lines and branches       100% and 98.6%               90%
+mutants caught           29 of 30, and 19 of 20 in    85%, 70%
+                         control logic
 ======================== ============================ ===========
 
-The figures went to ``signoff.csv`` with ``--record``.
+Both runs wrote their figures to ``signoff.csv`` with ``--record``. The
+first run's branch coverage was 87.7% and its mutants 20 of 30.
 
 Sizing and the first synthesis
 ------------------------------

@@ -123,7 +123,21 @@ foreach line [split $listing \n] {
   if {![regexp {^ (\S+)$} $line -> name]} {
     continue
   }
-  set pin [get_pins $name]
+  # Input ports are listed by name too; one that drives nothing (an unread
+  # record bit) needs no wire.
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      error "flat_timing: the annotation report names $name, which is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      continue
+    }
+    lappend missing $name
+    continue
+  }
   set net [get_nets -quiet -of_objects $pin]
   if {[string match TIE* [get_property [$pin instance] ref_name]]} {
     continue
