@@ -51,14 +51,20 @@ places, reads each level's extracted parasitics (the bank's once for each
 copy) and times each mode at SS and FF with propagated clocks and the top's
 constraints. It fails on any negative setup or hold slack.
 
-The figures below come from one run of ``make flat-timing`` on run t21 of
-the top (see the top run records):
+The figures below come from one run of ``make flat-timing`` on run t22 of
+the top (see the top run records). The committed flow is run t23, which
+differs from t22 only in the width of the core's M7 power straps and in
+what placement, routing and the ECO made of that; its flat timing is in the
+README, and this page has not been measured again on it.
 
-* the top's final netlist and SPEF of run t21 (``build/top/final.v``,
-  SHA-256 ``09dc5d004e9abf86...``, 59,759 cells without taps and fill),
-  whose SPEF served both corners;
+* the top's final netlist of run t22 (``build/top/final.v``, SHA-256
+  ``0507848668b7e610...``, 58,406 cells without taps and fill) with
+  sign-off's extraction of the top (``build/signoff/bfc_top/parasitics``);
 * the bank's final netlist (``build/bank/final.v``) with sign-off's
   extraction of the bank (``build/signoff/bfc_bank/parasitics``).
+
+The kit has one set of extraction rules, so each level's extraction serves
+both corners.
 
 Both layouts are routed and extracted, so no figure rests on placement
 alone. The SRAM has only a typical view, derated by 10 % at both corners, so
@@ -87,14 +93,14 @@ example).
 Bank      Place  Request (um)       Response (um)      Feedthrough
                  median / longest   median / longest   (um, median)
 ========= ====== ================== ================== =============
-u_bank_a0 outer  191 / 250          192 / 346          165 / 173
+u_bank_a0 outer  191 / 250          192 / 350          165 / 173
 u_bank_a1 inner  13 / 33            4 / 11             .
-u_bank_a2 inner  13 / 46            29 / 63            .
-u_bank_a3 outer  189 / 237          223 / 391          165 / 173
-u_bank_b0 outer  192 / 226          209 / 340          165 / 173
-u_bank_b1 inner  16 / 51            22 / 37            .
-u_bank_b2 inner  13 / 88            30 / 57            .
-u_bank_b3 outer  189 / 237          222 / 351          165 / 173
+u_bank_a2 inner  13 / 49            29 / 61            .
+u_bank_a3 outer  189 / 253          223 / 391          165 / 173
+u_bank_b0 outer  192 / 226          208 / 339          165 / 173
+u_bank_b1 inner  16 / 52            22 / 36            .
+u_bank_b2 inner  13 / 96            30 / 58            .
+u_bank_b3 outer  189 / 237          222 / 350          165 / 173
 ========= ====== ================== ================== =============
 
 The feedthrough column gives the request and the response crossing. A
@@ -117,24 +123,25 @@ Bank      Request crossbar Request link     Response link    Link hold at
           (edge 4)         (edge 5)         (edge 10)        FF, request /
           slack / delay    slack / delay    slack / delay    response
 ========= ================ ================ ================ ============
-u_bank_a0 83.6 / 580.4     135.2 / 503.0    59.2 / 590.5     99.0 / 108.8
-u_bank_a1 73.5 / 590.4     261.9 / 395.3    168.8 / 453.6    23.8 / 44.9
-u_bank_a2 78.7 / 586.6     238.0 / 403.7    221.0 / 407.3    25.8 / 39.2
-u_bank_a3 78.6 / 586.5     134.8 / 500.7    59.9 / 565.3     90.2 / 107.1
-u_bank_b0 78.5 / 588.3     89.8 / 541.0     97.8 / 553.8     107.4 / 108.0
-u_bank_b1 76.4 / 589.5     190.0 / 449.4    249.8 / 400.4    31.1 / 39.5
-u_bank_b2 82.2 / 584.0     182.1 / 470.8    274.5 / 344.0    28.1 / 35.4
-u_bank_b3 81.9 / 583.4     70.5 / 568.4     123.5 / 509.6    86.7 / 96.6
+u_bank_a0 63.1 / 606.4     123.0 / 518.2    67.1 / 561.4     80.3 / 120.9
+u_bank_a1 61.2 / 607.7     204.3 / 412.7    212.2 / 426.2    33.0 / 26.9
+u_bank_a2 76.2 / 610.3     201.9 / 430.8    253.6 / 402.0    48.4 / 24.0
+u_bank_a3 78.8 / 609.6     100.3 / 527.9    69.0 / 553.6     95.3 / 102.8
+u_bank_b0 63.9 / 603.9     99.6 / 540.9     99.0 / 550.0     90.5 / 123.4
+u_bank_b1 62.4 / 605.7     205.7 / 436.3    268.1 / 395.3    39.4 / 42.2
+u_bank_b2 63.0 / 607.0     167.1 / 468.5    299.1 / 360.6    41.1 / 34.4
+u_bank_b3 71.6 / 597.1     56.4 / 570.9     118.2 / 517.0    81.9 / 102.6
 ========= ================ ================ ================ ============
 
 The worst request into every bank is a bit of the packet limit (for example
 ``u_request_xbar.limit[0]`` to ``u_bank_a0/in_limit[0]``), whose one
 register drives all eight banks. The worst response is an entry bit in seven
-banks (``u_merge.rsp_entry``) and a status bit in ``u_bank_b2``. The outer
-banks' links are slower than those of the inner bank beside them by 100 to
-127 ps on the request and 110 to 161 ps on the response, and they still keep
-at least 59 ps. The request crossbar stage is the hub's own logic, from the
-resolver's transit entries (``u_transit.candidate``) to the bank's request
+banks (``u_merge.rsp_entry``) and the valid bit (``u_merge.rsp_valid``) in
+``u_bank_b2``. The outer banks' links have less slack than those of the
+inner bank beside them, by 81 to 111 ps on the request and 145 to 185 ps on
+the response, and they still keep at least 56 ps. The request crossbar stage
+is the hub's own logic, from the resolver's transit entries
+(``u_transit.candidate`` and ``candidate_valid``) to the bank's request
 register, so its slack follows where those registers sit in the hub rather
 than the bank's distance.
 
@@ -153,13 +160,11 @@ Edge Stage                  Slack   Delay  Worst path
 9    response register      27.9    668.9  ``cmp_bypass_way`` to ``rsp_entry``
 ==== ====================== ======= ====== =========================================
 
-Every bank path therefore meets setup at SS and hold at FF in run t21, with
-25.1 ps at the SRAM stage as the least setup margin and 23.8 ps as the least
-link hold (the request of ``u_bank_a1``). The functional run as a whole
-passes, with a worst setup slack of +6.6 ps at SS (into the resolver's
-``u_transit.match[8]``) and a worst hold slack of +6.9 ps at FF (the scan
-path into the export port's ``exp_data[121]``), both on the top's own paths.
-The shift mode passes too, with +338.6 ps of setup at SS and +6.4 ps of hold
-at FF. Its FF figures read the top's parasitics from sign-off's extraction
-of the top, which appeared while the run went on, and not from the final
-stage's SPEF.
+Every bank path therefore meets setup at SS and hold at FF in run t22, with
+25.1 ps at the SRAM stage as the least setup margin and 24.0 ps as the least
+link hold (the response of ``u_bank_a2``). The functional run as a whole
+passes, with a worst setup slack of +10.8 ps at SS (into the resolver's
+``u_transit.match[7]``) and a worst hold slack of +7.1 ps at FF (the scan
+path into the export port's ``exp_data[37]``), both on the top's own paths.
+The shift mode passes too, with +338.7 ps of setup at SS and +7.1 ps of hold
+at FF.

@@ -218,7 +218,7 @@ Layer  Direction Width    Pitch        Joined to
 ====== ========= ======== ============ ================================
 M1, M2 rails     0.018    0.54         each other, and M2 to M3 and M7
 M3     up        0.018    4 pairs      tie row rails, row gap rails
-M7     up        0.288    10.8         rails (hub, row gap, channels)
+M7     up        0.544    10.8         rails (hub, row gap, channels)
 M7     up        0.416    5.4          bank M6 straps, over each bank
 M8     across    1.6      12.5         M7, M9
 M9     up        1.6      12.5         M8, bumps
@@ -259,8 +259,15 @@ In the second and third rows every M9 strap carried bumps, twice as many
 as in the others, so they read low. The third also puts via stacks 1.5 um
 from the inner banks' pin edges and twice as many across the row gap, so
 the last was taken. On t22's final layout, with t21's instance powers, the scratch run
-reads 1.48% on VDD and 1.80% on VSS, the worst point at the west end of the
-row gap.
+read 1.48% on VDD and 1.80% on VSS, the worst point at the west end of the
+row gap. The whole sign-off run on t22 then read 2.18% on VSS there (VDD
+passed): the input registers and their clock and hold buffers draw their
+current up the row gap's 0.288 um M7 straps to the M8 strap at the gap's top.
+The same scratch analysis, calibrated on that run (2.16% against 2.18%),
+read 1.70% on VSS and 1.63% on VDD with the core's M7 straps at 0.544 um,
+and 1.55% and 1.46% on t23's final layout, so the core straps are 0.544 um
+wide from t23 on. An M8 pitch of 6.25 um left pieces of strap unconnected at
+the die edge and was dropped.
 
 The first core M7 strap's centre line is 4.428 um from the west edge, so
 the straps keep their place against the banks (``flow/top/grid.tcl``, read by
@@ -510,39 +517,39 @@ ends against clock arrivals that the tree no longer has once the wires are
 extracted. In run t22 the paths from ``exp_ready`` into ``u_export_port``
 carried four such buffers each and read -107.7 ps of setup at SS, while
 their hold slack at FF was +63 ps. The ECO took 27 hold buffers off, and the
-repair changed 329 cells. The 601 nets were routed again with no violation.
-In run t21, before buffers could be taken off, the same paths read
--17.1 ps and the repair alone closed them.
+repair changed 329 cells. In run t23 the hold repair on the global routes
+added 4,630 buffers (1,573 in t22) and the routed database read -61.4 ps on
+486 ends. The ECO took 1,151 hold buffers off, changed 787 cells and routed
+1,202 nets again with no violation. In run t21, before buffers could be
+taken off, the repair alone closed -17.1 ps.
 
 Final figures
 -------------
 
-The figures of run t22, with the bank's views:
+The figures of run t23, with the bank's views:
 
 =============================== ========================================
 Figure                          Value
 =============================== ========================================
-global route overflow           0 (usage 15.5%, M4 the fullest at 30.6%)
+global route overflow           0 after repair (usage 15.5%, M4 the
+                                fullest at 30.5%)
 router violations               0 after routing, 0 after the ECO
-hold buffers                    1,941 (tree), 1,573 (routes), 27 taken
-                                off by the ECO
-cells (taps and fill left out)  58,406, with 5,830 taps
-setup WNS at SS                 +4.70 ps (-107.74 ps before the ECO)
+hold buffers                    2,640 (tree), 4,630 (routes), 1,151
+                                taken off by the ECO
+cells (taps and fill left out)  62,627, with 5,830 taps
+setup WNS at SS                 +1.53 ps (-61.44 ps before the ECO)
 setup TNS at SS                 0
-hold WNS at SS and FF           +22.59 ps and +7.35 ps
+hold WNS at SS and FF           +22.40 ps and +5.00 ps
 slew, load and fanout misses    0
 =============================== ========================================
 
-Setup and hold are after extraction at the final stage. The worst setup end
-is the enable of the export port's output clock gate
-(``u_export_port.u_output_gate``, +4.70 ps), then a transit match register
-(+8.27 ps) and ``fifo_ready`` (+8.38 ps). The export port's registers see
-``clk`` about 100 ps before the registers' mean arrival at SS with the
-derates, which the port budget of ``exp_ready`` counts from. The closest
-hold at FF is on the shift paths into the export port's output registers
-(``exp_data[182]``, +7.35 ps). The bound from ``rst_n`` to its synchronizer
-meets with 338.7 ps, because the reset pins' paths start on the ideal clock
-edge.
+Setup and hold are after extraction at the final stage. The worst setup
+ends are the resolver's export FIFO and transit slot registers (+1.53 to
++2.42 ps). The closest hold at FF is on the shift paths into the export
+port's output registers (``exp_data[180]``, +5.00 ps). The bound from
+``rst_n`` to its synchronizer meets by far, because the reset pins' paths
+start on the ideal clock edge. The whole sign-off run on t23 gives the
+signed figures (README).
 
 The final stage writes ``build/top/final.odb``, DEF, netlist (also with
 supplies), SDC and SPEF, and ``make final-top`` streams the GDS with the

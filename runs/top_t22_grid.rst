@@ -54,5 +54,37 @@ slew misses                          0            0
 cells (taps and fill left out)       59,759       58,406
 ==================================== ============ ============
 
-The drop of t22 is measured by its whole sign-off run. The floorplan check
-passes on t22's placement.
+The whole sign-off run on t22 passed every check up to the drop, which
+read 2.18% on VSS (15.2 mV at ``clkbuf_13_0_0_clk``, at the west end of the
+row gap; VDD passed)::
+
+   fail drop/VSS: 2.1759 % (at most 2), 15.2 mV at clkbuf_13_0_0_clk (8.154, 162)
+
+There the input registers and their clock and hold buffers draw their VSS
+current up 0.288 um M7 straps to the M8 strap at the top of the gap. The
+scratch analysis, with t22's instance powers and grid rebuilt on t22's
+final layout, read 2.16% for the grid as it was (so it agrees with sign-off
+within 0.02%) and 1.70% with the core's M7 straps at 0.544 um. The run was
+stopped before its DRC ended, and t23 took the wider straps.
+
+t23 rebuilt the top from the power grid on. Its routed database read
+-61.4 ps on 486 ends, after the hold repair on the global routes had added
+4,630 buffers, and the ECO took 1,151 of them off and closed at +1.53 ps
+(SS) and +5.00 ps (FF), with no router violation and no slew miss. The
+scratch analysis reads 1.46% (VDD) and 1.55% (VSS) on t23 with t22's
+instance powers. The floorplan check passes on t22 and t23.
+
+=================================== ============ ============
+Figure                              t22          t23
+=================================== ============ ============
+core M7 strap width (um)            0.288        0.544
+hold buffers, routes / taken off    1,573 / 27   4,630 / 1,151
+setup WNS at SS before the ECO      -107.74      -61.44
+setup WNS at SS, final (ps)         +4.70        +1.53
+hold WNS at FF, final (ps)          +7.35        +5.00
+cells (taps and fill left out)      58,406       62,627
+=================================== ============ ============
+
+The run-to-run swing in the hold repair on global routes (1,573 against
+4,630 buffers for a change of strap width) is not explained; the ECO's
+take-off absorbs it in both runs.
