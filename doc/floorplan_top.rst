@@ -512,6 +512,15 @@ were added, resized or moved, and the nets that a removed buffer joined,
 lose their wires and are routed again, and the stage fails on any router
 violation.
 
+Before it repairs, the stage also looks at the registers on port paths
+(those that the record, result and export ports reach without passing
+another register). Each is timed against the registers' mean clock arrival,
+and sign-off allows it 5% of the period from that mean. One that the tree
+reaches more than 25 ps ahead of the mean at SS gets a clock buffer of its
+own (``BUFx2``, named ``port_clock*``) beside it. The whole sign-off run on
+t23 found the record input's valid register 38.7 ps early, 1.7 ps over the
+bar; in run t24 the stage gave 52 of the 506 port registers such a buffer.
+
 The hold buffers come from the hold repair on the global routes, which pads
 ends against clock arrivals that the tree no longer has once the wires are
 extracted. In run t22 the paths from ``exp_ready`` into ``u_export_port``
@@ -526,7 +535,9 @@ taken off, the repair alone closed -17.1 ps.
 Final figures
 -------------
 
-The figures of run t23, with the bank's views:
+The figures of run t23, with the bank's views (t24 is t23's routed
+database through the ECO with the port register clock buffers, and reads
++2.33 ps at SS and +7.58 ps at FF, 62,677 cells):
 
 =============================== ========================================
 Figure                          Value

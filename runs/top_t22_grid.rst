@@ -88,3 +88,14 @@ cells (taps and fill left out)      58,406       62,627
 The run-to-run swing in the hold repair on global routes (1,573 against
 4,630 buffers for a change of strap width) is not explained; the ECO's
 take-off absorbs it in both runs.
+
+The whole sign-off run on t23 passed the static drop (both nets under 2%)
+and every other check that ended before it was stopped for t24, but one::
+
+   fail port_skew/func/SS/clk: 0.038725 ns (at most 0.037035), u_input.valid_out$_SDFF_PP0_/CLK at 0.5309, mean 0.5696; 1 of 534 port registers over
+
+t24 takes t23's routed database through an ECO that first gives every port
+register more than 25 ps ahead of the mean clock arrival at SS a clock
+buffer of its own (52 of 506), then does as before: 1,151 hold buffers off,
+837 cells changed, 1,256 nets routed again with no violation, +2.33 ps at SS
+and +7.58 ps at FF.

@@ -8,6 +8,7 @@ set stage_dir $project/build/top
 set corners {SS FF}
 open_built_stage $stage_dir/route.odb $corners
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # The repair works on extracted wires, the same extraction as the final stage.
 proc extracted_timing {} {
@@ -25,16 +26,66 @@ set setup_margin 2.0
 set hold_margin 2.0
 set setup_before [corner_slack SS max]
 set hold_before [corner_slack FF min]
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
-  puts "eco: setup $setup_before ps and hold $hold_before ps meet the margins, nothing to repair"
-  write_db $stage_dir/eco.odb
-  exit
-}
 
 # placement before repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# port registers near the mean clock arrival
+# A register on a port path is timed against the registers' mean clock
+# arrival, and sign-off allows it 5% of the period (37 ps) from that mean at
+# each corner. Those that the tree reaches more than 25 ps early at SS get a
+# clock buffer of their own, about 15 ps, next to them. In t23 the record
+# input's valid register stood 38.7 ps early.
+set port_skew_ps 25.0
+set clock_buffer BUFx2_ASAP7_75t_L
+set arrivals [dict get [::clock_arrival::sinks clk] SS]
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set arrival_of {}
+dict for {pin time} $arrivals {
+  dict set arrival_of [get_full_name $pin] $time
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from [get_ports {rec_* exp_ready}] -endpoints_only] \
+               [get_fanin -to [get_ports {res_* exp_valid exp_data*}] -startpoints_only]] {
+  set inst [$pin instance]
+  if {$inst ne "NULL" && $inst ne ""} {
+    dict set port_registers [get_full_name $inst] 1
+  }
+}
+set delayed {}
+foreach name [dict keys $port_registers] {
+  set clock_pin "$name/CLK"
+  if {![dict exists $arrival_of $clock_pin]} {
+    continue
+  }
+  if {$mean - [dict get $arrival_of $clock_pin] > $port_skew_ps} {
+    lappend delayed $clock_pin
+  }
+}
+set port_clock_nets {}
+foreach clock_pin $delayed {
+  set inst [$block findInst [file dirname $clock_pin]]
+  set origin [$inst getLocation]
+  set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [list $clock_pin] \
+    -location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]] \
+    -buffer_name port_clock -net_name port_clock]
+  foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend port_clock_nets [$net getName]
+    }
+  }
+}
+puts [format "eco: %d of %d port registers more than %.0f ps ahead of the mean clock arrival (%.1f ps) get a clock buffer" \
+  [llength $delayed] [dict size $port_registers] $port_skew_ps $mean]
+
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && ![llength $delayed]} {
+  puts "eco: setup $setup_before ps and hold $hold_before ps meet the margins, nothing to repair"
+  write_db $stage_dir/eco.odb
+  exit
 }
 
 # Only new and resized cells may move: every other cell is locked while the
@@ -128,7 +179,7 @@ dict for {name kept} $before {
   }
 }
 puts "eco: $changed cells added, resized or moved, $removed removed, [dict size $touched] nets to reroute"
-foreach name $merged_nets {
+foreach name [concat $merged_nets $port_clock_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     dict set touched $name $net
