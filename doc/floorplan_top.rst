@@ -228,9 +228,11 @@ VDD and VSS alternate within each pitch. The rails join M7 through stacked
 vias, with no M5 or M6 straps, because those layers carry the hub's pin
 escapes and the row gap wires. Over the banks the core grid's M7 straps give
 way to the bank grid's own, which are wider and twice as dense and join the
-bank's M6 straps and M8. The M6 to M7 vias use a cut pitch of 0.34 by
-0.08 um, since the default arrays stand 34 nm apart against the 45 nm of
-the V6 spacing rule. The M8 to M9 vias use 0.114 um to pass the GDS wire
+bank's M6 straps and M8. The M6 to M7 vias, over the banks and in the
+rails' stacks alike, use a cut pitch of 0.34 by 0.08 um, since the default
+arrays stand 34 nm apart against the 45 nm of the V6 spacing rule. Under the
+0.288 um straps a stack had one V6 cut; under the 0.544 um straps of run t24
+the default gave two, and DRC counted 53,133 markers (rule V6.S.1-2-3). The M8 to M9 vias use 0.114 um to pass the GDS wire
 rules. Each net has 203 bump sites on a 25 x 50 um grid, on every other M9
 strap of the net and at its crossings with M8 straps of the same net. The
 power grid script writes them in the form of the sign-off's power sources

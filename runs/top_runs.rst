@@ -67,8 +67,9 @@ t22   bank grid M7, M8 and M9 at 12.5 um, +4.70     0        +7.35   0    0     
 t23   core M7 straps 0.544 um wide        +1.53     0        +5.00   0    0        62,627
 t24   t23 routed, ECO gives early port    +2.33     0        +7.58   0    0        62,677
       registers their own clock buffer
+t25   V6 cuts of the rails' stacks spread +10.8     0        +6.80   0    0        59,547
 ===== =================================== ========= ======== ======= ==== ======== ======
 
-t24 is the flow as committed. The records are
+t25 is the flow as committed. The records are
 ``top_t16_t19_after_resolver_fix.rst`` (t16 to t20, with the trials t17 and
 t18), ``top_t21_tie_rows_eco.rst`` and ``top_t22_grid.rst`` (t22 and t23).

@@ -99,3 +99,22 @@ register more than 25 ps ahead of the mean clock arrival at SS a clock
 buffer of its own (52 of 506), then does as before: 1,151 hold buffers off,
 837 cells changed, 1,256 nets routed again with no violation, +2.33 ps at SS
 and +7.58 ps at FF.
+
+The whole sign-off run on t24 passed 28 checks and failed DRC alone::
+
+   fail rule/V6.S.1-2-3: 53133 of 'Min. spacing between V6 : 45nm' at (371.56, 203.04) in bfc_top ...
+   SIGNOFF FAIL bfc_top (not signed off): 28 passed; failed: drc
+
+Under the 0.544 um core M7 straps the rails' stacked vias got V6 arrays
+with cuts 34 nm apart. t25 gives that connection the same cut pitch as the
+bank grid (0.34 x 0.08 um) and runs the top again from the power grid on:
+the ECO found setup at +0.31 ps and needed no port clock buffer, and the
+final stage reads +10.8 ps at SS and +6.80 ps at FF. A sign-off run of drc,
+lvs, routing, slack, electrical, clocks, parasitics, power and ir on t25
+passed all nine::
+
+   PASS  ir           2 of 2 items passed, 963 s
+   PASS  drc          3 of 3 items passed, 1569 s
+   SIGNOFF PARTIAL bfc_top (not signed off): 9 passed
+
+The whole run on t25 has not been made, and neither has flat timing on it.

@@ -43,7 +43,10 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 12.5 -offset 6.25
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 12.5 -offset 6.25
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}
-add_pdn_connect -grid top -layers {M2 M7}
+# Under the 0.544 um core M7 straps the stacked vias would get V6 arrays with
+# cuts 34 nm apart against the 45 nm that the rules ask (53,133 markers in
+# t24's GDS), so those cuts are spread as over the banks.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # The default via arrays from M8 to M9 break the GDS wire rules; 0.114 um cuts pass.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
