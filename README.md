@@ -11,79 +11,107 @@ of one hardened bank partition, `bfc_bank`, with 64 SRAMs.
 
 ![bfc_top placed](doc/images/bfc_top_small.png)
 
-The top level as placed (720 x 327 um): the eight banks, table A north and
-table B south, the hub column at the middle and the row gap between the rows.
+The top level as placed (723.456 x 327 um): the eight banks, table A north
+and table B south, the hub column at the middle and the row gap between the
+rows. The routed top is pictured in [doc/floorplan_top.rst](doc/floorplan_top.rst).
+
+## RTL freeze
+
+The RTL is frozen as of commit `45264d8`, the last change to `rtl/`. A later
+RTL change needs a reason from a report, a review or a failing test. The
+frozen outline, which joins the specification's limits as a goal:
+
+| Figure | Value | Source |
+|---|---|---|
+| Top die | 723.456 x 327.000 um = 236,570 um2, 2.212:1 west to east | placed top, `make check-targets` |
+| Bank partition | 160.704 x 155.520 um = 24,993 um2 | bank abstract |
+| Bank utilization | 63.0% at the floorplan (15,383 of 24,406 um2), 68.0% placed | `make check-targets` |
 
 ## Targets and results
 
-The figures come from commit `853f9d6` and the runs named in the last column
-(records in `runs/`). Layout figures are after extraction at each level's
-final stage. SRAM timing and power rest on the typical-only fakeram view, so
-they are estimates.
+The figures come from these runs: the bank's whole sign-off run on bank
+layout run r09 (SIGNOFF PASS, flow of commit `191b915`), the top's whole
+sign-off run on top back-end run t24 (commit `191b915`, SIGNOFF FAIL on DRC
+alone), `make flat-timing` on r09 and t24, and for the committed flow
+(commit `6f1d21a`, top run t25) a sign-off run of drc, lvs,
+routing, slack, electrical, clocks, parasitics, power and ir, which passed
+all nine, and `make project-checks`. Where t25's figure differs from t24's
+the table gives both. Records are in `runs/`. Layout
+figures are after extraction. SRAM timing and power rest on the
+typical-only fakeram view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | 1 record per clock | 1.0000 | testbench, `+test=workload` |
-| Record-to-result latency | one value, at most 16 | 13 in all eight banks | testbench, every run |
-| Core clock at SS, 0.63 V, 100 C | 740.7 ps, 22 ps setup uncertainty | bank +25.0 ps; top -4.5 ps on 2 ends | bank sign-off on r09; top back-end run t20 |
-| Hold at FF, 8 ps uncertainty | met | bank +14.9 ps; top +4.9 ps | bank sign-off on r09; top run t20 |
-| Flat timing across both levels | no negative slack | func SS -109.0 ps, shift met | `make flat-timing` on top run t14 (stale) |
-| Outline | about 2.2:1, long west to east | 720 x 327 um, 2.202 | top floorplan |
-| Bank utilization at start | 62% | 63.0% at the floorplan, 72% routed | `make check-targets`, bank r09 |
+| Sustained rate | 1 record per clock | 1.0000 | testbench `+test=workload`, both sign-off runs |
+| Record-to-result latency | one value, at most 16 | 13 in all eight banks | testbench, every run; `check-targets` |
+| Core clock at SS, 740.7 ps, 22 ps setup uncertainty, 5% OCV | no negative slack | bank +25.0 ps; top +5.4 ps (t24), +10.8 ps at the final stage (t25, sign-off slack passes) | sign-off slack, r09, t24, t25 |
+| Hold at FF, 8 ps uncertainty | no negative slack | bank +14.9 ps; top +7.3 ps (t24), +6.8 ps at the final stage (t25, sign-off slack passes) | sign-off slack, r09, t24, t25 |
+| Flat timing across both levels | no negative slack, func and shift, SS and FF | func +5.4 ps (SS setup), +2.7 ps (FF hold); shift met | `make flat-timing` on r09 and t24 |
+| Port registers near the mean clock arrival | 5% of the period (37.0 ps) | bank 14.3 ps; top 20.1 ps | sign-off clocks |
+| Outline | about 2.2:1, long west to east | 723.456 x 327 um, 2.212 | `make check-targets` |
+| Bank utilization at start | 62% | 63.0% at the floorplan | `make check-targets` |
 | Plain channels | at most 12 um | row gap 11.928 um, channels 8.000 um | `make check-floorplan-top` |
 | Routing layers | bank M1 to M6, top to M7, M8 and M9 power | as specified | floorplan checks, sign-off routing |
-| SLVT share | at most 35% of cells | bank 11.9%, top 13.0% | `make check-floorplan-bank`, `make check-targets` |
-| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.69%; top not measured | bank sign-off on r09 |
-| Cells | about 30,000 per bank, 35,000 at the top | bank 25,616, top 44,213 after synthesis | `make synth-bank`, `make synth-top` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 90%, 85%; bank 80% | sign-off function runs |
-| Coverage | 90% of lines and branches | 97.1% and 95.8% (workload run alone) | sign-off coverage run |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off on bank r09 and top t19 |
+| SLVT share | at most 35% of cells | bank 8.9%, top 12.5% (t24 final) | `make check-targets` |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.69%; top 1.55% (10.8 mV, t24), passes on t25 | sign-off ir, top fed at 203 bump sites a net |
+| SRAM power | at least 3 mW each in the bank's power run | 3.80 to 3.93 mW | `make check-targets` |
+| Cells | about 30,000 per bank, 35,000 at the top | bank 25,608, top 44,205 after synthesis; top 59,547 final (t25), 244,418 over both levels | synthesis, t25 final, sign-off size |
+| Mutants caught | 85% of 30, 70% of 20 in control | bank 96.7%, 95%; top 93.3%, 90% | sign-off mutants |
+| Coverage | 90% of lines and branches | bank 100%, 98.6%; top 99.8%, 99.4% | sign-off coverage |
+| DRC and LVS | no class of error beyond a stock block's | bank pass; top t24 LVS pass, DRC 53,133 V6 spacing markers; t25 DRC and LVS pass | sign-off drc, lvs |
+| Scan | every chain shifts as listed | 17 top chains, 2 bank chains pass | `make scan-shift-top`, `make scan-shift-bank` |
+| Reset | no control output unknown after reset | 74 monitors, none unknown | `make four-state` |
 
 ## Status
 
-The design is not signed off. `signoff/pending` lists every open item with its
-figure.
+The bank partition is signed off: its whole run on r09 ends in SIGNOFF
+PASS. The top level is not signed off yet. Its last whole run, on t24,
+passed 28 checks, the check of levels among them, and failed DRC alone
+(53,133 V6 spacing markers in the rails' stacked vias under the 0.544 um
+core M7 straps). The committed flow (t25) spreads those cuts, and a sign-off
+run of drc, lvs, routing, slack, electrical, clocks, parasitics, power and
+ir on t25 passed all nine. `signoff/pending` is empty.
 
 * Closed: the specification, the interface and the review table; the two
-  protocol models, which pass and catch each broken variant; the RTL of both
-  levels at full size (`WAYS` = 4); the testbench, whose ten runs pass in
-  two-state and four-state simulation, with the top's mutants and coverage
-  above their bars; equivalence of each level's last netlist with its RTL;
-  the scan shift simulation through all 17 chains and the four-state reset
-  run; both levels routed with no router violation, with DRC and LVS passing.
-* Open: the bank's mutants (24 of 30 against 26), which keep the bank's run,
-  and so the top's check of levels, from passing; two setup ends at -4.5 ps
-  at the top, for an ECO stage that is not written yet; flat timing, last
-  run on an older top; the slew of the outer banks' tie nets (2.28 ns, from
-  wires in the 0.54 um strip at the die edge); the top's netlist checks,
-  power and IR drop, which failed on tie net names that the flow has fixed
-  since and have not been re-run; the top's row in `runs/signoff.csv`. RTL
-  freeze has not been declared.
+  protocol models; the RTL of both levels at full size, frozen; the
+  testbench (ten runs, two-state and four-state), with mutants and coverage
+  above their bars at both levels; both levels routed with no router
+  violation and equivalent to their RTL; every sign-off check at the bank;
+  at the top every check in one of the runs above; flat timing across both
+  levels in both modes (t24); scan shift through all 17 top chains and both
+  bank chains, the four-state reset run and all eight targets (t25); CI
+  through detailed routing at both levels with coverage (a fresh-clone dry
+  run passed all 16 steps); `make signoff`.
+* Open: a whole top sign-off run on t25, which is what signs the top off;
+  flat timing on t25. The bank-path note's figures are from run t22.
+* Not checked here: SRAM timing and power beyond their typical-only views.
+
 ## Building
 
 Every result is rebuilt from the committed files by make. The build folder
-`build/` starts empty.
+`build/` starts empty, and a stage runs again when the content of its inputs
+changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks that CI runs (the test command) |
-| `make bench` | the testbench, every run, two-state |
-| `make bench-four-state` | the same in four-state simulation |
+| `make ci` | the checks that CI runs (the test command, called by `.ci/run`): function checks of both levels, both levels to their final databases, equivalence of the final netlists and the sign-off layout checks of each routed level |
+| `make signoff` | from a clean checkout: every level to GDS, the bank's and the top's whole sign-off runs with `--record`, then the project's own checks |
+| `make bench`, `make bench-four-state` | the testbench, every run, two-state and four-state |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
-| `make place-bank`, `make route-bank`, `make views-bank` | the bank partition to placement, routing and its views |
-| `make place-top` | the top level to placement |
+| `make route-bank`, `make final-bank`, `make views-bank` | the bank partition to routing, its final database and GDS, and its abstract and timing views |
+| `make place-top`, `make route-top`, `make eco-top`, `make final-top` | the top level to placement, routing, the timing ECO on the routed database, and its final database and GDS |
 | `make equiv-bank`, `make equiv-top` | equivalence of each level's last netlist with the RTL |
-| `make route-top`, `make final-top` | the top level to routing and its final database and GDS |
+| `make layout-checks-bank`, `make layout-checks-top` | the sign-off checks that CI runs on each routed level |
 | `make flat-timing` | timing across both levels with extracted parasitics |
-| `make scan-shift-bank`, `make scan-shift-top`, `make four-state`, `make check-targets` | the project's own checks |
-| `make early-bank`, `make early-top` | early sign-off of each level's constraints on its placed layout |
+| `make project-checks` | scan shift of both levels, the four-state reset run and the targets |
+| `make check-floorplan-bank`, `make check-floorplan-top`, `make early-bank`, `make early-top` | floorplan checks and early sign-off of each placed level |
 
-The project needs the sign-off command `signoff` (its configurations are
-`signoff/bfc_top.toml` and `signoff/bfc_bank.toml`), OpenROAD, Yosys,
-Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. The synthesis, layout, simulation and equivalence tools, with
-their versions and the steps that each runs, are listed in
-[tools/README.rst](tools/README.rst).
+The project needs the sign-off command `signoff` (configurations
+`signoff/bfc_top.toml` and `signoff/bfc_bank.toml`; open items would stand
+in `signoff/pending`), OpenROAD, Yosys, Verilator, KLayout and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout,
+simulation and equivalence tools, with their versions and the steps that
+each runs, are listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
