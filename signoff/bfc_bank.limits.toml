@@ -26,3 +26,9 @@ uncertainty_ns = [0.008, 0.022]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.022]
+
+# outline fixed at RTL freeze: 160.704 x 155.520 um
+[[goal]]
+figure = "die_area_um2"
+min = 24990
+max = 24995

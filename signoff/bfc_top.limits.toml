@@ -83,3 +83,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 723.456 x 327.000 um, 2.21:1 west to east
+[[goal]]
+figure = "die_area_um2"
+min = 236560
+max = 236580
