@@ -51,17 +51,17 @@ places, reads each level's extracted parasitics (the bank's once for each
 copy) and times each mode at SS and FF with propagated clocks and the top's
 constraints. It fails on any negative setup or hold slack.
 
-The figures below come from one run of ``make flat-timing`` on run t22 of
-the top (see the top run records). The committed flow is run t23, which
-differs from t22 only in the width of the core's M7 power straps and in
-what placement, routing and the ECO made of that; its flat timing is in the
-README, and this page has not been measured again on it.
+The figures below come from the run of ``make flat-timing`` inside the
+whole sign-off run ``make signoff`` on commit ``88932fc``, built from a clean
+checkout. Its top is back-end run t25 (the same DEF), and its bank is run
+r09:
 
-* the top's final netlist of run t22 (``build/top/final.v``, SHA-256
-  ``0507848668b7e610...``, 58,406 cells without taps and fill) with
+* the top's final netlist (``build/top/final.v``, SHA-256
+  ``ba03589610818747...``, 59,547 cells without taps and fill) with
   sign-off's extraction of the top (``build/signoff/bfc_top/parasitics``);
-* the bank's final netlist (``build/bank/final.v``) with sign-off's
-  extraction of the bank (``build/signoff/bfc_bank/parasitics``).
+* the bank's final netlist (``build/bank/final.v``, SHA-256
+  ``db20f73eaeb9f96e...``, 41,616 cells) with sign-off's extraction of the
+  bank (``build/signoff/bfc_bank/parasitics``).
 
 The kit has one set of extraction rules, so each level's extraction serves
 both corners.
@@ -69,8 +69,9 @@ both corners.
 Both layouts are routed and extracted, so no figure rests on placement
 alone. The SRAM has only a typical view, derated by 10 % at both corners, so
 the figures of the SRAM and read register stages, whose paths end at or
-start from the macros, are estimates. The wire lengths were read from the
-final databases of the same top run and of the bank. An earlier form of the
+start from the macros, are estimates. The wire lengths below were read from
+the final databases of top run t22 and have not been measured again on t25,
+whose hub and links were placed and routed anew. An earlier form of the
 script, which gave each corner's parasitics a name, ran in OpenSTA on the
 inputs of top run t14 and agreed with it within 6 ps on every slack.
 
@@ -123,25 +124,24 @@ Bank      Request crossbar Request link     Response link    Link hold at
           (edge 4)         (edge 5)         (edge 10)        FF, request /
           slack / delay    slack / delay    slack / delay    response
 ========= ================ ================ ================ ============
-u_bank_a0 63.1 / 606.4     123.0 / 518.2    67.1 / 561.4     80.3 / 120.9
-u_bank_a1 61.2 / 607.7     204.3 / 412.7    212.2 / 426.2    33.0 / 26.9
-u_bank_a2 76.2 / 610.3     201.9 / 430.8    253.6 / 402.0    48.4 / 24.0
-u_bank_a3 78.8 / 609.6     100.3 / 527.9    69.0 / 553.6     95.3 / 102.8
-u_bank_b0 63.9 / 603.9     99.6 / 540.9     99.0 / 550.0     90.5 / 123.4
-u_bank_b1 62.4 / 605.7     205.7 / 436.3    268.1 / 395.3    39.4 / 42.2
-u_bank_b2 63.0 / 607.0     167.1 / 468.5    299.1 / 360.6    41.1 / 34.4
-u_bank_b3 71.6 / 597.1     56.4 / 570.9     118.2 / 517.0    81.9 / 102.6
+u_bank_a0 98.0 / 589.2     132.5 / 485.3    55.7 / 610.3     95.2 / 109.2
+u_bank_a1 96.4 / 589.9     248.8 / 383.9    212.6 / 462.4    50.6 / 32.1
+u_bank_a2 91.4 / 597.2     245.5 / 385.1    243.0 / 420.0    47.3 / 31.5
+u_bank_a3 93.8 / 596.5     153.2 / 482.8    62.7 / 559.5     82.9 / 110.3
+u_bank_b0 79.5 / 583.8     118.2 / 520.7    63.7 / 592.0     87.2 / 119.0
+u_bank_b1 101.6 / 585.2    203.3 / 421.3    237.9 / 392.9    40.1 / 30.4
+u_bank_b2 72.2 / 588.9     167.5 / 453.3    266.0 / 368.5    33.6 / 28.0
+u_bank_b3 77.8 / 585.2     91.6 / 542.0     85.5 / 534.5     85.1 / 108.3
 ========= ================ ================ ================ ============
 
 The worst request into every bank is a bit of the packet limit (for example
-``u_request_xbar.limit[0]`` to ``u_bank_a0/in_limit[0]``), whose one
-register drives all eight banks. The worst response is an entry bit in seven
-banks (``u_merge.rsp_entry``) and the valid bit (``u_merge.rsp_valid``) in
-``u_bank_b2``. The outer banks' links have less slack than those of the
-inner bank beside them, by 81 to 111 ps on the request and 145 to 185 ps on
-the response, and they still keep at least 56 ps. The request crossbar stage
-is the hub's own logic, from the resolver's transit entries
-(``u_transit.candidate`` and ``candidate_valid``) to the bank's request
+``u_request_xbar.limit[5]`` to ``u_bank_a0/in_limit[5]``), whose one
+register drives all eight banks. The worst response is an entry bit
+(``u_merge.rsp_entry``) in every bank. The outer banks' links have less
+slack than those of the inner bank beside them, by 76 to 116 ps on the
+request and 157 to 181 ps on the response, and they still keep at least
+55.7 ps. The request crossbar stage is the hub's own logic, from the
+resolver's transit entries (``u_transit.candidate``) to the bank's request
 register, so its slack follows where those registers sit in the hub rather
 than the bank's distance.
 
@@ -160,11 +160,12 @@ Edge Stage                  Slack   Delay  Worst path
 9    response register      27.9    668.9  ``cmp_bypass_way`` to ``rsp_entry``
 ==== ====================== ======= ====== =========================================
 
-Every bank path therefore meets setup at SS and hold at FF in run t22, with
-25.1 ps at the SRAM stage as the least setup margin and 24.0 ps as the least
-link hold (the response of ``u_bank_a2``). The functional run as a whole
-passes, with a worst setup slack of +10.8 ps at SS (into the resolver's
-``u_transit.match[7]``) and a worst hold slack of +7.1 ps at FF (the scan
-path into the export port's ``exp_data[37]``), both on the top's own paths.
-The shift mode passes too, with +338.7 ps of setup at SS and +7.1 ps of hold
-at FF.
+Every bank path therefore meets setup at SS and hold at FF on t25 and r09,
+with 25.1 ps at the SRAM stage as the least setup margin and 28.0 ps as the
+least link hold (the response of ``u_bank_b2``). The functional run as a
+whole passes, with a worst setup slack of +17.4 ps at SS (into the
+resolver's ``u_transit.gen_slot[3].held_entry[156]``) and a worst hold slack
+of +6.5 ps at FF (the scan path into the export port's ``exp_data[242]``),
+both on the top's own paths. The shift mode passes too, with +4,651 ps of
+setup at SS on the clock's own paths (into ``u_bank_b1`` behind
+``scan_lockup_in11``) and +6.5 ps of hold at FF.

@@ -15,16 +15,16 @@ bfc_bank,timed_endpoints,28990
 bfc_bank,wire_length_um,610223
 bfc_top,bench_latency_cycles,13
 bfc_top,bench_records_per_cycle,1
-bfc_top,cell_area_um2,10444.7
+bfc_top,cell_area_um2,10178.2
 bfc_top,core_area_um2,236543
 bfc_top,die_area_um2,236570
 bfc_top,excepted_endpoints,2252
 bfc_top,exceptions,8
-bfc_top,hold_slack_ns,0.007251
+bfc_top,hold_slack_ns,0.006513
 bfc_top,max_delays_ns,1.1107
 bfc_top,period_ns,0.7407
-bfc_top,power_mw,318.104
-bfc_top,setup_slack_ns,0.005356
+bfc_top,power_mw,317.848
+bfc_top,setup_slack_ns,0.017257
 bfc_top,synth_cells,44205
 bfc_top,timed_endpoints,65094
-bfc_top,wire_length_um,966114
+bfc_top,wire_length_um,956619

@@ -1,0 +1,3 @@
+date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,open
+2026-12-24 11:23,88932fc2ca32,bfc_bank,PASS,1856,0.025049,0.014851,36.6364,,
+2026-12-24 12:17,88932fc2ca32,bfc_top,PASS,3213,0.017257,0.006513,317.848,,

@@ -29,61 +29,56 @@ frozen outline, which joins the specification's limits as a goal:
 
 ## Targets and results
 
-The figures come from these runs: the bank's whole sign-off run on bank
-layout run r09 (SIGNOFF PASS, flow of commit `191b915`), the top's whole
-sign-off run on top back-end run t24 (commit `191b915`, SIGNOFF FAIL on DRC
-alone), `make flat-timing` on r09 and t24, and for the committed flow
-(commit `6f1d21a`, top run t25) a sign-off run of drc, lvs,
-routing, slack, electrical, clocks, parasitics, power and ir, which passed
-all nine, and `make project-checks`. Where t25's figure differs from t24's
-the table gives both. Records are in `runs/`. Layout
-figures are after extraction. SRAM timing and power rest on the
-typical-only fakeram view, so they are estimates.
+The figures come from one run of `make signoff` on commit `88932fc`, from a
+clean checkout: both levels rebuilt to GDS (bank layout run r09 and top
+back-end run t25, the same DEFs as before), the bank's and the top's whole
+sign-off runs, both SIGNOFF PASS, and the project's own checks on the same
+databases, flat timing among them. Records are in `runs/` (the whole runs in
+`runs/signoff_runs.csv` and `runs/signoff.csv`, excerpts in
+`runs/signoff_88932fc.rst`). Layout figures are after extraction. SRAM timing
+and power rest on the typical-only fakeram view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate | 1 record per clock | 1.0000 | testbench `+test=workload`, both sign-off runs |
 | Record-to-result latency | one value, at most 16 | 13 in all eight banks | testbench, every run; `check-targets` |
-| Core clock at SS, 740.7 ps, 22 ps setup uncertainty, 5% OCV | no negative slack | bank +25.0 ps; top +5.4 ps (t24), +10.8 ps at the final stage (t25, sign-off slack passes) | sign-off slack, r09, t24, t25 |
-| Hold at FF, 8 ps uncertainty | no negative slack | bank +14.9 ps; top +7.3 ps (t24), +6.8 ps at the final stage (t25, sign-off slack passes) | sign-off slack, r09, t24, t25 |
-| Flat timing across both levels | no negative slack, func and shift, SS and FF | func +5.4 ps (SS setup), +2.7 ps (FF hold); shift met | `make flat-timing` on r09 and t24 |
-| Port registers near the mean clock arrival | 5% of the period (37.0 ps) | bank 14.3 ps; top 20.1 ps | sign-off clocks |
+| Core clock at SS, 740.7 ps, 22 ps setup uncertainty, 5% OCV | no negative slack | bank +25.0 ps; top +17.3 ps | sign-off slack |
+| Hold at FF, 8 ps uncertainty | no negative slack | bank +14.9 ps; top +6.5 ps | sign-off slack |
+| Flat timing across both levels | no negative slack, func and shift, SS and FF | func +17.4 ps (SS setup), +6.5 ps (FF hold); shift met | `make flat-timing` |
+| Port registers near the mean clock arrival | 5% of the period (37.0 ps) | bank 14.3 ps; top 12.0 ps | sign-off clocks |
 | Outline | about 2.2:1, long west to east | 723.456 x 327 um, 2.212 | `make check-targets` |
 | Bank utilization at start | 62% | 63.0% at the floorplan | `make check-targets` |
 | Plain channels | at most 12 um | row gap 11.928 um, channels 8.000 um | `make check-floorplan-top` |
 | Routing layers | bank M1 to M6, top to M7, M8 and M9 power | as specified | floorplan checks, sign-off routing |
-| SLVT share | at most 35% of cells | bank 8.9%, top 12.5% (t24 final) | `make check-targets` |
-| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.69%; top 1.55% (10.8 mV, t24), passes on t25 | sign-off ir, top fed at 203 bump sites a net |
+| SLVT share | at most 35% of cells | bank 8.9%, top 13.3% (final) | `make check-targets` |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.69%; top 1.60% (11.2 mV) | sign-off ir, top fed at 203 bump sites a net |
 | SRAM power | at least 3 mW each in the bank's power run | 3.80 to 3.93 mW | `make check-targets` |
-| Cells | about 30,000 per bank, 35,000 at the top | bank 25,608, top 44,205 after synthesis; top 59,547 final (t25), 244,418 over both levels | synthesis, t25 final, sign-off size |
+| Cells | about 30,000 per bank, 35,000 at the top | bank 25,608, top 44,205 after synthesis; bank 41,616, top 59,547 final; 244,418 over both levels | synthesis, final databases, sign-off size |
 | Mutants caught | 85% of 30, 70% of 20 in control | bank 96.7%, 95%; top 93.3%, 90% | sign-off mutants |
 | Coverage | 90% of lines and branches | bank 100%, 98.6%; top 99.8%, 99.4% | sign-off coverage |
-| DRC and LVS | no class of error beyond a stock block's | bank pass; top t24 LVS pass, DRC 53,133 V6 spacing markers; t25 DRC and LVS pass | sign-off drc, lvs |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass | sign-off drc, lvs |
 | Scan | every chain shifts as listed | 17 top chains, 2 bank chains pass | `make scan-shift-top`, `make scan-shift-bank` |
 | Reset | no control output unknown after reset | 74 monitors, none unknown | `make four-state` |
 
 ## Status
 
-The bank partition is signed off: its whole run on r09 ends in SIGNOFF
-PASS. The top level is not signed off yet. Its last whole run, on t24,
-passed 28 checks, the check of levels among them, and failed DRC alone
-(53,133 V6 spacing markers in the rails' stacked vias under the 0.544 um
-core M7 straps). The committed flow (t25) spreads those cuts, and a sign-off
-run of drc, lvs, routing, slack, electrical, clocks, parasitics, power and
-ir on t25 passed all nine. `signoff/pending` is empty.
+Both levels are signed off: the whole runs of `make signoff` on commit
+`88932fc` end in SIGNOFF PASS at `bfc_bank` (28 checks) and at `bfc_top` (29
+checks, levels and goals among them), and the project's own checks pass on
+the same databases. `signoff/pending` is empty.
 
 * Closed: the specification, the interface and the review table; the two
   protocol models; the RTL of both levels at full size, frozen; the
   testbench (ten runs, two-state and four-state), with mutants and coverage
   above their bars at both levels; both levels routed with no router
-  violation and equivalent to their RTL; every sign-off check at the bank;
-  at the top every check in one of the runs above; flat timing across both
-  levels in both modes (t24); scan shift through all 17 top chains and both
-  bank chains, the four-state reset run and all eight targets (t25); CI
-  through detailed routing at both levels with coverage (a fresh-clone dry
-  run passed all 16 steps); `make signoff`.
-* Open: a whole top sign-off run on t25, which is what signs the top off;
-  flat timing on t25. The bank-path note's figures are from run t22.
+  violation and equivalent to their RTL; every sign-off check at both
+  levels; flat timing across both levels in both modes; scan shift through
+  all 17 top chains and both bank chains, the four-state reset run and all
+  eight targets; CI through detailed routing at both levels with coverage;
+  `make signoff`.
+* Open: the hold repair's share of the cells (about 9,800 hold buffers of the
+  bank's 41,616 cells and 4,900 of the top's 59,547). The bank-path note's
+  wire lengths are from top run t22.
 * Not checked here: SRAM timing and power beyond their typical-only views.
 
 ## Building
