@@ -172,3 +172,31 @@ Found while writing the specification
      - minor
      - Statuses 3 and 4 report a restart in the table and in transit.
      - Bench run ``limits``.
+
+Found by the mutants check
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The interface left the order of queued flows to the design, so a
+       change that let exports move the queue's rotation broke no stated
+       rule.
+     - minor
+     - The interface states the rotation: queued flows take turns, and
+       exports and the walk's SWAPs never move it.
+     - Not seen at the ports (doc/verification.rst, section Mutants).
+   * - 19
+     - The interface did not say when the ring side sends the settings, so
+       sends of unchanged settings during a flush broke no stated rule.
+     - minor
+     - The interface lists the times at which the settings are sent.
+     - Limit windows of every run. A send of unchanged settings is not seen
+       at the ports.

@@ -208,10 +208,18 @@ it into one bucket and carries the displaced entry (the victim) to the
 victim's other bucket, for at most eight kicks. The walk's carried entry is
 exported after the eighth kick, or when it could not be issued for 16
 cycles because the same flow kept arriving, unless the insert queue has a
-free slot for it. Which way a walk names in its SWAP, and in which order
-queued flows are inserted, is the design's choice. The way that a SWAP
-displaces follows the bank's victim rule (see the bank partition below), and
-the walk's first SWAP goes to table A. A queued flow whose banks are busy in
+free slot for it. Which way a walk names in its SWAP is the design's choice.
+The way that a SWAP displaces follows the bank's victim rule (see the bank
+partition below), and the walk's first SWAP goes to table A.
+
+Queued flows that wait for an INSERT take turns in a fixed rotation over the
+entries of the insert queue. A flow whose turn comes while a lookup of its
+key is in flight, or while its table's lookup takes its bank, waits for its
+next turn. Exports and the walk's SWAPs go ahead of the rotation and never
+move it. So a flow that waits never gets a second turn before every other
+flow that waited as long has had one. The order between the INSERTs of
+different flows is seen at the ports only where two of them meet the last
+free way of a bucket. A queued flow whose banks are busy in
 every cycle can wait, and hold back the queue, for as long as that traffic
 lasts, so under such traffic new flows can meet a full queue. A queued flow
 is held back only while its bank has no cycle free of its table's lookups,
@@ -339,6 +347,12 @@ the end of ``rst_n`` until the settings arrive, the core uses a limit of
 reset ends, so
 its limit always equals the register that a read returns, once 32
 ``ring_clk`` cycles have passed since the last write or reset.
+
+The ring side sends the settings to the core only at these times: when
+``PKT_LIMIT`` is written, when a flush is requested, once more when the core
+reports that flush running (which clears the request that the core holds),
+and when either reset ends. At no other time does the core take settings, so
+its limit changes only then.
 
 Flush
 -----

@@ -18,7 +18,12 @@ File                             Contents
 ``tb/bfc_runs.svh``              the runs, one task each, chosen by ``+test``
 ``model/bfc_model.sv``           package ``bfc_model``: result codes, register
                                  map, ring forwarding rule and the flow checker
-``tb/bench.mk``                  ``make bench`` and ``make bench-four-state``
+``tb/bench.mk``                  ``make bench``, ``make bench-four-state`` and
+                                 ``make bench-bank``
+``tests/bfc_bank_tb.sv``         module ``bfc_bank_tb``: the bank partition
+                                 alone, its driver, monitor and runs
+``model/bfc_bank_model.sv``      package ``bfc_bank_model``: the bank's
+                                 valid bits, entries and write buffer slots
 ================================ ==============================================
 
 Records, ``exp_ready`` and the ring bytes are driven on falling edges, and
@@ -263,8 +268,107 @@ Running
 
 ``make bench`` builds the bench with Verilator and runs every run, and
 ``make bench-four-state`` runs them in the four-state simulator (tools/ says
-which). A run passes only when its last line is ``BENCH PASS``. Failures
-print ``BENCH ERROR`` lines with the cycle and end with ``BENCH FAIL``.
+which). ``make bench-bank`` builds and runs the bank testbench, with
+``BANK_BENCH_ARGS`` added to each run. A run passes only when its last line
+is ``BENCH PASS``. Failures print ``BENCH ERROR`` lines with the cycle and end
+with ``BENCH FAIL``.
+
+Bank testbench
+--------------
+
+The main bench sees a bank only through the top, which never reads
+``rsp_mask`` and takes ``rsp_valid`` only in a cycle in which it expects an
+answer, so faults at those pins stay hidden. ``bfc_bank_tb`` therefore
+drives ``bfc_bank`` on its own, as ``dut``, and judges its response port
+against a model written from the bank partition section of the interface
+specification. It is an extra bench of ``signoff/bfc_bank.toml``, so it
+counts for the mutants and coverage checks but not at a release.
+
+Requests are driven on falling edges and the ports are sampled on rising
+edges, as in the main bench. Idle cycles carry random request fields, and
+the feedthrough inputs and ``scan_in`` take random bits in every cycle. The
+bench checks in every cycle:
+
+* ``rsp_valid`` is high exactly 5 cycles after each operation and never
+  otherwise. An operation gets its response only when ``rst_n`` is high at
+  the edge that takes it and at the four after it, which is how we read
+  "0 while ``rst_n`` is low and for five cycles after".
+* status, ``rsp_way``, ``rsp_mask`` and ``rsp_entry`` as the model predicts,
+  where the interface specifies them,
+* ``ft_req_out`` equals ``ft_req_in`` and ``ft_rsp_out`` equals
+  ``ft_rsp_in``.
+
+The model applies each operation in the order presented. It keeps the valid
+bits and entries of every bucket and, while it can know them, the ways that
+hold write buffer slots. A bank that has had no operation for 20 cycles has
+written back and freed every slot, because eight slots of one way drain in
+eight cycles without a read. From such a quiet bank, or from a reset, the
+model counts slots exactly. It predicts busy from the rule at the bank input
+(free slots less every LOOKUP and every INSERT or SWAP that is not busy in
+the three cycles ahead), a merge without a slot, and the SWAP victim. This
+lasts until the first cycle in which the bank is not read while a slot is
+taken, because the order in which slots drain is the design's. Until the
+next quiet stretch the model takes the busy or unmerged outcome from the
+response and checks everything that follows from it: the way, the entry,
+the valid bits, and that only an INSERT or SWAP is busy and only a LOOKUP
+hit is unmerged.
+
+Where the interface leaves room, the model accepts either outcome:
+
+* a LOOKUP may be answered unmerged when one slot is free and the operation
+  just ahead may still take it, or when the only free slot was released by
+  an EVICT one cycle ahead,
+* a LOOKUP at the limit with no grant and no slot may be answered no grant
+  or unmerged,
+* the SWAP victim may follow the slots as they stand after any of the
+  three operations ahead of the SWAP, since "the cycle in which the SWAP
+  reads the bucket" does not fix the stage.
+
+The first and the last were tried on the RTL with the model made strict.
+Without the first, one unmerged lookup in twelve runs failed (random, seed
+2). The victim always followed the slots as they stood after the operation
+two ahead, and a model bound to either other choice failed in every random
+run.
+
+Each INSERT and SWAP carries a new key, so the bank never receives a key
+that the bucket already holds.
+
+=================== =========================================================
+``+test=``          What it drives and checks
+=================== =========================================================
+random              500 rounds on one to four hot buckets (and 15% of
+                    operations anywhere), 45% LOOKUP, 18% INSERT, 18% SWAP
+                    and 19% EVICT, back to back or with gaps, limits of 0 to
+                    7, near 0xFFFFFF or 0xFFFFFF, random grants, resets of
+                    1 to 6 cycles. Every status except unmerged must be seen
+                    while the slots are known. Seeds 1 to 3.
+buffer              24 full buckets, then from a quiet bank: nine merges
+                    into different ways (the ninth and an eleventh must be
+                    unmerged, a tenth into a held way must merge), twelve
+                    INSERTs back to back (eight inserted, then busy), busy
+                    SWAPs behind merges and an EVICT that frees a slot,
+                    victims with no way, ways 0 to 2, ways 0 and 1 and every
+                    way holding a slot, restarts with and without a grant
+                    and at limit 0, EVICT, INSERT, LOOKUP and SWAP on one
+                    bucket 1 to 6 cycles apart, and a one-cycle reset in a
+                    burst, after which every bucket must be empty
+fill                every way of all 256 buckets filled, merged into in a
+                    random bucket order, and evicted, then a 12-cycle reset
+=================== =========================================================
+
+``+latency=N`` changes the expected response latency, and ``+trace``
+prints every response. With ``make bench-bank BANK_BENCH_ARGS=+latency=6``
+every run fails. The buffer run's first errors read:
+
+.. code-block:: text
+
+   BENCH ERROR cycle 46: response with no operation 6 cycles earlier
+   BENCH ERROR cycle 41: INSERT of cycle 41, bucket 0, way 3: got inserted way 1 mask 0011, expected inserted in way 0
+
+On the RTL the five runs pass and take about 1 s together under Verilator,
+and seeds 1 to 8 of each run passed too. Seed 1 of the random run judged
+49,033 responses, 4,294 of them with the slots known, among them 136 busy
+answers, 124 swaps and 1 unmerged lookup.
 
 Results on the RTL
 ------------------
@@ -298,14 +402,82 @@ marked as walk entries), the eighth merge after an idle stretch answered
 with status 5 (a slot that never drains, a busy slot taken as free), and an
 ``EXPORT_DROPS`` count that a restart in transit changed.
 
+Mutants
+-------
+
+The sign-off mutants check draws 30 mutants from all the RTL and 20 from its
+control logic, and a mutant is caught when a run of a bench fails or hangs.
+The bank's configuration runs the main bench with the mutants inside
+``dut.u_bank_a0``, and the bank testbench with them inside its ``dut``.
+
+======================= ===================== ===================== ====================
+Level                   Last whole sign-off   After the bank        Bar
+                        run                   testbench
+======================= ===================== ===================== ====================
+bank, all               29 of 30              30 of 30              26
+bank, control           19 of 20              20 of 20              14
+top, all                28 of 30              28 of 30              26
+top, control            18 of 20              18 of 20              14
+======================= ===================== ===================== ====================
+
+The "after" figures come from ``signoff run signoff/bfc_bank.toml --only
+bench,mutants`` and ``signoff run signoff/bfc_top.toml --only
+bench,mutants`` on the RTL freeze, with the draw unchanged. The coverage
+check of both levels gave the same figures as before: bank lines 100% and
+branches 98.6%, top lines 99.8% and branches 99.4%.
+
+Both bank survivors only show at the bank's own pins. Mutant 0 inverts bit 2
+of the compare stage's valid bits (``rtl/bfc_bank.sv``, line 404), which
+reaches ``rsp_mask`` alone, and mutant 98 holds the response register's
+``rsp_valid`` high (``rtl/bfc_bank_merge.sv``, line 160). The top never reads
+the mask and samples each bank's ``rsp_valid`` only where it expects an
+answer. The bank testbench catches both in every run, the first at the first
+INSERT and the second as soon as the opening reset has acted.
+
+The four top survivors remain. We compared each one's results and exports
+with those of the RTL over all ten runs with ``+trace``, with the mutant
+applied to a copy of the RTL:
+
+* Mutant 4 (``rtl/bfc_ring_regs.sv``, line 78) makes the ring side send its
+  settings again in every handshake round trip while a flush runs. The
+  settings it sends are those the core already holds, and a limit written
+  meanwhile waits for at most one round trip of a few ``ring_clk`` cycles,
+  well within its 32. The traces of all ten runs are the same as the
+  RTL's. The interface now states when the settings are sent (section
+  Register ring), but nothing at the ports shows a send of unchanged
+  settings.
+* Mutant 13 (``rtl/bfc_core_settings.sv``, line 48) lets the core take a
+  flush request again in each cycle until it sees the flush running, so
+  ``flush_start`` pulses in three cycles instead of one. The flush engine
+  takes a start only while idle, and it has left idle after the first
+  pulse. The resolver and the settings share one reset, so no pulse can
+  meet an idle engine. The traces are the same as the RTL's.
+* Mutant 99 (``rtl/bfc_resolver_transit.sv``, line 309) inverts bit 4 of
+  the 5-bit hold counter where it is read. The counter only counts up from 0
+  or returns to 0, and the inverted count reads 16, 1, 18, 3 and so on, so it
+  reads 15 after exactly 15 steps, as the true count does. The mutant is
+  equivalent from reset. The prover did not decide it within its minute, so
+  the check lists it as a survivor.
+* Mutant 106 (``rtl/bfc_resolver_transit.sv``, line 575) lets an export move
+  the rotation of the insert queue. That breaks the rule that the interface
+  now states (section The table), but the turns of queued flows are not
+  seen at the ports, and a record of a queued flow holds it back, so a
+  bench cannot probe it. The mutant passes every run. In ``random`` a new
+  flow met a full queue (status 6 instead of 2), and in ``limits`` two
+  one-packet exports left in the other order. The interface allows both.
+
 Not checked
 -----------
 
-* Which way a walk displaces, the order in which queued flows are served,
-  the export order of different flows, and when within its window a new
-  limit applies.
-* How often the ring side sends the settings to the core, as long as a new
-  limit arrives within its window.
+* Which way a walk displaces, the rotation in which queued flows are
+  served, the export order of different flows, and when within its window a
+  new limit applies.
+* When the ring side sends the settings to the core, beyond the limit
+  windows. A send of unchanged settings is not seen at the ports.
+* In the bank testbench, busy and unmerged answers while the write buffer's
+  slots are not known (about nine in ten responses of the random run), and
+  the cases listed above in which the model accepts either outcome.
+* ``scan_out`` of the bank, which its layout stitches.
 * Whether a record that got status 5 found the buffer full, except in the
   directed case of the workload's second part, and whether ``INSERTS`` and ``KICKS`` have
   their exact values. Only the bounds above are checked.

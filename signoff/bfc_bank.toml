@@ -18,6 +18,15 @@ sdc = ["constraints/bfc_bank.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The main bench sees a bank only through the top, which never reads rsp_mask
+# and takes rsp_valid only when it sent an operation. This bench drives the
+# bank alone and judges its response port; like every extra bench it counts
+# for the mutants and coverage checks but not at a release.
+[[extra_bench]]
+top = "bfc_bank_tb"
+files = ["model/bfc_bank_model.sv", "tests/bfc_bank_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=buffer +seed=1", "+test=fill +seed=1"]
+
 # partition budgets, as the bank SDC sets them (shares of the 740.7 ps period)
 [[timing.port]]
 name = ["req_*", "rst_n"]

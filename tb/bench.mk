@@ -1,4 +1,4 @@
-# Testbench of bfc_top: every run, two-state for sign-off and four-state
+# Testbenches: bfc_top's runs, two-state for sign-off and four-state, and the bank's own
 
 RTL_FILES ?= rtl/bfc_pkg.sv $(filter-out rtl/bfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_DIR ?= build/tb
@@ -9,7 +9,7 @@ BENCH_THREADS ?= 3
 BENCH_PERIOD ?= 0.7407
 BENCH_BINARY := $(BENCH_DIR)/verilator/bfc_tb
 
-.PHONY: bench bench-four-state bench-list
+.PHONY: bench bench-four-state bench-list bench-bank
 
 $(BENCH_DIR)/bench.f: $(BENCH_FILES) tb/bfc_runs.svh
 	@mkdir -p $(BENCH_DIR)
@@ -49,3 +49,30 @@ bench-four-state: $(BENCH_DIR)/bench.f
 
 bench-list:
 	@printf '%s\n' $(BENCH_RUNS)
+
+# bank partition alone, judged at its response port
+BANK_BENCH_DIR ?= build/tb_bank
+BANK_BENCH_RUNS ?= test=random,seed=1 test=random,seed=2 test=random,seed=3 test=buffer,seed=1 test=fill,seed=1
+BANK_BENCH_FILES = rtl/bfc_pkg.sv $(filter rtl/bfc_bank%.sv,$(sort $(wildcard rtl/*.sv))) rtl/bfc_clock_gate.sv \
+  rtl/bfc_sram_256x128.sv $(sort $(wildcard tb/models/*.sv)) model/bfc_bank_model.sv tests/bfc_bank_tb.sv
+BANK_BENCH_BINARY := $(BANK_BENCH_DIR)/verilator/bfc_bank_tb
+
+$(BANK_BENCH_BINARY): $(BANK_BENCH_FILES)
+	@mkdir -p $(BANK_BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --x-initial unique --x-assign unique --top-module bfc_bank_tb \
+	  -Mdir $(BANK_BENCH_DIR)/verilator -o bfc_bank_tb $(BANK_BENCH_FILES) > $(BANK_BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BANK_BENCH_DIR)/build.log; exit 1; }
+
+# BANK_BENCH_ARGS adds plusargs to every run, e.g. +latency=6 to see the checks fail.
+bench-bank: $(BANK_BENCH_BINARY)
+	@failed=""; \
+	for run in $(BANK_BENCH_RUNS); do \
+	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  $(BANK_BENCH_BINARY) +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) $$args $(BANK_BENCH_ARGS) \
+	    +period_ns=$(BENCH_PERIOD) > $(BANK_BENCH_DIR)/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BANK_BENCH_DIR)/$$run.log | tail -n 1); \
+	  printf '%-20s %s\n' $$run "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-bank failed:$$failed"; exit 1; fi
