@@ -68,7 +68,6 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)/top_cts.tcl
 }
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer {*}$tree_options
-
 detailed_placement
 global_connect
 
@@ -80,78 +79,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners tree $corners
 
-# lockup latches into the banks
-# The tree builder balanced each latch into a bank against the registers,
-# some through a string of delay buffers up to 60 ps past their mean. Such a
-# latch opens on the falling edge, so its lateness came straight off the half
-# period to the bank's scan_in pin (-25 ps at SS in a trial run). Clocked at
-# the bank's pin instead, it opened before the shifted bit arrived and
-# borrowed. Each latch is therefore moved to the net on its own clock path
-# whose arrival at SS lies nearest the middle of the two, the registers' mean
-# and the mean at the bank pins. Hold on both sides still rests on the half
-# period.
-proc rise_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "cts: no clk arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2}]
-}
-set register_mean [lindex [spread [dict values [dict get [::clock_arrival::sinks clk] SS]]] 0]
-set bank_mean [lindex [spread [bank_clock_arrivals SS]] 0]
-set latch_target [expr {($register_mean + $bank_mean) / 2}]
-set moved_latches {}
-foreach inst [$block getInsts] {
-  if {![string match scan_lockup_in* [$inst getName]]} {
-    continue
-  }
-  set latch_clock [$inst findITerm CLK]
-  set best [$latch_clock getNet]
-  set best_gap [expr {abs([rise_arrival [get_pins [$inst getName]/CLK]] - $latch_target)}]
-  set net $best
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set gap [expr {abs([rise_arrival [get_pins [[$driver getInst] getName]/Y]] - $latch_target)}]
-    if {$gap < $best_gap} {
-      set best $net
-      set best_gap $gap
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  if {$best ne [$latch_clock getNet]} {
-    lappend moved_latches [list $inst $best]
-  }
-}
-foreach move $moved_latches {
-  lassign $move inst net
-  set latch_clock [$inst findITerm CLK]
-  $inst setDoNotTouch 0
-  $latch_clock disconnect
-  $latch_clock connect $net
-  $inst setDoNotTouch 1
-}
-estimate_parasitics -placement
-set latch_times [lmap inst [get_cells scan_lockup_in*] {rise_arrival [get_pins [get_full_name $inst]/CLK]}]
-puts [format "cts: %d lockup latches into the banks moved up their clock path, aiming at %.1f ps (registers %.1f, bank pins %.1f); now %.1f to %.1f ps" \
-  [llength $moved_latches] $latch_target $register_mean $bank_mean [tcl::mathfunc::min {*}$latch_times] [tcl::mathfunc::max {*}$latch_times]]
-
 # repair
 # Hold is repaired with 5 ps in hand, and the buffer cap is raised from 20% to
 # 40% of the cells. Most hold ends are shift paths between neighbouring flops,
 # and with the chains not yet grouped by clock gate, a margin of 10 ran into
-# the cap at 11,400 buffers with hold still missed. The layout tool's hook
-# keeps the repair to ends under the margin.
+# the cap at 11,400 buffers with hold still missed.
 repair_design
 repair_timing -setup -setup_margin 0
 set cells_before [llength [$block getInsts]]
-set hold_options {}
-if {[info exists ::env(LAYOUT_HOOKS)]} {
-  source $::env(LAYOUT_HOOKS)/hold_repair.tcl
-}
-repair_timing -hold -hold_margin 5 {*}$hold_options -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts "cts: hold repair added $hold_cells cells"
 detailed_placement
