@@ -1,3 +1,5 @@
 date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,open
 2026-12-24 11:23,88932fc2ca32,bfc_bank,PASS,1856,0.025049,0.014851,36.6364,,
 2026-12-24 12:17,88932fc2ca32,bfc_top,PASS,3213,0.017257,0.006513,317.848,,
+2026-12-24 15:48,8314280ef062,bfc_bank,PASS,1753,0.021936,0.014029,36.5507,,
+2026-12-24 16:46,8314280ef062,bfc_top,FAIL,3504,0.009816,0.006114,317.134,clocks,

@@ -65,7 +65,9 @@ and power rest on the typical-only fakeram view, so they are estimates.
 Both levels are signed off: the whole runs of `make signoff` on commit
 `88932fc` end in SIGNOFF PASS at `bfc_bank` (28 checks) and at `bfc_top` (29
 checks, levels and goals among them), and the project's own checks pass on
-the same databases. `signoff/pending` is empty.
+the same databases. The RTL, constraints and flow are unchanged since that
+commit; later commits add the bank-level testbench and run records.
+`signoff/pending` is empty.
 
 * Closed: the specification, the interface and the review table; the two
   protocol models; the RTL of both levels at full size, frozen; the
@@ -76,9 +78,19 @@ the same databases. `signoff/pending` is empty.
   all 17 top chains and both bank chains, the four-state reset run and all
   eight targets; CI through detailed routing at both levels with coverage;
   `make signoff`.
-* Open: the hold repair's share of the cells (about 9,800 hold buffers of the
-  bank's 41,616 cells and 4,900 of the top's 59,547). The bank-path note's
-  wire lengths are from top run t22.
+* Open: the hold repair's share of the cells (9,787 hold buffers of the
+  bank's 41,616 cells and 5,108 of the top's 59,547). Ordering the bank's
+  chains by clock-tree leaf and repairing only the ends under the margin
+  halved the bank's hold buffers in a whole run that passed at the bank, but
+  the same run failed clocks at the top (clock slew at two moved lockup
+  latches) and lost top setup margin, so the flow was taken back; see
+  `runs/hold_repair.rst`. The bank-path note's wire lengths are from top run
+  t22.
+* Tests added after the signed-off run: the bank-level testbench (an extra
+  bench of the bank's configuration, counted for mutants and coverage but not
+  at a release) catches both former bank survivors, 30/30 and 20/20 in a run
+  of the mutants check alone; the top's four survivors stay, each explained
+  in `doc/verification.rst`.
 * Not checked here: SRAM timing and power beyond their typical-only views.
 
 ## Building
