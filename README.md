@@ -132,5 +132,6 @@ each runs, are listed in [tools/README.rst](tools/README.rst).
 | [doc/verification.rst](doc/verification.rst) | the testbench and the reference model |
 | [doc/floorplan_bank.rst](doc/floorplan_bank.rst), [doc/floorplan_top.rst](doc/floorplan_top.rst) | the floorplans |
 | [doc/bank_paths.rst](doc/bank_paths.rst) | each bank's request and response path, stage by stage |
+| [doc/integration.rst](doc/integration.rst) | integration notes for the chip: outline, pins, clocks, budgets, power, reset, ring and scan hookup |
 | [doc/project_checks.rst](doc/project_checks.rst) | the project's own checks |
-| [runs/runs.rst](runs/runs.rst) | the table of layout runs and their records |
+| [runs/runs.rst](runs/runs.rst) | one table of the layout runs of both levels, and their records |
