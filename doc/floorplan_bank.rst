@@ -158,9 +158,14 @@ without them overflowed the router by 3,300 tracks. Flops of ``bfc_sync``
 After placement the flops are stitched into two chains of 3,132 in the order
 of a Hilbert curve over the die, which starts and ends at the east edge. The
 ties go, and ``scan_en`` gets a tree of its own, three buffers deep to each
-of its 6,297 pins. The chain order is written to ``stitch_chains.txt`` for
-the shift test. SDFH has only QN, so a bit shifted through a chain is
-inverted at every flop.
+of its 6,297 pins. Once the clock tree is built, the chains are ordered
+again by leaf: the flops of one leaf buffer follow each other, and the
+leaves follow the same curve, so that most hops need no hold buffer for the
+skew between two leaves. The chains keep their ports, the flop next to each
+port and their 3,132 flops each, so that the paths at ``scan_in`` and
+``scan_out`` stay as short as the stitching made them. The final order is written to ``scan_chains.txt`` for the shift test
+and the top's stitching. SDFH has only QN, so a bit shifted through a chain
+is inverted at every flop.
 
 Placement
 ---------

@@ -43,7 +43,7 @@ unknown, and no bit of the pattern is wrong.
 ==================== =================================================
 Level                Inputs
 ==================== =================================================
-``bfc_bank``         ``build/bank/final.v``, ``build/bank/stitch_chains.txt``
+``bfc_bank``         ``build/bank/final.v``, ``build/bank/scan_chains.txt``
 ``bfc_top``          ``build/top/final.v`` with ``build/bank/final.v``,
                      ``build/top/stitch_chains.txt``
 ==================== =================================================

@@ -15,7 +15,7 @@ CHECK_LIBERTY = $(foreach vt,L SL,$(addprefix $(CHECK_LIBERTY_DIR)/asap7sc7p5t_,
   SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz))
 
 SCAN_BANK_NETLIST ?= $(BUILD)/bank/final.v
-SCAN_BANK_CHAINS ?= $(BUILD)/bank/stitch_chains.txt
+SCAN_BANK_CHAINS ?= $(BUILD)/bank/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(BUILD)/top/final.v
 SCAN_TOP_CHAINS ?= $(BUILD)/top/stitch_chains.txt
 

@@ -25,9 +25,9 @@ gds-bank: $(BANK_LAYOUT)/final.gds
 picture-routed-bank: doc/images/bfc_bank_routed.png
 views-bank: $(BANK_LAYOUT)/views/bfc_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_LAYOUT)/views/bfc_bank_$(corner).lib)
 
-$(eval $(call content_stamp,stitch-bank,flow/bank/scan_stitch.tcl tools/hooks/bank_stitch.tcl $(LAYOUT_COMMON) $(BANK_LAYOUT)/place.odb))
-$(eval $(call content_stamp,cts-bank,flow/bank/cts.tcl tools/hooks/bank_cts.tcl $(BANK_BACKEND_COMMON) $(BANK_LAYOUT)/stitch.odb))
-$(eval $(call content_stamp,route-bank,flow/bank/route.tcl tools/hooks/bank_route.tcl $(BANK_BACKEND_COMMON) $(BANK_LAYOUT)/cts.odb))
+$(eval $(call content_stamp,stitch-bank,flow/bank/scan_stitch.tcl flow/scan_curve.tcl tools/hooks/bank_stitch.tcl $(LAYOUT_COMMON) $(BANK_LAYOUT)/place.odb))
+$(eval $(call content_stamp,cts-bank,flow/bank/cts.tcl flow/scan_curve.tcl tools/hooks/bank_cts.tcl tools/hooks/hold_repair.tcl $(BANK_BACKEND_COMMON) $(BANK_LAYOUT)/stitch.odb))
+$(eval $(call content_stamp,route-bank,flow/bank/route.tcl tools/hooks/bank_route.tcl tools/hooks/hold_repair.tcl $(BANK_BACKEND_COMMON) $(BANK_LAYOUT)/cts.odb))
 $(eval $(call content_stamp,final-bank,flow/bank/final.tcl $(BANK_BACKEND_COMMON) $(BANK_LAYOUT)/route.odb))
 $(eval $(call content_stamp,gds-bank,flow/stream_out.py $(BANK_GDS_SOURCES) $(BANK_LAYOUT)/final.def))
 $(foreach corner,$(BANK_VIEW_CORNERS),$(eval $(call content_stamp,views-bank-$(corner),flow/bank/views.tcl $(BANK_BACKEND_COMMON) $(BANK_LAYOUT)/final.odb,$(corner))))
@@ -35,7 +35,7 @@ $(foreach corner,$(BANK_VIEW_CORNERS),$(eval $(call content_stamp,views-bank-$(c
 $(BANK_LAYOUT)/stitch.odb $(BANK_LAYOUT)/stitch_chains.txt &: $(BUILD)/stamps/stitch-bank.sha256
 	$(call layout,flow/bank/scan_stitch.tcl,$(BANK_LAYOUT)/stitch.log)
 
-$(BANK_LAYOUT)/cts.odb: $(BUILD)/stamps/cts-bank.sha256
+$(BANK_LAYOUT)/cts.odb $(BANK_LAYOUT)/scan_chains.txt &: $(BUILD)/stamps/cts-bank.sha256
 	$(call layout,flow/bank/cts.tcl,$(BANK_LAYOUT)/cts.log)
 
 $(BANK_LAYOUT)/route.odb: $(BUILD)/stamps/route-bank.sha256

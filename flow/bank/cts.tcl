@@ -102,6 +102,240 @@ dict for {name pins} $macro_clocks {
 detailed_placement
 global_connect
 
+# chains by leaf
+# The chains were stitched by location before the tree existed, so neighbours
+# in a chain often hung on different leaf buffers, and hold repair buffered
+# every such hop for the skew between the two leaves. The flops are now taken
+# leaf by leaf, the leaves in order along the stitching's curve and the flops
+# of a leaf along it too, so that most hops stay on one leaf. The chains keep
+# their ports, count and lengths.
+source [file dirname [info script]]/../scan_curve.tcl
+set die [$block getDieArea]
+set grid 256
+set step [expr {max([$die dx], [$die dy]) / double($grid)}]
+set chain_count 2
+set first_stage {(^|[./])stage1(\[|$)}
+proc driver_through_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+set chain_heads {}
+set chain_tails {}
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+
+  # the tail pin: the first input on the way back from scan_out to a flop
+  set tail_pin NULL
+  set net [$scan_out getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "cts: scan_out\[$chain\] has no driving flop"
+    }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      break
+    }
+    set tail_pin [$inst findITerm A]
+    set net [$tail_pin getNet]
+  }
+  if {$tail_pin eq "NULL"} {
+    error "cts: scan_out\[$chain\] has no output buffer"
+  }
+
+  # members from scan_in on
+  # the head net: the one that drives the first flop, behind the input buffers
+  set net [$scan_in getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set buffer NULL
+    set flop NULL
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+        set flop $iterm
+      } elseif {[string match BUF* $master] && ![$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$flop ne "NULL" || $buffer eq "NULL"} {
+      break
+    }
+    set net [[$buffer findITerm Y] getNet]
+  }
+  if {$flop eq "NULL"} {
+    error "cts: no flop behind scan_in\[$chain\]"
+  }
+  lappend chain_heads $net
+
+  # members from the head on
+  set members {}
+  while {1} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        set next $inst
+      } elseif {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] && $iterm ne $tail_pin} {
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+          if {[[$load getMTerm] getName] eq "SI"} {
+            set next [$load getInst]
+          }
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    lappend members $next
+    set net [[$next findITerm QN] getNet]
+    if {[llength $members] > 100000} {
+      error "cts: chain $chain does not end"
+    }
+  }
+  if {[[driver_through_buffers [$tail_pin getNet]] getInst] ne [lindex $members end]} {
+    error "cts: chain $chain traced to [[lindex $members end] getName], which does not drive scan_out"
+  }
+  lappend chain_tails $tail_pin
+  lappend chains $members
+}
+set lengths [lmap members $chains {llength $members}]
+set all_members [concat {*}$chains]
+
+# leaves along the curve
+set leaves [dict create]
+foreach inst $all_members {
+  set clock_net [[$inst findITerm CLK] getNet]
+  lassign [$inst getLocation] x y
+  set along [expr {min($grid - 1, int($y / $step))}]
+  set across [expr {min($grid - 1, int(([$die xMax] - $x) / $step))}]
+  dict lappend leaves [$clock_net getName] [list [hilbert_index $grid $along $across] $x $y $inst]
+}
+set ranked_leaves {}
+dict for {name flops} $leaves {
+  set x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / [llength $flops]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 2}]] / [llength $flops]}]
+  set along [expr {min($grid - 1, int($y / $step))}]
+  set across [expr {min($grid - 1, int(([$die xMax] - $x) / $step))}]
+  lappend ranked_leaves [list [hilbert_index $grid $along $across] $name [lsort -integer -index 0 [lsort -integer -index 1 $flops]]]
+}
+set order {}
+foreach leaf [lsort -integer -index 0 [lsort -index 1 $ranked_leaves]] {
+  foreach flop [lindex $leaf 2] {
+    lappend order [lindex $flop 3]
+  }
+}
+
+# new chains of the old lengths
+# Each chain keeps the flop that the stitching put next to its scan_in port
+# and the one next to its scan_out port, so that the port paths stay as short
+# as the stitching made them: taken from the middle of the leaf order, a head
+# flop stood far from its port and on an earlier leaf, and the bank view's
+# setup at scan_in grew by 30 and 41 ps in a trial run.
+set pinned {}
+foreach members $chains {
+  lappend pinned [lindex $members 0] [lindex $members end]
+}
+set order [lmap inst $order {expr {$inst in $pinned ? [continue] : $inst}}]
+set new_chains {}
+set first 0
+foreach length $lengths members $chains {
+  set inner [expr {$length - 2}]
+  set members [concat [list [lindex $members 0]] [lrange $order $first [expr {$first + $inner - 1}]] [list [lindex $members end]]]
+  incr first $inner
+  lappend new_chains $members
+}
+if {$first != [llength $order]} {
+  error "cts: [llength $order] flops to place in chains, $first placed"
+}
+foreach members $new_chains {
+  if {[regexp $first_stage [[lindex $members end] getName]]} {
+    error "cts: a chain ends on a synchronizer first stage, [[lindex $members end] getName]"
+  }
+}
+
+# stitching again
+# SI pins are moved from the old chain's nets to the new ones. Buffers that the
+# stitching's repair put on the old links and that now drive nothing are removed.
+set old_nets {}
+foreach inst $all_members {
+  set shift_in [$inst findITerm SI]
+  lappend old_nets [$shift_in getNet]
+  $shift_in disconnect
+}
+foreach tail_pin $chain_tails {
+  lappend old_nets [$tail_pin getNet]
+  $tail_pin disconnect
+}
+foreach members $new_chains head $chain_heads tail_pin $chain_tails {
+  set previous $head
+  foreach inst $members {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $tail_pin connect $previous
+}
+set removed 0
+set pending [lsort -unique $old_nets]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set loads [expr {[llength [$net getITerms]] - ($driver ne "NULL")}]
+  if {$loads || $driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input_net ne "NULL"} {
+    lappend pending $input_net
+  }
+}
+set hops 0
+set same_leaf 0
+foreach members $new_chains {
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    incr hops
+    if {[[[lindex $members $index] findITerm CLK] getNet] eq [[[lindex $members [expr {$index - 1}]] findITerm CLK] getNet]} {
+      incr same_leaf
+    }
+  }
+}
+puts "cts: chains of [join $lengths { and }] flops over [dict size $leaves] leaves, $same_leaf of $hops hops on one leaf, $removed old link buffers removed"
+
+set listing [open $stage_dir/scan_chains.txt w]
+puts $listing "# chain position instance"
+puts $listing "# scan_in drives position 0. SDFH has only QN, so the flop at position p holds the bit"
+puts $listing "# shifted in p cycles earlier, inverted p times, and scan_out inverts once more."
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set position 0
+  foreach inst [lindex $new_chains $chain] {
+    puts $listing "$chain $position [$inst getName]"
+    incr position
+  }
+}
+close $listing
+
 # constraints behind the tree
 # The port budgets count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
@@ -115,10 +349,15 @@ report_corners tree $corners
 # Repair keeps each cell's threshold flavour, as at placement, for the SLVT cap.
 # Hold is repaired with 10 ps in hand: flat timing at the top read hold inside a
 # block some 5 ps worse than the block alone, and the SRAM inputs need 50 ps.
+# The layout tool's hook keeps the repair to ends under the margin.
 set_opt_config -keep_sizing_vt 1
 repair_timing -setup -setup_margin 0 -skip_vt_swap
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+set hold_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/hold_repair.tcl
+}
+repair_timing -hold -hold_margin 10 {*}$hold_options
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts "cts: hold repair added $hold_cells cells"
 detailed_placement

@@ -23,11 +23,17 @@ report_corners groute $corners
 # Hold is repaired with 25 ps in hand, because extraction takes 5 to 8 ps off the
 # fast corner's hold slack on these wires, and flat timing at the top reads hold
 # inside a block another 4 to 6 ps worse. With 10 in hand the bank kept 4.9 ps.
+# The layout tool's hook keeps the repair to ends under the margin: padding
+# ends that already meet it narrowly took most of the hold buffers.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 set_opt_config -keep_sizing_vt 1
 repair_timing -setup -setup_margin 0 -skip_vt_swap
-repair_timing -hold -hold_margin 25
+set hold_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/hold_repair.tcl
+}
+repair_timing -hold -hold_margin 25 {*}$hold_options
 detailed_placement
 global_route -end_incremental
 puts "route: repair on global routes added [expr {[llength [$block getInsts]] - $cells_before}] cells"

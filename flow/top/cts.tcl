@@ -30,6 +30,58 @@ foreach group [$block getGroups] {
   }
 }
 
+# clock gate copies
+# The gates of the transit slots, the export FIFO and the resolver stages
+# drive registers over the whole height of the hub column, about 300 um, and
+# the branch behind each gate took some 230 ps at SS. Their enables therefore
+# had that much less of the period than the registers' own paths, and were the
+# worst setup ends of every run since t25. Such a gate is copied so that each
+# copy drives the registers of one band of the column, about 80 um high.
+# The copies share the gate's clock, enable and test enable.
+set band_height 80.0
+set dbu [$block getDbUnitsPerMicron]
+set copied_gates 0
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $y $iterm]
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set span [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / double($dbu)}]
+  set bands [expr {int(ceil($span / $band_height))}]
+  if {$bands < 2} {
+    continue
+  }
+  set per_band [expr {int(ceil([llength $sinks] / double($bands)))}]
+  for {set band 1} {$band < $bands} {incr band} {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_band$band"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_band$band"]
+    [$copy findITerm GCLK] connect $net
+    foreach sink [lrange $sinks [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]] {
+      set iterm [lindex $sink 1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+  incr copied_gates
+}
+puts "cts: $copied_gates clock gates copied into $gate_copies more, one for each band of $band_height um"
+
 # clock gates
 # Each gate moves to the middle of the registers that it drives, before the
 # tree is built. The placer left the gates of the export FIFO entries and the
@@ -68,6 +120,7 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)/top_cts.tcl
 }
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer {*}$tree_options
+
 detailed_placement
 global_connect
 
@@ -79,15 +132,112 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners tree $corners
 
+# lockup latches into the banks
+# The tree builder pads each latch into a bank to the registers' latency,
+# through a string of single buffers. Such a latch passes the shifted bit on
+# the falling edge, so its lateness comes off the half period to the bank's
+# scan_in pin, and in a trial run that path had 4.8 ps at SS while the path
+# into the latch had 112.5. Each latch therefore moves up its own clock path
+# to the net whose arrival at SS lies nearest the point that shares the two
+# slacks evenly. A net whose driver stands more than 30 um away reaches the
+# latch through a buffer of its own beside the latch, counted at 25 ps,
+# because a latch moved straight onto a far net in an earlier trial had
+# 69 ps of clock slew at sign-off.
+proc rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+proc setup_slack {args} {
+  with_output_to_variable text {report_checks -path_delay max -scenes SS {*}$args -format slack_only}
+  if {![regexp {(-?[0-9.]+)\s*$} $text -> slack]} {
+    error "cts: no setup slack for $args"
+  }
+  return $slack
+}
+set latch_reach [expr {30 * $dbu}]
+set latch_buffer_ps 25.0
+set latch_buffer [[ord::get_db] findMaster $tree_buffer]
+set moved_latches 0
+set latch_buffers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match scan_lockup_in* $name]} {
+    continue
+  }
+  set slack_in [setup_slack -to [get_pins $name/D]]
+  set slack_out [setup_slack -through [get_pins $name/Q]]
+  set shift [expr {($slack_out - $slack_in) / 2}]
+  set latch_clock [$inst findITerm CLK]
+  set now [rise_arrival [get_pins $name/CLK]]
+  set target [expr {$now + $shift}]
+  lassign [$inst getLocation] latch_x latch_y
+  set best [$latch_clock getNet]
+  set best_far 0
+  set best_gap [expr {abs($shift)}]
+  set net $best
+  while {$shift < 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set source [[[$driver getInst] findITerm A] getNet]
+    set upper [$source getFirstOutput]
+    if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+      break
+    }
+    lassign [[$upper getInst] getLocation] x y
+    set far [expr {abs($x - $latch_x) + abs($y - $latch_y) > $latch_reach}]
+    set arrival [expr {[rise_arrival [get_pins [[$upper getInst] getName]/Y]] + ($far ? $latch_buffer_ps : 0)}]
+    set gap [expr {abs($arrival - $target)}]
+    if {$gap < $best_gap} {
+      set best $source
+      set best_far $far
+      set best_gap $gap
+    }
+    set net $source
+  }
+  if {$best ne [$latch_clock getNet]} {
+    $inst setDoNotTouch 0
+    $latch_clock disconnect
+    if {$best_far} {
+      set buffer [odb::dbInst_create $block $latch_buffer "${name}_clock_buffer"]
+      set buffered [odb::dbNet_create $block "${name}_clock"]
+      $buffered setSigType CLOCK
+      [$buffer findITerm A] connect $best
+      [$buffer findITerm Y] connect $buffered
+      $buffer setLocation $latch_x $latch_y
+      $buffer setPlacementStatus PLACED
+      $latch_clock connect $buffered
+      incr latch_buffers
+    } else {
+      $latch_clock connect $best
+    }
+    $inst setDoNotTouch 1
+    incr moved_latches
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s setup %.1f in, %.1f out, clock %.1f ps, aim %.1f, now %.1f ps" $name $slack_in $slack_out \
+    $now $target [rise_arrival [get_pins $name/CLK]]]
+}
+puts "cts: $moved_latches lockup latches into the banks moved up their clock path, $latch_buffers of them behind a buffer of their own"
+
 # repair
 # Hold is repaired with 5 ps in hand, and the buffer cap is raised from 20% to
 # 40% of the cells. Most hold ends are shift paths between neighbouring flops,
 # and with the chains not yet grouped by clock gate, a margin of 10 ran into
-# the cap at 11,400 buffers with hold still missed.
+# the cap at 11,400 buffers with hold still missed. The layout tool's hook
+# keeps the repair to ends under the margin.
 repair_design
 repair_timing -setup -setup_margin 0
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+set hold_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/hold_repair.tcl
+}
+repair_timing -hold -hold_margin 5 {*}$hold_options -max_buffer_percent 40
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts "cts: hold repair added $hold_cells cells"
 detailed_placement

@@ -20,10 +20,37 @@ proc extracted_timing {} {
 extracted_timing
 report_corners eco_in $corners
 
-# Margins of 2 ps at both corners cover the difference between this session's
-# extraction and sign-off's, which was within a few picoseconds in earlier runs.
-set setup_margin 2.0
+# Margins of 2 ps for hold and 12 for setup: hold covers the difference
+# between this session's extraction and sign-off's, a few picoseconds in
+# earlier runs, and setup stays above the top's slack at sign-off on t25.
+set setup_margin 12.0
 set hold_margin 2.0
+
+# input hold against an early arrival
+# Sign-off places the port budgets on one register near the mean clock
+# arrival, chosen over its own corners and extraction, and that register can
+# stand well ahead of the mean at FF. In a trial run it read the hold of
+# exp_ready at -2e-6 ns where this session read +5.4 ps. For the repair the
+# inputs on clk are therefore also timed as if launched 15 ps ahead of the
+# mean at FF, from the register nearest that mean. The final stage reads the
+# constraints as they are.
+set fast_arrivals [dict get [::clock_arrival::sinks clk] FF]
+set fast_mean [expr {[tcl::mathop::+ {*}[dict values $fast_arrivals]] / [dict size $fast_arrivals]}]
+set mean_register {}
+set mean_gap 1e9
+dict for {pin arrival} $fast_arrivals {
+  set gap [expr {abs($arrival - $fast_mean)}]
+  if {$gap < $mean_gap} {
+    set mean_register $pin
+    set mean_gap $gap
+  }
+}
+set early_delay [expr {$fast_mean - 15.0 - [dict get $fast_arrivals $mean_register]}]
+set clock_inputs [concat [get_ports rec_*] [get_ports exp_ready] [get_ports scan_en] \
+  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
+  [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]]
+set_input_delay -clock clk -min $early_delay -add_delay -reference_pin $mean_register $clock_inputs
+puts [format "eco: inputs on clk also timed for hold from %.1f ps at FF, 15 ps ahead of the mean" [expr {$fast_mean - 15.0}]]
 set setup_before [corner_slack SS max]
 set hold_before [corner_slack FF min]
 
@@ -140,7 +167,11 @@ if {[dict size $taken]} {
 puts "eco: [dict size $taken] hold buffers taken off paths that miss setup"
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set hold_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/hold_repair.tcl
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options -max_buffer_percent 5
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -27,12 +27,26 @@ report_corners groute $corners
 # repair on global routes
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
-# A hold margin of 0 still pads the ends that meet hold narrowly. Under 0 no
-# end is padded, and in trial runs the fast corner then read -0.2 to -6.3 ps
-# after extraction.
+# Setup is repaired to 15 ps. Repaired to 0, the final stage read between
+# +2.3 and +10.8 ps from run to run (t25 and the hold repair trials), and
+# the top's setup slack is not to fall under that of t25.
+set setup_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/setup_repair.tcl
+}
+repair_timing -setup -setup_margin 15 {*}$setup_options
+# Hold is repaired to 5 ps, because extraction took up to 6.3 ps off the fast
+# corner's slack in trial runs. The layout tool's hook keeps the repair to ends
+# under the margin. Padding the ends that met it narrowly took most of the
+# buffers (t25: 143 ends under the margin, 2,801 buffers), and their count
+# swung from run to run (1,573 and 4,630 in t22 and t23). The ECO mends what
+# the extracted wires leave.
 set hold_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 0 -max_buffer_percent 40
+set hold_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/hold_repair.tcl
+}
+repair_timing -hold -hold_margin 5 {*}$hold_options -max_buffer_percent 40
 puts "route: hold repair on global routes added [expr {[llength [$block getInsts]] - $hold_before}] cells"
 detailed_placement
 global_route -end_incremental

@@ -5,7 +5,7 @@ source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/corners.tcl
 set stage_dir $project/build/top
-set bank_chains_file $project/build/bank/stitch_chains.txt
+set bank_chains_file $project/build/bank/scan_chains.txt
 if {[info exists ::env(BANK_CHAINS)]} {
   set bank_chains_file $::env(BANK_CHAINS)
 }

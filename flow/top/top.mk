@@ -56,7 +56,7 @@ doc/images/bfc_top_placed.png: $(TOP_LAYOUT)/place.def flow/top/image.tcl $(TOP_
 # Top back end after placement: scan stitching, clock trees, routing, final
 # database and GDS, timed with the bank's slow and fast views.
 TOP_BANK_FAST_LIB ?= $(BANK_LAYOUT)/views/bfc_bank_FF.lib
-TOP_BANK_CHAINS ?= $(BANK_LAYOUT)/stitch_chains.txt
+TOP_BANK_CHAINS ?= $(BANK_LAYOUT)/scan_chains.txt
 TOP_BANK_GDS ?= $(BANK_LAYOUT)/final.gds
 TOP_BACKEND_COMMON := flow/common.tcl flow/top/views.tcl flow/top/corners.tcl constraints/bfc_top.sdc \
   /opt/signoff/sdc.tcl $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB)
@@ -74,9 +74,9 @@ final-top: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.gds
 gds-top: $(TOP_LAYOUT)/final.gds
 
 $(eval $(call content_stamp,stitch-top,flow/top/scan_stitch.tcl $(TOP_BACKEND_COMMON) $(TOP_BANK_CHAINS) $(TOP_LAYOUT)/place.odb))
-$(eval $(call content_stamp,cts-top,flow/top/cts.tcl tools/hooks/top_cts.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/stitch.odb))
-$(eval $(call content_stamp,route-top,flow/top/route.tcl tools/hooks/top_route.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/cts.odb))
-$(eval $(call content_stamp,eco-top,flow/top/eco.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/route.odb))
+$(eval $(call content_stamp,cts-top,flow/top/cts.tcl tools/hooks/top_cts.tcl tools/hooks/hold_repair.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/stitch.odb))
+$(eval $(call content_stamp,route-top,flow/top/route.tcl tools/hooks/top_route.tcl tools/hooks/hold_repair.tcl tools/hooks/setup_repair.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/cts.odb))
+$(eval $(call content_stamp,eco-top,flow/top/eco.tcl tools/hooks/hold_repair.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/route.odb))
 $(eval $(call content_stamp,final-top,flow/top/final.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/stitch_chains.txt $(TOP_LAYOUT)/eco.odb))
 $(eval $(call content_stamp,gds-top,flow/stream_out.py $(TOP_GDS_SOURCES) $(TOP_LAYOUT)/final.def))
 
