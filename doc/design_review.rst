@@ -200,3 +200,77 @@ Found by the mutants check
      - The interface lists the times at which the settings are sent.
      - Limit windows of every run. A send of unchanged settings is not seen
        at the ports.
+
+Found in layout and sign-off
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The bank's chains were stitched by location before the clock tree
+       existed, so neighbours in a chain hung on different leaf buffers and
+       hold repair buffered most shift hops (r09: 6,552 of 9,787 hold
+       buffers fed SI pins).
+     - minor
+     - The chains are ordered again by leaf once the tree is built, keeping
+       their ports, lengths and the flop next to each port.
+     - Whole sign-off run on ``ae02325`` (runs/hold_repair.rst); scan shift
+       through both bank chains.
+   * - 21
+     - Hold repair padded every end that met its margin narrowly as well as
+       the ends that missed it, so its buffer count followed the number of
+       ends in that band (1,573 and 4,630 in t22 and t23 for a change of
+       strap width).
+     - minor
+     - Both levels repair only the ends under the margin.
+     - Whole sign-off run on ``ae02325``.
+   * - 22
+     - Taken from the middle of the leaf order, a bank chain's first flop
+       stood far from ``scan_in`` on an earlier leaf, so the bank view's
+       setup at ``scan_in`` grew by 30 and 41 ps and the lockup latch's
+       half-period path into the bank missed by 25 ps at SS.
+     - serious
+     - Each chain keeps the flop that the stitching put next to each port.
+     - Bank trial in runs/hold_repair.rst; whole sign-off run on
+       ``ae02325``.
+   * - 23
+     - Lockup latches moved onto clock nets far from them had 69.2 ps of
+       clock slew against the limit of 60 (sign-off of ``8314280``).
+     - serious
+     - A latch moves only as far as shares the two half periods evenly, and
+       reaches a net more than 30 um away through a buffer of its own.
+     - Clocks check of the whole sign-off run on ``ae02325``.
+   * - 24
+     - The top's clock gates for the transit slots, the export FIFO and the
+       resolver stages drove registers over the hub column's 300 um, so
+       each gate stood about 230 ps ahead of its registers and its enable
+       was the worst setup end (+4.2 ps at sign-off in a trial).
+     - serious
+     - Such a gate is copied, one copy for each 80 um band of its
+       registers, before the tree is built.
+     - Slack and equivalence checks of the whole sign-off run on
+       ``ae02325``.
+   * - 25
+     - Sign-off places input budgets on a register that can stand 13 ps
+       ahead of the mean clock arrival at FF, so an input's hold that the
+       flow read at +5.4 ps was -2e-6 ns at sign-off (``exp_ready``).
+     - serious
+     - The top's ECO repairs the inputs' hold as if launched 15 ps ahead of
+       the mean at FF.
+     - Slack check of the whole sign-off run on ``ae02325``.
+   * - 26
+     - The top's stream-out copied the bank's GDS tree whole, so every
+       standard cell was defined twice in the top GDS (names ending in
+       ``$1``).
+     - minor
+     - The stream-out resolves the bank's child cells by name to the cells
+       already present.
+     - DRC and LVS of the whole sign-off run on ``ae02325``; the hand-off's
+       cell-name check.

@@ -20,11 +20,11 @@ proc extracted_timing {} {
 extracted_timing
 report_corners eco_in $corners
 
-# Margins of 2 ps for hold and 12 for setup: hold covers the difference
-# between this session's extraction and sign-off's, a few picoseconds in
-# earlier runs, and setup stays above the top's slack at sign-off on t25.
+# Margins of 5 ps for hold and 12 for setup. With 2 ps of hold, sign-off read
+# +2.1 ps on shift hops in a trial, under the +2.7 ps that flat timing had
+# across both levels on t24, and setup stays above the top's slack on t25.
 set setup_margin 12.0
-set hold_margin 2.0
+set hold_margin 5.0
 
 # input hold against an early arrival
 # Sign-off places the port budgets on one register near the mean clock
