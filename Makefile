@@ -84,12 +84,14 @@ check-floorplan-bank: $(BANK_LAYOUT)/place.def
 -include flow/bank/backend.mk
 -include flow/top/top.mk
 -include flow/early.mk
+-include flow/handoff.mk
 -include tools/equivalence.mk
 -include protocol/model.mk
 -include tb/bench.mk
 -include tools/poppy.mk
 -include scripts/checks.mk
 -include scripts/flat_timing.mk
+-include scripts/bank_paths.mk
 
 # function checks, CI and the whole sign-off run
 include scripts/ci.mk
