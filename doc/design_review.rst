@@ -221,7 +221,7 @@ Found in layout and sign-off
      - minor
      - The chains are ordered again by leaf once the tree is built, keeping
        their ports, lengths and the flop next to each port.
-     - Whole sign-off run on ``ae02325`` (runs/hold_repair.rst); scan shift
+     - Whole sign-off run on ``d112bee`` (runs/hold_repair.rst); scan shift
        through both bank chains.
    * - 21
      - Hold repair padded every end that met its margin narrowly as well as
@@ -230,7 +230,7 @@ Found in layout and sign-off
        strap width).
      - minor
      - Both levels repair only the ends under the margin.
-     - Whole sign-off run on ``ae02325``.
+     - Whole sign-off run on ``d112bee``.
    * - 22
      - Taken from the middle of the leaf order, a bank chain's first flop
        stood far from ``scan_in`` on an earlier leaf, so the bank view's
@@ -239,14 +239,14 @@ Found in layout and sign-off
      - serious
      - Each chain keeps the flop that the stitching put next to each port.
      - Bank trial in runs/hold_repair.rst; whole sign-off run on
-       ``ae02325``.
+       ``d112bee``.
    * - 23
      - Lockup latches moved onto clock nets far from them had 69.2 ps of
        clock slew against the limit of 60 (sign-off of ``8314280``).
      - serious
      - A latch moves only as far as shares the two half periods evenly, and
        reaches a net more than 30 um away through a buffer of its own.
-     - Clocks check of the whole sign-off run on ``ae02325``.
+     - Clocks check of the whole sign-off run on ``d112bee``.
    * - 24
      - The top's clock gates for the transit slots, the export FIFO and the
        resolver stages drove registers over the hub column's 300 um, so
@@ -256,7 +256,7 @@ Found in layout and sign-off
      - Such a gate is copied, one copy for each 80 um band of its
        registers, before the tree is built.
      - Slack and equivalence checks of the whole sign-off run on
-       ``ae02325``.
+       ``d112bee``.
    * - 25
      - Sign-off places input budgets on a register that can stand 13 ps
        ahead of the mean clock arrival at FF, so an input's hold that the
@@ -264,7 +264,7 @@ Found in layout and sign-off
      - serious
      - The top's ECO repairs the inputs' hold as if launched 15 ps ahead of
        the mean at FF.
-     - Slack check of the whole sign-off run on ``ae02325``.
+     - Slack check of the whole sign-off run on ``d112bee``.
    * - 26
      - The top's stream-out copied the bank's GDS tree whole, so every
        standard cell was defined twice in the top GDS (names ending in
@@ -272,5 +272,5 @@ Found in layout and sign-off
      - minor
      - The stream-out resolves the bank's child cells by name to the cells
        already present.
-     - DRC and LVS of the whole sign-off run on ``ae02325``; the hand-off's
+     - DRC and LVS of the whole sign-off run on ``d112bee``; the hand-off's
        cell-name check.

@@ -133,8 +133,112 @@ flat timing at +8.1 ps of setup at SS and +6.1 ps of hold at FF in
 functional mode (against +17.4 and +6.5 ps before); ``make signoff`` ended
 with 13 steps passed and the top's whole run failed.
 
-Still to do: give each moved latch a place beside its new clock net (or a
-buffer of its own on that net) and look at the top's setup loss, which the
-flow's reports did not show; then run the whole sign-off again. The bank's
-part (chains by leaf, repair of ends under the margin) passed on its own and
-can go in with it.
+The whole run left two things to mend: the clock slew at the moved latches
+and the top's setup margin.
+
+Second round
+------------
+
+The second round ran in a scratch clone at 8 threads, from the trial
+layouts above, one cause at a time. Figures are again the flow's final
+reports unless a sign-off run is named.
+
+**Bank chain heads.** The bank view of the trial read the setup at
+``scan_in[1]`` 41 ps and at ``scan_in[0]`` 30 ps worse than r09's
+(-22.9 and -73.5 against -64.0 and -103.5 ps at the smallest slew). Taking
+each chain's flops from the middle of the leaf order had put a flop far from
+its port at the chain's head. Each chain now keeps the flop that the
+stitching placed next to ``scan_in`` and the one next to ``scan_out``, and
+the view reads -51.7 and -96.8 ps. With that bank and no latch moved, every
+lockup latch into a bank had at least 23.6 ps on its path into the bank
+after the top's final stage.
+
+**Clock gate enables.** The worst top ends were now the enables of the
+transit slots' and the export FIFO's clock gates, at +4.2 ps in a sign-off
+timing run (``--only timing``) on the trial::
+
+   u_resolver.u_transit.gen_slot[0].u_slot_gate.u_cell/CLK   345.8 ps (SS)
+   u_resolver.u_transit.candidate_valid$_DFF_P_/CLK         575.6 ps
+
+Each such gate drives about 260 registers over the hub column's 300 um, so
+the branch behind it took 230 ps and its enable had that much less of the
+period. The top's clock tree stage now copies every gate whose registers
+span more than 80 um, one copy for each band of 80 um (38 gates into 105
+more copies). The global route's worst setup went from -40.7 to -19.5 ps,
+and the enables ended at +23.8 ps and better. Sign-off's equivalence check
+proves the copies as enables.
+
+**Lockup latches, again.** With the copies, the registers' tree got
+shallower, and the paths from four lockup latches into the outer banks'
+``scan_in[1]`` became the worst ends (+4.8 to +10.0 ps), with over 100 ps on
+the same latches' own inputs. The tree builder pads a latch through a string
+of single buffers. Each latch now moves up its own clock path to the net
+whose arrival at SS shares its two half-period paths evenly. A net whose
+driver stands more than 30 um from the latch reaches it through a clock
+buffer of its own beside the latch (11 of 16), so that no clock pin hangs on
+a far wire. The worst top end went to +26.5 ps.
+
+**Setup repair on global routes.** Repaired to 0 ps, the route stage ended
+between -9.5 and -18.3 ps on the global routes in these trials, and the
+layout tool reported that it stopped because each further step cost more
+area than it gained (its default price is 1.2% of area for 1% of the
+period). The top's route stage now repairs to 15 ps with a price of 10
+(a hook of the layout tool), and the ECO on the extracted wires to 12 ps.
+The same trial without the price ended at -4.7 ps, with it at +7.8 ps.
+
+**Input hold at sign-off.** Sign-off then read one hold miss of -2e-6 ns
+on ``exp_ready`` to ``u_export_port.count[0]`` at FF, where the flow read
++5.4 ps. Sign-off places the port budgets on a register of its own choosing
+(here ``u_export_port.exp_data[116]``, 303.6 ps at FF against the flow's
+mean of 316.8). The ECO now also times the inputs on ``clk`` for hold as if
+launched 15 ps ahead of the mean at FF, and keeps 5 ps of hold, since with
+2 ps sign-off read the shift hops at +2.1 ps. A sign-off timing run on that
+layout read setup +27.8 ps and hold +4.1 ps.
+
+=========================================== ======= ======= ====== ======= =======
+Trial                                       Hold    Hold    Cells  Setup   Hold
+                                            (tree)  (route)        final   final
+=========================================== ======= ======= ====== ======= =======
+bank, chain heads kept                      971     3,840   36,712 +13.9   +17.6
+top on that bank, no latch moved            2,221   522     57,252 +2.3    +5.5
+ + route repair to 15 ps, ECO to 12 ps      .       531     56,256 +7.8    +2.2
+ + clock gates copied                       2,335   452     57,220 +4.8    +2.1
+ + latches balanced, far nets buffered      2,421   336     57,274 +26.5   +3.0
+ + ECO: inputs 15 ps early, hold 5 ps       2,421   336     57,291 +26.5   +5.4
+=========================================== ======= ======= ====== ======= =======
+
+Whole run on d112bee
+--------------------
+
+``make signoff`` on commit ``d112bee`` from a clean checkout rebuilt both
+levels with this flow and gave (runs/signoff_d112bee.rst)::
+
+   PASS signoff-run-bank (1672 s)
+   PASS signoff-run-top (3704 s)
+   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==================================== ============ ============ ============ ============
+Figure (whole sign-off runs)         bank before  bank after   top before   top after
+==================================== ============ ============ ============ ============
+verdict                              PASS         PASS         PASS         PASS
+hold buffers in the final DEF        9,787        4,811        5,108        2,772
+cells after routing                  41,616       36,712       59,547       57,291
+cell area (um2)                      6,143.0      5,798.1      10,178.2     10,146.1
+power on the workload (mW)           36.64        36.60        317.85       317.92
+setup slack, SS (ps)                 +25.0        +18.8        +17.3        +27.8
+hold slack, FF (ps)                  +14.9        +15.0        +6.5         +4.1
+port skew (ps)                       14.3         16.5         12.0         19.7
+flat timing, func (ps)               .            .            +17.4/+6.5   +18.4/+4.1
+==================================== ============ ============ ============ ============
+
+"Before" is the run on ``88932fc``. The flat timing row gives setup at SS
+and hold at FF across both levels. Hold buffers fell by half at both
+levels and cells by 4,904 in the bank and 2,256 at the top. The top's setup
+slack rose by 10.5 ps, and its hold slack fell by 2.4 ps to +4.1, which is
+still above the +2.7 ps that flat timing had on t24. The bank's setup fell
+by 6.2 ps, at its SRAM stage. The top's copied clock gates add 105 cells;
+the 11 lockup latch clock buffers add 11.
+
+Not done: the project's own equivalence check of the top's final netlist
+with the RTL did not decide on this netlist (runs/signoff_d112bee.rst).

@@ -80,6 +80,12 @@ t25      top    V6 cuts of the rails' stacks        final     +10.8   0         
 8314280  top    the same run, with the lockup       sign-off  +9.8    0           +6.1    .              .      10,128.0      58,717  3,504 s
                 latches into the banks moved        FAIL
                                                     (clocks)
+d112bee  bank   ``make signoff`` on the hold        sign-off  +18.8   0           +15.0   .              0      5,798.1       36,712  1,672 s
+                repair at its causes: chain heads   PASS
+                kept as well
+d112bee  top    the same run: clock gates copied    sign-off  +27.8   0           +4.1    .              0      10,146.1      57,291  3,704 s
+                by band, lockup latches balanced,   PASS
+                inputs' hold repaired early
 =======  =====  ==================================  ========  ======  ==========  ======  =============  =====  ============  ======  ==============
 
 The columns are these:
@@ -155,7 +161,9 @@ The whole runs are in ``signoff_runs.csv`` and their records in
 ``signoff_88932fc.rst`` and ``hold_repair.rst``. The run on ``88932fc``
 rebuilt the layouts of r09 and t25 byte for byte and signed both levels off.
 The run on ``8314280`` is the hold repair trial, whose top failed on the
-clock slew at two moved lockup latches, so its flow was taken back.
+clock slew at two moved lockup latches, so its flow was taken back. The run
+on ``d112bee`` (``signoff_d112bee.rst``) signed off both levels with the
+hold repair fixed at its causes, and its build is release 1.0.
 
 Bank sign-off on r09
 --------------------
@@ -193,7 +201,7 @@ mutants caught           29 of 30, and 19 of 20 in    85%, 70%
 ======================== ============================ ===========
 
 Both runs wrote their figures to ``signoff.csv`` with ``--record``, which
-now holds those of the whole run on ``88932fc``. The first run's branch
+now holds those of the whole run on ``d112bee``. The first run's branch
 coverage was 87.7% and its mutants 20 of 30.
 
 Sizing and the first synthesis

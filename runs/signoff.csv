@@ -1,30 +1,30 @@
 name,figure,value
 bfc_bank,bench_latency_cycles,13
 bfc_bank,bench_records_per_cycle,1
-bfc_bank,cell_area_um2,6142.96
+bfc_bank,cell_area_um2,5798.13
 bfc_bank,core_area_um2,24406.2
 bfc_bank,die_area_um2,24992.7
 bfc_bank,excepted_endpoints,0
 bfc_bank,exceptions,2
-bfc_bank,hold_slack_ns,0.014851
+bfc_bank,hold_slack_ns,0.015022
 bfc_bank,period_ns,0.7407
-bfc_bank,power_mw,36.6364
-bfc_bank,setup_slack_ns,0.025049
+bfc_bank,power_mw,36.5959
+bfc_bank,setup_slack_ns,0.018798
 bfc_bank,synth_cells,25608
 bfc_bank,timed_endpoints,28990
-bfc_bank,wire_length_um,610223
+bfc_bank,wire_length_um,630804
 bfc_top,bench_latency_cycles,13
 bfc_top,bench_records_per_cycle,1
-bfc_top,cell_area_um2,10178.2
+bfc_top,cell_area_um2,10146.1
 bfc_top,core_area_um2,236543
 bfc_top,die_area_um2,236570
 bfc_top,excepted_endpoints,2252
 bfc_top,exceptions,8
-bfc_top,hold_slack_ns,0.006513
+bfc_top,hold_slack_ns,0.004124
 bfc_top,max_delays_ns,1.1107
 bfc_top,period_ns,0.7407
-bfc_top,power_mw,317.848
-bfc_top,setup_slack_ns,0.017257
+bfc_top,power_mw,317.922
+bfc_top,setup_slack_ns,0.027814
 bfc_top,synth_cells,44205
-bfc_top,timed_endpoints,65094
-bfc_top,wire_length_um,956619
+bfc_top,timed_endpoints,65304
+bfc_top,wire_length_um,952649
