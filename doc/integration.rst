@@ -295,29 +295,17 @@ them.
 Hand-off files
 --------------
 
-======================================= =====================================
-File                                    Contents
-======================================= =====================================
-``build/top/final.gds``                 the top's layout with the bank's GDS
-                                        as ``bfc_bank``
-``build/top/final.def``                 the top's placed and routed DEF
-``build/top/final.v``,                  the top's netlist, and the same with
-``build/top/final_pg.v``                supply connections
-``build/top/final.spef``                the top's extracted parasitics
-``build/top/final.sdc``                 the top's constraints with every
-                                        budget resolved to a reference pin
-``build/bank/final.v``,                 the bank's netlist and parasitics,
-``build/bank/final.spef``               for timing across both levels
-``build/bank/views/``                   the bank abstract and its timing
-                                        views at SS, TT and FF
-======================================= =====================================
-
-``constraints/bfc_top.sdc`` finds the mean clock arrival through the sign-off
-command's helper, so a timer without it should read ``build/top/final.sdc``,
-where the flow has written each budget against a register pin near the mean
-arrival. No abstract or timing model of ``bfc_top`` itself is built, so the
-chip times the block flat from its netlist and parasitics, as our own flat
-timing does for the banks.
+``make handoff``, run after ``make signoff`` on the same checkout, writes
+every view of both levels to ``build/handoff/``: the GDS (each cell defined
+once), the bank abstract and an abstract of the top, Liberty at SS and FF,
+netlists with and without supply pins, SPEF at each extraction corner, and
+stand-alone SDCs for each mode and corner whose budgets refer to register
+pins near the mean clock arrival, so that no helper of the sign-off command
+is needed. ``bfc_top`` can therefore be placed as one macro with its own views,
+or timed flat down to the banks from the netlists and parasitics, as our
+own flat timing does. The views, their checks and what rests on estimates
+are given in Hand-off views (``doc/handoff.rst``), and
+``build/handoff/MANIFEST.rst`` names the commit and build of each file.
 
 Not checked
 -----------

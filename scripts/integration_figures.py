@@ -604,7 +604,7 @@ def scan_section(build, timing):
     top_chains, top_verdict = read_shift_log(os.path.join(build, "checks", "scan_top", "sim.log"))
     bank_chains, bank_verdict = read_shift_log(os.path.join(build, "checks", "scan_bank", "sim.log"))
     top_list = read_chain_list(os.path.join(build, "top", "stitch_chains.txt"))
-    bank_list = read_chain_list(os.path.join(build, "bank", "stitch_chains.txt"))
+    bank_list = read_chain_list(os.path.join(build, "bank", "scan_chains.txt"))
     bank_chain_of = {flop: chain for chain, flops in bank_list.items() for position, flop in flops}
     sink_clock = timing["bfc_top"]["func", "SS"].sink_clock
     if sorted(top_chains) != sorted(top_list):
@@ -642,7 +642,7 @@ def scan_section(build, timing):
             len(latches), "``, ``".join(sorted(clock for clock in latch_clocks if clock)))])
     return section("scan", "the shift simulations ``build/checks/scan_top/sim.log`` and "
                    "``build/checks/scan_bank/sim.log`` and the chain lists ``build/top/stitch_chains.txt`` and "
-                   "``build/bank/stitch_chains.txt``", body)
+                   "``build/bank/scan_chains.txt``", body)
 
 
 # run
