@@ -142,3 +142,19 @@ of them), and a later call that wrote the four SDCs again and ran the eight
 checks took 11. The top's stream-out takes 95 s. In the second run, writing
 the twelve SDCs and running the thirteen checks took 6 minutes with 4 jobs of
 one thread each, beside a sign-off run of the bank.
+
+Release build
+-------------
+
+``make -j 4 handoff LAYOUT_THREADS=2`` on the build of ``make signoff`` on
+``d112bee`` (release 1.0) wrote all 30 views and passed every check in
+8.6 minutes of wall time, beside the top's release run::
+
+   check_gds_cells: build/handoff/gds/bfc_top.gds: 218 cells, top bfc_top, 0 defined more than once, 0 with a $n suffix: PASS
+   check_sdc: bfc_top func SS: worst setup 27.81 ps, sign-off 27.81 ps, difference +0.00 ps (tolerance 1), read clean: PASS
+   check_sdc: bfc_top func FF: worst hold 4.12 ps, sign-off 4.12 ps, difference +0.00 ps (tolerance 1), read clean: PASS
+   check_sdc: bfc_top shift FF: worst hold 4.12 ps, sign-off 4.12 ps, difference +0.00 ps (tolerance 1), read clean: PASS
+   check_sdc: bfc_bank func SS: worst setup 18.80 ps, sign-off 18.80 ps, difference +0.00 ps (tolerance 1), read clean: PASS
+
+The reference pins of all twelve SDCs equal sign-off's at their level, mode
+and corner. The sizes of the views are listed in the release notes.

@@ -70,11 +70,14 @@ The project's own equivalence check of the top's final netlist with the RTL
 
    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
 
-It had proved the same check on ``88932fc`` in 16 s. The new flow copies 38
-of the top's clock gates (one copy for each 80 um band of their registers),
-and the equivalence job reads clock gates as cells, each with its own latch,
-so the copies' latches may power up apart where the RTL has one gate. Sign-off's
-own ``equiv`` (final netlist against the synthesized one, clock gates proved
-as enables) and ``rtl`` (final netlist against the RTL) both passed on the
-same netlist. The item stays open in the list of the README until the job is
-set up to read the copies and passes on this build.
+It had proved the same check on ``88932fc`` in 16 s. The largest change
+of structure since is that the new flow copies 38 of the top's clock gates
+(one copy for each 80 um band of their registers). We suspected the copies'
+own latches, which may power up apart where the RTL has one gate, but
+reading the gates as enables did not help, so the cause is not found.
+Sign-off's own ``equiv`` (final netlist against the synthesized one, clock
+gates proved as enables) and ``rtl`` (final netlist against the RTL) both
+passed on the same netlist. Four other settings of the job were tried on the same
+netlist (cloned gates allowed, gates read as enables, the same with both
+resets named, and mode settled), and each ended inconclusive as well. The
+step stays open, as a row of the project's own in ``signoff/pending``.

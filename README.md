@@ -29,69 +29,87 @@ frozen outline, which joins the specification's limits as a goal:
 
 ## Targets and results
 
-The figures come from one run of `make signoff` on commit `88932fc`, from a
-clean checkout: both levels rebuilt to GDS (bank layout run r09 and top
-back-end run t25, the same DEFs as before), the bank's and the top's whole
+The figures come from one run of `make signoff` on commit `d112bee`, from a
+clean checkout: both levels rebuilt to GDS, the bank's and the top's whole
 sign-off runs, both SIGNOFF PASS, and the project's own checks on the same
-databases, flat timing among them. Records are in `runs/` (the whole runs in
-`runs/signoff_runs.csv` and `runs/signoff.csv`, excerpts in
-`runs/signoff_88932fc.rst`). Layout figures are after extraction. SRAM timing
-and power rest on the typical-only fakeram view, so they are estimates.
+databases, flat timing among them (13 of 14 passed; the top's own
+equivalence check is open, see Status). The same build then passed both levels'
+`--release` runs (release 1.0, see [doc/release_notes.rst](doc/release_notes.rst)).
+Records are in `runs/` (the whole runs in `runs/signoff_runs.csv` and
+`runs/signoff.csv`, excerpts in `runs/signoff_d112bee.rst`). Layout figures
+are after extraction. SRAM timing and power rest on the typical-only
+fakeram view, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate | 1 record per clock | 1.0000 | testbench `+test=workload`, both sign-off runs |
 | Record-to-result latency | one value, at most 16 | 13 in all eight banks | testbench, every run; `check-targets` |
-| Core clock at SS, 740.7 ps, 22 ps setup uncertainty, 5% OCV | no negative slack | bank +25.0 ps; top +17.3 ps | sign-off slack |
-| Hold at FF, 8 ps uncertainty | no negative slack | bank +14.9 ps; top +6.5 ps | sign-off slack |
-| Flat timing across both levels | no negative slack, func and shift, SS and FF | func +17.4 ps (SS setup), +6.5 ps (FF hold); shift met | `make flat-timing` |
-| Port registers near the mean clock arrival | 5% of the period (37.0 ps) | bank 14.3 ps; top 12.0 ps | sign-off clocks |
+| Core clock at SS, 740.7 ps, 22 ps setup uncertainty, 5% OCV | no negative slack | bank +18.8 ps; top +27.8 ps | sign-off slack |
+| Hold at FF, 8 ps uncertainty | no negative slack | bank +15.0 ps; top +4.1 ps | sign-off slack |
+| Flat timing across both levels | no negative slack, func and shift, SS and FF | func +18.4 ps (SS setup), +4.1 ps (FF hold); shift +337.6 ps, +4.1 ps | `make flat-timing` |
+| Port registers near the mean clock arrival | 5% of the period (37.0 ps) | bank 16.5 ps; top 19.7 ps | sign-off clocks |
 | Outline | about 2.2:1, long west to east | 723.456 x 327 um, 2.212 | `make check-targets` |
 | Bank utilization at start | 62% | 63.0% at the floorplan | `make check-targets` |
 | Plain channels | at most 12 um | row gap 11.928 um, channels 8.000 um | `make check-floorplan-top` |
 | Routing layers | bank M1 to M6, top to M7, M8 and M9 power | as specified | floorplan checks, sign-off routing |
-| SLVT share | at most 35% of cells | bank 8.9%, top 13.3% (final) | `make check-targets` |
-| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.69%; top 1.60% (11.2 mV) | sign-off ir, top fed at 203 bump sites a net |
+| SLVT share | at most 35% of cells | bank 10.3%, top 17.1% (final) | `make check-targets` |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.66%; top 1.70% (11.9 mV) | sign-off ir, top fed at 203 bump sites a net |
 | SRAM power | at least 3 mW each in the bank's power run | 3.80 to 3.93 mW | `make check-targets` |
-| Cells | about 30,000 per bank, 35,000 at the top | bank 25,608, top 44,205 after synthesis; bank 41,616, top 59,547 final; 244,418 over both levels | synthesis, final databases, sign-off size |
-| Mutants caught | 85% of 30, 70% of 20 in control | bank 96.7%, 95%; top 93.3%, 90% | sign-off mutants |
+| Cells | about 30,000 per bank, 35,000 at the top | bank 25,608, top 44,205 after synthesis; bank 36,712, top 57,291 final; 244,418 over both levels | synthesis, final databases, sign-off size |
+| Mutants caught | 85% of 30, 70% of 20 in control | bank 100%, 100%; top 93.3%, 90% | sign-off mutants |
 | Coverage | 90% of lines and branches | bank 100%, 98.6%; top 99.8%, 99.4% | sign-off coverage |
 | DRC and LVS | no class of error beyond a stock block's | both levels pass | sign-off drc, lvs |
 | Scan | every chain shifts as listed | 17 top chains, 2 bank chains pass | `make scan-shift-top`, `make scan-shift-bank` |
 | Reset | no control output unknown after reset | 74 monitors, none unknown | `make four-state` |
 
+The hold repair was fixed at its causes in this run's flow
+([runs/hold_repair.rst](runs/hold_repair.rst)). Against the signed-off run
+of `88932fc`:
+
+| Figure (whole sign-off runs) | bank, `88932fc` | bank, `d112bee` | top, `88932fc` | top, `d112bee` |
+|---|---|---|---|---|
+| hold buffers in the final DEF | 9,787 | 4,811 | 5,108 | 2,772 |
+| cells after routing | 41,616 | 36,712 | 59,547 | 57,291 |
+| cell area (um2) | 6,143.0 | 5,798.1 | 10,178.2 | 10,146.1 |
+| power on the workload (mW) | 36.64 | 36.60 | 317.85 | 317.92 |
+| setup slack, SS (ps) | +25.0 | +18.8 | +17.3 | +27.8 |
+| hold slack, FF (ps) | +14.9 | +15.0 | +6.5 | +4.1 |
+
 ## Status
 
-Both levels are signed off: the whole runs of `make signoff` on commit
-`88932fc` end in SIGNOFF PASS at `bfc_bank` (28 checks) and at `bfc_top` (29
-checks, levels and goals among them), and the project's own checks pass on
-the same databases. The RTL, constraints and flow are unchanged since that
-commit; later commits add the bank-level testbench and run records.
-`signoff/pending` is empty.
+Both levels are signed off and released as 1.0: the whole runs of `make
+signoff` on commit `d112bee` end in SIGNOFF PASS at `bfc_bank` (28 checks)
+and at `bfc_top` (29 checks, levels and goals among them), and both
+`--release` runs on that build pass. Of the project's own checks on the same
+databases, all but one pass; the top's own equivalence check is open (below)
+and stands in `signoff/pending` as a row of the project's own.
 
 * Closed: the specification, the interface and the review table; the two
   protocol models; the RTL of both levels at full size, frozen; the
-  testbench (ten runs, two-state and four-state), with mutants and coverage
-  above their bars at both levels; both levels routed with no router
-  violation and equivalent to their RTL; every sign-off check at both
-  levels; flat timing across both levels in both modes; scan shift through
-  all 17 top chains and both bank chains, the four-state reset run and all
-  eight targets; CI through detailed routing at both levels with coverage;
-  `make signoff`.
-* Open: the hold repair's share of the cells (9,787 hold buffers of the
-  bank's 41,616 cells and 5,108 of the top's 59,547). Ordering the bank's
-  chains by clock-tree leaf and repairing only the ends under the margin
-  halved the bank's hold buffers in a whole run that passed at the bank, but
-  the same run failed clocks at the top (clock slew at two moved lockup
-  latches) and lost top setup margin, so the flow was taken back; see
-  `runs/hold_repair.rst`. The bank-path note's wire lengths are from top run
-  t22.
-* Tests added after the signed-off run: the bank-level testbench (an extra
-  bench of the bank's configuration, counted for mutants and coverage but not
-  at a release) catches both former bank survivors, 30/30 and 20/20 in a run
-  of the mutants check alone; the top's four survivors stay, each explained
-  in `doc/verification.rst`.
-* Not checked here: SRAM timing and power beyond their typical-only views.
+  testbench (ten runs, two-state and four-state) and the bank-level
+  testbench, with mutants and coverage above their bars at both levels;
+  both levels routed with no router violation, and proved equivalent by sign-off (the project's own proof of the bank passes, that of the top is open);
+  every sign-off check at both levels, at release too; flat timing across
+  both levels in both modes; scan shift through all 17 top chains and both
+  bank chains, the four-state reset run and all eight targets; the hold
+  repair at its causes (hold buffers halved at both levels); the hand-off
+  views (`make handoff`, [doc/handoff.rst](doc/handoff.rst)) and the
+  integration notes ([doc/integration.rst](doc/integration.rst)); CI
+  through detailed routing at both levels with coverage, `make signoff`.
+* Open: the project's own equivalence check of the top's final netlist
+  with the RTL (`make equiv-final-top`) ended inconclusive on `d112bee`
+  after 811 s ("no relation between the registers was found"), where it
+  had passed in 16 s before the hub's clock gates were copied by band.
+  Sign-off's `equiv` and `rtl` checks passed on the same netlist. The top's
+  four surviving mutants stay, each explained in `doc/verification.rst`
+  (the insert queue's rotation and the settings' re-send are not seen at
+  the ports); both mutant bars are met.
+* CI: the last CI run on record took 1,617 s (27 min) on commit `157aef0`,
+  within the 30-minute aim, with its lanes side by side at pinned thread
+  counts (`scripts/ci_steps.sh`).
+* Not checked here: SRAM timing and power beyond their typical-only views;
+  timing across the chip boundary with real neighbours
+  ([doc/integration.rst](doc/integration.rst) lists what the chip must check).
 
 ## Building
 
@@ -110,6 +128,8 @@ changes.
 | `make equiv-bank`, `make equiv-top` | equivalence of each level's last netlist with the RTL |
 | `make layout-checks-bank`, `make layout-checks-top` | the sign-off checks that CI runs on each routed level |
 | `make flat-timing` | timing across both levels with extracted parasitics |
+| `make handoff` | after `make signoff`: the hand-off views of both levels in `build/handoff/`, with their checks and manifest ([doc/handoff.rst](doc/handoff.rst)) |
+| `make bank-paths` | after `make signoff`: the bank-path note's measured tables (`doc/bank_paths_figures.rst`); `python3 scripts/integration_figures.py build` writes the integration notes' tables |
 | `make project-checks` | scan shift of both levels, the four-state reset run and the targets |
 | `make check-floorplan-bank`, `make check-floorplan-top`, `make early-bank`, `make early-top` | floorplan checks and early sign-off of each placed level |
 
@@ -133,5 +153,7 @@ each runs, are listed in [tools/README.rst](tools/README.rst).
 | [doc/floorplan_bank.rst](doc/floorplan_bank.rst), [doc/floorplan_top.rst](doc/floorplan_top.rst) | the floorplans |
 | [doc/bank_paths.rst](doc/bank_paths.rst) | each bank's request and response path, stage by stage |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the chip: outline, pins, clocks, budgets, power, reset, ring and scan hookup |
+| [doc/handoff.rst](doc/handoff.rst) | the hand-off views and how they are built |
+| [doc/release_notes.rst](doc/release_notes.rst) | release 1.0 |
 | [doc/project_checks.rst](doc/project_checks.rst) | the project's own checks |
 | [runs/runs.rst](runs/runs.rst) | one table of the layout runs of both levels, and their records |
