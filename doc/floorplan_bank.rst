@@ -232,4 +232,7 @@ clears them all.
    :width: 100%
 
 ``make picture-routed-bank`` writes the routed picture from the final DEF,
-with the signal wires on M2 to M6 and without rails, vias and fill.
+with the signal wires on M2 to M6 and without rails, vias and fill. The
+picture is of the release build (``make signoff`` on ``d112bee``), whose
+chains are ordered by leaf after the tree; the figures above are those of
+r09, and the release build's are in the README.

@@ -578,4 +578,5 @@ The routed picture is drawn from the final DEF by
 without the rails, the power grid and the vias: the hub column full of
 wires, the record, result and export buses along the row gap, and the
 straight links across the four channels between the outer and inner banks.
-The banks themselves show only their obstructions.
+The banks themselves show only their obstructions. The picture is of the release build (``make signoff`` on
+``d112bee``); the figures above are those of the runs they name.
