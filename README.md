@@ -106,7 +106,9 @@ and stands in `signoff/pending` as a row of the project's own.
   the ports); both mutant bars are met.
 * CI: the last CI run on record took 1,617 s (27 min) on commit `157aef0`,
   within the 30-minute aim, with its lanes side by side at pinned thread
-  counts (`scripts/ci_steps.sh`).
+  counts (`scripts/ci_steps.sh`). CI has not yet run on the release flow,
+  whose top equivalence step took 811 s to end inconclusive in the release
+  build, where it took 16 s before, so CI may now take longer than its aim.
 * Not checked here: SRAM timing and power beyond their typical-only views;
   timing across the chip boundary with real neighbours
   ([doc/integration.rst](doc/integration.rst) lists what the chip must check).
