@@ -21,7 +21,7 @@ Verdicts
    SIGNOFF PASS bfc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
    signoff run signoff/bfc_top.toml --release
-   (running at the time of writing)
+   SIGNOFF PASS bfc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The first two lines are the whole runs of ``make signoff``
 (runs/signoff_d112bee.rst), the others the release runs, each with an output
