@@ -1,4 +1,4 @@
-# Commands of synthesis, layout and equivalence checking, included by the Makefile.
+# Commands of synthesis, layout, simulation and equivalence checking, included by the Makefile.
 # Versions and the step each tool runs are in tools/README.rst.
 
 SYNTH_THREADS ?= 4
@@ -16,3 +16,10 @@ layout = LAYOUT_THREADS=$(LAYOUT_THREADS) laypnr -exit $(1) > $(2) 2>&1 \
 equivalence = eqcheck --config $(1)
 
 tool_versions = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# simulation
+include tools/simulation.mk
+
+# The simulator's target above comes ahead of the Makefile's own, so the
+# default goal is cleared here for the Makefile's first target to take it.
+.DEFAULT_GOAL :=
