@@ -88,7 +88,6 @@ check-floorplan-bank: $(BANK_LAYOUT)/place.def
 -include tools/equivalence.mk
 -include protocol/model.mk
 -include tb/bench.mk
--include tools/poppy.mk
 -include scripts/checks.mk
 -include scripts/flat_timing.mk
 -include scripts/bank_paths.mk
