@@ -49,8 +49,15 @@ def number(text, where):
 
 
 def shown(build, path):
-    """A file of the build as the documents name it, build/..."""
-    return os.path.join("build", os.path.relpath(os.path.realpath(path), os.path.realpath(build)))
+    """A file of the build as the documents name it, build/...
+
+    Links are not followed, because a build folder can link to the files of
+    another clone's build.
+    """
+    relative = os.path.relpath(os.path.abspath(path), build)
+    if relative.startswith(os.pardir):
+        raise FigureError("%s is not in the build folder %s" % (path, build))
+    return os.path.join("build", relative)
 
 
 def timed_file(build, root, named, where):

@@ -53,27 +53,34 @@ def checkout(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True, help="folder of the views")
+    parser.add_argument("--build", required=True, help="build folder of the sources, named build/ in the manifest")
     parser.add_argument("--source", action="append", required=True, help="VIEW=FILE it was written from")
     parser.add_argument("--check", action="append", default=[], help="result file of a check, NAME.txt")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     here = os.path.dirname(os.path.abspath(__file__))
-    scripts_root, scripts_commit = checkout(os.path.join(here, "manifest.py"))
+    _, scripts_commit = checkout(os.path.join(here, "manifest.py"))
+    build = os.path.abspath(args.build)
 
     rows = []
-    builds = {}
+    commits = set()
     for entry in args.source:
         view, _, source = entry.partition("=")
         path = os.path.join(args.handoff, view)
         if not os.path.isfile(path):
             sys.exit(f"manifest: no view {path}")
         root, commit = checkout(source)
-        build = os.path.join(root, "build")
-        builds[build] = commit
-        relative = os.path.relpath(os.path.realpath(source), root)
+        commits.add(commit)
+        # A source is named by its place in the build folder, which can link to
+        # another clone's files. Only its commit follows the links.
+        relative = os.path.relpath(os.path.abspath(source), build)
+        if relative.startswith(os.pardir):
+            written_from = os.path.relpath(os.path.realpath(source), root)
+        else:
+            written_from = os.path.join("build", relative)
         kind = KINDS[view.split("/")[0]]
-        rows.append((view, kind, f"{os.path.getsize(path):,}", relative, commit))
+        rows.append((view, kind, f"{os.path.getsize(path):,}", written_from, commit))
 
     headings = ("View", "Kind", "Bytes", "Written from", "Commit")
     widths = [max(len(row[column]) for row in rows + [headings]) for column in range(len(headings))]
@@ -87,11 +94,11 @@ def main():
         "=================",
         "",
         "Written by ``flow/handoff/manifest.py`` (``make handoff``) with the scripts",
-        f"of commit {scripts_commit} in ``{scripts_root}``. The views were written",
+        f"of commit {scripts_commit}. The views were written",
         "from these builds:",
         "",
     ]
-    lines += [f"* ``{build}``, commit {commit}" for build, commit in sorted(builds.items())]
+    lines += [f"* ``build``, commit {commit}" for commit in sorted(commits)]
     lines += ["", rule, line(headings), rule]
     lines += [line(row) for row in rows]
     lines += [rule, ""]
