@@ -86,6 +86,7 @@ check-floorplan-bank: $(BANK_LAYOUT)/place.def
 -include flow/early.mk
 -include flow/handoff.mk
 -include tools/equivalence.mk
+-include scripts/gate_copies.mk
 -include protocol/model.mk
 -include tb/bench.mk
 -include scripts/checks.mk
