@@ -48,5 +48,52 @@ equiv-bank: $(EQUIV_BANK_NETLIST)
 # The top's chains enter each bank at its scan_in, which the RTL ties low. The
 # copy of the netlist ties those pins low too, because they only matter with
 # scan_en high, and the banks would otherwise differ at their pins.
+#
+# The clock tree stage copies the hub's clock gates by band. eqcheck lets each
+# copy's latch power up apart from its gate's, so that one band of a register
+# group may load on the first edge and the next not, a state that the RTL
+# lacks; it then finds no relation between the registers at all and ends
+# without an answer (runs/equivalence_copies.rst). The RTL is therefore proved
+# against the netlist with each copy folded onto its gate, and Yosys proves
+# that every copy gives its gate's output (scripts/gate_copies.mk).
+EQUIV_COPIES_DIR = $(EQUIV_DIR)/bfc_top_copies
+
 equiv-top: $(EQUIV_TOP_NETLIST)
-	$(call equivalence_check,bfc_top,$(abspath $<),$(EQUIV_TOP_HINTS),clk ring_clk,--blackbox bfc_bank --blackbox fakeram_256x128,--tie-input bfc_bank.scan_in)
+	$(call fold_gate_copies,$(abspath $<),$(EQUIV_COPIES_DIR))
+	$(call equivalence_check,bfc_top,$(EQUIV_COPIES_DIR)/folded.v,$(EQUIV_TOP_HINTS),clk ring_clk,--blackbox bfc_bank --blackbox fakeram_256x128,--tie-input bfc_bank.scan_in)
+	$(call gate_copies_proof,bfc_top,$(abspath $<),$(EQUIV_COPIES_DIR),bfc_bank,$(TOP_BANK_LIB))
+
+# The copy case: one clock gate of 42 cells copied as the clock tree stage
+# copies the hub's. The release job must end without an answer on the copy
+# (exit 2), and the folded copy and the copy's proof must pass.
+GATE_CASE_DIR = $(EQUIV_DIR)/gate_copy_case
+GATE_CASE_SOURCES = rtl/bfc_clock_gate.sv tests/cases/clock_gate_copy/gate_copy_case.sv
+GATE_CASE_LIBS = $(filter-out %fakeram_256x128.lib,$(EQUIV_LIBS))
+
+# $(call gate_case_job,NAME,NETLIST,EXPECTED_EXIT)
+define gate_case_job
+	@mkdir -p $(GATE_CASE_DIR)/$(1)/in
+	@cp $(GATE_CASE_DIR)/ref.v $(GATE_CASE_DIR)/ref.v.boxes $(GATE_CASE_DIR)/$(1)/in/
+	$(PYTHON) tools/equivalence_job.py --top gate_copy_case --work $(GATE_CASE_DIR)/$(1) --netlist $(2) \
+	  --hints $(GATE_CASE_DIR)/stages --clock clk --hold scan_en=0 $(addprefix --lib ,$(GATE_CASE_LIBS)) \
+	  --threads $(EQUIV_THREADS) --wall 300
+	@cd $(GATE_CASE_DIR)/$(1) && $(call equivalence,job.yaml) > eqcheck.out 2>&1; status=$$?; \
+	  grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; \
+	  echo "gate copy case, $(1): exit $$status, $(3) expected"; test $$status -eq $(3)
+endef
+
+.PHONY: equiv-gate-copy-case
+equiv-gate-copy-case:
+	@rm -rf $(GATE_CASE_DIR)
+	@mkdir -p $(GATE_CASE_DIR)
+	gatesyn ref --top gate_copy_case $(addprefix --lib ,$(GATE_CASE_LIBS)) -o $(GATE_CASE_DIR)/ref.v \
+	  $(GATE_CASE_SOURCES) > $(GATE_CASE_DIR)/ref.log 2>&1 || { tail -20 $(GATE_CASE_DIR)/ref.log; exit 1; }
+	gatesyn --top gate_copy_case $(addprefix --lib ,$(GATE_CASE_LIBS)) --same-polarity --stages $(GATE_CASE_DIR)/stages \
+	  -o $(GATE_CASE_DIR)/net.v $(GATE_CASE_SOURCES) > $(GATE_CASE_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(GATE_CASE_DIR)/synth.log; exit 1; }
+	$(PYTHON) tests/cases/clock_gate_copy/copy_gate.py $(GATE_CASE_DIR)/net.v $(GATE_CASE_DIR)/copy.v
+	$(call gate_case_job,plain,$(GATE_CASE_DIR)/net.v,0)
+	$(call gate_case_job,copy,$(GATE_CASE_DIR)/copy.v,2)
+	$(call fold_gate_copies,$(GATE_CASE_DIR)/copy.v,$(GATE_CASE_DIR)/fold)
+	$(call gate_case_job,folded,$(GATE_CASE_DIR)/fold/folded.v,0)
+	$(call gate_copies_proof,gate_copy_case,$(GATE_CASE_DIR)/copy.v,$(GATE_CASE_DIR)/fold,,)
