@@ -274,3 +274,15 @@ Found in layout and sign-off
        already present.
      - DRC and LVS of the whole sign-off run on ``d112bee``; the hand-off's
        cell-name check.
+   * - 27
+     - The project's equivalence proof of the top's final netlist ended
+       without an answer (811 s on ``d112bee``), because the proof tool lets
+       each copy of a clock gate power up apart from its gate. A netlist of
+       42 cells with one gate copied ends the same way
+       (``make equiv-gate-copy-case``).
+     - serious
+     - The RTL is proved against the netlist with each copy folded onto its
+       gate, and an open tool proves by induction that every copy gives its
+       gate's output (``runs/equivalence_copies.rst``).
+     - ``make equiv-final-top`` in the whole sign-off run of release 1.0.1;
+       the copy case; two wrong netlists that fail the step.

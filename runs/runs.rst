@@ -165,6 +165,11 @@ clock slew at two moved lockup latches, so its flow was taken back. The run
 on ``d112bee`` (``signoff_d112bee.rst``) signed off both levels with the
 hold repair fixed at its causes, and its build is release 1.0.
 
+The top's own equivalence check, which ended without an answer on the
+release 1.0 build, was bisected over the stages of that build in
+``equivalence_copies.rst``: the first stage that stops proving is the copy
+of the hub's clock gates.
+
 Bank sign-off on r09
 --------------------
 
