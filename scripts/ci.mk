@@ -51,18 +51,21 @@ equiv-final-top:
 	$(MAKE) -o $(TOP_LAYOUT)/final.v equiv-top EQUIV_TOP_NETLIST=$(TOP_LAYOUT)/final.v
 
 # CI lanes for scripts/ci_steps.sh. The function lane runs beside the bank,
-# each level's checks beside the next stage, and a lane's steps in order.
+# each level's checks beside the next stage, the top's equivalence beside its
+# layout checks, and a lane's steps in order.
 CI_FUNCTION := lock function-bank function-top
 CI_BANK := place-bank check-floorplan-bank route-bank final-bank views-bank
 CI_BANK_CHECKS := equiv-final-bank layout-checks-bank
 CI_TOP := place-top check-floorplan-top route-top final-top
-CI_TOP_CHECKS := equiv-final-top layout-checks-top
+CI_TOP_EQUIV := equiv-final-top
+CI_TOP_CHECKS := layout-checks-top
 
 ci-steps:
 	@echo function: $(CI_FUNCTION)
 	@echo bank: $(CI_BANK)
 	@echo bank-checks: $(CI_BANK_CHECKS)
 	@echo top: $(CI_TOP)
+	@echo top-equiv: $(CI_TOP_EQUIV)
 	@echo top-checks: $(CI_TOP_CHECKS)
 
 # The + runs the script under make -n too, which then lists each step's commands.

@@ -7,7 +7,7 @@ sequence=${1:-ci}
 case $sequence in
   ci)
     log_dir=build/ci
-    needed="function bank bank-checks top top-checks"
+    needed="function bank bank-checks top top-equiv top-checks"
     ;;
   signoff)
     log_dir=build/signoff-all
@@ -151,12 +151,13 @@ case $sequence in
     if chain bank; then
       beside set_of bank-checks
       if chain top; then
+        beside set_of top-equiv
         set_of top-checks
       else
-        skip "lane top failed" ${lanes[top-checks]}
+        skip "lane top failed" ${lanes[top-equiv]} ${lanes[top-checks]}
       fi
     else
-      skip "lane bank failed" ${lanes[bank-checks]} ${lanes[top]} ${lanes[top-checks]}
+      skip "lane bank failed" ${lanes[bank-checks]} ${lanes[top]} ${lanes[top-equiv]} ${lanes[top-checks]}
     fi
     wait
     ;;
