@@ -50,10 +50,11 @@ equiv-final-bank:
 equiv-final-top:
 	$(MAKE) -o $(TOP_LAYOUT)/final.v equiv-top EQUIV_TOP_NETLIST=$(TOP_LAYOUT)/final.v
 
-# CI lanes for scripts/ci_steps.sh. The function lane runs beside the bank,
-# each level's checks beside the next stage, the top's equivalence beside its
-# layout checks, and a lane's steps in order.
-CI_FUNCTION := lock function-bank function-top
+# CI lanes for scripts/ci_steps.sh. The two levels' function checks run beside
+# each other and beside the bank, each level's checks beside the next stage,
+# the top's equivalence beside its layout checks, and a lane's steps in order.
+CI_FUNCTION := lock function-top
+CI_FUNCTION_BANK := function-bank
 CI_BANK := place-bank check-floorplan-bank route-bank final-bank views-bank
 CI_BANK_CHECKS := equiv-final-bank layout-checks-bank
 CI_TOP := place-top check-floorplan-top route-top final-top
@@ -62,6 +63,7 @@ CI_TOP_CHECKS := layout-checks-top
 
 ci-steps:
 	@echo function: $(CI_FUNCTION)
+	@echo function-bank: $(CI_FUNCTION_BANK)
 	@echo bank: $(CI_BANK)
 	@echo bank-checks: $(CI_BANK_CHECKS)
 	@echo top: $(CI_TOP)

@@ -7,7 +7,7 @@ sequence=${1:-ci}
 case $sequence in
   ci)
     log_dir=build/ci
-    needed="function bank bank-checks top top-equiv top-checks"
+    needed="function function-bank bank bank-checks top top-equiv top-checks"
     ;;
   signoff)
     log_dir=build/signoff-all
@@ -148,6 +148,7 @@ beside() {
 case $sequence in
   ci)
     beside set_of function
+    beside set_of function-bank
     if chain bank; then
       beside set_of bank-checks
       if chain top; then
