@@ -286,3 +286,167 @@ Found in layout and sign-off
        gate's output (``runs/equivalence_copies.rst``).
      - ``make equiv-final-top`` in the whole sign-off run of release 1.0.1;
        the copy case; two wrong netlists that fail the step.
+
+Review of the 1.45 GHz clock plan
+---------------------------------
+
+The plan of the 1.45 GHz grade's clock distribution
+(1.45 GHz grade: clock plan) was reviewed before it was built by reviewers who
+had no part in it, working cases through the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - The leaf gates' slew was judged at TT (about 45 ps for an ICGx2 with
+       16 flops and 20 um of wire, under 60 ps), although clock slew must
+       meet its limit at every corner and the slow corner is the worst.
+       Scaled by the bank's SS to TT ratio (263.9 / 193.9) it is about
+       61 ps, and the kit's tables give about 64 ps, on about 450 copies.
+     - serious
+     - A copy drives at most 12 registers, for about 53 ps at SS (est.) and
+       about 600 copies. It keeps the gate's cell (ICGx2), because a copy of
+       another cell would no longer fold onto its gate. The pass mark is
+       60 ps at SS, TT and FF.
+     - Not yet run: the top's clock tree stage at 1450 on the release
+       placement, slew of the leaf gates at SS, TT and FF in the clock
+       check.
+   * - 29
+     - The inner bank pins had the outer arms' three levels on 92 um of wire
+       instead of 261 um, yet all eight pins were given 266 ps. At about
+       25 ps a BUFx24 and 0.2 ps/um the inner arms reach about 233 ps, 33 ps
+       early in four of the eight placements, more than the 10 ps trim can
+       take up, so setup from the top into the inner banks would lose it.
+     - serious
+     - Each inner arm starts with one padding BUFx24 beside C and reaches
+       about 258 ps (est.), listed in the level table. The pin driver's trim
+       takes up the last 8 ps.
+     - Not yet run: the top's clock tree stage at 1450 on the release
+       placement, each bank pin plus the bank's insertion against the top's
+       register mean (10 ps at SS, 15 ps at TT and FF).
+   * - 30
+     - The middle edge site (x 517.6 to 537.6 um, 166 um from C) taps the
+       east row gap arm after two of its four stages of about 43.75 ps. Its
+       registers would see about 240 + 87.5 + 115 = 443 ps instead of
+       530 ps, and the tree builder below the tap cannot add 87 ps, which
+       breaks the top's 40 ps skew budget.
+     - serious
+     - The site's tap gets three padding BUFx24 shared by all its branches,
+       about 75 ps at 25 ps a stage (est.), and the last of them is sized
+       down until the site's mean is within 10 ps of the top's. Two padding
+       stages with little wire would add only about 50 ps.
+     - Not yet run: the top's clock tree stage at 1450 on the release
+       placement, the middle site's register mean against the top's at SS
+       and the top's registers earliest to latest.
+   * - 31
+     - One trunk buffer fed all four pair buffers, so a single tap gave every
+       pair the same offset, and way 0's 36 ps capped all of them, leaving
+       the worst ``wd_in`` end (-26.9 ps) at +9.1 ps. The tap nets lie one
+       register tree stage (35 to 45 ps) apart, so way 0's window could hold
+       no net, and a walk by arrival alone could take a net below a slot's
+       clock gate and stop the SRAM clock while that slot is idle.
+     - serious
+     - One feed buffer and one tap a pair, on the latest net that does not
+       pass the pair's target, with the pair buffer sized to bring the
+       arrival within 3 ps under it. The walk follows the write buffer
+       registers' clock path and stops at the first clock gate, and the
+       stage stops if a tap lies below a gate.
+     - Not yet run: the bank's clock tree stage at 1450, whose report gives
+       each pair's tap net and SRAM clock arrivals at SS and FF.
+   * - 32
+     - Way 0's offset had a window 0.7 ps wide (at least 35.3 ps for +10 ps
+       of setup from -25.3 ps, at most 36.0 ps for 10 ps of hold from
+       31.1 ps), and the plan did not say on which wires h is read. Read on
+       placement wires, about 6.5 ps high, h gives 45 ps, 4.7 ps of extracted
+       hold and -0.3 ps in flat timing, and the +10.7 ps of setup rests on
+       the typical-only SRAM setup at SS.
+     - serious
+     - d = min(45 ps, (h - 15 ps) / 0.586) with h the release build's
+       extracted figure, so way 0 gets 27.5 ps and reaches +2.2 ps. Its SRAM
+       input paths left under +10 ps, ``wd_in`` (-24.2 ps) as well as
+       ``addr_in``, ``ce_in`` and ``we_in``, get two SLVT swaps each for
+       about +14 ps (est.). The 10 ps floor is for extracted wires only, the
+       clock tree stage stops at 15 ps on its own wires, and the SRAM
+       figures are marked as resting on the typical view.
+     - Not yet run: the bank's clock tree and route stages at 1450 (way 0's
+       hold at FF 15 ps or more on their wires), then the bank's sign-off
+       and flat timing at 1450 (10 ps extracted, no negative slack).
+   * - 33
+     - Rule 2 checked the chosen pin against the end's worst setup path
+       only, so a 24 ps hold buffer at a pin on a second path of +12 ps,
+       perhaps to another end, would leave that path at -12 ps. Rule 4 kept
+       a buffer whose removal leaves less than 15 ps, so an end with 37 ps
+       of hold through an 89 ps buffer (52 ps at FF) keeps it and still
+       fails setup.
+     - serious
+     - Rule 2 takes a pin only where the worst setup slack of all paths
+       through it stays at or above the margin plus the delay. Rule 4 takes
+       such a buffer off all the same and puts its hold back on the short
+       branch under rule 2 (30 ps at FF in the example).
+     - Not yet run: the bank's route stage and the top's ECO at 1450 on
+       global routes, whose reports list each hold delay with the setup
+       slack at its pin, then setup at SS in sign-off.
+   * - 34
+     - Only the top's IR drop was checked (1.70% x 1.074 = 1.83% against
+       2%), although the drops of the two levels add. Each SRAM rises from 3
+       to 3.22 mW at one access per clock (24 to 25.8 mW a bank), so a bank
+       figure above 93.1% of its share fails, and the 7.4% leaves out the
+       SLVT leakage (bank 10.3% to about 16%, top 17.1% up to 25%) and 345
+       more gate copies (495 with the fix of row 28).
+     - serious
+     - The power and IR runs of both levels are made at 1450 on the grade's
+       netlists, leakage included, with at least 3.22 mW a macro in the
+       bank. Each level must keep its share and the two added 3% (0.71%,
+       1.83% and 2.55% est. on the clock alone).
+     - Not yet run: the bank's power and IR run at 1450 with 3.22 mW a
+       macro, then the top's, and the sum of the two.
+   * - 35
+     - The resolver end's +18 ps assumed that its skew stays at -1.2 ps,
+       but the budgets allow 10 ps of band means and 25 ps within a band
+       tree between opposite halves, which would leave it at about -17 ps.
+       SLVT leaves little to fall back on, since 89.6% of the cells on the
+       top's failing paths are SLVT already.
+     - serious
+     - The resolver groups are a balance target of their own. The stage
+       trims the leaf buffers of their launch and capture registers until
+       no capture register sees ``clk`` more than 8 ps before its launch at
+       SS, which keeps the worst end at about +11 ps (est.).
+     - Not yet run: the top's clock tree stage at 1450 on the release
+       placement, capture ahead of launch in the resolver groups at SS and
+       the worst 20 resolver ends with their common pin.
+   * - 36
+     - Two fixes fell short of the +10 ps aim. Two SLVT swaps a path left
+       ``cmp_base`` at -11.5 + 12 = +0.5 ps, and a 12 ps clock buffer left
+       ``exp_ready`` to ``read_pointer`` at +5.9 ps.
+     - minor
+     - Four swaps a path on ``cmp_base`` and ``read_mask`` (+12.5 ps, est.).
+       A 16 ps buffer (9.4 ps at FF) on the ``read_pointer`` register gives
+       +9.9 ps of setup and leaves 18.8 ps of hold, above 15 ps.
+     - Not yet run: the bank's route stage at 1450 (``cmp_base`` and
+       ``read_mask`` at SS) and the top's ECO at 1450 (``read_pointer``
+       setup at SS and hold at FF).
+   * - 37
+     - The enable skew was taken as -50 ps, where the level table puts the
+       gate's clock pin at 475 ps and its launch register at 530 ps. The
+       gain is then 53.4 ps instead of 58 ps, and the worst enable reaches
+       about +47 ps instead of +50 ps.
+     - minor
+     - The plan now gives 55 ps, +53.4 ps and about +47 ps (est.). That is
+       still above the +20 ps pass mark, so nothing else changes.
+     - Not yet run: the top's clock tree stage at 1450 on the release
+       placement, setup of the gate enables at SS.
+   * - 38
+     - 689.7 ps is 1449.9 MHz, slightly under 1.45 GHz, and 689.6 ps
+       (0.6896 ns in the limits) was proposed.
+     - minor
+     - None. The grade's period is the specification's limit, 0.6897 ns in
+       the locked limits, which the project cannot change, so the plan
+       keeps 689.7 ps.
+     - Not yet run: sign-off's clocks check at 1450, which compares the
+       constraints' period with the grade's locked limits.
