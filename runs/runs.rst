@@ -164,6 +164,9 @@ The run on ``8314280`` is the hold repair trial, whose top failed on the
 clock slew at two moved lockup latches, so its flow was taken back. The run
 on ``d112bee`` (``signoff_d112bee.rst``) signed off both levels with the
 hold repair fixed at its causes, and its build is release 1.0.
+The run on ``03ef13a`` (``signoff_03ef13a.rst``) rebuilt the same layouts
+byte for byte and passed all fourteen steps with the top's new equivalence
+step, and its build is release 1.0.1.
 
 The top's own equivalence check, which ended without an answer on the
 release 1.0 build, was bisected over the stages of that build in

@@ -5,3 +5,5 @@ date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,op
 2026-12-24 16:46,8314280ef062,bfc_top,FAIL,3504,0.009816,0.006114,317.134,clocks,
 2026-12-24 20:26,d112beefaa6c,bfc_bank,PASS,1672,0.018798,0.015022,36.5959,,
 2026-12-24 21:28,d112beefaa6c,bfc_top,PASS,3704,0.027814,0.004124,317.922,,
+2026-12-25 04:00,03ef13a45c35,bfc_bank,PASS,1838,0.018798,0.015022,36.5959,,
+2026-12-25 04:53,03ef13a45c35,bfc_top,PASS,3207,0.027814,0.004124,317.922,,
