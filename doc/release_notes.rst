@@ -1,3 +1,83 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 is the build of commit ``03ef13a``. It closes the one open
+item of release 1.0, the project's own equivalence proof of the top's final
+netlist, and changes nothing that the layouts are built from: ``make
+signoff`` on ``03ef13a`` rebuilt both levels to the same final DEFs and
+netlists as ``d112bee``, byte for byte, so every figure of release 1.0
+below holds for 1.0.1 as well.
+
+What changed
+------------
+
+* The top's equivalence step (``make equiv-final-top``) folds the clock
+  gate copies of the hub onto their gate, proves the RTL against the folded
+  netlist with the released job, and proves with Yosys that every copy
+  gives its gate's output (Equivalence and the clock gate copies,
+  ``runs/equivalence_copies.rst``). The bisection over the release build's
+  stages found the copies to be the first change that stopped the proof.
+* ``signoff/pending`` is empty.
+* CI runs the two levels' function checks side by side and the top's
+  equivalence beside the top's layout checks.
+* Generated tables print the build's files as ``build/PATH`` whatever
+  folder the build ran in, and the simulator's make fragment is included
+  through the tools' make include.
+* The limits of a 1.45 GHz grade are in ``signoff/`` and are not yet used.
+
+Verdicts
+--------
+
+::
+
+   make signoff on 03ef13a
+   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: 14 passed, 0 failed
+
+   signoff run signoff/bfc_bank.toml --release
+   SIGNOFF PASS bfc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/bfc_top.toml --release
+   SIGNOFF PASS bfc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's equivalence step
+--------------------------
+
+============================ ========================= =========================
+Figure                       1.0 (``d112bee``)         1.0.1 (``03ef13a``)
+============================ ========================= =========================
+verdict                      no answer (exit 2)        proved
+time in ``make signoff``     811 s                     180 s
+registers without a partner  7,548                     none
+============================ ========================= =========================
+
+CI
+--
+
+One whole ``.ci/run`` from a clean checkout with an empty HOME took 1,450 s
+(24 min 10 s) on commit ``0a7a8e6``, whose CI steps are those of release
+1.0.1 with the lane changes above, and all 16 steps passed. The top's lane is
+the critical one: the top's layout checks took 945 s after the two levels'
+chains to the final database (501 s), and the top's equivalence took 198 s
+beside them. Before the lanes changed, a whole run on commit ``03ef13a``
+took 2,326 s (38 min 46 s) on a loaded machine, with the top's equivalence
+and layout checks in turn on the critical lane.
+
+Hand-off
+--------
+
+``make handoff`` on the same build wrote all 30 views in 25 minutes, with
+every hand-off check passing: no cell defined twice in either GDS, and each
+stand-alone SDC reads cleanly with sign-off's reference pins and worst
+slacks (setup at SS, hold at FF, both modes, 0.00 ps apart). The GDS,
+LEF, Liberty, netlist and SDC files have the sizes of release 1.0 below.
+Each SPEF is 2 bytes shorter than release 1.0's, and the SPEF files were
+not compared further. The manifest names the build
+``03ef13a with uncommitted changes``, because ``make signoff`` had appended
+its two rows to ``runs/signoff_runs.csv`` in that clone, which were
+committed afterwards.
+
 Release 1.0
 ===========
 

@@ -29,16 +29,18 @@ frozen outline, which joins the specification's limits as a goal:
 
 ## Targets and results
 
-The figures come from one run of `make signoff` on commit `d112bee`, from a
+The figures come from one run of `make signoff` on commit `03ef13a`, from a
 clean checkout: both levels rebuilt to GDS, the bank's and the top's whole
 sign-off runs, both SIGNOFF PASS, and the project's own checks on the same
-databases, flat timing among them (13 of 14 passed; the top's own
-equivalence check is open, see Status). The same build then passed both levels'
-`--release` runs (release 1.0, see [doc/release_notes.rst](doc/release_notes.rst)).
-Records are in `runs/` (the whole runs in `runs/signoff_runs.csv` and
-`runs/signoff.csv`, excerpts in `runs/signoff_d112bee.rst`). Layout figures
-are after extraction. SRAM timing and power rest on the typical-only
-fakeram view, so they are estimates.
+databases, flat timing and the top's equivalence among them (14 of 14
+passed). The same build then passed both levels' `--release` runs (release
+1.0.1, see [doc/release_notes.rst](doc/release_notes.rst)). Its layouts equal
+those of release 1.0 (`d112bee`) byte for byte, so every layout figure below
+is the same in both. Records are in `runs/` (the whole runs in
+`runs/signoff_runs.csv` and `runs/signoff.csv`, excerpts in
+`runs/signoff_03ef13a.rst`). Layout figures are after extraction. SRAM
+timing and power rest on the typical-only fakeram view, so they are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -77,38 +79,46 @@ of `88932fc`:
 
 ## Status
 
-Both levels are signed off and released as 1.0: the whole runs of `make
-signoff` on commit `d112bee` end in SIGNOFF PASS at `bfc_bank` (28 checks)
-and at `bfc_top` (29 checks, levels and goals among them), and both
-`--release` runs on that build pass. Of the project's own checks on the same
-databases, all but one pass; the top's own equivalence check is open (below)
-and stands in `signoff/pending` as a row of the project's own.
+Both levels are signed off and released as 1.0.1: the whole runs of `make
+signoff` on commit `03ef13a` end in SIGNOFF PASS at `bfc_bank` (28 checks)
+and at `bfc_top` (29 checks, levels and goals among them), both `--release`
+runs on that build pass, and so do all fourteen of the project's own checks
+on the same databases. `signoff/pending` is empty.
 
 * Closed: the specification, the interface and the review table; the two
   protocol models; the RTL of both levels at full size, frozen; the
   testbench (ten runs, two-state and four-state) and the bank-level
   testbench, with mutants and coverage above their bars at both levels;
-  both levels routed with no router violation, and proved equivalent by sign-off (the project's own proof of the bank passes, that of the top is open);
-  every sign-off check at both levels, at release too; flat timing across
-  both levels in both modes; scan shift through all 17 top chains and both
-  bank chains, the four-state reset run and all eight targets; the hold
-  repair at its causes (hold buffers halved at both levels); the hand-off
-  views (`make handoff`, [doc/handoff.rst](doc/handoff.rst)) and the
-  integration notes ([doc/integration.rst](doc/integration.rst)); CI
-  through detailed routing at both levels with coverage, `make signoff`.
-* Open: the project's own equivalence check of the top's final netlist
-  with the RTL (`make equiv-final-top`) ended inconclusive on `d112bee`
-  after 811 s ("no relation between the registers was found"), where it
-  had passed in 16 s before the hub's clock gates were copied by band.
-  Sign-off's `equiv` and `rtl` checks passed on the same netlist. The top's
-  four surviving mutants stay, each explained in `doc/verification.rst`
-  (the insert queue's rotation and the settings' re-send are not seen at
-  the ports); both mutant bars are met.
-* CI: the last CI run on record took 1,617 s (27 min) on commit `157aef0`,
-  within the 30-minute aim, with its lanes side by side at pinned thread
-  counts (`scripts/ci_steps.sh`). CI has not yet run on the release flow,
-  whose top equivalence step took 811 s to end inconclusive in the release
-  build, where it took 16 s before, so CI may now take longer than its aim.
+  both levels routed with no router violation and proved equal to their
+  RTL, by sign-off and by the project's own equivalence steps; every
+  sign-off check at both levels, at release too; flat timing across both
+  levels in both modes; scan shift through all 17 top chains and both bank
+  chains, the four-state reset run and all eight targets; the hold repair
+  at its causes; the hand-off views (`make handoff`,
+  [doc/handoff.rst](doc/handoff.rst)) and the integration notes
+  ([doc/integration.rst](doc/integration.rst)); CI through detailed
+  routing at both levels with coverage, `make signoff`.
+* The top's equivalence step proves the RTL against the final netlist with
+  its clock gate copies folded onto their gate, and Yosys proves the copies
+  equal to their gate by induction, because the equivalence tool ends
+  without an answer on any copied gate (`runs/equivalence_copies.rst`,
+  [tools/README.rst](tools/README.rst)). That proof takes a start in which
+  each copy gives its gate's output.
+* Open: the top's four surviving mutants stay, each explained in
+  `doc/verification.rst` (the insert queue's rotation and the settings'
+  re-send are not seen at the ports); both mutant bars are met. A 1.45 GHz
+  grade (689.7 ps) is not built: its limits are in `signoff/`, the release
+  build's figures at that period are in `runs/grade_1450_baseline.rst`
+  (bank -32.2 ps, top -23.2 ps of setup at SS), and its clock plan and the
+  plan's review are in [doc/clock_plan_1450.rst](doc/clock_plan_1450.rst)
+  and [doc/design_review.rst](doc/design_review.rst).
+* CI: one whole `.ci/run` from a clean checkout with an empty HOME took
+  1,450 s (24 min 10 s) on commit `0a7a8e6`, within the 30-minute aim, with
+  all 16 steps passing. The critical lane is the top's: the bank's chain
+  (158 s), the top's placement to final database (343 s) and the top's
+  layout checks (945 s), with the top's equivalence (198 s) beside them.
+  An earlier run of the same CI steps on a machine shared with the top's
+  release run took 1,826 s.
 * Not checked here: SRAM timing and power beyond their typical-only views;
   timing across the chip boundary with real neighbours
   ([doc/integration.rst](doc/integration.rst) lists what the chip must check).
@@ -128,6 +138,7 @@ changes.
 | `make route-bank`, `make final-bank`, `make views-bank` | the bank partition to routing, its final database and GDS, and its abstract and timing views |
 | `make place-top`, `make route-top`, `make eco-top`, `make final-top` | the top level to placement, routing, the timing ECO on the routed database, and its final database and GDS |
 | `make equiv-bank`, `make equiv-top` | equivalence of each level's last netlist with the RTL |
+| `make equiv-gate-copy-case` | the 42-cell clock gate copy case on which the equivalence tool ends without an answer, and the folded proof that passes |
 | `make layout-checks-bank`, `make layout-checks-top` | the sign-off checks that CI runs on each routed level |
 | `make flat-timing` | timing across both levels with extracted parasitics |
 | `make handoff` | after `make signoff`: the hand-off views of both levels in `build/handoff/`, with their checks and manifest ([doc/handoff.rst](doc/handoff.rst)) |
@@ -156,6 +167,7 @@ each runs, are listed in [tools/README.rst](tools/README.rst).
 | [doc/bank_paths.rst](doc/bank_paths.rst) | each bank's request and response path, stage by stage |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the chip: outline, pins, clocks, budgets, power, reset, ring and scan hookup |
 | [doc/handoff.rst](doc/handoff.rst) | the hand-off views and how they are built |
-| [doc/release_notes.rst](doc/release_notes.rst) | release 1.0 |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0 and 1.0.1 |
+| [doc/clock_plan_1450.rst](doc/clock_plan_1450.rst) | the clock plan of a 1.45 GHz grade, not yet built |
 | [doc/project_checks.rst](doc/project_checks.rst) | the project's own checks |
 | [runs/runs.rst](runs/runs.rst) | one table of the layout runs of both levels, and their records |
