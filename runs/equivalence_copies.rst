@@ -3,12 +3,10 @@ Top equivalence and the clock gate copies
 
 The project's own equivalence check of the top's final netlist against the
 RTL (``make equiv-final-top``) passed on ``88932fc`` in 16 s and ended
-without an answer on the release build of ``d112bee`` after 811 s::
-
-   [info] [eqcheck] diagnosis: 7548 registers have no partner
-   [info] [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the
-          registers was found; name the reset, if there is one: without it the candidate
-          may start in a state that the golden lacks, as a state machine in another code does
+without an answer on the release build of ``d112bee`` after 811 s: no
+relation between the registers was found, and 7,548 registers had no
+partner. The tool's own lines for this record are in tools/README.rst
+(Equivalence check, Clock gate copies at the top).
 
 Four changes of the job had been tried before (copied gates allowed, gates
 read as enables, the resets named, mode ``settled``) and none proved it.
@@ -56,8 +54,8 @@ job ended without an answer (258 s of a 300 s budget).
 Cause
 -----
 
-A copied clock gate holds a latch of its own. In mode ``replace`` eqcheck
-lets that latch power up apart from its gate's latch, so that on the first
+A copied clock gate holds a latch of its own. In mode ``replace`` the
+equivalence tool lets that latch power up apart from its gate's latch, so that on the first
 edge one band of a register group can load and the next not. The RTL has no
 such state, so no relation between the registers is found. No circuit
 reaches that state, because before every rising edge the clock is low and
@@ -66,16 +64,19 @@ both latches are open to the same enable.
 The same ending shows on a netlist of 42 cells (``make
 equiv-gate-copy-case``, RTL in ``tests/cases/clock_gate_copy/``): one
 integrated clock gate with eight registers behind it proves in a second,
-and with the gate copied and four registers moved to the copy it ends::
+and with the gate copied and four registers moved to the copy it ends
+without an answer, as the target requires::
 
    gate copy case, plain: exit 0, 0 expected
-   [info] [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the
-          registers was found; name the reset, which may be rst_n=0: ...
    gate copy case, copy: exit 2, 2 expected
+   gate copy case, folded: exit 0, 0 expected
+   gate copies: 1 copies proved equal to their gate
 
-On that case eqcheck's own default mode (``settled``) proves the copy, and
-``cloned_gates: allow`` is described by the tool as taking copies of a gate
-to power up alike. Both let off more than the released job, as does a named
+The tool's own report of what stays open on the copy's job names the two
+latches, the gate's and the copy's, as storage cells with no partner, and
+every other goal as proved. On that case the tool's default mode
+(``settled``) proves the copy, and its setting for cloned gates is described
+as taking copies of a gate to power up alike. Both let off more than the released job, as does a named
 reset, so none of them was used. The release build's sign-off ``equiv`` and
 ``rtl`` checks, which prove clock gates as enables, passed on the same final
 netlist with all 14,873 registers and their clocks.
@@ -92,23 +93,22 @@ The copies stay, since they bought the top's setup margin. The top's
 equivalence step now runs in three parts (``tools/README.rst``):
 
 1. ``scripts/gate_copies.py`` folds each copy onto its gate.
-2. eqcheck proves the RTL against the folded netlist, with the released
-   job unchanged.
+2. The equivalence tool proves the RTL against the folded netlist, with
+   the released job unchanged.
 3. Yosys proves by induction on the netlist as built that each of the 105
    copies gives its gate's gated clock (``scripts/gate_copies_proof.tcl``).
 
 On the release build's ``final.v`` the step passed in 4 min::
 
    gate_copies: 105 copies of 38 of 76 clock gates folded into .../folded.v
-   [info] [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the
-          certificate of mode replace, with registers free ...
+   equivalence bfc_top: exit 0
    gate copies: 105 copies proved equal to their gate
 
 It failed on two wrong copies of that netlist from
-``scripts/netlist_fault.py``. One AND2 changed to OR2 (``_37665_``) gave
-``Verdict: NOT-EQUIVALENT (exit 1)`` in the eqcheck part. The copy
+``scripts/netlist_fault.py``. One AND2 changed to OR2 (``_37665_``) was
+found not equivalent (exit 1) in the second part. The copy
 ``u_resolver.gen_stage[1].u_stage_gate.u_cell_band1`` given the enable of
-another gate passed the eqcheck part, as it must since the fold removes the
+another gate passed the second part, as it must since the fold removes the
 copy, and failed the Yosys part with ``ERROR: Found 1 unproven $equiv cells
 in 'equiv_status -assert'``.
 
@@ -124,5 +124,5 @@ Not checked
 -----------
 
 The Yosys part takes, as any proof by induction does, a start in which each
-copy gives its gate's output. Whether eqcheck should prove copies under mode
-``replace`` is the tool's question and stays open there.
+copy gives its gate's output. Whether the equivalence tool should prove
+copies under mode ``replace`` is the tool's question and stays open there.

@@ -50,8 +50,7 @@ Verdicts and figures
 The project's equivalence step of the top's final netlist::
 
    gate_copies: 105 copies of 38 of 76 clock gates folded into .../folded.v
-   [info] [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the
-          certificate of mode replace, with registers free (not paired one to one), ...
+   equivalence bfc_top: exit 0
    gate copies: 105 copies proved equal to their gate
 
 Every figure of both whole runs equals that of ``d112bee``
