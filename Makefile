@@ -2,7 +2,24 @@
 
 include tools/tools.mk
 
+# Grade: 1350, the 1.35 GHz grade (core clock 740.7 ps), built in build/, or
+# 1450, the 1.45 GHz grade (689.7 ps), built in build/1450/. Both come from the
+# same RTL, outlines and pins; the constraints read the grade from BFC_GRADE,
+# the layout scripts their folder from BFC_BUILD.
+GRADE ?= 1350
+ifeq ($(GRADE),1350)
 BUILD := build
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1450)
+BUILD := build/1450
+GRADE_SUFFIX := _1450
+else
+$(error GRADE is 1350 or 1450, not '$(GRADE)')
+endif
+BANK_CONFIG := bfc_bank$(GRADE_SUFFIX)
+TOP_CONFIG := bfc_top$(GRADE_SUFFIX)
+export BFC_GRADE := $(GRADE)
+export BFC_BUILD := $(BUILD)
 PYTHON ?= python3
 
 RTL_SOURCES ?= rtl/bfc_pkg.sv $(filter-out rtl/bfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -11,9 +11,26 @@ if {$mode ni {func shift}} {
   error "bfc_bank.sdc: unknown mode $mode"
 }
 
+# grade: the core clock of the 1.35 GHz grade (740.7 ps) or of the 1.45 GHz grade
+# (689.7 ps); the budgets below are shares of it
+if {[info exists BFC_GRADE]} {
+  set grade $BFC_GRADE
+} elseif {[info exists ::env(BFC_GRADE)]} {
+  set grade $::env(BFC_GRADE)
+} else {
+  set grade 1350
+}
+if {$grade eq "1350"} {
+  set core_period 740.7
+} elseif {$grade eq "1450"} {
+  set core_period 689.7
+} else {
+  error "bfc_bank.sdc: unknown grade $grade"
+}
+
 # clock
 if {$mode eq "func"} {
-  set period 740.7
+  set period $core_period
 } else {
   set period 10000.0
 }
@@ -49,7 +66,7 @@ set_load 5 [all_outputs]
 # hub's register and crosses up to 200 um of wire through the inner bank's
 # feedthrough, so the outside gets 45% of the cycle on requests and 50% on
 # responses. The feedthrough is combinational across the bank: 35% in and 35%
-# out leave 30% (222 ps at 740.7 ps) for the crossing. Scan ports get 30% each
+# out leave 30% (222.2 ps at 740.7 ps, 206.9 ps at 689.7 ps) for the crossing. Scan ports get 30% each
 # way. The earliest change at a registered input is taken as 15 ps, an assumed
 # fast-corner clock-to-output time of the register outside. Feedthrough inputs
 # get no such credit.

@@ -11,9 +11,25 @@ if {$mode ni {func shift}} {
     error "bfc_top.sdc: unknown mode $mode"
 }
 
+# grade: the core clock of the 1.35 GHz grade (740.7 ps) or of the 1.45 GHz grade (689.7 ps); the
+# ring clock and the shift clock are the same in both
+set grade 1350
+if {[info exists ::BFC_GRADE]} {
+    set grade $::BFC_GRADE
+} elseif {[info exists ::env(BFC_GRADE)]} {
+    set grade $::env(BFC_GRADE)
+}
+if {$grade eq "1350"} {
+    set core_period 740.7
+} elseif {$grade eq "1450"} {
+    set core_period 689.7
+} else {
+    error "bfc_top.sdc: unknown grade $grade"
+}
+
 # clocks
 if {$mode eq "func"} {
-    set clk_period 740.7
+    set clk_period $core_period
     set ring_period 4000.0
 } else {
     set clk_period 10000.0
@@ -108,10 +124,12 @@ if {$mode eq "func"} {
 # rst_n and ring_rst_n are asynchronous at the pins and reach only the first stages of their synchronizers.
 # The input delay of 0 only starts their paths at the pin, on the ideal clock edge rather than at the
 # registers' mean arrival, because an asynchronous edge has no relation to the tree's latency. The bound
-# below replaces the setup check and keeps the wire from the north edge to the hub within half a core period.
+# below replaces the setup check and keeps the wire from the north edge to the hub within half a core period,
+# rounded down to the ps (370 ps at 740.7 ps, 344 ps at 689.7 ps).
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-set_max_delay 370 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set reset_bound [expr {floor(0.5 * $core_period)}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # A synchronizer's first stage samples an asynchronous edge, so hold against either clock means nothing there.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -120,7 +138,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # held until the receiving side has taken it. Every data and toggle wire into the other domain, the enables
 # of the ring side's clock gates included, must arrive within one core period, so the data is settled before
 # the synchronized toggle that samples it. The bound is set between the clocks and so covers every endpoint.
-set handshake_bound 740.7
+set handshake_bound $core_period
 set_max_delay $handshake_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay $handshake_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The receiving side reads held data only after the synchronized toggle, so the handshake and not the wire

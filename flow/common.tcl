@@ -2,6 +2,12 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set project [file normalize [file dirname [info script]]/..]
+# Build folder of the grade (make sets BFC_BUILD: build for the 1.35 GHz grade,
+# build/1450 for the 1.45 GHz grade); the constraints read BFC_GRADE.
+set build_dir $project/build
+if {[info exists ::env(BFC_BUILD)] && $::env(BFC_BUILD) ne ""} {
+  set build_dir [file join $project $::env(BFC_BUILD)]
+}
 set threads 4
 if {[info exists ::env(LAYOUT_THREADS)]} {
   set threads $::env(LAYOUT_THREADS)

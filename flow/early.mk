@@ -7,7 +7,7 @@ EARLY_CORES ?= 4
 .PHONY: early-bank early-top
 
 early-bank: $(BUILD)/bank/place.def
-	$(SIGNOFF) run signoff/bfc_bank.toml -j $(EARLY_CORES) --early $< --out $(BUILD)/signoff-early/bfc_bank
+	$(SIGNOFF) run signoff/$(BANK_CONFIG).toml -j $(EARLY_CORES) --early $< --out $(BUILD)/signoff-early/bfc_bank
 
 early-top: $(BUILD)/top/place.def
-	$(SIGNOFF) run signoff/bfc_top.toml -j $(EARLY_CORES) --early $< --out $(BUILD)/signoff-early/bfc_top
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml -j $(EARLY_CORES) --early $< --out $(BUILD)/signoff-early/bfc_top

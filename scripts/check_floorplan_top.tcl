@@ -4,6 +4,9 @@
 
 set project [file normalize [file dirname [info script]]/..]
 set database $project/build/top/place.odb
+if {[info exists ::env(BFC_BUILD)] && $::env(BFC_BUILD) ne ""} {
+  set database [file join $project $::env(BFC_BUILD)]/top/place.odb
+}
 if {[info exists ::env(FLOORPLAN_DB)]} {
   set database $::env(FLOORPLAN_DB)
 }

@@ -19,7 +19,7 @@ SCAN_BANK_CHAINS ?= $(BUILD)/bank/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(BUILD)/top/final.v
 SCAN_TOP_CHAINS ?= $(BUILD)/top/stitch_chains.txt
 
-.PHONY: scan-shift-bank scan-shift-top four-state check-targets project-checks
+.PHONY: scan-shift-bank scan-shift-top four-state check-targets check-grades project-checks
 
 project-checks: scan-shift-bank scan-shift-top four-state check-targets
 
@@ -53,3 +53,7 @@ four-state:
 
 check-targets:
 	$(PYTHON) scripts/check_targets.py --build $(BUILD)
+
+# The 1.45 GHz grade's configurations and design files against the 1.35 GHz grade's
+check-grades:
+	$(PYTHON) scripts/check_grade_configs.py

@@ -13,7 +13,7 @@ LAYOUT_CHECKS := placement,macros,grid,routing,constrained,exceptions,sdc,slack
 .PHONY: lock function function-bank function-top layout-checks-bank layout-checks-top equiv-final-bank equiv-final-top \
   ci ci-steps signoff signoff-steps signoff-clean signoff-run-bank signoff-run-top
 
-# $(call signoff_checks,LEVEL,CHECKS,CORES,OUT_DIR)
+# $(call signoff_checks,CONFIG,CHECKS,CORES,OUT_DIR)
 # The report is read even after a failed run, so that every check gets its line.
 define signoff_checks
 	@rm -rf $(4)
@@ -29,19 +29,19 @@ function:
 	$(MAKE) -j 2 function-bank function-top
 
 function-bank:
-	$(call signoff_checks,bfc_bank,$(FUNCTION_CHECKS),$(SIGNOFF_CORES),$(BUILD)/signoff-function/bfc_bank)
+	$(call signoff_checks,$(BANK_CONFIG),$(FUNCTION_CHECKS),$(SIGNOFF_CORES),$(BUILD)/signoff-function/bfc_bank)
 
 function-top:
-	$(call signoff_checks,bfc_top,$(FUNCTION_CHECKS),$(SIGNOFF_CORES),$(BUILD)/signoff-function/bfc_top)
+	$(call signoff_checks,$(TOP_CONFIG),$(FUNCTION_CHECKS),$(SIGNOFF_CORES),$(BUILD)/signoff-function/bfc_top)
 
 # Constraints, macros, supplies, routing and slack of each routed level. These
 # targets and the two below build nothing: CI runs them beside another lane's
 # make, and a second make walking the same content stamps would race on them.
 layout-checks-bank:
-	$(call signoff_checks,bfc_bank,$(LAYOUT_CHECKS),$(BANK_CHECK_CORES),$(BUILD)/signoff-layout/bfc_bank)
+	$(call signoff_checks,$(BANK_CONFIG),$(LAYOUT_CHECKS),$(BANK_CHECK_CORES),$(BUILD)/signoff-layout/bfc_bank)
 
 layout-checks-top:
-	$(call signoff_checks,bfc_top,$(LAYOUT_CHECKS),$(TOP_CHECK_CORES),$(BUILD)/signoff-layout/bfc_top)
+	$(call signoff_checks,$(TOP_CONFIG),$(LAYOUT_CHECKS),$(TOP_CHECK_CORES),$(BUILD)/signoff-layout/bfc_top)
 
 # equivalence of the routed netlists as they are
 equiv-final-bank:
@@ -53,7 +53,7 @@ equiv-final-top:
 # CI lanes for scripts/ci_steps.sh. The two levels' function checks run beside
 # each other and beside the bank, each level's checks beside the next stage,
 # the top's equivalence beside its layout checks, and a lane's steps in order.
-CI_FUNCTION := lock function-top
+CI_FUNCTION := lock check-grades function-top
 CI_FUNCTION_BANK := function-bank
 CI_BANK := place-bank check-floorplan-bank route-bank final-bank views-bank
 CI_BANK_CHECKS := equiv-final-bank layout-checks-bank
@@ -77,10 +77,13 @@ ci:
 # Whole sign-off: every level rebuilt to GDS, one whole run at a time (the
 # top's needs the bank's), then the project's own checks. The pending row of
 # flat timing is named flat_timing.
-SIGNOFF_BUILD := signoff-clean final-bank views-bank final-top
-SIGNOFF_LEVELS := signoff-run-bank signoff-run-top
-SIGNOFF_PROJECT := equiv-final-bank equiv-final-top scan-shift-bank scan-shift-top four-state bench check-targets \
-  flat_timing=flat-timing
+# The 1.45 GHz grade's steps carry its suffix in their keys (flat_timing_1450,
+# for example), so that signoff/pending can name one grade's step.
+grade_step = $(if $(GRADE_SUFFIX),$(1)$(GRADE_SUFFIX)=$(1),$(1))
+SIGNOFF_BUILD := $(foreach step,signoff-clean final-bank views-bank final-top,$(call grade_step,$(step)))
+SIGNOFF_LEVELS := $(foreach step,signoff-run-bank signoff-run-top,$(call grade_step,$(step)))
+SIGNOFF_PROJECT := $(foreach step,equiv-final-bank equiv-final-top scan-shift-bank scan-shift-top four-state bench \
+  check-targets,$(call grade_step,$(step))) flat_timing$(GRADE_SUFFIX)=flat-timing
 
 signoff-steps:
 	@echo build: $(SIGNOFF_BUILD)
@@ -97,10 +100,12 @@ signoff-clean:
 	rm -rf $(BUILD)/synth $(BANK_LAYOUT) $(TOP_LAYOUT) $(BUILD)/stamps $(BUILD)/signoff $(BUILD)/equiv \
 	  $(BUILD)/checks $(BUILD)/flat $(BUILD)/tb
 
-# $(call signoff_whole,LEVEL)
+# $(call signoff_whole,LEVEL,CONFIG)
+# The report goes to the grade's build folder under the level's name, where
+# the top's configuration, flat timing and the hand-off look for it.
 define signoff_whole
 	@start=$$(date +%s); \
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) --record; \
+	$(SIGNOFF) run signoff/$(2).toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/$(1); \
 	  status=$$?; \
 	  $(PYTHON) scripts/signoff_report.py row $(BUILD)/signoff/$(1)/report.json --table $(SIGNOFF_TABLE) \
 	    --seconds $$(($$(date +%s) - start)); \
@@ -108,7 +113,7 @@ define signoff_whole
 endef
 
 signoff-run-bank:
-	$(call signoff_whole,bfc_bank)
+	$(call signoff_whole,bfc_bank,$(BANK_CONFIG))
 
 signoff-run-top:
-	$(call signoff_whole,bfc_top)
+	$(call signoff_whole,bfc_top,$(TOP_CONFIG))

@@ -4,13 +4,15 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 sequence=${1:-ci}
+# the grade that make was called with (GRADE=1450 builds the 1.45 GHz grade)
+grade=${BFC_GRADE:-1350}
 case $sequence in
   ci)
-    log_dir=build/ci
+    log_dir=${BFC_BUILD:-build}/ci
     needed="function function-bank bank bank-checks top top-equiv top-checks"
     ;;
   signoff)
-    log_dir=build/signoff-all
+    log_dir=${BFC_BUILD:-build}/signoff-all
     needed="build levels project"
     ;;
   *) echo "usage: $0 [ci|signoff]"; exit 2 ;;
@@ -35,7 +37,7 @@ while read -r name keys; do
   name=${name%:}
   lanes[$name]=$keys
   lane_order+=("$name")
-done < <(MAKEFLAGS= make -s "$sequence-steps")
+done < <(MAKEFLAGS= make -s GRADE="$grade" "$sequence-steps")
 for name in $needed; do
   if [ -z "${lanes[$name]:-}" ]; then
     echo "FAIL $sequence: make $sequence-steps gives no lane $name"
@@ -72,11 +74,11 @@ step() {
   local start=$SECONDS
   if $dry_run; then
     echo "== $key: make $target"
-    make "$target"
+    make GRADE="$grade" "$target"
     record "$key" PASS
     return 0
   fi
-  make "$target" > "$log" 2>&1
+  make GRADE="$grade" "$target" > "$log" 2>&1
   local status=$?
   local seconds=$((SECONDS - start))
   local checks

@@ -14,7 +14,7 @@ set mode [setting FLAT_MODE func]
 if {$mode ni {func shift}} {
   error "flat_timing: unknown mode $mode"
 }
-set build [setting FLAT_BUILD $project/build]
+set build [setting FLAT_BUILD [file join $project [setting BFC_BUILD build]]]
 set out_dir [setting FLAT_OUT $build/flat/$mode]
 set top_netlist [setting FLAT_TOP_NETLIST $build/top/final.v]
 set bank_netlist [setting FLAT_BANK_NETLIST $build/bank/final.v]

@@ -1,12 +1,14 @@
 # Testbenches: bfc_top's runs, two-state for sign-off and four-state, and the bank's own
 
 RTL_FILES ?= rtl/bfc_pkg.sv $(filter-out rtl/bfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_DIR ?= build/tb
+BENCH_DIR ?= $(BUILD)/tb
 BENCH_FILES = $(RTL_FILES) $(sort $(wildcard tb/models/*.sv)) model/bfc_model.sv tb/bfc_tb.sv
 BENCH_RUNS ?= workload flows walks limits backpressure flush ring resets review random
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 3
-BENCH_PERIOD ?= 0.7407
+BENCH_PERIOD_1350 := 0.7407
+BENCH_PERIOD_1450 := 0.6897
+BENCH_PERIOD ?= $(BENCH_PERIOD_$(GRADE))
 BENCH_BINARY := $(BENCH_DIR)/verilator/bfc_tb
 
 .PHONY: bench bench-four-state bench-list bench-bank
@@ -51,7 +53,7 @@ bench-list:
 	@printf '%s\n' $(BENCH_RUNS)
 
 # bank partition alone, judged at its response port
-BANK_BENCH_DIR ?= build/tb_bank
+BANK_BENCH_DIR ?= $(BUILD)/tb_bank
 BANK_BENCH_RUNS ?= test=random,seed=1 test=random,seed=2 test=random,seed=3 test=buffer,seed=1 test=fill,seed=1
 BANK_BENCH_FILES = rtl/bfc_pkg.sv $(filter rtl/bfc_bank%.sv,$(sort $(wildcard rtl/*.sv))) rtl/bfc_clock_gate.sv \
   rtl/bfc_sram_256x128.sv $(sort $(wildcard tb/models/*.sv)) model/bfc_bank_model.sv tests/bfc_bank_tb.sv

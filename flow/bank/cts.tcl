@@ -3,7 +3,7 @@
 set level bfc_bank
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/corners.tcl
-set stage_dir $project/build/bank
+set stage_dir $build_dir/bank
 open_stage $stage_dir/stitch.odb
 set corners {SS FF}
 load_corners $corners

@@ -3,7 +3,7 @@
 set level bfc_bank
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/corners.tcl
-set stage_dir $project/build/bank
+set stage_dir $build_dir/bank
 set corners {SS FF}
 open_built_stage $stage_dir/route.odb $corners
 set block [ord::get_db_block]

@@ -2,12 +2,12 @@
 
 set level bfc_bank
 source [file dirname [info script]]/../common.tcl
-set stage_dir $project/build/bank
+set stage_dir $build_dir/bank
 
 foreach view $physical_views {
   read_lef $view
 }
-read_verilog $project/build/synth/bfc_bank/bfc_bank.v
+read_verilog $build_dir/synth/bfc_bank/bfc_bank.v
 link_design bfc_bank
 read_sdc $project/constraints/bfc_bank.sdc
 

@@ -2,7 +2,7 @@
 
 set level bfc_bank
 source [file dirname [info script]]/../common.tcl
-set stage_dir $project/build/bank
+set stage_dir $build_dir/bank
 open_stage $stage_dir/scan.odb
 
 # supplies

@@ -1,6 +1,6 @@
 # bfc_top timing corners with the bank's own views, and per-corner figures of the back-end stages
 
-set bank_fast_lib $project/build/bank/views/bfc_bank_FF.lib
+set bank_fast_lib $build_dir/bank/views/bfc_bank_FF.lib
 if {[info exists ::env(BANK_FAST_LIB)]} {
   set bank_fast_lib $::env(BANK_FAST_LIB)
 }

@@ -4,7 +4,7 @@ set level bfc_top
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/corners.tcl
-set stage_dir $project/build/top
+set stage_dir $build_dir/top
 set corners {SS FF}
 
 read_liberty $bank_lib

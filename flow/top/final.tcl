@@ -4,7 +4,7 @@ set level bfc_top
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/corners.tcl
-set stage_dir $project/build/top
+set stage_dir $build_dir/top
 set corners {SS FF}
 open_built_stage $stage_dir/eco.odb $corners
 set block [ord::get_db_block]

@@ -2,7 +2,7 @@
 
 set level bfc_top
 source [file dirname [info script]]/../common.tcl
-set stage_dir $project/build/top
+set stage_dir $build_dir/top
 file mkdir $stage_dir
 
 source [file dirname [info script]]/views.tcl

@@ -5,8 +5,12 @@
 
 set project [file normalize [file dirname [info script]]/../..]
 set platform $::env(FLOW_HOME)/platforms/asap7
-set stage_dir $project/build/top
-set bank_lef $project/build/bank/bfc_bank.lef
+set build_dir $project/build
+if {[info exists ::env(BFC_BUILD)] && $::env(BFC_BUILD) ne ""} {
+  set build_dir [file join $project $::env(BFC_BUILD)]
+}
+set stage_dir $build_dir/top
+set bank_lef $build_dir/bank/bfc_bank.lef
 if {[info exists ::env(BANK_LEF)]} {
   set bank_lef $::env(BANK_LEF)
 }

@@ -4,7 +4,7 @@ set level bfc_top
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/grid.tcl
-set stage_dir $project/build/top
+set stage_dir $build_dir/top
 
 read_liberty $bank_lib
 open_stage $stage_dir/pins.odb

@@ -4,8 +4,8 @@ set level bfc_top
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/corners.tcl
-set stage_dir $project/build/top
-set bank_chains_file $project/build/bank/scan_chains.txt
+set stage_dir $build_dir/top
+set bank_chains_file $build_dir/bank/scan_chains.txt
 if {[info exists ::env(BANK_CHAINS)]} {
   set bank_chains_file $::env(BANK_CHAINS)
 }

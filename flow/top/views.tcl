@@ -1,14 +1,14 @@
 # bfc_top inputs: netlist and the bank's views
 
-set netlist $project/build/synth/bfc_top/bfc_top.v
+set netlist $build_dir/synth/bfc_top/bfc_top.v
 if {[info exists ::env(TOP_NETLIST)]} {
   set netlist $::env(TOP_NETLIST)
 }
-set bank_lef $project/build/bank/bfc_bank.lef
+set bank_lef $build_dir/bank/bfc_bank.lef
 if {[info exists ::env(BANK_LEF)]} {
   set bank_lef $::env(BANK_LEF)
 }
-set bank_lib $project/build/bank/bfc_bank_slow.lib
+set bank_lib $build_dir/bank/bfc_bank_slow.lib
 if {[info exists ::env(BANK_LIB)]} {
   set bank_lib $::env(BANK_LIB)
 }
