@@ -14,6 +14,40 @@ if {[info exists ::env(LAYOUT_THREADS)]} {
 }
 set_thread_count $threads
 
+# grade
+# The grade picks the core period in the constraints (BFC_GRADE) and the
+# settings below. The 1.35 GHz grade's settings are those of release 1.0.1;
+# the 1.45 GHz grade's are set out in the 1.45 GHz grade: clock plan.
+set grade 1350
+if {[info exists ::env(BFC_GRADE)] && $::env(BFC_GRADE) ne ""} {
+  set grade $::env(BFC_GRADE)
+}
+set grade_settings {
+  1350 {
+    bank_vt_swap 0
+    bank_hold_setup_margin_ps 0
+    bank_route_setup_margin_ps 0
+    bank_sram_clock_offsets_ps {0 0 0 0}
+    slvt_cap_pct 35
+    top_gate_cluster 0
+  }
+  1450 {
+    bank_vt_swap 1
+    bank_hold_setup_margin_ps 10
+    bank_route_setup_margin_ps 10
+    bank_sram_clock_offsets_ps {35 30 25 30}
+    slvt_cap_pct 30
+    top_gate_cluster 12
+  }
+}
+if {![dict exists $grade_settings $grade]} {
+  error "common: unknown grade $grade (BFC_GRADE is 1350 or 1450)"
+}
+proc grade_setting {name} {
+  global grade grade_settings
+  return [dict get $grade_settings $grade $name]
+}
+
 # timing views, slow corner
 foreach vt {L SL} {
   foreach group {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
@@ -63,3 +97,30 @@ proc set_layout_settings {} {
 # power straps, also read by the pin plan to keep M6 pins off the straps
 array set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 array set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# Share of SLVT among the logic cells (taps, fillers and macros left out), and
+# a stop when it passes the grade's cap, which keeps room under the
+# specification's 35% for later repairs.
+proc slvt_share {} {
+  set logic 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+      continue
+    }
+    incr logic
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+  return [expr {$logic ? 100.0 * $slvt / $logic : 0.0}]
+}
+proc check_slvt_cap {stage} {
+  set share [slvt_share]
+  puts [format "%s: SLVT %.1f%% of logic cells, cap %s%%" $stage $share [grade_setting slvt_cap_pct]]
+  if {$share > [grade_setting slvt_cap_pct]} {
+    error [format "%s: SLVT share %.1f%% over the grade's cap of %s%%" $stage $share [grade_setting slvt_cap_pct]]
+  }
+}

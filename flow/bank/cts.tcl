@@ -345,19 +345,109 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners tree $corners
 
+# SRAM clock offsets
+# Hung near the root, the SRAM clocks see clk 60 to 80 ps before the write
+# buffer registers that feed their inputs, which costs those inputs as much
+# setup. Where the grade sets an offset for a way, padding buffers in front of
+# its pair buffer delay its two SRAM clocks by about that much at SS. An offset
+# d at SS costs about 0.59 d of hold at FF on the SRAM inputs (1.45 GHz grade:
+# clock plan, SRAM clock offset), so each way's offset stays under its inputs'
+# hold less 15 ps. The SRAM read paths, which launch on these clocks, have
+# over 150 ps of setup to give.
+proc clock_pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "cts: no clock arrival at [get_full_name $pin] at $corner"
+  }
+  return [expr {($early + $late) / 2}]
+}
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set pad_count 0
+for {set pair 0} {$pair < $pair_count} {incr pair} {
+  set buffer [$block findInst sram_clock_buffer$pair]
+  set srams [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    expr {[[$iterm getInst] getMaster] eq [$buffer getMaster] ? [continue] : [$iterm getInst]}
+  }]
+  if {![regexp {g_way\\?\[([0-9]+)\\?\]} [[lindex $srams 0] getName] -> way]} {
+    error "cts: no way index in [[lindex $srams 0] getName]"
+  }
+  set offset [lindex [grade_setting bank_sram_clock_offsets_ps] $way]
+  if {$offset <= 0} {
+    continue
+  }
+  set sram_clock [get_pins "[[lindex $srams 0] getName]/clk"]
+  set base [clock_pin_arrival $sram_clock SS]
+  set pads 0
+  lassign [$buffer getLocation] x y
+  while {[clock_pin_arrival $sram_clock SS] < $base + $offset - 5} {
+    if {$pads == 8} {
+      error "cts: way $way's SRAM clock still under its offset of $offset ps after 8 padding buffers"
+    }
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set pad [odb::dbInst_create $block $pad_master "sram_clock_pad${pair}_$pads"]
+    $pad setLocation $x [expr {round($y - ($pads + 1) * 0.27 * $dbu)}]
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $feed
+    set padded [odb::dbNet_create $block "sram_clock_pad${pair}_${pads}_net"]
+    $padded setSigType CLOCK
+    [$pad findITerm Y] connect $padded
+    $input disconnect
+    $input connect $padded
+    incr pads
+    incr pad_count
+    estimate_parasitics -placement
+    # A padding BUFx4 adds about 25 ps at SS. Where the last one passes the
+    # offset by more than 5 ps, it takes the size that lands nearest to it.
+    set best [list [expr {abs([clock_pin_arrival $sram_clock SS] - $base - $offset)}] $pad_master]
+    if {[clock_pin_arrival $sram_clock SS] > $base + $offset + 5} {
+      foreach size {BUFx2 BUFx3 BUFx6f BUFx12} {
+        set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+        $pad swapMaster $master
+        estimate_parasitics -placement
+        set miss [expr {abs([clock_pin_arrival $sram_clock SS] - $base - $offset)}]
+        if {$miss < [lindex $best 0]} {
+          set best [list $miss $master]
+        }
+      }
+      $pad swapMaster [lindex $best 1]
+      estimate_parasitics -placement
+      break
+    }
+  }
+  puts [format "cts: way %d SRAM clocks %.1f ps later at SS (offset %s ps), %d padding buffers, FF %.1f ps" \
+    $way [expr {[clock_pin_arrival $sram_clock SS] - $base}] $offset $pads [clock_pin_arrival $sram_clock FF]]
+}
+if {$pad_count} {
+  detailed_placement
+  estimate_parasitics -placement
+  report_corners offsets $corners
+}
+
 # repair
-# Repair keeps each cell's threshold flavour, as at placement, for the SLVT cap.
+# Repair keeps each cell's threshold flavour, as at placement, for the SLVT
+# cap. Here setup misses by up to 170 ps, most of it skew that the tree's
+# repair takes up by sizing, and a trial of the 1.45 GHz grade that let this
+# repair swap to SLVT passed 20% of the cells. That grade swaps on the global
+# routes instead, where the ends left are the ones that need it.
 # Hold is repaired with 10 ps in hand: flat timing at the top read hold inside a
 # block some 5 ps worse than the block alone, and the SRAM inputs need 50 ps.
+# A hold buffer may not take an end's setup slack under the grade's margin
+# (0 ps at 1.35 GHz, as released; 10 ps at 1.45 GHz).
 # The layout tool's hook keeps the repair to ends under the margin.
 set_opt_config -keep_sizing_vt 1
 repair_timing -setup -setup_margin 0 -skip_vt_swap
+check_slvt_cap cts
 set cells_before [llength [$block getInsts]]
 set hold_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)/hold_repair.tcl
 }
-repair_timing -hold -hold_margin 10 {*}$hold_options
+set hold_setup_options {}
+if {[grade_setting bank_hold_setup_margin_ps] > 0} {
+  set hold_setup_options [list -setup_margin [grade_setting bank_hold_setup_margin_ps]]
+}
+repair_timing -hold -hold_margin 10 {*}$hold_setup_options {*}$hold_options
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts "cts: hold repair added $hold_cells cells"
 detailed_placement

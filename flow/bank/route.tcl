@@ -25,15 +25,26 @@ report_corners groute $corners
 # inside a block another 4 to 6 ps worse. With 10 in hand the bank kept 4.9 ps.
 # The layout tool's hook keeps the repair to ends under the margin: padding
 # ends that already meet it narrowly took most of the hold buffers.
+# The 1.45 GHz grade repairs setup to 10 ps, with swaps to SLVT up to its cap,
+# and keeps its hold buffers off ends with less setup slack than that.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-set_opt_config -keep_sizing_vt 1
-repair_timing -setup -setup_margin 0 -skip_vt_swap
+set setup_vt_options {}
+if {![grade_setting bank_vt_swap]} {
+  set_opt_config -keep_sizing_vt 1
+  set setup_vt_options {-skip_vt_swap}
+}
+repair_timing -setup -setup_margin [grade_setting bank_route_setup_margin_ps] {*}$setup_vt_options
+check_slvt_cap route
 set hold_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)/hold_repair.tcl
 }
-repair_timing -hold -hold_margin 25 {*}$hold_options
+set hold_setup_options {}
+if {[grade_setting bank_hold_setup_margin_ps] > 0} {
+  set hold_setup_options [list -setup_margin [grade_setting bank_hold_setup_margin_ps]]
+}
+repair_timing -hold -hold_margin 25 {*}$hold_setup_options {*}$hold_options
 detailed_placement
 global_route -end_incremental
 puts "route: repair on global routes added [expr {[llength [$block getInsts]] - $cells_before}] cells"

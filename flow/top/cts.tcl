@@ -38,10 +38,32 @@ foreach group [$block getGroups] {
 # worst setup ends of every run since t25. Such a gate is copied so that each
 # copy drives the registers of one band of the column, about 80 um high.
 # The copies share the gate's clock, enable and test enable.
+# The 1.45 GHz grade copies further, down to clusters of at most 12
+# registers, each cut from its gate's registers by halving the set across its
+# longer side. A copy then stands among its registers one leaf stage above
+# them and sees clk about 50 ps before them instead of 100 to 135 ps, which the
+# gate's enable path gains (1.45 GHz grade: clock plan, Clock gates). An ICGx2
+# driving 12 registers slews about 53 ps at SS, under the 60 ps limit. The
+# copies keep the _band names, which the top's equivalence step folds.
 set band_height 80.0
+set cluster_limit [grade_setting top_gate_cluster]
 set dbu [$block getDbUnitsPerMicron]
 set copied_gates 0
 set gate_copies 0
+# {x y iterm} points halved across the longer side until each part holds at most $limit
+proc gate_clusters {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -integer -index $index $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [gate_clusters [lrange $points 0 [expr {$half - 1}]] $limit] \
+                 [gate_clusters [lrange $points $half end] $limit]]
+}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -55,22 +77,33 @@ foreach inst [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $y $iterm]
   }
-  set sinks [lsort -integer -index 0 $sinks]
-  set span [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / double($dbu)}]
-  set bands [expr {int(ceil($span / $band_height))}]
-  if {$bands < 2} {
+  if {$cluster_limit > 0} {
+    set groups [gate_clusters [lmap sink $sinks {
+      lassign [[lindex $sink 1] getAvgXY] found x y
+      list $x $y [lindex $sink 1]
+    }] $cluster_limit]
+    set groups [lmap group $groups {lmap point $group {lindex $point 2}}]
+  } else {
+    set sinks [lsort -integer -index 0 $sinks]
+    set span [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / double($dbu)}]
+    set bands [expr {int(ceil($span / $band_height))}]
+    set per_band [expr {int(ceil([llength $sinks] / double(max($bands, 1))))}]
+    set groups {}
+    for {set band 0} {$band < $bands} {incr band} {
+      lappend groups [lmap sink [lrange $sinks [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]] {lindex $sink 1}]
+    }
+  }
+  if {[llength $groups] < 2} {
     continue
   }
-  set per_band [expr {int(ceil([llength $sinks] / double($bands)))}]
-  for {set band 1} {$band < $bands} {incr band} {
+  for {set band 1} {$band < [llength $groups]} {incr band} {
     set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_band$band"]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
     set net [odb::dbNet_create $block "[$gated getName]_band$band"]
     [$copy findITerm GCLK] connect $net
-    foreach sink [lrange $sinks [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]] {
-      set iterm [lindex $sink 1]
+    foreach iterm [lindex $groups $band] {
       $iterm disconnect
       $iterm connect $net
     }
@@ -80,7 +113,11 @@ foreach inst [$block getInsts] {
   }
   incr copied_gates
 }
-puts "cts: $copied_gates clock gates copied into $gate_copies more, one for each band of $band_height um"
+if {$cluster_limit > 0} {
+  puts "cts: $copied_gates clock gates copied into $gate_copies more, one for each cluster of at most $cluster_limit registers"
+} else {
+  puts "cts: $copied_gates clock gates copied into $gate_copies more, one for each band of $band_height um"
+}
 
 # clock gates
 # Each gate moves to the middle of the registers that it drives, before the
