@@ -30,6 +30,12 @@ set grade_settings {
     bank_sram_clock_offsets_ps {0 0 0 0}
     slvt_cap_pct 35
     top_gate_cluster 0
+    top_hold_setup_margin_ps 0
+    top_port_skew_ps 25.0
+    top_port_clock_buffers 1
+    top_early_launch_ps 0
+    top_eco_take_hold_buffers 0
+    top_slvt_gates 0
   }
   1450 {
     bank_vt_swap 1
@@ -38,10 +44,21 @@ set grade_settings {
     bank_sram_clock_offsets_ps {35 30 25 30}
     slvt_cap_pct 30
     top_gate_cluster 12
+    top_hold_setup_margin_ps 10
+    top_port_skew_ps 10.0
+    top_port_clock_buffers 3
+    top_early_launch_ps 40
+    top_eco_take_hold_buffers 1
+    top_slvt_gates 1
   }
 }
 if {![dict exists $grade_settings $grade]} {
   error "common: unknown grade $grade (BFC_GRADE is 1350 or 1450)"
+}
+# -setup_margin for the top's hold repair: none at 1.35 GHz, as released
+proc top_hold_setup_options {} {
+  set margin [grade_setting top_hold_setup_margin_ps]
+  return [expr {$margin > 0 ? [list -setup_margin $margin] : {}}]
 }
 proc grade_setting {name} {
   global grade grade_settings

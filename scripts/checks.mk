@@ -19,7 +19,7 @@ SCAN_BANK_CHAINS ?= $(BUILD)/bank/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(BUILD)/top/final.v
 SCAN_TOP_CHAINS ?= $(BUILD)/top/stitch_chains.txt
 
-.PHONY: scan-shift-bank scan-shift-top four-state check-targets check-grades project-checks
+.PHONY: scan-shift-bank scan-shift-top four-state check-targets check-grades hold-buffer-ends project-checks
 
 project-checks: scan-shift-bank scan-shift-top four-state check-targets
 
@@ -57,3 +57,13 @@ check-targets:
 # The 1.45 GHz grade's configurations and design files against the 1.35 GHz grade's
 check-grades:
 	$(PYTHON) scripts/check_grade_configs.py
+
+# Setup-critical ends (under 50 ps at SS) whose worst path carries hold buffers,
+# in each level's final database; a report, not a pass or fail.
+hold-buffer-ends:
+	@mkdir -p $(CHECKS_DIR)
+	HOLD_ENDS_LEVEL=bank HOLD_ENDS_OUT=$(CHECKS_DIR)/hold_buffer_ends_bank.txt \
+	  $(call layout,scripts/hold_buffer_ends.tcl,$(CHECKS_DIR)/hold_buffer_ends_bank.log)
+	HOLD_ENDS_LEVEL=top HOLD_ENDS_OUT=$(CHECKS_DIR)/hold_buffer_ends_top.txt BANK_LIB=$(TOP_BANK_LIB) \
+	  BANK_FAST_LIB=$(TOP_BANK_FAST_LIB) $(call layout,scripts/hold_buffer_ends.tcl,$(CHECKS_DIR)/hold_buffer_ends_top.log)
+	@tail -qn1 $(CHECKS_DIR)/hold_buffer_ends_bank.txt $(CHECKS_DIR)/hold_buffer_ends_top.txt

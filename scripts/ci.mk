@@ -60,6 +60,15 @@ CI_BANK_CHECKS := equiv-final-bank layout-checks-bank
 CI_TOP := place-top check-floorplan-top route-top final-top
 CI_TOP_EQUIV := equiv-final-top
 CI_TOP_CHECKS := layout-checks-top
+# The 1.45 GHz grade in its own build folder: the bank to its views (detailed
+# routing included), the top to placement, and each level's placement judged
+# by early sign-off.
+CI_GRADE_1450 := grade-1450-place-bank grade-1450-early-bank grade-1450-views-bank grade-1450-place-top \
+  grade-1450-early-top
+
+# a step of the 1.45 GHz grade, e.g. grade-1450-place-bank
+grade-1450-%:
+	$(MAKE) GRADE=1450 $*
 
 ci-steps:
 	@echo function: $(CI_FUNCTION)
@@ -69,6 +78,7 @@ ci-steps:
 	@echo top: $(CI_TOP)
 	@echo top-equiv: $(CI_TOP_EQUIV)
 	@echo top-checks: $(CI_TOP_CHECKS)
+	@echo grade-1450: $(CI_GRADE_1450)
 
 # The + runs the script under make -n too, which then lists each step's commands.
 ci:

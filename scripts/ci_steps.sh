@@ -9,7 +9,7 @@ grade=${BFC_GRADE:-1350}
 case $sequence in
   ci)
     log_dir=${BFC_BUILD:-build}/ci
-    needed="function function-bank bank bank-checks top top-equiv top-checks"
+    needed="function function-bank bank bank-checks top top-equiv top-checks grade-1450"
     ;;
   signoff)
     log_dir=${BFC_BUILD:-build}/signoff-all
@@ -151,6 +151,7 @@ case $sequence in
   ci)
     beside set_of function
     beside set_of function-bank
+    beside chain grade-1450
     if chain bank; then
       beside set_of bank-checks
       if chain top; then

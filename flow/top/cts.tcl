@@ -119,6 +119,25 @@ if {$cluster_limit > 0} {
   puts "cts: $copied_gates clock gates copied into $gate_copies more, one for each band of $band_height um"
 }
 
+# SLVT clock gates
+# The 1.45 GHz grade gives every clock gate and its copies the SLVT twin of
+# their cell. ICGx2 in SLVT needs about 10 ps less enable setup at SS than in
+# LVT (35 against 45 ps at the smallest slews) and passes the clock about 3 to
+# 7 ps sooner; in the grade's fourth top run the gate enables were 10 of the
+# 18 ends left under 0, all within 7.4 ps. A gate and its copies keep one cell,
+# which the top's equivalence step needs to fold them.
+set slvt_gates 0
+if {[grade_setting top_slvt_gates]} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICG.*_ASAP7_75t)_L$} $master -> stem]} {
+      $inst swapMaster [[ord::get_db] findMaster ${stem}_SL]
+      incr slvt_gates
+    }
+  }
+  puts "cts: $slvt_gates clock gates swapped to SLVT"
+}
+
 # clock gates
 # Each gate moves to the middle of the registers that it drives, before the
 # tree is built. The placer left the gates of the export FIFO entries and the
@@ -274,7 +293,7 @@ set hold_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)/hold_repair.tcl
 }
-repair_timing -hold -hold_margin 5 {*}$hold_options -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 {*}[top_hold_setup_options] {*}$hold_options -max_buffer_percent 40
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts "cts: hold repair added $hold_cells cells"
 detailed_placement

@@ -66,7 +66,11 @@ foreach inst [$block getInsts] {
 # each corner. Those that the tree reaches more than 25 ps early at SS get a
 # clock buffer of their own, about 15 ps, next to them. In t23 the record
 # input's valid register stood 38.7 ps early.
-set port_skew_ps 25.0
+# The 1.45 GHz grade gives such a register one clock buffer for each 15 ps
+# that it stands more than 10 ps ahead, up to three, because there the
+# customer's fixed budgets leave its port paths 51 ps less of the period.
+set port_skew_ps [grade_setting top_port_skew_ps]
+set port_buffers_max [grade_setting top_port_clock_buffers]
 set clock_buffer BUFx2_ASAP7_75t_L
 set arrivals [dict get [::clock_arrival::sinks clk] SS]
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
@@ -96,20 +100,140 @@ set port_clock_nets {}
 foreach clock_pin $delayed {
   set inst [$block findInst [file dirname $clock_pin]]
   set origin [$inst getLocation]
-  set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [list $clock_pin] \
-    -location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]] \
-    -buffer_name port_clock -net_name port_clock]
-  foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend port_clock_nets [$net getName]
+  set count [expr {max(1, min($port_buffers_max, round(($mean - [dict get $arrival_of $clock_pin]) / 15.0)))}]
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [list $clock_pin] \
+      -location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]] \
+      -buffer_name port_clock -net_name port_clock]
+    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend port_clock_nets [$net getName]
+      }
     }
   }
 }
 puts [format "eco: %d of %d port registers more than %.0f ps ahead of the mean clock arrival (%.1f ps) get a clock buffer" \
   [llength $delayed] [dict size $port_registers] $port_skew_ps $mean]
 
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && ![llength $delayed]} {
+# launch registers earlier
+# In the 1.45 GHz grade's first top run, every clock gate enable that missed
+# setup was launched by u_resolver.u_transit.candidate_valid or candidate[3],
+# which see clk about 20 ps after the mean while their own inputs had 47 to
+# 81 ps to spare. A register that launches paths that miss setup and
+# has room on its own inputs therefore moves up its clock path, as the
+# lockup latches do at the clock tree stage, by what its worst path needs and
+# its inputs can give, at most the grade's limit. Its hold at FF is repaired
+# below like any other. The 1.35 GHz grade moves none (limit 0).
+proc rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+set early_limit [grade_setting top_early_launch_ps]
+set moved_launches 0
+set launch_reach [expr {30 * $dbu}]
+set launch_buffer_ps 25.0
+if {$early_limit > 0} {
+  set worst_out [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set inst [$start instance]
+    if {$inst eq "NULL" || $inst eq "" || [get_property $path slack] eq ""} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {![string match SDFH* [get_property $inst ref_name]]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {![dict exists $worst_out $name] || $slack < [dict get $worst_out $name]} {
+      dict set worst_out $name $slack
+    }
+  }
+  dict for {name slack_out} $worst_out {
+    set slack_in 1e9
+    foreach input {D SI} {
+      set found [find_timing_paths -to [get_pins $name/$input] -path_delay max -scenes SS]
+      if {[llength $found]} {
+        set slack_in [expr {min($slack_in, [get_property [lindex $found 0] slack])}]
+      }
+    }
+    set shift [expr {min($setup_margin - $slack_out, $slack_in - $setup_margin, $early_limit)}]
+    if {$shift < 5.0} {
+      puts [format "eco: %s launches %.1f ps, its inputs keep %.1f ps: not moved" $name $slack_out $slack_in]
+      continue
+    }
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    if {[catch {rise_arrival [get_pins $name/CLK]} now]} {
+      puts "eco: $name is not clocked by clk: not moved"
+      continue
+    }
+    set target [expr {$now - $shift}]
+    lassign [$inst getLocation] reg_x reg_y
+    set best [$clock_pin getNet]
+    set best_far 0
+    set best_gap $shift
+    set net $best
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set source [[[$driver getInst] findITerm A] getNet]
+      set upper [$source getFirstOutput]
+      if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+        break
+      }
+      lassign [[$upper getInst] getLocation] x y
+      set far [expr {abs($x - $reg_x) + abs($y - $reg_y) > $launch_reach}]
+      set upper_arrival [rise_arrival [get_pins [[$upper getInst] getName]/Y]]
+      # a net within reach serves straight or through a buffer of the
+      # register's own, a far one only through the buffer
+      foreach buffered [expr {$far ? {1} : {0 1}}] {
+        set arrival [expr {$upper_arrival + ($buffered ? $launch_buffer_ps : 0)}]
+        set gap [expr {abs($arrival - $target)}]
+        if {$gap < $best_gap} {
+          set best $source
+          set best_far $buffered
+          set best_gap $gap
+        }
+      }
+      if {$upper_arrival + $launch_buffer_ps < $target - 15.0} {
+        break
+      }
+      set net $source
+    }
+    if {$best eq [$clock_pin getNet]} {
+      puts [format "eco: %s launches %.1f ps, its inputs keep %.1f ps: no clock net within reach" $name $slack_out $slack_in]
+      continue
+    }
+    lappend port_clock_nets [[$clock_pin getNet] getName] [$best getName]
+    $clock_pin disconnect
+    if {$best_far} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "early_clock$moved_launches"]
+      set buffered [odb::dbNet_create $block "early_clock${moved_launches}_net"]
+      $buffered setSigType CLOCK
+      [$buffer findITerm A] connect $best
+      [$buffer findITerm Y] connect $buffered
+      $buffer setLocation $reg_x $reg_y
+      $buffer setPlacementStatus PLACED
+      $clock_pin connect $buffered
+      lappend port_clock_nets [$buffered getName]
+    } else {
+      $clock_pin connect $best
+    }
+    incr moved_launches
+    puts [format "eco: %s launches %.1f ps, its inputs keep %.1f ps: clock %.1f ps, aim %.1f, now %.1f ps" \
+      $name $slack_out $slack_in $now $target [rise_arrival [get_pins $name/CLK]]]
+  }
+}
+puts "eco: $moved_launches launch registers moved up their clock path"
+
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && ![llength $delayed] && !$moved_launches} {
   puts "eco: setup $setup_before ps and hold $hold_before ps meet the margins, nothing to repair"
   write_db $stage_dir/eco.odb
   exit
@@ -126,11 +250,24 @@ global_route -start_incremental
 # final tree no longer has. Where such buffers sit on a path that misses setup
 # and the path's hold slack is ample, they are taken out, each counted at
 # 12 ps of hold, before setup is repaired.
+# The 1.45 GHz grade takes every hold buffer off a path that misses setup,
+# whatever its hold slack: the hold repair below, which may not take an end's
+# setup under 10 ps, then puts the delay back on the path's short branch
+# (1.45 GHz grade: clock plan, Hold repair, rule 4). In the grade's first top
+# runs such buffers stood at the shared end of the export port's count and
+# fifo_ready paths, 37 ps at SS, while the short branch from exp_ready joined
+# two cells earlier.
 set hold_buffer_ps 12.0
 set spare_hold_ps 10.0
+set take_all_hold [grade_setting top_eco_take_hold_buffers]
 set taken {}
 set merged_nets {}
 foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+  if {$take_all_hold && [get_property $path slack] < 0} {
+    set take_path 1
+  } else {
+    set take_path 0
+  }
   set on_path {}
   set hold_slack 1e9
   foreach point [get_property $path points] {
@@ -147,7 +284,7 @@ foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $setup_mar
   }
   set budget [expr {$hold_slack - $hold_margin - $spare_hold_ps}]
   foreach name $on_path {
-    if {[dict exists $taken $name] || $budget < $hold_buffer_ps} {
+    if {[dict exists $taken $name] || (!$take_path && $budget < $hold_buffer_ps)} {
       continue
     }
     dict set taken $name 1
@@ -167,11 +304,57 @@ if {[dict size $taken]} {
 puts "eco: [dict size $taken] hold buffers taken off paths that miss setup"
 
 repair_timing -setup -setup_margin $setup_margin
+
+# hold on the short branch
+# An end whose hold buffers were taken off above and that now misses the hold
+# margin gets its delay on the short branch: at the last pin of its worst
+# hold path at FF, walking back from the end, whose worst setup slack at SS
+# keeps the setup margin and 20 ps for the buffer (1.45 GHz grade: clock
+# plan, Hold repair, rule 2). The pin's slack is that of every setup path
+# through it, so no other path through the pin can be pushed under the
+# margin. An end without such a pin is left to the hold repair below.
+set short_branch 0
+if {$take_all_hold} {
+  set hold_cell [lindex [split $hold_buffer] 0]
+  set ends {}
+  foreach name [dict keys $taken] {
+    dict set ends $name 1
+  }
+  foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set points [get_property $path points]
+    set placed 0
+    for {set index [expr {[llength $points] - 2}]} {$index > 0 && !$placed} {incr index -1} {
+      set pin [get_property [lindex $points $index] pin]
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set room [get_property $pin slack_max]
+      if {$room eq "" || $room < $setup_margin + 20.0} {
+        continue
+      }
+      set need [expr {$hold_margin - [get_property $path slack]}]
+      set count [expr {max(1, min(3, int(ceil($need / 8.0))))}]
+      lassign [[$block findInst [get_full_name $inst]] getLocation] x y
+      for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $hold_cell -load_pins [list [get_full_name $pin]] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name short_hold -net_name short_hold
+        incr short_branch
+      }
+      set placed 1
+      puts [format "eco: %s hold %.1f ps at FF: %d buffers at %s, setup there %.1f ps" \
+        [get_full_name $end] [get_property $path slack] $count [get_full_name $pin] $room]
+    }
+  }
+}
+puts "eco: $short_branch hold buffers on short branches"
 set hold_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)/hold_repair.tcl
 }
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin {*}[top_hold_setup_options] {*}$hold_options -max_buffer_percent 5
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -46,7 +46,7 @@ set hold_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)/hold_repair.tcl
 }
-repair_timing -hold -hold_margin 5 {*}$hold_options -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 {*}[top_hold_setup_options] {*}$hold_options -max_buffer_percent 40
 puts "route: hold repair on global routes added [expr {[llength [$block getInsts]] - $hold_before}] cells"
 detailed_placement
 global_route -end_incremental
