@@ -45,7 +45,7 @@ set grade_settings {
     slvt_cap_pct 30
     top_gate_cluster 12
     top_hold_setup_margin_ps 10
-    top_port_skew_ps 10.0
+    top_port_skew_ps 5.0
     top_port_clock_buffers 3
     top_early_launch_ps 40
     top_eco_take_hold_buffers 1

@@ -66,9 +66,12 @@ foreach inst [$block getInsts] {
 # each corner. Those that the tree reaches more than 25 ps early at SS get a
 # clock buffer of their own, about 15 ps, next to them. In t23 the record
 # input's valid register stood 38.7 ps early.
-# The 1.45 GHz grade gives such a register one clock buffer for each 15 ps
-# that it stands more than 10 ps ahead, up to three, because there the
-# customer's fixed budgets leave its port paths 51 ps less of the period.
+# The 1.45 GHz grade gives every port register more than 5 ps ahead such
+# buffers, one for each 15 ps that it stands more than 5 ps ahead, up to
+# three, because there the customer's fixed budgets leave its port paths
+# 51 ps less of the period. In the grade's fifth top run the export port's
+# fifo_ready register stood 12 ps ahead with +1.2 ps of setup and 21.6 ps of
+# hold at FF.
 set port_skew_ps [grade_setting top_port_skew_ps]
 set port_buffers_max [grade_setting top_port_clock_buffers]
 set clock_buffer BUFx2_ASAP7_75t_L
@@ -100,7 +103,7 @@ set port_clock_nets {}
 foreach clock_pin $delayed {
   set inst [$block findInst [file dirname $clock_pin]]
   set origin [$inst getLocation]
-  set count [expr {max(1, min($port_buffers_max, round(($mean - [dict get $arrival_of $clock_pin]) / 15.0)))}]
+  set count [expr {max(1, min($port_buffers_max, int(ceil(($mean - [dict get $arrival_of $clock_pin] - 5.0) / 15.0))))}]
   for {set step 0} {$step < $count} {incr step} {
     set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [list $clock_pin] \
       -location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]] \
