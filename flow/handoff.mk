@@ -162,7 +162,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 # The manifest is written on every call, since it reports the checks as they stand.
 handoff-manifest: $(HANDOFF_VIEWS)
-	$(PYTHON) flow/handoff/manifest.py --handoff $(HANDOFF_DIR) --build $(BUILD) --out $(HANDOFF_DIR)/MANIFEST.rst \
+	$(PYTHON) flow/handoff/manifest.py --handoff $(HANDOFF_DIR) --build $(BUILD) --build-name $(BUILD) --out $(HANDOFF_DIR)/MANIFEST.rst \
 	  $(foreach check,$(handoff_checks),--check $(check)) \
 	  --source gds/bfc_bank.gds=$(BANK_LAYOUT)/final.gds --source gds/bfc_top.gds=$(TOP_LAYOUT)/final.gds \
 	  --source lef/bfc_bank.lef=$(TOP_BANK_LEF) --source lef/bfc_top.lef=$(TOP_LAYOUT)/final.odb \

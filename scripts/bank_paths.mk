@@ -1,4 +1,5 @@
-# Measured figures of doc/bank_paths.rst, from a build's final databases and flat timing
+# Measured figures of doc/bank_paths.rst, from a build's final databases and flat timing;
+# the 1.45 GHz grade's go to doc/bank_paths_figures_1450.rst
 
 BANK_PATHS_BUILD ?= $(BUILD)
 BANK_PATHS_DIR ?= $(BUILD)/bank_paths
@@ -17,4 +18,4 @@ bank-paths-wires:
 
 bank-paths: bank-paths-wires
 	$(PYTHON) scripts/bank_paths_figures.py $(BANK_PATHS_BUILD) --wires $(BANK_PATHS_DIR) \
-	  $(if $(BANK_PATHS_COMMIT),--commit $(BANK_PATHS_COMMIT))
+	  --output doc/bank_paths_figures$(GRADE_SUFFIX).rst $(if $(BANK_PATHS_COMMIT),--commit $(BANK_PATHS_COMMIT))

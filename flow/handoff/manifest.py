@@ -53,7 +53,9 @@ def checkout(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True, help="folder of the views")
-    parser.add_argument("--build", required=True, help="build folder of the sources, named build/ in the manifest")
+    parser.add_argument("--build", required=True, help="build folder of the sources")
+    parser.add_argument("--build-name", default="build",
+                        help="name of the build folder in the manifest (build/1450 for the 1.45 GHz grade)")
     parser.add_argument("--source", action="append", required=True, help="VIEW=FILE it was written from")
     parser.add_argument("--check", action="append", default=[], help="result file of a check, NAME.txt")
     parser.add_argument("--out", required=True)
@@ -78,7 +80,7 @@ def main():
         if relative.startswith(os.pardir):
             written_from = os.path.relpath(os.path.realpath(source), root)
         else:
-            written_from = os.path.join("build", relative)
+            written_from = os.path.join(args.build_name, relative)
         kind = KINDS[view.split("/")[0]]
         rows.append((view, kind, f"{os.path.getsize(path):,}", written_from, commit))
 
@@ -98,7 +100,7 @@ def main():
         "from these builds:",
         "",
     ]
-    lines += [f"* ``build``, commit {commit}" for commit in sorted(commits)]
+    lines += [f"* ``{args.build_name}``, commit {commit}" for commit in sorted(commits)]
     lines += ["", rule, line(headings), rule]
     lines += [line(row) for row in rows]
     lines += [rule, ""]
