@@ -36,6 +36,7 @@ set grade_settings {
     top_early_launch_ps 0
     top_eco_take_hold_buffers 0
     top_slvt_gates 0
+    top_port_buffers_export_only 0
   }
   1450 {
     bank_vt_swap 1
@@ -50,6 +51,7 @@ set grade_settings {
     top_early_launch_ps 40
     top_eco_take_hold_buffers 1
     top_slvt_gates 1
+    top_port_buffers_export_only 1
   }
 }
 if {![dict exists $grade_settings $grade]} {

@@ -66,12 +66,18 @@ foreach inst [$block getInsts] {
 # each corner. Those that the tree reaches more than 25 ps early at SS get a
 # clock buffer of their own, about 15 ps, next to them. In t23 the record
 # input's valid register stood 38.7 ps early.
-# The 1.45 GHz grade gives every port register more than 5 ps ahead such
+# The 1.45 GHz grade gives a port register more than 5 ps ahead such
 # buffers, one for each 15 ps that it stands more than 5 ps ahead, up to
 # three, because there the customer's fixed budgets leave its port paths
-# 51 ps less of the period. In the grade's fifth top run the export port's
+# 51 ps less of the period; in the grade's fifth top run the export port's
 # fifo_ready register stood 12 ps ahead with +1.2 ps of setup and 21.6 ps of
-# hold at FF.
+# hold at FF. Only the export port's registers (behind exp_ready, ahead of
+# exp_valid and exp_data), whose 370 ps budgets left them the least of the
+# period, get them from 5 ps; the others keep the 1.35 GHz grade's 25 ps.
+# Given to all 488 port registers more than 5 ps ahead, the buffers switching
+# at the clock rate in the west edge site, among the record input's
+# registers, took the top's VSS drop to 2.26% there, over its 2% share, in
+# the grade's first whole sign-off run.
 set port_skew_ps [grade_setting top_port_skew_ps]
 set port_buffers_max [grade_setting top_port_clock_buffers]
 set clock_buffer BUFx2_ASAP7_75t_L
@@ -89,15 +95,28 @@ foreach pin [concat [get_fanout -from [get_ports {rec_* exp_ready}] -endpoints_o
     dict set port_registers [get_full_name $inst] 1
   }
 }
+set export_registers {}
+foreach pin [concat [get_fanout -from [get_ports exp_ready] -endpoints_only] \
+               [get_fanin -to [get_ports {exp_valid exp_data*}] -startpoints_only]] {
+  set inst [$pin instance]
+  if {$inst ne "NULL" && $inst ne ""} {
+    dict set export_registers [get_full_name $inst] 1
+  }
+}
 set delayed {}
 foreach name [dict keys $port_registers] {
   set clock_pin "$name/CLK"
   if {![dict exists $arrival_of $clock_pin]} {
     continue
   }
-  if {$mean - [dict get $arrival_of $clock_pin] > $port_skew_ps} {
-    lappend delayed $clock_pin
+  if {$mean - [dict get $arrival_of $clock_pin] <= $port_skew_ps} {
+    continue
   }
+  if {[grade_setting top_port_buffers_export_only] && ![dict exists $export_registers $name] &&
+      $mean - [dict get $arrival_of $clock_pin] <= 25.0} {
+    continue
+  }
+  lappend delayed $clock_pin
 }
 set port_clock_nets {}
 foreach clock_pin $delayed {
