@@ -11,15 +11,18 @@ HANDOFF_TOLERANCE_PS ?= 1.0
 
 layout_dir_bfc_bank := $(BANK_LAYOUT)
 layout_dir_bfc_top := $(TOP_LAYOUT)
-signoff_report = $(BUILD)/signoff/$(1)/report.json
+# A level's sign-off run, by default its whole run; HANDOFF_SIGNOFF_LEVEL names
+# another run of the same build (its release run, for example).
+signoff_dir = $(or $(HANDOFF_SIGNOFF_$(1)),$(BUILD)/signoff/$(1))
+signoff_report = $(call signoff_dir,$(1))/report.json
 HANDOFF_PHYSICAL := flow/common.tcl $(filter %.lef,$(BANK_GDS_SOURCES)) $(FLOW_HOME)/platforms/asap7/setRC.tcl \
   $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_BANK_LIB_SS := $(TOP_BANK_LIB)
 HANDOFF_BANK_LIB_TT := $(BANK_LAYOUT)/views/bfc_bank_TT.lib
 HANDOFF_BANK_LIB_FF := $(TOP_BANK_FAST_LIB)
-effective_sdc = $(BUILD)/signoff/$(1)/timing/$(2)/$(3)/effective.sdc
+effective_sdc = $(call signoff_dir,$(1))/timing/$(2)/$(3)/effective.sdc
 # sign-off's copies of the kit's register views, with the clock gate mended
-timer_views = $(BUILD)/signoff/$(1)/liberty
+timer_views = $(call signoff_dir,$(1))/liberty
 mended_views = $(foreach vt,L SL,$(call timer_views,$(1))$(realpath $(FLOW_HOME))/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
 
 handoff_gds = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/gds/$(level).gds)
