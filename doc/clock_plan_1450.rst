@@ -8,9 +8,48 @@ hold uncertainties, the 5% derates, the IR-drop shares, the 4 ns ring clock
 and the 10 ns shift clock stay as in release 1.0. Timed at 689.7 ps, the
 release build misses setup at SS on 366 bank ends by up to 32.2 ps and on
 33 top ends by up to 23.2 ps, mostly on their clock paths (1.45 GHz grade:
-baseline of the release build, section Setup at 689.7 ps). Nothing below
-has been built. Figures marked (est.) are estimates from the libraries,
-the kit's wire values and the release build's figures.
+baseline of the release build, section Setup at 689.7 ps). The section As
+built says what release 1.1 built; the sections after it are the plan as it
+was reviewed, and parts of it were not built. Figures marked (est.) are
+estimates from the libraries, the kit's wire values and the release build's
+figures.
+
+As built
+--------
+
+The grade was closed in fewer steps than planned, judged one run at a time
+(1.45 GHz grade: closure runs). Each step is a setting of the grade in
+``flow/common.tcl``; at 1.35 GHz every one is off, and that grade's layouts
+equal release 1.0.1's. The figures below are the final stages' own
+reports of the build of ``30bcc72`` that ``make signoff GRADE=1450`` made.
+
+============================ ============================================= ==============================================
+Part of the plan             Built                                         Result
+============================ ============================================= ==============================================
+top tree of fixed levels,    not built; the tree builder's own tree, with  the resolver paths that it was to fix pass
+bank arms, padded middle     its 30 ps skew bound, as at 1.35 GHz          (worst resolver end above +15 ps); top
+edge site, resolver balance                                                registers 474.3 to 534.6 ps at SS (mean
+                                                                           508.6 ps), bank pins 251.9 to 279.3 ps
+gate copies of at most 12    yes: 1,576 copies of 76 gates, cut by halving every gate enable passes; copies fold and
+registers                    the registers' set across its longer side     prove in the top's equivalence step
+gate cell                    ICGx2 in SLVT for every gate and its copies   about 10 ps less enable setup at SS
+                             (the plan kept LVT)
+SRAM clock offset            padding buffers in front of each way's pair   40.5, 25.6, 25.4 and 40.3 ps at SS for ways
+                             buffer (settings 35, 30, 25 and 30 ps), not   0 to 3; worst SRAM input setup +8.3 ps at SS,
+                             taps on deeper register tree nets             hold at FF 24.0 ps or more
+hold rule 1 (guard)          yes, at both levels: a hold buffer may not    bank 89 of 1,712 setup-critical ends carry
+                             take an end under 10 ps of setup              hold buffers (177 of 1,132 at 1.35 GHz)
+hold rules 2 and 4           at the top's ECO: hold buffers taken off      226 short-branch buffers; rule 2 checks the
+                             failing paths, hold put back at the last pin  worst setup slack of all paths through the pin
+                             of the hold path with room
+SLVT                         bank swaps on the global routes only (cap     bank 10.5%, top 29.0% of cells (limit 35%)
+                             30%); the top as at 1.35 GHz, plus the gates
+port registers               export port registers: a clock buffer for     310 registers; export port paths from
+                             each 15 ps beyond 5 ps ahead of the mean, up  ``exp_ready`` +10.9 ps and more
+                             to three; other port registers from 25 ps
+launch registers moved up    in the ECO, within their inputs' slack        no register moved in the adopted run
+their clock path
+============================ ============================================= ==============================================
 
 Periods and budgets
 -------------------

@@ -314,9 +314,14 @@ had no part in it, working cases through the requirements and the plan.
        about 600 copies. It keeps the gate's cell (ICGx2), because a copy of
        another cell would no longer fold onto its gate. The pass mark is
        60 ps at SS, TT and FF.
-     - Not yet run: the top's clock tree stage at 1450 on the release
-       placement, slew of the leaf gates at SS, TT and FF in the clock
-       check.
+     - Run: ``make signoff GRADE=1450`` on ``30bcc72``. Copies of at most 12
+       registers, in SLVT ICGx2 with their gate (1.45 GHz grade: closure runs,
+       g-t4), fold onto their gate in the top's equivalence step. The registers'
+       clock pins, the copies' outputs included, stay under 50 ps at SS; the
+       copies' own CLK pins, on the tree builder's leaves, reach 65.5 ps at
+       SS (375 over 60 ps, against 17 tree pins over 60 ps and 64.1 ps at
+       most at 1.35 GHz). Sign-off's clocks check, which judges clock slew at
+       typical, passed. The 60 ps mark at SS is missed on the copies' inputs.
    * - 29
      - The inner bank pins had the outer arms' three levels on 92 um of wire
        instead of 261 um, yet all eight pins were given 266 ps. At about
@@ -327,9 +332,11 @@ had no part in it, working cases through the requirements and the plan.
      - Each inner arm starts with one padding BUFx24 beside C and reaches
        about 258 ps (est.), listed in the level table. The pin driver's trim
        takes up the last 8 ps.
-     - Not yet run: the top's clock tree stage at 1450 on the release
-       placement, each bank pin plus the bank's insertion against the top's
-       register mean (10 ps at SS, 15 ps at TT and FF).
+     - Not built: the grade kept the tree builder's tree, which balances each
+       bank pin against the bank's views (runs/grade_1450_closure.rst, What was
+       not built). Bank pins reach 251.9 to 279.3 ps at SS against a top
+       register mean of 508.9 ps and a bank insertion of 267.6 ps; setup into
+       the banks is judged by flat timing of that build.
    * - 30
      - The middle edge site (x 517.6 to 537.6 um, 166 um from C) taps the
        east row gap arm after two of its four stages of about 43.75 ps. Its
@@ -341,9 +348,9 @@ had no part in it, working cases through the requirements and the plan.
        about 75 ps at 25 ps a stage (est.), and the last of them is sized
        down until the site's mean is within 10 ps of the top's. Two padding
        stages with little wire would add only about 50 ps.
-     - Not yet run: the top's clock tree stage at 1450 on the release
-       placement, the middle site's register mean against the top's at SS
-       and the top's registers earliest to latest.
+     - Not built, as row 29. The top's registers span 474.3 to 534.4 ps at SS
+       in the grade's final stage, and sign-off's port skew and clocks checks
+       judge the registers on port paths.
    * - 31
      - One trunk buffer fed all four pair buffers, so a single tap gave every
        pair the same offset, and way 0's 36 ps capped all of them, leaving
@@ -357,8 +364,11 @@ had no part in it, working cases through the requirements and the plan.
        arrival within 3 ps under it. The walk follows the write buffer
        registers' clock path and stops at the first clock gate, and the
        stage stops if a tap lies below a gate.
-     - Not yet run: the bank's clock tree stage at 1450, whose report gives
-       each pair's tap net and SRAM clock arrivals at SS and FF.
+     - Partly built: each pair gets padding buffers of its own in front of its
+       pair buffer on the existing trunk, not a tap on a deeper net, so no
+       SRAM clock can stand below a clock gate. Run: ``make signoff
+       GRADE=1450``; the bank's clock tree log gives each way's offset at SS
+       (40.5, 25.6, 25.4 and 40.3 ps) and its SRAM clock at FF.
    * - 32
      - Way 0's offset had a window 0.7 ps wide (at least 35.3 ps for +10 ps
        of setup from -25.3 ps, at most 36.0 ps for 10 ps of hold from
@@ -374,9 +384,13 @@ had no part in it, working cases through the requirements and the plan.
        about +14 ps (est.). The 10 ps floor is for extracted wires only, the
        clock tree stage stops at 15 ps on its own wires, and the SRAM
        figures are marked as resting on the typical view.
-     - Not yet run: the bank's clock tree and route stages at 1450 (way 0's
-       hold at FF 15 ps or more on their wires), then the bank's sign-off
-       and flat timing at 1450 (10 ps extracted, no negative slack).
+     - Run: ``make signoff GRADE=1450`` on ``30bcc72``. The offsets are settings
+       of 35, 30, 25 and 30 ps, chosen from the grade's first run, where the
+       SRAM inputs kept 35.7 to 51.4 ps of hold at FF. On the final extracted
+       wires the worst SRAM input keeps +8.3 ps of setup at SS and every SRAM
+       input at least 24.0 ps of hold at FF; the bank's sign-off passed with
+       +15.6 ps of setup and +18.4 ps of hold, and flat timing passed. The SRAM
+       figures rest on the typical-only view.
    * - 33
      - Rule 2 checked the chosen pin against the end's worst setup path
        only, so a 24 ps hold buffer at a pin on a second path of +12 ps,
@@ -389,9 +403,11 @@ had no part in it, working cases through the requirements and the plan.
        through it stays at or above the margin plus the delay. Rule 4 takes
        such a buffer off all the same and puts its hold back on the short
        branch under rule 2 (30 ps at FF in the example).
-     - Not yet run: the bank's route stage and the top's ECO at 1450 on
-       global routes, whose reports list each hold delay with the setup
-       slack at its pin, then setup at SS in sign-off.
+     - Run: the top's ECO in ``make signoff GRADE=1450``: hold buffers taken
+       off failing paths (700) and 226 hold buffers put on short branches,
+       each at a pin whose worst setup slack over all its paths keeps 32 ps.
+       The bank's stages use the guard of rule 1 only. Sign-off setup passed
+       at both levels.
    * - 34
      - Only the top's IR drop was checked (1.70% x 1.074 = 1.83% against
        2%), although the drops of the two levels add. Each SRAM rises from 3
@@ -404,8 +420,15 @@ had no part in it, working cases through the requirements and the plan.
        netlists, leakage included, with at least 3.22 mW a macro in the
        bank. Each level must keep its share and the two added 3% (0.71%,
        1.83% and 2.55% est. on the clock alone).
-     - Not yet run: the bank's power and IR run at 1450 with 3.22 mW a
-       macro, then the top's, and the sum of the two.
+     - Run: ``make signoff GRADE=1450`` on ``30bcc72``, power and IR of
+       both levels on the grade's netlists with leakage, each SRAM at one
+       access per clock. Bank: 0.72% (5.06 mV) of its 1%, 38.83 mW. Top:
+       2.0071% on VSS (14.1 mV, in the hub) against its 2%, so the grade's
+       ir check fails at the top and stands in ``signoff/pending``; the two
+       added give 2.73% of 3%. An earlier run of the grade (``d680d1c``)
+       dropped 2.26% in the west edge site, where clock buffers on the
+       record input's registers stood; ``30bcc72`` keeps those buffers to
+       the export port.
    * - 35
      - The resolver end's +18 ps assumed that its skew stays at -1.2 ps,
        but the budgets allow 10 ps of band means and 25 ps within a band
@@ -417,9 +440,9 @@ had no part in it, working cases through the requirements and the plan.
        trims the leaf buffers of their launch and capture registers until
        no capture register sees ``clk`` more than 8 ps before its launch at
        SS, which keeps the worst end at about +11 ps (est.).
-     - Not yet run: the top's clock tree stage at 1450 on the release
-       placement, capture ahead of launch in the resolver groups at SS and
-       the worst 20 resolver ends with their common pin.
+     - Not built, as row 29: the resolver groups are not balanced on their
+       own. At 689.7 ps their ends pass without it; the worst resolver end in
+       the grade's final stage is above +15 ps at SS.
    * - 36
      - Two fixes fell short of the +10 ps aim. Two SLVT swaps a path left
        ``cmp_base`` at -11.5 + 12 = +0.5 ps, and a 12 ps clock buffer left
@@ -428,9 +451,11 @@ had no part in it, working cases through the requirements and the plan.
      - Four swaps a path on ``cmp_base`` and ``read_mask`` (+12.5 ps, est.).
        A 16 ps buffer (9.4 ps at FF) on the ``read_pointer`` register gives
        +9.9 ps of setup and leaves 18.8 ps of hold, above 15 ps.
-     - Not yet run: the bank's route stage at 1450 (``cmp_base`` and
-       ``read_mask`` at SS) and the top's ECO at 1450 (``read_pointer``
-       setup at SS and hold at FF).
+     - Run: ``make signoff GRADE=1450``. In the bank's final stage the worst
+       ``cmp_base`` end keeps +26.0 ps and ``read_mask`` +34.7 ps at SS,
+       after the route stage's repair with SLVT swaps. At the top
+       ``read_pointer`` keeps +17.9 ps of setup at SS behind its port clock
+       buffers; the export port's worst end is ``count[1]`` at +10.9 ps.
    * - 37
      - The enable skew was taken as -50 ps, where the level table puts the
        gate's clock pin at 475 ps and its launch register at 530 ps. The
@@ -439,8 +464,10 @@ had no part in it, working cases through the requirements and the plan.
      - minor
      - The plan now gives 55 ps, +53.4 ps and about +47 ps (est.). That is
        still above the +20 ps pass mark, so nothing else changes.
-     - Not yet run: the top's clock tree stage at 1450 on the release
-       placement, setup of the gate enables at SS.
+     - Run: ``make signoff GRADE=1450``. In the top's final stage the worst
+       enables keep +22.2 ps (transit slots), +39.0 ps (export FIFO entries),
+       +23.8 ps (export port output) and +24.4 ps (FIFO stage) at SS, with
+       SLVT gates; the estimate of +47 ps was not reached.
    * - 38
      - 689.7 ps is 1449.9 MHz, slightly under 1.45 GHz, and 689.6 ps
        (0.6896 ns in the limits) was proposed.
@@ -448,5 +475,6 @@ had no part in it, working cases through the requirements and the plan.
      - None. The grade's period is the specification's limit, 0.6897 ns in
        the locked limits, which the project cannot change, so the plan
        keeps 689.7 ps.
-     - Not yet run: sign-off's clocks check at 1450, which compares the
-       constraints' period with the grade's locked limits.
+     - Run: ``make signoff GRADE=1450`` on ``30bcc72``. Sign-off's clocks
+       check passed at both levels with the constraints at 689.7 ps and the
+       locked limits of 0.6897 ns, which stay as locked.

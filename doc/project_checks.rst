@@ -181,3 +181,39 @@ Check                  Bad input and result
                        and then a netlist read twice (126.1% utilization)
                        and a latency of 17. Each of these lines failed.
 ====================== =====================================================
+
+Grades
+------
+
+The project builds two grades from one checkout: ``make`` builds the
+1.35 GHz grade in ``build/`` and ``make GRADE=1450`` the 1.45 GHz grade in
+``build/1450/``, with the configurations ``signoff/bfc_bank_1450.toml`` and
+``signoff/bfc_top_1450.toml`` and the design files
+``designs/bfc_bank_1450.json`` and ``designs/bfc_top_1450.json``. Every
+check above runs on the grade that make is called with, in that grade's
+build folder, and the 1.45 GHz grade's steps in ``make signoff`` carry the
+suffix ``_1450`` in their keys.
+
+``make check-grades`` (``scripts/check_grade_configs.py``) checks that the
+1.45 GHz grade's configurations and design files are the 1.35 GHz grade's
+with only the grade's own differences: its locked limits and design file,
+the build folder, ``BFC_GRADE = "1450"`` in every mode, the top's pointer to
+the grade's bank report, and the core clock's period and target of
+0.6897 ns. Each file prints PASS or FAIL with the first line that differs. It
+was seen to fail on a copy in which a bank budget was changed from 45 to
+40% and the top's target left at 0.7407 ns. CI runs it in the function lane.
+
+Setup-critical ends with hold buffers
+-------------------------------------
+
+``make hold-buffer-ends`` (``scripts/hold_buffer_ends.tcl``) lists, for each
+level's final database, the ends whose worst setup path at SS has less than
+50 ps of slack on the final stage's extracted wires and passes through a
+buffer that hold repair added (a cell named ``hold...``), with the buffers'
+delay at SS. It reports and judges nothing; a missing database or parasitics
+file stops it. On the release build (1.35 GHz) it lists 177 of 1,132 such
+ends in the bank and 2 of 67 at the top; on the 1.45 GHz grade's build of
+``30bcc72`` 89 of 1,712 in the bank and 22 of 517 at the top, 12 of the
+latter being record input registers ``u_input.data_out`` whose path from
+the pin has no other branch. On the build of ``d680d1c``, which gave every
+port register ahead of the mean a clock buffer, the top had 143 of 632.

@@ -1,0 +1,158 @@
+1.45 GHz grade: closure runs
+============================
+
+The 1.45 GHz grade shortens the core period from 740.7 to 689.7 ps and
+keeps everything else of release 1.0.1 (1.45 GHz grade: clock plan, Periods
+and budgets). This record gives the layout runs that decided its flow, in
+the order they ran, with what each changed, what it gave and what the next
+run took from it. Each run built the grade with ``make GRADE=1450`` in a
+scratch build folder from the checkout of its time: commit ``f50a6bc`` (the
+grade setting, constraints and configurations) with the working changes
+named in the row, which were committed as ``1dae45c``, ``b837fb3``,
+``d680d1c`` and ``30bcc72``. The figures are the final stage's own report at SS and FF
+(``build/1450/LEVEL/final.log``, extracted wires), unless a row names
+sign-off. The grade's whole sign-off runs are in their own records
+(Whole sign-off runs of release 1.1).
+
+The starting point was the release build timed at 689.7 ps: bank -32.2 ps
+on 366 ends, top -23.2 ps on 33 ends (1.45 GHz grade: baseline of the
+release build).
+
+Bank
+----
+
+====  ==========================================  ==========  ==========  ======================================
+Run   Change                                      Setup SS    Hold FF     What it showed
+====  ==========================================  ==========  ==========  ======================================
+g-b1  the release flow, constraints at 689.7 ps   -20.3 ps,   +10.6 ps    25 feedthrough outputs (worst
+                                                  47 ends                 ``ft_rsp_out[234]``, an unbuffered
+                                                                          long wire) and 22 SRAM inputs, most
+                                                                          of way 0 (``wd_in``, -10.2 ps); on
+                                                                          the global routes -36.6 ps on 559
+                                                                          ends after repair
+g-b2  SRAM clock offsets (35, 30, 25 and 30 ps    stopped at  .           setup repair after the tree, which
+      by way, BUFx4 padding), SLVT swaps in the   the tree                starts from -169 ps, swapped 20.8% of
+      repairs after the tree and on the global    stage                   the cells to SLVT, over the stage's
+      routes, setup repaired to 10 ps on the                              cap of 20%; a BUFx4 pad adds about
+      global routes, hold repair kept off ends                            25 ps, too coarse for a 35 ps offset
+      under 10 ps of setup
+g-b3  g-b2 with swaps on the global routes only   +8.3 ps,    +17.4 ps    adopted. Offsets reached 40.5, 25.6,
+      (cap 30%), each way's last pad sized to     0 ends                  25.4 and 40.3 ps at SS; 10.5% SLVT;
+      land nearest its offset                                             37,374 cells. Sign-off's timing
+                                                                          group (``--only timing,clocks``)
+                                                                          read +15.6 ps setup and +18.4 ps
+                                                                          hold, 8 checks passed
+====  ==========================================  ==========  ==========  ======================================
+
+The SRAM inputs' hold at FF in g-b1 was 35.7 to 51.4 ps (way 2 least), so
+offsets of 25 to 35 ps at SS (about 15 to 21 ps at FF) leave each way more
+than 15 ps; the offsets are a setting of the grade in ``flow/common.tcl``.
+After g-b3 no bank end fails; the feedthrough ends gained from the setup
+repair's margin and the SLVT swaps on the global routes, where g-b1 had
+kept every cell's flavour.
+
+Top
+---
+
+All top runs use the bank of g-b3 (its views, chains and GDS).
+
+====  ==========================================  ==========  ==========  ======================================
+Run   Change                                      Setup SS    Hold FF     What it showed
+====  ==========================================  ==========  ==========  ======================================
+g-t1  clock gates copied down to clusters of at   -27.3 ps,   +5.1 ps     1,576 copies of 76 gates. Every
+      most 12 registers                           145 ends                failing end starts at one of three
+                                                                          points: ``exp_ready`` (13 ends),
+                                                                          ``u_resolver.u_transit.candidate[3]``
+                                                                          (24) and ``candidate_valid`` (108).
+                                                                          A gate now sees clk 77 to 84 ps
+                                                                          before its launch register (100 to
+                                                                          135 ps in the release build), but the
+                                                                          enable reaches copies all over the
+                                                                          hub through four BUFx12f (about
+                                                                          95 ps). The resolver paths of the
+                                                                          baseline no longer fail
+g-t2  hold repair kept off ends under 10 ps of    -8.7 ps,    +4.8 ps     247 of 552 port registers buffered;
+      setup at every stage; port registers given  20 ends                 ``candidate[3]`` not moved: the next
+      one clock buffer a 15 ps from 10 ps ahead                           net up its clock path was 40 ps
+      of the mean (up to three); launch                                   earlier, more than its inputs allowed.
+      registers of failing paths moved up their                           Left: the export port's ``count``,
+      clock path within their inputs' slack                               ``fifo_ready`` and ``read_pointer``
+                                                                          from ``exp_ready`` (two hold buffers,
+                                                                          37 ps at SS, at the shared end of a
+                                                                          path whose short branch joins two
+                                                                          cells earlier) and 16 gate enables
+g-t3  hold buffers taken off every failing path;  -7.4 ps,    +4.8 ps     ``candidate[3]`` moved onto a buffered
+      a launch register may take a buffered tap   18 ends                 tap without gain (541.5 to 541.3 ps);
+                                                                          the hold repair put a 25.9 ps buffer
+                                                                          back at ``fifo_ready``'s D pin, so
+                                                                          the guard alone does not move hold
+                                                                          repair to the short branch
+g-t4  clock gates and copies in SLVT (1,652);     +1.2 ps,    +4.1 ps     81 buffers went to short branches;
+      hold put back on the short branch: the      0 ends                  every gate enable passes (SLVT ICGx2
+      last pin of the worst hold path whose                               needs about 10 ps less setup). Left:
+      setup slack keeps 32 ps                                             ``fifo_ready`` +1.2 ps, its register
+                                                                          12 ps ahead of the mean with 21.6 ps
+                                                                          of hold. Sign-off's timing group read
+                                                                          +12.3 ps setup and +3.2 ps hold, 8
+                                                                          checks passed (clocks 16 of 16)
+g-t5  port registers buffered from 5 ps ahead,    +4.6 ps,    +4.1 ps     ``d680d1c``. ``fifo_ready`` +16.3 ps;
+      one buffer for each 15 ps beyond 5          0 ends                  worst end ``u_export_port.count[1]``
+                                                                          +4.6 ps. Flat timing in func on the
+                                                                          back end's parasitics: +7.3 ps setup
+                                                                          at SS, +4.1 ps hold at FF. Its whole
+                                                                          sign-off run (``make signoff
+                                                                          GRADE=1450``) failed ir: VSS drop
+                                                                          2.26% (15.8 mV) at
+                                                                          ``clkbuf_leaf_10_clk`` in the west
+                                                                          edge site, over the top's 2%; slack,
+                                                                          clocks, power and 24 other checks
+                                                                          passed before it was stopped. 488
+                                                                          port registers had clock buffers,
+                                                                          about 88 of them in that site among
+                                                                          the record input's registers
+g-t6  port clock buffers only where the           -3.6 ps,    +5.1 ps     143 registers buffered, the west site
+      register's own setup is under 12 ps          1 end                  still among them;
+                                                                          ``u_export_port.read_pointer`` fails,
+                                                                          unbuffered once its slack read over
+                                                                          12 ps before the ECO
+g-t7  port clock buffers from 5 ps for the        +10.9 ps,   +4.1 ps     adopted (``30bcc72``). 310 export
+      export port's registers only, from 25 ps    0 ends                  port registers buffered, all in the
+      for the others as at 1.35 GHz                                       east edge site; none in the west
+                                                                          site, where hold buffers fell from
+                                                                          1,550 to 1,017
+====  ==========================================  ==========  ==========  ======================================
+
+What limits the top
+-------------------
+
+After g-t5 and g-t7 the top's closest ends are the export port's registers behind
+``exp_ready``. The customer fixes that port's input budget at 370 ps
+(Blueberry-FC interface), so at 689.7 ps the path from the pin through an
+AO22 and two full adders (``FAx1``, about 90 ps at SS between them) to the
+count and ``fifo_ready`` registers has 51 ps less of the cycle than in the
+1.35 GHz grade, while its hold at FF sets a floor on how late those
+registers may be clocked. The next candidates in g-t5, at +11 to +17 ps, were the
+record input registers ``u_input.data_out`` behind the 300 ps record
+budget. Neither layout nor cell choice leaves much beyond this: every cell
+on these paths is SLVT already and the full adder has one size.
+
+What was not built
+------------------
+
+The plan's fixed-level top tree, with its trunk down the hub column, bank
+arms and padded middle edge site (1.45 GHz grade: clock plan, Top clock
+distribution), was not built. The grade closed with the tree builder's own
+tree, the finer gate copies, SLVT gates and the ECO steps above; the
+resolver paths that the plan's tree was meant to fix (the 5% derate on
+branches parting two stages below the root) passed from g-t1 on, once
+repair worked at 689.7 ps. The SRAM offsets are padding buffers in front of
+each way's pair buffer, not taps on deeper nets of the register tree as the
+plan has them. The review rows that cover these parts say so (Blueberry-FC
+design review, Review of the 1.45 GHz clock plan).
+
+The 1.35 GHz grade keeps its settings as released: every new step is a
+setting of the grade in ``flow/common.tcl`` that is off at 1.35 GHz, and
+its layouts at ``1dae45c``, ``b837fb3`` and ``d680d1c`` equal release
+1.0.1's byte for byte (final DEF and netlist of both levels). The hold guard and the
+short-branch step would also suit the 1.35 GHz grade; they are left out of
+it so that its signed-off layout does not change.
