@@ -389,7 +389,9 @@ had no part in it, working cases through the requirements and the plan.
        SRAM inputs kept 35.7 to 51.4 ps of hold at FF. On the final extracted
        wires the worst SRAM input keeps +8.3 ps of setup at SS and every SRAM
        input at least 24.0 ps of hold at FF; the bank's sign-off passed with
-       +15.6 ps of setup and +18.4 ps of hold, and flat timing passed. The SRAM
+       +15.6 ps of setup and +18.4 ps of hold. Flat timing passed on the back
+       end's parasitics of run g-t5 (+7.3 ps setup, +4.1 ps hold) and had not
+       yet run on ``30bcc72``'s build. The SRAM
        figures rest on the typical-only view.
    * - 33
      - Rule 2 checked the chosen pin against the end's worst setup path

@@ -24,6 +24,18 @@ change does nothing. ``build/handoff/MANIFEST.rst`` lists each file with its
 size and the commit and build that it came from, and it is written only when
 the checks below have passed.
 
+The 1.45 GHz grade has views of its own, from its own build::
+
+   make signoff GRADE=1450
+   make handoff GRADE=1450
+
+which writes them to ``build/1450/handoff/``; the manifest names that folder.
+The files and checks are the same as below, with the grade's period in the
+constraints. The checks compare the views with a level's whole sign-off run
+(``build/signoff/LEVEL``); ``HANDOFF_SIGNOFF_bfc_top=PATH`` (and likewise for
+the bank) names another run of the same build instead, such as a release
+run.
+
 The views
 ---------
 

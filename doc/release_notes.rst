@@ -1,3 +1,95 @@
+Release 1.1 (not cut)
+=====================
+
+Release 1.1 is to add a 1.45 GHz grade (core clock 689.7 ps) of the same
+block beside the 1.35 GHz grade of release 1.0.1. It is not cut: the
+1.45 GHz grade's top misses its share of static IR drop by 0.0071 points
+(2.0071% against 2%), and that grade's top release run has not been made.
+The 1.35 GHz grade stays signed off, with layouts equal to release 1.0.1's.
+
+What changed
+------------
+
+* One flow, two grades: ``make GRADE=1450`` builds the 1.45 GHz grade in
+  ``build/1450/`` with its own configurations (``signoff/bfc_bank_1450.toml``,
+  ``signoff/bfc_top_1450.toml``, each including the grade's locked limits)
+  and design files; the constraints take the period from the grade, and
+  the bank's budgets, the scan budgets, the handshake bound (one period) and
+  the reset bound (half a period) follow it. ``make check-grades`` checks
+  that the grade's files follow the 1.35 GHz grade's.
+* The 1.45 GHz grade's layout steps (1.45 GHz grade: clock plan, As built;
+  1.45 GHz grade: closure runs): SRAM clock offsets by way, SLVT swaps on
+  the bank's global routes, hold repair kept off ends under 10 ps of setup,
+  the top's clock gates copied down to 12 registers and given their SLVT
+  cell, hold moved onto short branches in the top's ECO, and clock buffers
+  on the export port's registers. Each is a setting of the grade in
+  ``flow/common.tcl``; at 1.35 GHz all are off.
+* CI adds a lane for the 1.45 GHz grade: the bank to its views, the top to
+  placement, and early sign-off of both placed levels.
+* ``make hold-buffer-ends`` lists the setup-critical ends that carry hold
+  buffers; the hand-off and the bank-path tables are written per grade.
+
+Verdicts
+--------
+
+::
+
+   make signoff on d680d1c (1.35 GHz grade)
+   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL signoff-run-top: the run was killed by the kernel's out-of-memory handler
+   signoff: 13 passed, 1 failed
+
+   signoff run signoff/bfc_bank.toml --release      (same build)
+   SIGNOFF PASS bfc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/bfc_top.toml --release       (same build)
+   SIGNOFF PASS bfc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   make signoff GRADE=1450 on 30bcc72 (1.45 GHz grade)
+   SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff-run-top_1450: ir fails (VSS 2.0071%, at most 2); 25 other checks passed,
+     drc, levels, goals and record still running when these notes were written
+   the project's own steps: not yet run when these notes were written
+
+   signoff run signoff/bfc_bank_1450.toml --release (build of d680d1c, same bank DEF)
+   SIGNOFF PASS bfc_bank_1450: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 1.35 GHz grade's top whole run in ``make signoff`` was killed three
+times by the out-of-memory handler while other sign-off runs shared the
+machine (48 GB); its release run on the same build, which makes every check
+of a whole run and applies the release bars on top, passed, and so did the
+other 13 steps. The 1.45 GHz grade's bank release run was made on the build
+of ``d680d1c``, whose bank final DEF equals that of ``30bcc72`` byte for
+byte (its GDS differs byte-wise, as between any two stream-outs); a release
+run on ``30bcc72``'s own build was stopped for memory. Records: Whole
+sign-off runs of release 1.1 (``runs/signoff_release_1_1.rst``).
+
+Hand-off
+--------
+
+``make handoff`` on the 1.35 GHz grade's build of ``d680d1c`` wrote all 30
+views with every check passing (no cell defined twice in either GDS; each
+stand-alone SDC reads cleanly, with sign-off's reference pins and worst
+slacks, 0.00 ps apart). Because the top's whole run had been killed, its
+run folder was replaced by a link to the top's release run of the same
+build, whose reports the top's checks read; ``HANDOFF_SIGNOFF_bfc_top``
+(``c321e63``) now names such a run without the link.
+
+Open
+----
+
+* The 1.45 GHz grade's top IR drop, in ``signoff/pending`` with its figure
+  and what would lower it.
+* The 1.45 GHz grade's top release run, and a release run of its bank on
+  its own build.
+* The 1.45 GHz grade's hand-off: its 30 views were written from the build
+  of ``30bcc72`` (``make handoff-views GRADE=1450``), and their checks,
+  which read the top's whole run report, had not run; the grade's
+  integration and bank-path tables are not yet generated.
+* The 1.45 GHz grade's flat timing, scan shift, equivalence and bench steps
+  on the build of ``30bcc72``.
+
+
 Release 1.0.1
 =============
 

@@ -168,6 +168,13 @@ The run on ``03ef13a`` (``signoff_03ef13a.rst``) rebuilt the same layouts
 byte for byte and passed all fourteen steps with the top's new equivalence
 step, and its build is release 1.0.1.
 
+The 1.45 GHz grade's layout runs (g-b1 to g-b3 for the bank, g-t1 to g-t7
+for the top) are in ``grade_1450_closure.rst``, after the release build's
+baseline at that period in ``grade_1450_baseline.rst``. The whole runs of
+both grades for release 1.1 (``make signoff`` on ``d680d1c``, ``make
+signoff GRADE=1450`` on ``d680d1c`` and ``30bcc72``) are in
+``signoff_release_1_1.rst``.
+
 The top's own equivalence check, which ended without an answer on the
 release 1.0 build, was bisected over the stages of that build in
 ``equivalence_copies.rst``: the first stage that stops proving is the copy

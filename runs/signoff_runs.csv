@@ -7,3 +7,5 @@ date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,op
 2026-12-24 21:28,d112beefaa6c,bfc_top,PASS,3704,0.027814,0.004124,317.922,,
 2026-12-25 04:00,03ef13a45c35,bfc_bank,PASS,1838,0.018798,0.015022,36.5959,,
 2026-12-25 04:53,03ef13a45c35,bfc_top,PASS,3207,0.027814,0.004124,317.922,,
+2026-12-25 08:37,d680d1c82ba5,bfc_bank,PASS,1434,0.018798,0.015022,36.5959,,
+2026-12-25 10:44,30bcc721f2e3,bfc_bank_1450,PASS,2214,0.015646,0.018412,38.8335,,

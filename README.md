@@ -29,96 +29,99 @@ frozen outline, which joins the specification's limits as a goal:
 
 ## Targets and results
 
-The figures come from one run of `make signoff` on commit `03ef13a`, from a
-clean checkout: both levels rebuilt to GDS, the bank's and the top's whole
-sign-off runs, both SIGNOFF PASS, and the project's own checks on the same
-databases, flat timing and the top's equivalence among them (14 of 14
-passed). The same build then passed both levels' `--release` runs (release
-1.0.1, see [doc/release_notes.rst](doc/release_notes.rst)). Its layouts equal
-those of release 1.0 (`d112bee`) byte for byte, so every layout figure below
-is the same in both. Records are in `runs/` (the whole runs in
-`runs/signoff_runs.csv` and `runs/signoff.csv`, excerpts in
-`runs/signoff_03ef13a.rst`). Layout figures are after extraction. SRAM
-timing and power rest on the typical-only fakeram view, so they are
-estimates.
+Blueberry-FC comes in two grades from one checkout, the same RTL, outlines
+and pins: the 1.35 GHz grade (core clock 740.7 ps, `make`, built in
+`build/`) and the 1.45 GHz grade (689.7 ps, `make GRADE=1450`, built in
+`build/1450/`). The 1.35 GHz figures come from `make signoff` on commit
+`d680d1c` from a clean checkout, whose layouts equal those of release 1.0.1
+(`03ef13a`) byte for byte, and from the release runs on that build; the
+1.45 GHz figures from `make signoff GRADE=1450` on commit `30bcc72` from a
+clean checkout. Records are in `runs/` (`runs/signoff_release_1_1.rst`, the
+whole runs in `runs/signoff_runs.csv` and `runs/signoff.csv`). Layout
+figures are after extraction. SRAM timing and power rest on the
+typical-only fakeram view, so they are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sustained rate | 1 record per clock | 1.0000 | testbench `+test=workload`, both sign-off runs |
-| Record-to-result latency | one value, at most 16 | 13 in all eight banks | testbench, every run; `check-targets` |
-| Core clock at SS, 740.7 ps, 22 ps setup uncertainty, 5% OCV | no negative slack | bank +18.8 ps; top +27.8 ps | sign-off slack |
-| Hold at FF, 8 ps uncertainty | no negative slack | bank +15.0 ps; top +4.1 ps | sign-off slack |
-| Flat timing across both levels | no negative slack, func and shift, SS and FF | func +18.4 ps (SS setup), +4.1 ps (FF hold); shift +337.6 ps, +4.1 ps | `make flat-timing` |
-| Port registers near the mean clock arrival | 5% of the period (37.0 ps) | bank 16.5 ps; top 19.7 ps | sign-off clocks |
-| Outline | about 2.2:1, long west to east | 723.456 x 327 um, 2.212 | `make check-targets` |
-| Bank utilization at start | 62% | 63.0% at the floorplan | `make check-targets` |
-| Plain channels | at most 12 um | row gap 11.928 um, channels 8.000 um | `make check-floorplan-top` |
-| Routing layers | bank M1 to M6, top to M7, M8 and M9 power | as specified | floorplan checks, sign-off routing |
-| SLVT share | at most 35% of cells | bank 10.3%, top 17.1% (final) | `make check-targets` |
-| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.66%; top 1.70% (11.9 mV) | sign-off ir, top fed at 203 bump sites a net |
-| SRAM power | at least 3 mW each in the bank's power run | 3.80 to 3.93 mW | `make check-targets` |
-| Cells | about 30,000 per bank, 35,000 at the top | bank 25,608, top 44,205 after synthesis; bank 36,712, top 57,291 final; 244,418 over both levels | synthesis, final databases, sign-off size |
-| Mutants caught | 85% of 30, 70% of 20 in control | bank 100%, 100%; top 93.3%, 90% | sign-off mutants |
-| Coverage | 90% of lines and branches | bank 100%, 98.6%; top 99.8%, 99.4% | sign-off coverage |
-| DRC and LVS | no class of error beyond a stock block's | both levels pass | sign-off drc, lvs |
-| Scan | every chain shifts as listed | 17 top chains, 2 bank chains pass | `make scan-shift-top`, `make scan-shift-bank` |
-| Reset | no control output unknown after reset | 74 monitors, none unknown | `make four-state` |
-
-The hold repair was fixed at its causes in this run's flow
-([runs/hold_repair.rst](runs/hold_repair.rst)). Against the signed-off run
-of `88932fc`:
-
-| Figure (whole sign-off runs) | bank, `88932fc` | bank, `d112bee` | top, `88932fc` | top, `d112bee` |
+| Target | Specification | 1.35 GHz grade (`d680d1c`) | 1.45 GHz grade (`30bcc72`) | Run |
 |---|---|---|---|---|
-| hold buffers in the final DEF | 9,787 | 4,811 | 5,108 | 2,772 |
-| cells after routing | 41,616 | 36,712 | 59,547 | 57,291 |
-| cell area (um2) | 6,143.0 | 5,798.1 | 10,178.2 | 10,146.1 |
-| power on the workload (mW) | 36.64 | 36.60 | 317.85 | 317.92 |
-| setup slack, SS (ps) | +25.0 | +18.8 | +17.3 | +27.8 |
-| hold slack, FF (ps) | +14.9 | +15.0 | +6.5 | +4.1 |
+| Sustained rate | 1 record per clock | 1.0000 | 1.0000 | testbench `+test=workload`, sign-off bench |
+| Record-to-result latency | one value, at most 16 | 13 in all eight banks | 13 in all eight banks | testbench; `check-targets` |
+| Core clock at SS, 22 ps setup uncertainty, 5% OCV | no negative slack at 740.7 or 689.7 ps | bank +18.8 ps; top +27.8 ps | bank +15.6 ps; top +16.2 ps | sign-off slack |
+| Hold at FF, 8 ps uncertainty | no negative slack | bank +15.0 ps; top +4.1 ps | bank +18.4 ps; top +2.6 ps | sign-off slack |
+| Flat timing across both levels | no negative slack, func and shift, SS and FF | func +18.4 ps (SS setup), +4.1 ps (FF hold); shift +337.6 ps, +4.1 ps | not run: the grade's `make signoff` reached flat timing after this commit's figures were taken | `make flat-timing` |
+| Port registers near the mean clock arrival | 5% of the period (37.0 or 34.5 ps) | bank 16.5 ps; top 19.7 ps | bank 14.4 ps; top passes (clocks, 16 of 16 items) | sign-off clocks |
+| Clock insertion at SS (top registers) | none | 538.6 ps, skew 155.1 ps | sign-off clocks passes; registers 474.3 to 534.6 ps at SS in the final stage (mean 508.6 ps) | sign-off clocks |
+| Outline | about 2.2:1, long west to east | 723.456 x 327 um, 2.212 | the same | `make check-targets` |
+| Bank utilization at start | 62% | 63.0% at the floorplan | the same | `make check-targets` |
+| Plain channels | at most 12 um | row gap 11.928 um, channels 8.000 um | the same | `make check-floorplan-top` |
+| Routing layers | bank M1 to M6, top to M7, M8 and M9 power | as specified | as specified | floorplan checks, sign-off routing |
+| SLVT share | at most 35% of cells | bank 10.3%, top 17.1% | bank 10.5%, top 29.0% | `make check-targets` |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.66%; top 1.70% (11.9 mV) | bank 0.72%; top **2.0071% (14.1 mV), over the top's 2%** | sign-off ir, top fed at 203 bump sites a net |
+| SRAM power | at least 3 mW each in the bank's power run | 3.80 to 3.93 mW | 4.09 to 4.21 mW | `make check-targets` |
+| Cells | about 30,000 per bank, 35,000 at the top | bank 36,712, top 57,291 final | bank 37,374, top 63,844 final | final databases |
+| Mutants caught | 85% of 30, 70% of 20 in control | bank 100%, 100%; top 93.3%, 90% | bank 100%, 100%; top: the same four survivors as at 1.35 GHz, bars met | sign-off mutants |
+| Coverage | 90% of lines and branches | bank 100%, 98.6%; top 99.8%, 99.4% | bank 100%, 98.6%; top passes (3 of 3 items) | sign-off coverage |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass | bank passes; top LVS passes, DRC still running when these figures were taken | sign-off drc, lvs |
+| Scan | every chain shifts as listed | 17 top chains, 2 bank chains pass | bank 2 chains and top 17 chains not yet simulated on this build | `make scan-shift-top`, `make scan-shift-bank` |
+| Reset | no control output unknown after reset | 74 monitors, none unknown | the same RTL run | `make four-state` |
+
+Setup-critical ends (under 50 ps at SS) whose worst path carries hold
+buffers (`make hold-buffer-ends`): 1.35 GHz grade, bank 177 of 1,132 and
+top 2 of 67; 1.45 GHz grade, bank 89 of 1,712 and top 22 of 517, where hold
+repair may not take an end under 10 ps of setup and the top's ECO moves
+hold onto short branches (1.45 GHz grade: clock plan, As built).
 
 ## Status
 
-Both levels are signed off and released as 1.0.1: the whole runs of `make
-signoff` on commit `03ef13a` end in SIGNOFF PASS at `bfc_bank` (28 checks)
-and at `bfc_top` (29 checks, levels and goals among them), both `--release`
-runs on that build pass, and so do all fourteen of the project's own checks
-on the same databases. `signoff/pending` is empty.
+The 1.35 GHz grade is signed off as released in 1.0.1, and again on this
+release's flow: `make signoff` on `d680d1c` passed 13 of its 14 steps, its
+bank whole run and both levels' `--release` runs on the same build pass
+(bank 29 checks, top 30), and its layouts equal release 1.0.1's byte for
+byte. The top's whole run in that `make signoff` was killed by the kernel's
+out-of-memory handler while another top run shared the machine; the top's
+release run, which makes every check of a whole run and more, passed on the
+same build. The 1.45 GHz grade is **not signed off**: on `30bcc72` its bank
+passes (SIGNOFF PASS `bfc_bank_1450`, and the release run on a bank of the
+same DEF), and its top passes every check but `ir`, whose VSS drop of
+2.0071% is over the top's 2% share; that row stands in `signoff/pending`.
+Release 1.1 is therefore not cut ([doc/release_notes.rst](doc/release_notes.rst)).
 
 * Closed: the specification, the interface and the review table; the two
   protocol models; the RTL of both levels at full size, frozen; the
   testbench (ten runs, two-state and four-state) and the bank-level
   testbench, with mutants and coverage above their bars at both levels;
-  both levels routed with no router violation and proved equal to their
-  RTL, by sign-off and by the project's own equivalence steps; every
-  sign-off check at both levels, at release too; flat timing across both
-  levels in both modes; scan shift through all 17 top chains and both bank
-  chains, the four-state reset run and all eight targets; the hold repair
-  at its causes; the hand-off views (`make handoff`,
-  [doc/handoff.rst](doc/handoff.rst)) and the integration notes
-  ([doc/integration.rst](doc/integration.rst)); CI through detailed
-  routing at both levels with coverage, `make signoff`.
+  the 1.35 GHz grade at both levels, flat timing, scan shift, four-state
+  reset, targets, equivalence of both final netlists; the hand-off views
+  and the integration notes of the 1.35 GHz grade; the grade setting
+  (`GRADE=1450`, `build/1450/`, the grade's configurations and design
+  files, constraints that take their period from the grade); the 1.45 GHz
+  grade's bank, and its top's setup, hold, clocks, power and every other
+  check but `ir`.
+* Open: the 1.45 GHz grade's top IR drop (2.0071% against 2%; not yet
+  tried: swapping SLVT cells with setup to spare back to LVT on the routed
+  top, gate copies of 24 registers instead of 12); that grade's top release
+  run; the top's four surviving mutants, each explained in
+  `doc/verification.rst` (both mutant bars are met).
 * The top's equivalence step proves the RTL against the final netlist with
   its clock gate copies folded onto their gate, and Yosys proves the copies
   equal to their gate by induction, because the equivalence tool ends
   without an answer on any copied gate (`runs/equivalence_copies.rst`,
   [tools/README.rst](tools/README.rst)). That proof takes a start in which
   each copy gives its gate's output.
-* Open: the top's four surviving mutants stay, each explained in
-  `doc/verification.rst` (the insert queue's rotation and the settings'
-  re-send are not seen at the ports); both mutant bars are met. A 1.45 GHz
-  grade (689.7 ps) is not built: its limits are in `signoff/`, the release
-  build's figures at that period are in `runs/grade_1450_baseline.rst`
-  (bank -32.2 ps, top -23.2 ps of setup at SS), and its clock plan and the
-  plan's review are in [doc/clock_plan_1450.rst](doc/clock_plan_1450.rst)
-  and [doc/design_review.rst](doc/design_review.rst).
-* CI: one whole `.ci/run` from a clean checkout with an empty HOME took
-  1,450 s (24 min 10 s) on commit `0a7a8e6`, within the 30-minute aim, with
-  all 16 steps passing. The critical lane is the top's: the bank's chain
-  (158 s), the top's placement to final database (343 s) and the top's
-  layout checks (945 s), with the top's equivalence (198 s) beside them.
-  An earlier run of the same CI steps on a machine shared with the top's
-  release run took 1,826 s.
+* CI: one whole `.ci/run` from a clean checkout with an empty HOME on
+  commit `c321e63` (the CI steps of this release, with the 1.45 GHz lane)
+  took 2,328 s (38 min 48 s), with all 22 steps passing, while both grades'
+  top sign-off runs and two hand-off builds shared the machine; that is over
+  the 30-minute aim, and the same steps were not timed on a quiet machine
+  this release (release 1.0.1's steps took 1,450 s there). The critical lane
+  is the top's: the bank's chain (318 s), the top's placement to final
+  database (641 s) and the top's layout checks (1,365 s). The 1.45 GHz lane
+  (1,060 s) runs beside it.
+* What CI leaves out of the 1.45 GHz grade: the top's clock tree, routing,
+  ECO and final database, both levels' equivalence and sign-off layout
+  checks, and the function checks of its configurations (the RTL and bench
+  are the 1.35 GHz grade's, run at 740.7 ps). CI builds that grade's bank to
+  its views (detailed routing included), places its top, and runs early
+  sign-off on both placed levels; `make signoff GRADE=1450` does the rest.
 * Not checked here: SRAM timing and power beyond their typical-only views;
   timing across the chip boundary with real neighbours
   ([doc/integration.rst](doc/integration.rst) lists what the chip must check).
@@ -144,11 +147,15 @@ changes.
 | `make handoff` | after `make signoff`: the hand-off views of both levels in `build/handoff/`, with their checks and manifest ([doc/handoff.rst](doc/handoff.rst)) |
 | `make bank-paths` | after `make signoff`: the bank-path note's measured tables (`doc/bank_paths_figures.rst`); `python3 scripts/integration_figures.py build` writes the integration notes' tables |
 | `make project-checks` | scan shift of both levels, the four-state reset run and the targets |
+| `make GRADE=1450 ...` | any target above for the 1.45 GHz grade (core clock 689.7 ps), built in `build/1450/`; `make signoff GRADE=1450`, `make handoff GRADE=1450` and `make bank-paths GRADE=1450` give that grade's sign-off, hand-off views and bank-path tables |
+| `make check-grades` | the 1.45 GHz grade's configurations and design files against the 1.35 GHz grade's |
+| `make hold-buffer-ends` | the setup-critical ends (under 50 ps at SS) whose worst path carries hold buffers, in each level's final database |
 | `make check-floorplan-bank`, `make check-floorplan-top`, `make early-bank`, `make early-top` | floorplan checks and early sign-off of each placed level |
 
 The project needs the sign-off command `signoff` (configurations
-`signoff/bfc_top.toml` and `signoff/bfc_bank.toml`; open items would stand
-in `signoff/pending`), OpenROAD, Yosys, Verilator, KLayout and the ASAP7
+`signoff/bfc_top.toml` and `signoff/bfc_bank.toml`, and
+`signoff/bfc_top_1450.toml` and `signoff/bfc_bank_1450.toml` for the 1.45 GHz
+grade; open items would stand in `signoff/pending`), OpenROAD, Yosys, Verilator, KLayout and the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout,
 simulation and equivalence tools, with their versions and the steps that
 each runs, are listed in [tools/README.rst](tools/README.rst).
@@ -167,7 +174,7 @@ each runs, are listed in [tools/README.rst](tools/README.rst).
 | [doc/bank_paths.rst](doc/bank_paths.rst) | each bank's request and response path, stage by stage |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the chip: outline, pins, clocks, budgets, power, reset, ring and scan hookup |
 | [doc/handoff.rst](doc/handoff.rst) | the hand-off views and how they are built |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0 and 1.0.1 |
-| [doc/clock_plan_1450.rst](doc/clock_plan_1450.rst) | the clock plan of a 1.45 GHz grade, not yet built |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0 and 1.0.1, and 1.1 (not cut) |
+| [doc/clock_plan_1450.rst](doc/clock_plan_1450.rst) | the 1.45 GHz grade's clock plan and what of it was built |
 | [doc/project_checks.rst](doc/project_checks.rst) | the project's own checks |
 | [runs/runs.rst](runs/runs.rst) | one table of the layout runs of both levels, and their records |
