@@ -47,9 +47,8 @@ Verdicts
 
    make signoff GRADE=1450 on 30bcc72 (1.45 GHz grade)
    SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   signoff-run-top_1450: ir fails (VSS 2.0071%, at most 2); 25 other checks passed,
-     drc, levels, goals and record still running when these notes were written
-   the project's own steps: not yet run when these notes were written
+   SIGNOFF FAIL bfc_top_1450 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   the project's own steps: not ended when these notes were written
 
    signoff run signoff/bfc_bank_1450.toml --release (build of d680d1c, same bank DEF)
    SIGNOFF PASS bfc_bank_1450: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

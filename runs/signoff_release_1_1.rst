@@ -66,18 +66,17 @@ run is the grade's:
    PASS signoff-clean_1450, final-bank_1450, views-bank_1450, final-top_1450
    PASS signoff-run-bank_1450
    SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   signoff-run-top_1450: ir failed (VSS 2.0071%, 14.1 mV at clkbuf_leaf_125_clk (332.262, 136.08),
-     at most 2); lock, size, structure, placement, crossings, design, bench, equiv, grid, rtl,
-     coverage, electrical, parasitics, slack, corners, lvs, macros, power, exceptions, constrained,
-     clocks, sdc, routing, gatesim and mutants passed; drc, levels, goals and record had not ended
-     when this record was written
+   FAIL signoff-run-top_1450 (5707 s)
+   SIGNOFF FAIL bfc_top_1450 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  ir   1 of 2 items passed
+          fail drop/VSS: 2.0071 % (at most 2), 14.1 mV at clkbuf_leaf_125_clk (332.262, 136.08)
 
 The whole top run's timing, read from its own reports
 (``build/1450/signoff/bfc_top/timing/MODE/CORNER/sta.tsv``): setup at SS
 +16.2 ps in func and +311.9 ps in shift, hold at FF +2.6 ps in both modes.
 The project's own steps of this ``make signoff`` (equivalence of both final
 netlists, scan shift, the four-state run, the bench, the targets and flat
-timing) come after the top's run and had not run when this record was
+timing) come after the top's run and had not ended when this record was
 written.
 
 Figures
@@ -89,9 +88,9 @@ Figure                                   bank                         top
 setup at SS, 689.7 ps                    +15.6 ps                     +16.2 ps
 hold at FF                               +18.4 ps                     +2.6 ps
 static IR drop (share)                   0.72%, 5.06 mV (1%)          2.0071%, 14.1 mV (2%), fails
-power on the workload                    38.83 mW                     not read
-port registers from the mean             14.4 ps                      clocks passes
-clock arrival at SS, TT, FF              267.6, 196.2, 155.8 ps       not read
+power on the workload                    38.83 mW                     344.50 mW
+port registers from the mean             14.4 ps                      32.1 ps (bar 34.5 ps)
+clock arrival at SS, TT, FF              267.6, 196.2, 155.8 ps       516.3, 385.1, 311.0 ps
 cells after routing                      37,374                       63,844
 SLVT share                               10.5%                        29.0%
 ======================================== ============================ ============================
@@ -110,3 +109,8 @@ Level          1.35 GHz (release)   1.45 GHz (``30bcc72``)
 bank           177 of 1,132         89 of 1,712
 top            2 of 67              22 of 517
 ============== ==================== ====================
+
+At the top the 1.45 GHz grade's registers see ``clk`` after 516.3 ps at SS
+(538.6 ps at 1.35 GHz), with 182.5 ps of skew (155.1 ps), and its port
+registers stand up to 32.1 ps from the mean (19.7 ps), near the bar of 5%
+of 689.7 ps; its power on the workload is 344.50 mW (317.92 mW).

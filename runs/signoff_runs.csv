@@ -9,3 +9,4 @@ date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,op
 2026-12-25 04:53,03ef13a45c35,bfc_top,PASS,3207,0.027814,0.004124,317.922,,
 2026-12-25 08:37,d680d1c82ba5,bfc_bank,PASS,1434,0.018798,0.015022,36.5959,,
 2026-12-25 10:44,30bcc721f2e3,bfc_bank_1450,PASS,2214,0.015646,0.018412,38.8335,,
+2026-12-25 12:19,30bcc721f2e3,bfc_top_1450,FAIL,5707,0.016189,0.002553,344.5,ir,

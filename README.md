@@ -48,8 +48,8 @@ typical-only fakeram view, so they are estimates.
 | Core clock at SS, 22 ps setup uncertainty, 5% OCV | no negative slack at 740.7 or 689.7 ps | bank +18.8 ps; top +27.8 ps | bank +15.6 ps; top +16.2 ps | sign-off slack |
 | Hold at FF, 8 ps uncertainty | no negative slack | bank +15.0 ps; top +4.1 ps | bank +18.4 ps; top +2.6 ps | sign-off slack |
 | Flat timing across both levels | no negative slack, func and shift, SS and FF | func +18.4 ps (SS setup), +4.1 ps (FF hold); shift +337.6 ps, +4.1 ps | not run: the grade's `make signoff` reached flat timing after this commit's figures were taken | `make flat-timing` |
-| Port registers near the mean clock arrival | 5% of the period (37.0 or 34.5 ps) | bank 16.5 ps; top 19.7 ps | bank 14.4 ps; top passes (clocks, 16 of 16 items) | sign-off clocks |
-| Clock insertion at SS (top registers) | none | 538.6 ps, skew 155.1 ps | sign-off clocks passes; registers 474.3 to 534.6 ps at SS in the final stage (mean 508.6 ps) | sign-off clocks |
+| Port registers near the mean clock arrival | 5% of the period (37.0 or 34.5 ps) | bank 16.5 ps; top 19.7 ps | bank 14.4 ps; top 32.1 ps | sign-off clocks |
+| Clock insertion at SS (top registers) | none | 538.6 ps, skew 155.1 ps | 516.3 ps, skew 182.5 ps | sign-off clocks |
 | Outline | about 2.2:1, long west to east | 723.456 x 327 um, 2.212 | the same | `make check-targets` |
 | Bank utilization at start | 62% | 63.0% at the floorplan | the same | `make check-targets` |
 | Plain channels | at most 12 um | row gap 11.928 um, channels 8.000 um | the same | `make check-floorplan-top` |
@@ -58,9 +58,9 @@ typical-only fakeram view, so they are estimates.
 | Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.66%; top 1.70% (11.9 mV) | bank 0.72%; top **2.0071% (14.1 mV), over the top's 2%** | sign-off ir, top fed at 203 bump sites a net |
 | SRAM power | at least 3 mW each in the bank's power run | 3.80 to 3.93 mW | 4.09 to 4.21 mW | `make check-targets` |
 | Cells | about 30,000 per bank, 35,000 at the top | bank 36,712, top 57,291 final | bank 37,374, top 63,844 final | final databases |
-| Mutants caught | 85% of 30, 70% of 20 in control | bank 100%, 100%; top 93.3%, 90% | bank 100%, 100%; top: the same four survivors as at 1.35 GHz, bars met | sign-off mutants |
-| Coverage | 90% of lines and branches | bank 100%, 98.6%; top 99.8%, 99.4% | bank 100%, 98.6%; top passes (3 of 3 items) | sign-off coverage |
-| DRC and LVS | no class of error beyond a stock block's | both levels pass | bank passes; top LVS passes, DRC still running when these figures were taken | sign-off drc, lvs |
+| Mutants caught | 85% of 30, 70% of 20 in control | bank 100%, 100%; top 93.3%, 90% | bank 100%, 100%; top 93.3%, 90% | sign-off mutants |
+| Coverage | 90% of lines and branches | bank 100%, 98.6%; top 99.8%, 99.4% | bank 100%, 98.6%; top 99.8%, 99.4% | sign-off coverage |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass | both levels pass | sign-off drc, lvs |
 | Scan | every chain shifts as listed | 17 top chains, 2 bank chains pass | bank 2 chains and top 17 chains not yet simulated on this build | `make scan-shift-top`, `make scan-shift-bank` |
 | Reset | no control output unknown after reset | 74 monitors, none unknown | the same RTL run | `make four-state` |
 
@@ -81,8 +81,8 @@ out-of-memory handler while another top run shared the machine; the top's
 release run, which makes every check of a whole run and more, passed on the
 same build. The 1.45 GHz grade is **not signed off**: on `30bcc72` its bank
 passes (SIGNOFF PASS `bfc_bank_1450`, and the release run on a bank of the
-same DEF), and its top passes every check but `ir`, whose VSS drop of
-2.0071% is over the top's 2% share; that row stands in `signoff/pending`.
+same DEF), and its top's whole run ends in SIGNOFF FAIL with 28 checks passed and one
+failed, `ir`, whose VSS drop of 2.0071% is over the top's 2% share; that row stands in `signoff/pending`.
 Release 1.1 is therefore not cut ([doc/release_notes.rst](doc/release_notes.rst)).
 
 * Closed: the specification, the interface and the review table; the two
