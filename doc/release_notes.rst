@@ -74,6 +74,13 @@ run folder was replaced by a link to the top's release run of the same
 build, whose reports the top's checks read; ``HANDOFF_SIGNOFF_bfc_top``
 (``c321e63``) now names such a run without the link.
 
+``make handoff GRADE=1450`` on the build of ``30bcc72`` wrote all 30 views
+to ``build/1450/handoff/`` with every check passing: no cell defined twice
+in either GDS, and each stand-alone SDC reads cleanly with sign-off's
+reference pins and worst slacks (the top's setup at SS +16.19 ps and hold
+at FF +2.55 ps, 0.00 ps apart). Its views carry the failed ``ir`` check of
+their build.
+
 Open
 ----
 
@@ -81,10 +88,8 @@ Open
   and what would lower it.
 * The 1.45 GHz grade's top release run, and a release run of its bank on
   its own build.
-* The 1.45 GHz grade's hand-off: its 30 views were written from the build
-  of ``30bcc72`` (``make handoff-views GRADE=1450``), and their checks,
-  which read the top's whole run report, had not run; the grade's
-  integration and bank-path tables are not yet generated.
+* The 1.45 GHz grade's integration and bank-path tables are not yet
+  generated (they read the grade's flat timing and reports).
 * The 1.45 GHz grade's flat timing, scan shift, equivalence and bench steps
   on the build of ``30bcc72``.
 

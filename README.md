@@ -91,7 +91,8 @@ Release 1.1 is therefore not cut ([doc/release_notes.rst](doc/release_notes.rst)
   testbench, with mutants and coverage above their bars at both levels;
   the 1.35 GHz grade at both levels, flat timing, scan shift, four-state
   reset, targets, equivalence of both final netlists; the hand-off views
-  and the integration notes of the 1.35 GHz grade; the grade setting
+  of both grades (`make handoff`, `make handoff GRADE=1450`, every check
+  passing) and the integration notes of the 1.35 GHz grade; the grade setting
   (`GRADE=1450`, `build/1450/`, the grade's configurations and design
   files, constraints that take their period from the grade); the 1.45 GHz
   grade's bank, and its top's setup, hold, clocks, power and every other
