@@ -37,6 +37,7 @@ set grade_settings {
     top_eco_take_hold_buffers 0
     top_slvt_gates 0
     top_port_buffers_export_only 0
+    top_hub_edge_straps 0
   }
   1450 {
     bank_vt_swap 1
@@ -52,6 +53,7 @@ set grade_settings {
     top_eco_take_hold_buffers 1
     top_slvt_gates 1
     top_port_buffers_export_only 1
+    top_hub_edge_straps 1
   }
 }
 if {![dict exists $grade_settings $grade]} {

@@ -4,6 +4,7 @@ set level bfc_top
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/hub_straps.tcl
 set stage_dir $build_dir/top
 set corners {SS FF}
 open_built_stage $stage_dir/route.odb $corners
@@ -255,7 +256,11 @@ if {$early_limit > 0} {
 }
 puts "eco: $moved_launches launch registers moved up their clock path"
 
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && ![llength $delayed] && !$moved_launches} {
+# The 1.45 GHz grade's M3 straps along the hub edges (hub_straps.tcl) are drawn
+# ahead of this stage's detailed routing, so that stage runs at that grade
+# even with nothing to repair.
+set hub_straps [grade_setting top_hub_edge_straps]
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && ![llength $delayed] && !$moved_launches && !$hub_straps} {
   puts "eco: setup $setup_before ps and hold $hold_before ps meet the margins, nothing to repair"
   write_db $stage_dir/eco.odb
   exit
@@ -427,6 +432,12 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+
+# M3 straps along the hub edges (1.45 GHz grade), drawn before the reroute so
+# that detailed routing clears the signal wires from under them
+if {$hub_straps} {
+  hub_edge_straps $block
+}
 
 # reroute
 detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1

@@ -76,7 +76,7 @@ gds-top: $(TOP_LAYOUT)/final.gds
 $(eval $(call content_stamp,stitch-top,flow/top/scan_stitch.tcl $(TOP_BACKEND_COMMON) $(TOP_BANK_CHAINS) $(TOP_LAYOUT)/place.odb))
 $(eval $(call content_stamp,cts-top,flow/top/cts.tcl tools/hooks/top_cts.tcl tools/hooks/hold_repair.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/stitch.odb))
 $(eval $(call content_stamp,route-top,flow/top/route.tcl tools/hooks/top_route.tcl tools/hooks/hold_repair.tcl tools/hooks/setup_repair.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/cts.odb))
-$(eval $(call content_stamp,eco-top,flow/top/eco.tcl tools/hooks/hold_repair.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/route.odb))
+$(eval $(call content_stamp,eco-top,flow/top/eco.tcl flow/top/hub_straps.tcl tools/hooks/hold_repair.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/route.odb))
 $(eval $(call content_stamp,final-top,flow/top/final.tcl $(TOP_BACKEND_COMMON) $(TOP_LAYOUT)/stitch_chains.txt $(TOP_LAYOUT)/eco.odb))
 $(eval $(call content_stamp,gds-top,flow/stream_out.py $(TOP_GDS_SOURCES) $(TOP_LAYOUT)/final.def))
 
