@@ -22,7 +22,7 @@ cts-bank: $(BANK_LAYOUT)/cts.odb
 route-bank: $(BANK_LAYOUT)/route.odb
 final-bank: $(BANK_LAYOUT)/final.odb $(BANK_LAYOUT)/final.gds
 gds-bank: $(BANK_LAYOUT)/final.gds
-picture-routed-bank: doc/images/bfc_bank_routed.png
+picture-routed-bank: doc/images/bfc_bank_routed$(GRADE_SUFFIX).png
 views-bank: $(BANK_LAYOUT)/views/bfc_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_LAYOUT)/views/bfc_bank_$(corner).lib)
 
 $(eval $(call content_stamp,stitch-bank,flow/bank/scan_stitch.tcl flow/scan_curve.tcl tools/hooks/bank_stitch.tcl $(LAYOUT_COMMON) $(BANK_LAYOUT)/place.odb))
@@ -58,8 +58,9 @@ $(BANK_LAYOUT)/views/bfc_bank_%.lib: $(BUILD)/stamps/views-bank-%.sha256
 
 $(BANK_LAYOUT)/views/bfc_bank.lef: $(BANK_LAYOUT)/views/bfc_bank_SS.lib
 
-# The routed picture is committed; this target writes it again from the final DEF.
-doc/images/bfc_bank_routed.png: $(BANK_LAYOUT)/final.def flow/bank/picture_routed.tcl
+# The routed picture of each grade is committed (the 1.45 GHz grade's with the
+# suffix _1450); this target writes it again from the grade's final DEF.
+doc/images/bfc_bank_routed$(GRADE_SUFFIX).png: $(BANK_LAYOUT)/final.def flow/bank/picture_routed.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/bank/picture_routed.tcl \
 	  > $(BANK_LAYOUT)/picture_routed.log 2>&1 || { tail -20 $(BANK_LAYOUT)/picture_routed.log; exit 1; }

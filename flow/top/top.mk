@@ -104,10 +104,11 @@ $(TOP_LAYOUT)/final.gds: $(BUILD)/stamps/gds-top.sha256
 	  $(foreach gds,$(filter %.gds,$(TOP_GDS_SOURCES)),--gds $(gds)) --allow-empty '^fakeram_' \
 	  --out $@ > $(TOP_LAYOUT)/gds.log 2>&1 || { tail -20 $(TOP_LAYOUT)/gds.log; exit 1; }
 
-picture-routed-top: doc/images/bfc_top_routed.png
+picture-routed-top: doc/images/bfc_top_routed$(GRADE_SUFFIX).png
 
-# The routed picture is committed; this target draws it again from the final DEF.
-doc/images/bfc_top_routed.png: $(TOP_LAYOUT)/final.def flow/top/picture_routed.tcl $(TOP_BANK_LEF)
+# The routed picture of each grade is committed (the 1.45 GHz grade's with the
+# suffix _1450); this target draws it again from the grade's final DEF.
+doc/images/bfc_top_routed$(GRADE_SUFFIX).png: $(TOP_LAYOUT)/final.def flow/top/picture_routed.tcl $(TOP_BANK_LEF)
 	@mkdir -p $(@D)
 	BANK_LEF=$(TOP_BANK_LEF) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/picture_routed.tcl \
 	  > $(TOP_LAYOUT)/picture_routed.log 2>&1 || { tail -20 $(TOP_LAYOUT)/picture_routed.log; exit 1; }
