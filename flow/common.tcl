@@ -38,6 +38,7 @@ set grade_settings {
     top_slvt_gates 0
     top_port_buffers_export_only 0
     top_hub_edge_straps 0
+    top_pins_from_plan 0
   }
   1450 {
     bank_vt_swap 1
@@ -54,6 +55,7 @@ set grade_settings {
     top_slvt_gates 1
     top_port_buffers_export_only 1
     top_hub_edge_straps 1
+    top_pins_from_plan 1
   }
 }
 if {![dict exists $grade_settings $grade]} {

@@ -74,9 +74,66 @@ for {set x $m7_strap(offset)} {$x < $die_width} {set x [expr {$x + $m7_strap(pit
   }
 }
 
-set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $gap_bottom $gap_top]
-set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $gap_bottom $gap_top]
-set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" $hub_left $hub_right]
-place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 1 -min_distance_in_tracks {*}$excluded
+# One chip floorplan serves both grades, so the pins of every grade are those
+# of the 1.35 GHz grade. That grade places them here by place_pins, which
+# follows the netlist, and flow/top/pin_plan.tsv holds its result (make
+# pin-plan writes it from that grade's pins stage). The other grades draw the
+# plan's shapes as they are; the pin placer would follow their own netlists
+# and put 542 of the 575 pins elsewhere (1.45 GHz grade: closure runs, g-t10).
+if {[grade_setting top_pins_from_plan]} {
+  set plan [open $project/flow/top/pin_plan.tsv]
+  set drawn 0
+  set named {}
+  while {[gets $plan line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign [split $line \t] name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: the plan's pin $name is no port of the netlist"
+    }
+    if {[llength [$bterm getBPins]]} {
+      error "pins: the plan draws $name twice"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    dict set named $name 1
+    incr drawn
+  }
+  close $plan
+  foreach name $all_ports {
+    if {![dict exists $named $name]} {
+      error "pins: the plan has no pin for $name"
+    }
+  }
+  puts "pins: $drawn pins drawn from flow/top/pin_plan.tsv"
+} else {
+  set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $gap_bottom $gap_top]
+  set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $gap_bottom $gap_top]
+  set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" $hub_left $hub_right]
+  place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 1 -min_distance_in_tracks {*}$excluded
+}
+
+# The pins as placed, in the plan's form: make pins-top compares them with
+# flow/top/pin_plan.tsv at every grade, and make pin-plan copies the
+# 1.35 GHz grade's into it.
+set rows {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend rows [join [list [$bterm getName] [[$box getTechLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+    }
+  }
+}
+set placed [open $stage_dir/pin_plan.tsv w]
+puts $placed "# bfc_top pin plan: port, layer and pin shape in database units (1 nm), one chip"
+puts $placed "# floorplan for both grades. Written by flow/top/pins.tcl at the 1.35 GHz grade,"
+puts $placed "# where the pin placer places them, and copied here by make pin-plan; make"
+puts $placed "# pins-top fails while a grade's pins differ from it."
+puts $placed [join [lsort $rows] \n]
+close $placed
 
 write_db $stage_dir/pins.odb

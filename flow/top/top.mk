@@ -18,7 +18,7 @@ picture-top: doc/images/bfc_top_placed.png
 
 $(eval $(call content_stamp,floorplan-top,flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_BANK_LEF),$(TOP_BANK_LEF) $(TOP_BANK_LIB)))
 $(eval $(call content_stamp,scan-top,flow/top/scan_swap.tcl $(TOP_COMMON) $(TOP_LAYOUT)/floorplan.odb))
-$(eval $(call content_stamp,pins-top,flow/top/pins.tcl $(TOP_COMMON) $(TOP_LAYOUT)/scan.odb))
+$(eval $(call content_stamp,pins-top,flow/top/pins.tcl flow/top/pin_plan.tsv $(TOP_COMMON) $(TOP_LAYOUT)/scan.odb))
 $(eval $(call content_stamp,pdn-top,flow/top/pdn.tcl $(TOP_COMMON) $(TOP_LAYOUT)/pins.odb))
 $(eval $(call content_stamp,place-top,flow/top/place.tcl $(TOP_COMMON) $(TOP_LAYOUT)/pdn.odb))
 
@@ -29,8 +29,18 @@ $(TOP_LAYOUT)/floorplan.odb: $(BUILD)/stamps/floorplan-top.sha256
 $(TOP_LAYOUT)/scan.odb: $(BUILD)/stamps/scan-top.sha256
 	$(call top_layout,flow/top/scan_swap.tcl,$(TOP_LAYOUT)/scan_swap.log)
 
+# Both grades share one pin plan, the 1.35 GHz grade's placement, committed
+# as flow/top/pin_plan.tsv (make pin-plan after a change to that grade's pins).
 $(TOP_LAYOUT)/pins.odb: $(BUILD)/stamps/pins-top.sha256
 	$(call top_layout,flow/top/pins.tcl,$(TOP_LAYOUT)/pins.log)
+	@cmp -s $(TOP_LAYOUT)/pin_plan.tsv flow/top/pin_plan.tsv || \
+	  { echo "pins-top: the pins differ from flow/top/pin_plan.tsv"; rm -f $@; exit 1; }
+
+.PHONY: pin-plan
+pin-plan: $(TOP_LAYOUT)/scan.odb
+	@test "$(GRADE)" = 1350 || { echo "pin-plan: the plan is the 1.35 GHz grade's pins (GRADE=1350)"; exit 1; }
+	$(call top_layout,flow/top/pins.tcl,$(TOP_LAYOUT)/pins.log)
+	cp $(TOP_LAYOUT)/pin_plan.tsv flow/top/pin_plan.tsv
 
 # The bump sites that sign-off feeds the grid from are committed beside its
 # configuration, so the grid must still put them on its M9 straps.
