@@ -140,3 +140,36 @@ the top's constraints, so its setup slack is large.
 .. include:: bank_paths_figures.rst
    :start-after: .. begin modes
    :end-before: .. end modes
+
+The 1.45 GHz grade
+------------------
+
+The 1.45 GHz grade (core clock 689.7 ps) keeps the RTL, so the stages and
+the latency of 13 cycles in every bank are those above; its layouts differ.
+``make bank-paths GRADE=1450`` measures its build (``build/1450/``) and
+writes ``doc/bank_paths_figures_1450.rst``. Slack is setup slack at SS in
+functional mode at 689.7 ps, with the same uncertainty and derate, and hold
+slack at FF. The tables are of ``make signoff GRADE=1450`` on ``0da0f8c``,
+whose top had pins of its own; the grade is not signed off yet, and the
+tables will be taken again from the build that signs it off with the
+1.35 GHz grade's pins.
+
+.. include:: bank_paths_figures_1450.rst
+   :start-after: .. begin run
+   :end-before: .. end run
+
+.. include:: bank_paths_figures_1450.rst
+   :start-after: .. begin links
+   :end-before: .. end links
+
+.. include:: bank_paths_figures_1450.rst
+   :start-after: .. begin links_timing
+   :end-before: .. end links_timing
+
+.. include:: bank_paths_figures_1450.rst
+   :start-after: .. begin stages
+   :end-before: .. end stages
+
+.. include:: bank_paths_figures_1450.rst
+   :start-after: .. begin modes
+   :end-before: .. end modes

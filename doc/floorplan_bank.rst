@@ -236,3 +236,12 @@ with the signal wires on M2 to M6 and without rails, vias and fill. The
 picture is of the release build (``make signoff`` on ``d112bee``), whose
 chains are ordered by leaf after the tree; the figures above are those of
 r09, and the release build's are in the README.
+
+.. image:: images/bfc_bank_routed_1450.png
+   :width: 100%
+
+The 1.45 GHz grade's bank (``make picture-routed-bank GRADE=1450``, from the
+final DEF of ``make signoff GRADE=1450`` on ``a4af2ad``, the same layout as
+``0da0f8c``) keeps the outline,
+pins, SRAM places and grid; its SRAM clock padding, SLVT swaps and hold
+repair are the grade's settings (1.45 GHz grade: clock plan, As built).

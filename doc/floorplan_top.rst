@@ -580,3 +580,17 @@ wires, the record, result and export buses along the row gap, and the
 straight links across the four channels between the outer and inner banks.
 The banks themselves show only their obstructions. The picture is of the release build (``make signoff`` on
 ``d112bee``); the figures above are those of the runs they name.
+
+.. image:: images/bfc_top_routed_1450.png
+   :width: 100%
+
+The 1.45 GHz grade's top (``make picture-routed-top GRADE=1450``, from the
+final DEF of ``make signoff GRADE=1450`` on ``a4af2ad``, the same layout as
+``0da0f8c``) has the same outline, banks and grid, with the M3 strap pairs
+along both hub edges that its ECO draws (1.45 GHz grade: closure runs,
+Static drop at the top); at this scale they lie on the hub's edges. Its
+top pins are not the 1.35 GHz grade's: that build placed them for the
+grade's own netlist, which ``5fb0ee4`` replaces by the shared pin plan
+(1.45 GHz grade: closure runs, Pins of the two grades). Its tree, clock
+gate copies and repairs differ from the 1.35 GHz grade's (1.45 GHz grade:
+clock plan, As built).

@@ -307,6 +307,55 @@ own flat timing does. The views, their checks and what rests on estimates
 are given in Hand-off views (``doc/handoff.rst``), and
 ``build/handoff/MANIFEST.rst`` names the commit and build of each file.
 
+The 1.45 GHz grade
+------------------
+
+The 1.45 GHz grade (``make GRADE=1450``, core clock 689.7 ps) is the same
+block with the same outline, pins, banks, supply mesh and bump sites, the
+same port budgets in picoseconds, the same ring and scan clocks and the
+same latency. Everything above holds for it except the figures that follow
+from its period and its own tree: ``clk`` runs at 689.7 ps, the registers at
+our ports must stay within 5% of that (34.5 ps) of the mean arrival, and
+the handshake bound is one period and the reset bound half a period (344
+ps). The chip must deliver the grade's clock with the grade's insertion
+delay below, which differs from the 1.35 GHz grade's, so a chip that takes
+either grade must balance its neighbours' clocks to the grade it places.
+The grade is not signed off yet. The tables below come from the same
+script run on the build of ``make signoff GRADE=1450`` on ``0da0f8c``
+(``python3 scripts/integration_figures.py build/1450 --commit 0da0f8c
+--output doc/integration_figures_1450.rst``), whose top had pins of its
+own, placed for the grade's netlist, so they give the grade's clocks,
+budgets, drop and power as built then, and will be taken again from the
+build that signs it off with the shared pins (``flow/top/pin_plan.tsv``):
+
+.. include:: integration_figures_1450.rst
+   :start-after: .. begin run
+   :end-before: .. end run
+
+.. include:: integration_figures_1450.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+.. include:: integration_figures_1450.rst
+   :start-after: .. begin budgets
+   :end-before: .. end budgets
+
+.. include:: integration_figures_1450.rst
+   :start-after: .. begin ir
+   :end-before: .. end ir
+
+.. include:: integration_figures_1450.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+.. include:: integration_figures_1450.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+``make handoff GRADE=1450`` writes the grade's views to
+``build/1450/handoff/``, each checked as the 1.35 GHz grade's are; no
+build of the grade with the shared pins has been handed off yet.
+
 Not checked
 -----------
 

@@ -203,6 +203,19 @@ the grade's bank report, and the core clock's period and target of
 was seen to fail on a copy in which a bank budget was changed from 45 to
 40% and the top's target left at 0.7407 ns. CI runs it in the function lane.
 
+One chip floorplan serves both grades, so both grades' top pins come from
+one plan, ``flow/top/pin_plan.tsv``: port, layer and pin shape in database
+units. The 1.35 GHz grade's pins stage places the pins with the pin placer
+and writes them in the plan's form to ``build/top/pin_plan.tsv``; ``make
+pin-plan`` copies that file into ``flow/top/``. The 1.45 GHz grade's pins
+stage draws the plan's shapes and writes its own copy the same way. ``make
+pins-top`` (and every target that needs the top's pins) fails at either
+grade while the grade's copy differs from the plan. It was seen to fail on
+the 1.45 GHz grade with its own pin placement, which put 542 of the 575 top
+pins elsewhere. The bank's pins are placed by a plan of their own at both
+grades; their final DEFs on ``4521a7a`` and ``0da0f8c`` had the same 1,692
+pins.
+
 Setup-critical ends with hold buffers
 -------------------------------------
 
@@ -213,7 +226,8 @@ buffer that hold repair added (a cell named ``hold...``), with the buffers'
 delay at SS. It reports and judges nothing; a missing database or parasitics
 file stops it. On the release build (1.35 GHz) it lists 177 of 1,132 such
 ends in the bank and 2 of 67 at the top; on the 1.45 GHz grade's build of
-``30bcc72`` 89 of 1,712 in the bank and 22 of 517 at the top, 12 of the
+``30bcc72`` 89 of 1,712 in the bank and 22 of 517 at the top (23 on that of
+``0da0f8c``, whose ECO rerouted the nets under the hub-edge straps), 12 of the
 latter being record input registers ``u_input.data_out`` whose path from
 the pin has no other branch. On the build of ``d680d1c``, which gave every
 port register ahead of the mean a clock buffer, the top had 143 of 632.

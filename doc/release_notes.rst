@@ -2,10 +2,15 @@ Release 1.1 (not cut)
 =====================
 
 Release 1.1 is to add a 1.45 GHz grade (core clock 689.7 ps) of the same
-block beside the 1.35 GHz grade of release 1.0.1. It is not cut: the
-1.45 GHz grade's top misses its share of static IR drop by 0.0071 points
-(2.0071% against 2%), and that grade's top release run has not been made.
-The 1.35 GHz grade stays signed off, with layouts equal to release 1.0.1's.
+block beside the 1.35 GHz grade of release 1.0.1: the same RTL, outlines,
+pins, port budgets in picoseconds, latency, corners, uncertainties, derate
+and drop shares. It is not cut. The grade's ``make signoff GRADE=1450`` on
+``0da0f8c`` passed at both levels, and so did both levels' release runs,
+but that build's top pins were placed by the pin placer for the grade's
+own netlist, and 542 of the 575 top pins stand elsewhere than the
+1.35 GHz grade's. With the 1.35 GHz grade's pins (``5fb0ee4``) the grade's
+top misses setup by 9.0 ps and hold by 0.5 ps at the end of its layout. The
+1.35 GHz grade stays signed off, with layouts equal to release 1.0.1's.
 
 What changed
 ------------
@@ -21,18 +26,35 @@ What changed
   1.45 GHz grade: closure runs): SRAM clock offsets by way, SLVT swaps on
   the bank's global routes, hold repair kept off ends under 10 ps of setup,
   the top's clock gates copied down to 12 registers and given their SLVT
-  cell, hold moved onto short branches in the top's ECO, and clock buffers
-  on the export port's registers. Each is a setting of the grade in
-  ``flow/common.tcl``; at 1.35 GHz all are off.
+  cell, hold moved onto short branches in the top's ECO, clock buffers on
+  the export port's registers, and one pair of M3 straps along each hub
+  edge, drawn by the top's ECO, which takes the top's static drop from
+  2.0071% to 1.82%. Each is a setting of the grade in ``flow/common.tcl``;
+  at 1.35 GHz all are off.
 * CI adds a lane for the 1.45 GHz grade: the bank to its views, the top to
   placement, and early sign-off of both placed levels.
 * ``make hold-buffer-ends`` lists the setup-critical ends that carry hold
-  buffers; the hand-off and the bank-path tables are written per grade.
+  buffers; the hand-off, the bank-path tables, the integration tables and
+  the routed pictures are written per grade.
+* Both grades' top pins come from one plan, ``flow/top/pin_plan.tsv`` (the
+  1.35 GHz grade's placement, written by ``make pin-plan``), and ``make
+  pins-top`` fails while a grade's pins differ from it.
 
 Verdicts
 --------
 
 ::
+
+   make signoff GRADE=1450 on 0da0f8c (1.45 GHz grade, its top with pins of its own)
+   SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bfc_top_1450: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: 14 passed, 0 failed
+
+   signoff run signoff/bfc_bank_1450.toml --release  (the same bank DEF)
+   SIGNOFF PASS bfc_bank_1450: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/bfc_top_1450.toml --release   (the same build)
+   SIGNOFF PASS bfc_top_1450: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
    make signoff on d680d1c (1.35 GHz grade)
    SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -45,23 +67,33 @@ Verdicts
    signoff run signoff/bfc_top.toml --release       (same build)
    SIGNOFF PASS bfc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-   make signoff GRADE=1450 on 30bcc72 (1.45 GHz grade)
-   SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF FAIL bfc_top_1450 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
-   the project's own steps: not ended when these notes were written
+   make signoff on 4521a7a (1.35 GHz grade, the same layouts)
+   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL signoff-run-top: the run was killed by the kernel's out-of-memory handler
+   signoff: 13 passed, 1 failed
 
-   signoff run signoff/bfc_bank_1450.toml --release (build of d680d1c, same bank DEF)
-   SIGNOFF PASS bfc_bank_1450: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+The 1.35 GHz grade's top whole run in ``make signoff`` was killed by the
+out-of-memory handler each time other sign-off runs shared the machine
+(48 GB), four times on ``d680d1c`` and ``4521a7a``; its release run on the
+same layout, which makes every check of a whole run and applies the release
+bars on top, passed, and so did the other 13 steps of both runs. Records:
+Whole sign-off runs of release 1.1 (``runs/signoff_release_1_1.rst``).
 
-The 1.35 GHz grade's top whole run in ``make signoff`` was killed three
-times by the out-of-memory handler while other sign-off runs shared the
-machine (48 GB); its release run on the same build, which makes every check
-of a whole run and applies the release bars on top, passed, and so did the
-other 13 steps. The 1.45 GHz grade's bank release run was made on the build
-of ``d680d1c``, whose bank final DEF equals that of ``30bcc72`` byte for
-byte (its GDS differs byte-wise, as between any two stream-outs); a release
-run on ``30bcc72``'s own build was stopped for memory. Records: Whole
-sign-off runs of release 1.1 (``runs/signoff_release_1_1.rst``).
+Figures
+-------
+
+The 1.45 GHz grade's figures of ``0da0f8c`` (its own top pins), against
+the 1.35 GHz grade's: setup at SS bank +15.6 ps (+18.8), top +16.4 ps
+(+27.8); hold at FF bank +18.4 ps (+15.0), top +2.6 ps (+4.1); static drop
+bank 0.72% (0.66%), top 1.82% (1.70%); power on the workload bank 38.83 mW
+(36.60), top 344.50 mW (317.92); the top's clock after 516.3, 385.1 and
+311.0 ps at SS, TT and FF (538.6, 401.8, 323.8) with 182.5 ps of skew at SS
+(155.1). Flat timing across both levels read func +12.1 ps of setup at SS
+and +3.2 ps of hold at FF, shift +311.9 and +3.2 ps (1.35 GHz: +18.4,
++4.1, +337.6, +4.1). The top's static drop, 2.0071% on ``30bcc72``, is
+1.82% with one pair of M3 straps along each hub edge, drawn by the top's
+ECO over the hub rows' end caps (1.45 GHz grade: closure runs, Static drop
+at the top).
 
 Hand-off
 --------
@@ -74,24 +106,21 @@ run folder was replaced by a link to the top's release run of the same
 build, whose reports the top's checks read; ``HANDOFF_SIGNOFF_bfc_top``
 (``c321e63``) now names such a run without the link.
 
-``make handoff GRADE=1450`` on the build of ``30bcc72`` wrote all 30 views
-to ``build/1450/handoff/`` with every check passing: no cell defined twice
-in either GDS, and each stand-alone SDC reads cleanly with sign-off's
-reference pins and worst slacks (the top's setup at SS +16.19 ps and hold
-at FF +2.55 ps, 0.00 ps apart). Its views carry the failed ``ir`` check of
-their build.
+``make handoff GRADE=1450`` ran on the build of ``30bcc72`` (30 views,
+every check passing) and was not run again on ``0da0f8c``; both builds'
+tops have pins of their own, so neither hand-off serves a chip.
 
 Open
 ----
 
-* The 1.45 GHz grade's top IR drop, in ``signoff/pending`` with its figure
-  and what would lower it.
-* The 1.45 GHz grade's top release run, and a release run of its bank on
-  its own build.
-* The 1.45 GHz grade's integration and bank-path tables are not yet
-  generated (they read the grade's flat timing and reports).
-* The 1.45 GHz grade's flat timing, scan shift, equivalence and bench steps
-  on the build of ``30bcc72``.
+* The 1.45 GHz grade with the 1.35 GHz grade's top pins (``5fb0ee4``):
+  setup at its top (-9.0 ps at SS on the request gate copies of table 1,
+  banks 2 and 3, and on the export port's ``count[0]``) and hold
+  (``exp_data[120]``, -0.5 ps at FF), then its whole and release runs, its
+  hand-off views, and its integration and bank-path tables.
+* A completed top whole run of the 1.35 GHz grade inside ``make signoff``
+  (killed for memory; its release run stands for it).
+* The top's four surviving mutants (both mutant bars are met).
 
 
 Release 1.0.1

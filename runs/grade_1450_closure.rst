@@ -56,71 +56,161 @@ Top
 
 All top runs use the bank of g-b3 (its views, chains and GDS).
 
-====  ==========================================  ==========  ==========  ======================================
-Run   Change                                      Setup SS    Hold FF     What it showed
-====  ==========================================  ==========  ==========  ======================================
-g-t1  clock gates copied down to clusters of at   -27.3 ps,   +5.1 ps     1,576 copies of 76 gates. Every
-      most 12 registers                           145 ends                failing end starts at one of three
-                                                                          points: ``exp_ready`` (13 ends),
-                                                                          ``u_resolver.u_transit.candidate[3]``
-                                                                          (24) and ``candidate_valid`` (108).
-                                                                          A gate now sees clk 77 to 84 ps
-                                                                          before its launch register (100 to
-                                                                          135 ps in the release build), but the
-                                                                          enable reaches copies all over the
-                                                                          hub through four BUFx12f (about
-                                                                          95 ps). The resolver paths of the
-                                                                          baseline no longer fail
-g-t2  hold repair kept off ends under 10 ps of    -8.7 ps,    +4.8 ps     247 of 552 port registers buffered;
-      setup at every stage; port registers given  20 ends                 ``candidate[3]`` not moved: the next
-      one clock buffer a 15 ps from 10 ps ahead                           net up its clock path was 40 ps
-      of the mean (up to three); launch                                   earlier, more than its inputs allowed.
-      registers of failing paths moved up their                           Left: the export port's ``count``,
-      clock path within their inputs' slack                               ``fifo_ready`` and ``read_pointer``
-                                                                          from ``exp_ready`` (two hold buffers,
-                                                                          37 ps at SS, at the shared end of a
-                                                                          path whose short branch joins two
-                                                                          cells earlier) and 16 gate enables
-g-t3  hold buffers taken off every failing path;  -7.4 ps,    +4.8 ps     ``candidate[3]`` moved onto a buffered
-      a launch register may take a buffered tap   18 ends                 tap without gain (541.5 to 541.3 ps);
-                                                                          the hold repair put a 25.9 ps buffer
-                                                                          back at ``fifo_ready``'s D pin, so
-                                                                          the guard alone does not move hold
-                                                                          repair to the short branch
-g-t4  clock gates and copies in SLVT (1,652);     +1.2 ps,    +4.1 ps     81 buffers went to short branches;
-      hold put back on the short branch: the      0 ends                  every gate enable passes (SLVT ICGx2
-      last pin of the worst hold path whose                               needs about 10 ps less setup). Left:
-      setup slack keeps 32 ps                                             ``fifo_ready`` +1.2 ps, its register
-                                                                          12 ps ahead of the mean with 21.6 ps
-                                                                          of hold. Sign-off's timing group read
-                                                                          +12.3 ps setup and +3.2 ps hold, 8
-                                                                          checks passed (clocks 16 of 16)
-g-t5  port registers buffered from 5 ps ahead,    +4.6 ps,    +4.1 ps     ``d680d1c``. ``fifo_ready`` +16.3 ps;
-      one buffer for each 15 ps beyond 5          0 ends                  worst end ``u_export_port.count[1]``
-                                                                          +4.6 ps. Flat timing in func on the
-                                                                          back end's parasitics: +7.3 ps setup
-                                                                          at SS, +4.1 ps hold at FF. Its whole
-                                                                          sign-off run (``make signoff
-                                                                          GRADE=1450``) failed ir: VSS drop
-                                                                          2.26% (15.8 mV) at
-                                                                          ``clkbuf_leaf_10_clk`` in the west
-                                                                          edge site, over the top's 2%; slack,
-                                                                          clocks, power and 24 other checks
-                                                                          passed before it was stopped. 488
-                                                                          port registers had clock buffers,
-                                                                          about 88 of them in that site among
-                                                                          the record input's registers
-g-t6  port clock buffers only where the           -3.6 ps,    +5.1 ps     143 registers buffered, the west site
-      register's own setup is under 12 ps          1 end                  still among them;
-                                                                          ``u_export_port.read_pointer`` fails,
-                                                                          unbuffered once its slack read over
-                                                                          12 ps before the ECO
-g-t7  port clock buffers from 5 ps for the        +10.9 ps,   +4.1 ps     adopted (``30bcc72``). 310 export
-      export port's registers only, from 25 ps    0 ends                  port registers buffered, all in the
-      for the others as at 1.35 GHz                                       east edge site; none in the west
-                                                                          site, where hold buffers fell from
-                                                                          1,550 to 1,017
-====  ==========================================  ==========  ==========  ======================================
+=====  ==========================================  ==========  ==========  ======================================
+Run    Change                                      Setup SS    Hold FF     What it showed
+=====  ==========================================  ==========  ==========  ======================================
+g-t1   clock gates copied down to clusters of at   -27.3 ps,   +5.1 ps     1,576 copies of 76 gates. Every
+       most 12 registers                           145 ends                failing end starts at one of three
+                                                                           points: ``exp_ready`` (13 ends),
+                                                                           ``u_resolver.u_transit.candidate[3]``
+                                                                           (24) and ``candidate_valid`` (108).
+                                                                           A gate now sees clk 77 to 84 ps
+                                                                           before its launch register (100 to
+                                                                           135 ps in the release build), but the
+                                                                           enable reaches copies all over the
+                                                                           hub through four BUFx12f (about
+                                                                           95 ps). The resolver paths of the
+                                                                           baseline no longer fail
+g-t2   hold repair kept off ends under 10 ps of    -8.7 ps,    +4.8 ps     247 of 552 port registers buffered;
+       setup at every stage; port registers given  20 ends                 ``candidate[3]`` not moved: the next
+       one clock buffer a 15 ps from 10 ps ahead                           net up its clock path was 40 ps
+       of the mean (up to three); launch                                   earlier, more than its inputs allowed.
+       registers of failing paths moved up their                           Left: the export port's ``count``,
+       clock path within their inputs' slack                               ``fifo_ready`` and ``read_pointer``
+                                                                           from ``exp_ready`` (two hold buffers,
+                                                                           37 ps at SS, at the shared end of a
+                                                                           path whose short branch joins two
+                                                                           cells earlier) and 16 gate enables
+g-t3   hold buffers taken off every failing path;  -7.4 ps,    +4.8 ps     ``candidate[3]`` moved onto a buffered
+       a launch register may take a buffered tap   18 ends                 tap without gain (541.5 to 541.3 ps);
+                                                                           the hold repair put a 25.9 ps buffer
+                                                                           back at ``fifo_ready``'s D pin, so
+                                                                           the guard alone does not move hold
+                                                                           repair to the short branch
+g-t4   clock gates and copies in SLVT (1,652);     +1.2 ps,    +4.1 ps     81 buffers went to short branches;
+       hold put back on the short branch: the      0 ends                  every gate enable passes (SLVT ICGx2
+       last pin of the worst hold path whose                               needs about 10 ps less setup). Left:
+       setup slack keeps 32 ps                                             ``fifo_ready`` +1.2 ps, its register
+                                                                           12 ps ahead of the mean with 21.6 ps
+                                                                           of hold. Sign-off's timing group read
+                                                                           +12.3 ps setup and +3.2 ps hold, 8
+                                                                           checks passed (clocks 16 of 16)
+g-t5   port registers buffered from 5 ps ahead,    +4.6 ps,    +4.1 ps     ``d680d1c``. ``fifo_ready`` +16.3 ps;
+       one buffer for each 15 ps beyond 5          0 ends                  worst end ``u_export_port.count[1]``
+                                                                           +4.6 ps. Flat timing in func on the
+                                                                           back end's parasitics: +7.3 ps setup
+                                                                           at SS, +4.1 ps hold at FF. Its whole
+                                                                           sign-off run (``make signoff
+                                                                           GRADE=1450``) failed ir: VSS drop
+                                                                           2.26% (15.8 mV) at
+                                                                           ``clkbuf_leaf_10_clk`` in the west
+                                                                           edge site, over the top's 2%; slack,
+                                                                           clocks, power and 24 other checks
+                                                                           passed before it was stopped. 488
+                                                                           port registers had clock buffers,
+                                                                           about 88 of them in that site among
+                                                                           the record input's registers
+g-t6   port clock buffers only where the           -3.6 ps,    +5.1 ps     143 registers buffered, the west site
+       register's own setup is under 12 ps          1 end                  still among them;
+                                                                           ``u_export_port.read_pointer`` fails,
+                                                                           unbuffered once its slack read over
+                                                                           12 ps before the ECO
+g-t7   port clock buffers from 5 ps for the        +10.9 ps,   +4.1 ps     adopted (``30bcc72``). 310 export
+       export port's registers only, from 25 ps    0 ends                  port registers buffered, all in the
+       for the others as at 1.35 GHz                                       east edge site; none in the west
+                                                                           site, where hold buffers fell from
+                                                                           1,550 to 1,017
+g-t8   one pair of M3 straps along each hub edge,  -19.5 ps,   +4.3 ps     not adopted. Placement and the tree
+       0.5 um inside the hub, drawn with the       45 ends                 changed from the pdn stage on: the
+       power grid at the pdn stage                                         global-route repair ended at -53.5
+                                                                           ps (g-t7: -13.9 ps), and the slot
+                                                                           gates' enables and the export
+                                                                           port's ``count``, ``read_pointer``
+                                                                           and ``fifo_ready`` missed at the
+                                                                           final stage
+g-t9   the same pairs drawn on the routed          +10.8 ps,   +4.1 ps     adopted (``b8b683e``). Every stage up
+       database before the ECO's detailed          0 ends                  to the route stage equals g-t7's. The
+       routing, over the hub rows' end caps,                               drop analysis of sign-off's scripts
+       stopping at the row gap                                             on the final DEF, with g-t7's
+                                                                           instance powers, read 1.82% on VSS
+                                                                           (12.7 mV in the row gap's west end);
+                                                                           the hub edges' worst fell from 14.1
+                                                                           to 9.6 mV. On the way, the grid's
+                                                                           own M2 to M3 via arrays left 4,844
+                                                                           router violations (Rect Only and
+                                                                           shorts to VDD), and straps over the
+                                                                           first logic sites left cells with
+                                                                           blocked pins (387, DPL-0010), then
+                                                                           10 in the row gap's rows
+g-t10  the 1.35 GHz grade's top pins, drawn from   -9.0 ps,    -0.5 ps     ``5fb0ee4``; not closed. Every run
+       ``flow/top/pin_plan.tsv``, in place of the  18 ends     1 end       before drew the grade's own pins with
+       grade's own pin placement                                           the pin placer, which follows the
+                                                                           netlist: 542 of the 575 top pins
+                                                                           stood elsewhere than the 1.35 GHz
+                                                                           grade's (``0da0f8c``). With the
+                                                                           shared pins the request gate copies
+                                                                           of table 1, banks 2 and 3, miss by
+                                                                           up to 9.0 ps, the export port's
+                                                                           ``count[0]`` by 8.5 ps, and
+                                                                           ``exp_data[120]`` misses hold at FF
+                                                                           by 0.5 ps
+=====  ==========================================  ==========  ==========  ======================================
+
+Pins of the two grades
+----------------------
+
+The 1.45 GHz grade must keep the 1.35 GHz grade's outline and pin
+placements, since one chip floorplan serves both grades. Up to g-t9 the
+top's pins stage ran the pin placer (``place_pins``) at each grade. The
+placer follows the netlist, and the grade's synthesis at 689.7 ps gives a
+netlist of its own, so the grade's pins moved. A comparison of the two
+grades' final DEFs from ``make signoff`` on ``4521a7a`` and ``make signoff
+GRADE=1450`` on ``0da0f8c`` found 542 of the top's 575 pins on other
+positions or layers (``clk`` at x 365.820 um instead of 368.796 um, and
+``rec_valid`` on M4 instead of M6, for example); the bank's 1,692 pins
+were the same. The sign-off runs of the grade up to ``0da0f8c`` therefore
+judge a top whose pins differ from the 1.35 GHz grade's.
+
+Since ``5fb0ee4`` the pins of both grades come from one plan: the 1.35 GHz
+grade's pins stage writes its pins, ``make pin-plan`` copies them to
+``flow/top/pin_plan.tsv``, the 1.45 GHz grade draws that plan's shapes, and
+``make pins-top`` fails at either grade while its pins differ from the
+plan. g-t10 is the grade's first layout with those pins, and it does not
+close yet. Its worst setup paths run from
+``u_resolver.u_transit.candidate[3]``, whose clock arrives at 590.7 ps at
+SS, 45 ps after the registers' mean, through 16 stages and a buffer of
+fanout 17 to the request gate copies' enables, whose clock arrives at 454
+ps. The ECO's step that moves launch registers up their clock path moved
+four of ``candidate[3]``'s neighbours but not ``candidate[3]`` itself, whose
+paths did not miss at the ECO's start; letting that step also take
+registers whose paths were within the ECO's 12 ps margin changed nothing.
+
+Static drop at the top
+----------------------
+
+The grade's whole run on ``30bcc72`` failed only ``ir``: VSS dropped 14.1
+mV (2.0071%) under ``clkbuf_leaf_125_clk`` at (332.3, 136.1) um, at the
+west end of a hub row, against the top's 2% share (Blueberry-FC
+requirements, power). The analysis was read again from that run's own
+scripts and files (``build/1450/signoff/bfc_top/ir``), which reproduced
+2.01%, and the drop was binned along the die. Both hub edges stood out:
+rows at x 331.7 to 334 um reached 12.6 to 14.1 mV where a clock leaf buffer
+or the scan lockup latches sat at the row's end, and the east edge 13.3 mV,
+while the same edges elsewhere stayed at 4 to 7 mV. The hub's rows end
+against the inner banks, 6 to 7 um short of the first M7 strap of either
+net, because the M7 straps keep their place against the banks (their via
+stacks would block the M4 tracks into the banks' pins), so a heavy cell at
+a row's end draws its current along 7 um of 18 nm rails.
+
+One VSS strap on M3 along each hub edge, joined to every VSS rail, added to
+that run's routed database in the same analysis (g-t9's first step), read
+1.82%, the hub edges' worst then 9.1 mV; the worst point moved to the row
+gap's west end (12.7 mV at (9.3, 162.5) um, a region of 10 to 12.7 mV among
+the record input registers and their hold buffers), which the straps do not
+touch. g-t8 and g-t9 then drew the pairs in the flow.
+
+The 1.35 GHz grade keeps its released grid: its top drops 1.70% (11.9 mV)
+and passes, and drawing the straps there would change its signed-off layout.
 
 What limits the top
 -------------------

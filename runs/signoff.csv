@@ -49,11 +49,11 @@ bfc_top_1450,core_area_um2,236543
 bfc_top_1450,die_area_um2,236570
 bfc_top_1450,excepted_endpoints,2444
 bfc_top_1450,exceptions,8
-bfc_top_1450,hold_slack_ns,0.002553
+bfc_top_1450,hold_slack_ns,0.002649
 bfc_top_1450,max_delays_ns,1.0337
 bfc_top_1450,period_ns,0.6897
-bfc_top_1450,power_mw,344.5
-bfc_top_1450,setup_slack_ns,0.016189
+bfc_top_1450,power_mw,344.502
+bfc_top_1450,setup_slack_ns,0.016374
 bfc_top_1450,synth_cells,44337
 bfc_top_1450,timed_endpoints,68246
-bfc_top_1450,wire_length_um,959435
+bfc_top_1450,wire_length_um,959544

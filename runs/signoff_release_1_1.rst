@@ -50,67 +50,145 @@ setup at SS and +4.1 ps hold at FF, shift +337.6 and +4.1 ps. No margin
 shrank. The flat timing read sign-off's own extraction of the top, which
 the first killed run had written before it stopped.
 
-1.45 GHz grade, ``make signoff GRADE=1450``
--------------------------------------------
-
-The first whole run, on ``d680d1c``, ended its top run with one failed
-check (``ir``: VSS 2.2553%, 15.8 mV at ``clkbuf_leaf_10_clk`` in the west
-edge site, against the top's 2%) with 24 checks passed, slack among them;
-it was stopped before drc. The bank's whole run and release run on that
-build passed (29 checks at release). ``30bcc72`` keeps the port clock
-buffers to the export port (1.45 GHz grade: closure runs, g-t7), and its
-run is the grade's:
+1.35 GHz grade, ``make signoff`` on ``4521a7a``
+-----------------------------------------------
 
 ::
 
-   PASS signoff-clean_1450, final-bank_1450, views-bank_1450, final-top_1450
-   PASS signoff-run-bank_1450
-   SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   FAIL signoff-run-top_1450 (5707 s)
-   SIGNOFF FAIL bfc_top_1450 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
-   FAIL  ir   1 of 2 items passed
-          fail drop/VSS: 2.0071 % (at most 2), 14.1 mV at clkbuf_leaf_125_clk (332.262, 136.08)
+   PASS signoff-clean (0 s)
+   PASS final-bank (129 s)
+   PASS views-bank (21 s)
+   PASS final-top (306 s)
+   PASS signoff-run-bank (1972 s)
+   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL signoff-run-top (848 s)
+   PASS equiv-final-bank (14 s)
+   PASS equiv-final-top (212 s)
+   PASS scan-shift-bank (15 s)
+   PASS scan-shift-top (361 s)
+   PASS four-state (0 s)
+   PASS bench (109 s)
+   PASS check-targets (3 s)
+   PASS flat_timing (104 s)
+   signoff: 0 open
+   signoff: 13 passed, 1 failed
 
-The whole top run's timing, read from its own reports
-(``build/1450/signoff/bfc_top/timing/MODE/CORNER/sta.tsv``): setup at SS
-+16.2 ps in func and +311.9 ps in shift, hold at FF +2.6 ps in both modes.
-The project's own steps of this ``make signoff`` (equivalence of both final
-netlists, scan shift, the four-state run, the bench, the targets and flat
-timing) come after the top's run and had not ended when this record was
-written.
+The top's whole run was killed by the out-of-memory handler after its grid
+check (``Killed``; the kernel log names the run's own process, 9.0 GB
+resident), while the 1.45 GHz grade's bank whole run and its bank release
+run shared the machine. The final DEF and netlist of both levels again
+equal release 1.0.1's (bank ``final.def`` ``37098e1e0059362b...``, top
+``final.def`` ``076dcda338adbf5d...``), and so do those of a layout-only
+rebuild at ``5fb0ee4``, whose pins stage draws the shared pin plan at the
+1.45 GHz grade only. Flat timing read the same figures as on ``d680d1c``:
+func +18.4 ps setup at SS and +4.1 ps hold at FF, shift +337.6 and +4.1 ps.
+
+1.45 GHz grade, ``make signoff GRADE=1450``
+-------------------------------------------
+
+Four whole runs were made. Each judged a top whose pins the grade's own pin
+placer had placed; see Pins below.
+
+* ``d680d1c``: the top run failed ``ir`` (VSS 2.2553%, 15.8 mV at
+  ``clkbuf_leaf_10_clk`` in the west edge site) with 24 checks passed, and
+  was stopped before drc. The bank's whole run and release run passed (29
+  checks at release).
+* ``30bcc72`` (port clock buffers on the export port only, closure run
+  g-t7): ``SIGNOFF PASS bfc_bank_1450`` (28 checks) and ``SIGNOFF FAIL
+  bfc_top_1450`` with 28 checks passed and ``ir`` failed: VSS 2.0071%, 14.1
+  mV at ``clkbuf_leaf_125_clk`` (332.262, 136.08) um, at a hub row's end.
+* ``a4af2ad`` (M3 straps along the hub edges, g-t9): bank PASS (28 checks);
+  top ``SIGNOFF FAIL`` with 28 checks passed and ``ir`` failed only because
+  ``signoff/pending`` still held the ``bfc_top_1450:ir`` row (``nothing
+  fails under the pending row``): VSS read 1.82% (12.7 mV) and VDD 1.55%,
+  against 2%. Its project steps passed (13 of 14 steps).
+* ``0da0f8c`` (the row removed), below.
+
+::
+
+   make signoff GRADE=1450 on 0da0f8c
+   PASS signoff-clean_1450 (0 s)
+   PASS final-bank_1450 (153 s)
+   PASS views-bank_1450 (20 s)
+   PASS final-top_1450 (311 s)
+   PASS signoff-run-bank_1450 (1956 s)
+   SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS signoff-run-top_1450 (4282 s)
+   SIGNOFF PASS bfc_top_1450: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS equiv-final-bank_1450 (7 s)
+   PASS equiv-final-top_1450 (1190 s)
+   PASS scan-shift-bank_1450 (15 s)
+   PASS scan-shift-top_1450 (425 s)
+   PASS four-state_1450 (0 s)
+   PASS bench_1450 (76 s)
+   PASS check-targets_1450 (2 s)
+   PASS flat_timing_1450 (82 s)
+   signoff: 0 open
+   signoff: 14 passed, 0 failed
+
+   signoff run signoff/bfc_bank_1450.toml --release  (a4af2ad's build, the same bank DEF; 2,953 s)
+   SIGNOFF PASS bfc_bank_1450: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/bfc_top_1450.toml --release   (0da0f8c's build; 4,328 s)
+   SIGNOFF PASS bfc_top_1450: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The layouts of ``a4af2ad`` and ``0da0f8c`` are the same byte for byte
+(final DEF of both levels), and the bank's final DEF equals that of
+``30bcc72`` and ``d680d1c``. The whole top run's timing, from its own
+reports (``build/1450/signoff/bfc_top/timing/MODE/CORNER/sta.tsv``): setup
+at SS +16.4 ps in func and +311.9 ps in shift, hold at FF +2.6 ps in both
+modes. Flat timing across both levels, on sign-off's own extraction of
+each level: func +12.1 ps of setup at SS and +3.2 ps of hold at FF, shift
++311.9 and +3.2 ps. Scan shift: the top's 17 chains (64,969 flops) and the
+bank's 2 chains (6,264) shift as listed.
+
+Pins
+----
+
+These runs judge a top whose pins are not those of the 1.35 GHz grade. The
+top's pins stage ran the pin placer at each grade, the placer follows the
+netlist, and the grade's synthesis at 689.7 ps gives a netlist of its own:
+the final DEFs of ``4521a7a`` (1.35 GHz) and ``0da0f8c`` (1.45 GHz) place
+542 of the top's 575 pins differently (the bank's 1,692 pins are the same).
+One chip floorplan must serve both grades, so the passes above do not sign
+off the 1.45 GHz grade. ``5fb0ee4`` makes both grades draw one pin plan,
+and with it the grade's top does not close yet (1.45 GHz grade: closure
+runs, g-t10); no sign-off run has been made on that layout.
 
 Figures
 -------
 
+Of ``make signoff GRADE=1450`` on ``0da0f8c``, with its own top pins:
+
 ======================================== ============================ ============================
 Figure                                   bank                         top
 ======================================== ============================ ============================
-setup at SS, 689.7 ps                    +15.6 ps                     +16.2 ps
+setup at SS, 689.7 ps                    +15.6 ps                     +16.4 ps
 hold at FF                               +18.4 ps                     +2.6 ps
-static IR drop (share)                   0.72%, 5.06 mV (1%)          2.0071%, 14.1 mV (2%), fails
+static IR drop (share)                   0.72%, 5.06 mV (1%)          1.82%, 12.7 mV (2%)
 power on the workload                    38.83 mW                     344.50 mW
 port registers from the mean             14.4 ps                      32.1 ps (bar 34.5 ps)
 clock arrival at SS, TT, FF              267.6, 196.2, 155.8 ps       516.3, 385.1, 311.0 ps
+clock skew at SS, TT, FF                 32.6, 28.8, 26.4 ps          182.5, 136.3, 114.3 ps
 cells after routing                      37,374                       63,844
-SLVT share                               10.5%                        29.0%
 ======================================== ============================ ============================
 
 Against the 1.35 GHz grade the bank's setup slack went from +18.8 to
 +15.6 ps on a period 51 ps shorter, its hold from +15.0 to +18.4 ps and its
 drop from 0.66 to 0.72%; its power rose from 36.60 to 38.83 mW, mostly the
 SRAMs at the faster clock (4.09 to 4.21 mW each against 3.80 to 3.93 mW).
+At the top the registers see ``clk`` after 516.3 ps at SS (538.6 ps at
+1.35 GHz), with 182.5 ps of skew (155.1 ps), and the port registers stand
+up to 32.1 ps from the mean (19.7 ps), near the bar of 5% of 689.7 ps; the
+top's power on the workload is 344.50 mW (317.92 mW), and its drop 1.82%
+(1.70%).
 
 Setup-critical ends (under 50 ps at SS) that carry hold buffers
 (``make hold-buffer-ends`` on each build):
 
-============== ==================== ====================
-Level          1.35 GHz (release)   1.45 GHz (``30bcc72``)
-============== ==================== ====================
-bank           177 of 1,132         89 of 1,712
-top            2 of 67              22 of 517
-============== ==================== ====================
-
-At the top the 1.45 GHz grade's registers see ``clk`` after 516.3 ps at SS
-(538.6 ps at 1.35 GHz), with 182.5 ps of skew (155.1 ps), and its port
-registers stand up to 32.1 ps from the mean (19.7 ps), near the bar of 5%
-of 689.7 ps; its power on the workload is 344.50 mW (317.92 mW).
+============== ==================== ======================== ========================
+Level          1.35 GHz (release)   1.45 GHz (``30bcc72``)   1.45 GHz (``0da0f8c``)
+============== ==================== ======================== ========================
+bank           177 of 1,132         89 of 1,712              89 of 1,712
+top            2 of 67              22 of 517                23 of 517
+============== ==================== ======================== ========================

@@ -10,3 +10,8 @@ date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,op
 2026-12-25 08:37,d680d1c82ba5,bfc_bank,PASS,1434,0.018798,0.015022,36.5959,,
 2026-12-25 10:44,30bcc721f2e3,bfc_bank_1450,PASS,2214,0.015646,0.018412,38.8335,,
 2026-12-25 12:19,30bcc721f2e3,bfc_top_1450,FAIL,5707,0.016189,0.002553,344.5,ir,
+2026-12-25 13:44,4521a7a3ffda,bfc_bank,PASS,1971,0.018798,0.015022,36.5959,,
+2026-12-25 14:17,a4af2adf0a5b,bfc_bank_1450,PASS,2153,0.015646,0.018412,38.8335,,
+2026-12-25 15:28,0da0f8c9ff91,bfc_bank_1450,PASS,1956,0.015646,0.018412,38.8335,,
+2026-12-25 15:33,a4af2adf0a5b,bfc_top_1450,FAIL,4537,0.016374,0.002649,344.502,ir,
+2026-12-25 16:40,0da0f8c9ff91,bfc_top_1450,PASS,4281,0.016374,0.002649,344.502,,

@@ -34,43 +34,70 @@ and pins: the 1.35 GHz grade (core clock 740.7 ps, `make`, built in
 `build/`) and the 1.45 GHz grade (689.7 ps, `make GRADE=1450`, built in
 `build/1450/`). The 1.35 GHz figures come from `make signoff` on commit
 `d680d1c` from a clean checkout, whose layouts equal those of release 1.0.1
-(`03ef13a`) byte for byte, and from the release runs on that build; the
-1.45 GHz figures from `make signoff GRADE=1450` on commit `30bcc72` from a
-clean checkout. Records are in `runs/` (`runs/signoff_release_1_1.rst`, the
-whole runs in `runs/signoff_runs.csv` and `runs/signoff.csv`). Layout
-figures are after extraction. SRAM timing and power rest on the
-typical-only fakeram view, so they are estimates.
+(`03ef13a`) byte for byte, and from the release runs on that build; `make
+signoff` on `4521a7a` gave the same layouts and figures again. The 1.45 GHz
+figures come from `make signoff GRADE=1450` on commit `0da0f8c` from a clean
+checkout. That build's top has pins of its own: 542 of its 575 top pins
+stand elsewhere than the 1.35 GHz grade's, where one chip floorplan must
+serve both grades, so these figures do not sign off the 1.45 GHz grade.
+Since `5fb0ee4` the grade draws the 1.35 GHz grade's pins, and with them it
+does not close yet (see Status). Records are in `runs/`
+(`runs/signoff_release_1_1.rst`, the whole runs in `runs/signoff_runs.csv`
+and `runs/signoff.csv`). Layout figures are after extraction. SRAM timing
+and power rest on the typical-only fakeram view, so they are estimates.
 
-| Target | Specification | 1.35 GHz grade (`d680d1c`) | 1.45 GHz grade (`30bcc72`) | Run |
+| Target | Specification | 1.35 GHz grade (`d680d1c`) | 1.45 GHz grade (`0da0f8c`) | Run |
 |---|---|---|---|---|
 | Sustained rate | 1 record per clock | 1.0000 | 1.0000 | testbench `+test=workload`, sign-off bench |
 | Record-to-result latency | one value, at most 16 | 13 in all eight banks | 13 in all eight banks | testbench; `check-targets` |
-| Core clock at SS, 22 ps setup uncertainty, 5% OCV | no negative slack at 740.7 or 689.7 ps | bank +18.8 ps; top +27.8 ps | bank +15.6 ps; top +16.2 ps | sign-off slack |
+| Core clock at SS, 22 ps setup uncertainty, 5% OCV | no negative slack at 740.7 or 689.7 ps | bank +18.8 ps; top +27.8 ps | bank +15.6 ps; top +16.4 ps | sign-off slack |
 | Hold at FF, 8 ps uncertainty | no negative slack | bank +15.0 ps; top +4.1 ps | bank +18.4 ps; top +2.6 ps | sign-off slack |
-| Flat timing across both levels | no negative slack, func and shift, SS and FF | func +18.4 ps (SS setup), +4.1 ps (FF hold); shift +337.6 ps, +4.1 ps | not run: the grade's `make signoff` reached flat timing after this commit's figures were taken | `make flat-timing` |
+| Flat timing across both levels | no negative slack, func and shift, SS and FF | func +18.4 ps (SS setup), +4.1 ps (FF hold); shift +337.6 ps, +4.1 ps | func +12.1 ps (SS setup), +3.2 ps (FF hold); shift +311.9 ps, +3.2 ps | `make flat-timing` |
 | Port registers near the mean clock arrival | 5% of the period (37.0 or 34.5 ps) | bank 16.5 ps; top 19.7 ps | bank 14.4 ps; top 32.1 ps | sign-off clocks |
 | Clock insertion at SS (top registers) | none | 538.6 ps, skew 155.1 ps | 516.3 ps, skew 182.5 ps | sign-off clocks |
 | Outline | about 2.2:1, long west to east | 723.456 x 327 um, 2.212 | the same | `make check-targets` |
+| Pin placement | one chip floorplan for both grades | the plan `flow/top/pin_plan.tsv` | **542 of 575 top pins differ from the 1.35 GHz grade's on `0da0f8c`**; bank pins the same | final DEFs; `make pins-top` since `5fb0ee4` |
 | Bank utilization at start | 62% | 63.0% at the floorplan | the same | `make check-targets` |
 | Plain channels | at most 12 um | row gap 11.928 um, channels 8.000 um | the same | `make check-floorplan-top` |
 | Routing layers | bank M1 to M6, top to M7, M8 and M9 power | as specified | as specified | floorplan checks, sign-off routing |
 | SLVT share | at most 35% of cells | bank 10.3%, top 17.1% | bank 10.5%, top 29.0% | `make check-targets` |
-| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.66%; top 1.70% (11.9 mV) | bank 0.72%; top **2.0071% (14.1 mV), over the top's 2%** | sign-off ir, top fed at 203 bump sites a net |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.66%; top 1.70% (11.9 mV) | bank 0.72%; top 1.82% (12.7 mV) | sign-off ir, top fed at 203 bump sites a net |
 | SRAM power | at least 3 mW each in the bank's power run | 3.80 to 3.93 mW | 4.09 to 4.21 mW | `make check-targets` |
 | Cells | about 30,000 per bank, 35,000 at the top | bank 36,712, top 57,291 final | bank 37,374, top 63,844 final | final databases |
 | Mutants caught | 85% of 30, 70% of 20 in control | bank 100%, 100%; top 93.3%, 90% | bank 100%, 100%; top 93.3%, 90% | sign-off mutants |
 | Coverage | 90% of lines and branches | bank 100%, 98.6%; top 99.8%, 99.4% | bank 100%, 98.6%; top 99.8%, 99.4% | sign-off coverage |
 | DRC and LVS | no class of error beyond a stock block's | both levels pass | both levels pass | sign-off drc, lvs |
-| Scan | every chain shifts as listed | 17 top chains, 2 bank chains pass | bank 2 chains and top 17 chains not yet simulated on this build | `make scan-shift-top`, `make scan-shift-bank` |
+| Scan | every chain shifts as listed | 17 top chains, 2 bank chains pass | 17 top chains, 2 bank chains pass | `make scan-shift-top`, `make scan-shift-bank` |
 | Reset | no control output unknown after reset | 74 monitors, none unknown | the same RTL run | `make four-state` |
 
 Setup-critical ends (under 50 ps at SS) whose worst path carries hold
 buffers (`make hold-buffer-ends`): 1.35 GHz grade, bank 177 of 1,132 and
-top 2 of 67; 1.45 GHz grade, bank 89 of 1,712 and top 22 of 517, where hold
+top 2 of 67; 1.45 GHz grade, bank 89 of 1,712 and top 23 of 517, where hold
 repair may not take an end under 10 ps of setup and the top's ECO moves
 hold onto short branches (1.45 GHz grade: clock plan, As built).
 
 ## Status
+
+The 1.45 GHz grade is **not signed off**, and release 1.1 is not cut
+([doc/release_notes.rst](doc/release_notes.rst)).
+
+`make signoff GRADE=1450` on `0da0f8c` from a clean checkout ended with
+SIGNOFF PASS `bfc_bank_1450` (28 checks) and SIGNOFF PASS `bfc_top_1450`
+(29 checks), all 14 steps passing (flat timing func +12.1 ps setup at SS
+and +3.2 ps hold at FF), and both levels' release runs on that build
+passed (29 and 30 checks); the top's
+static drop, 2.0071% on `30bcc72`, read 1.82% there with one pair of M3
+straps along each hub edge, drawn by the top's ECO (1.45 GHz grade: closure
+runs, Static drop at the top). That build's top pins, however, are not the
+1.35 GHz grade's: the pins stage ran the pin placer at each grade, which
+follows the grade's own netlist, and 542 of the 575 top pins moved (the
+bank's pins are the same). Since `5fb0ee4` both grades take their top pins
+from one plan, `flow/top/pin_plan.tsv`, and `make pins-top` fails while a
+grade's pins differ from it. With those pins the grade's top ends its
+layout at -9.0 ps of setup at SS (18 ends: request gate copies of table 1
+and the export port's `count[0]`) and -0.5 ps of hold at FF (run g-t10),
+and has had no sign-off run. A `make signoff GRADE=1450` at this commit
+therefore fails.
 
 The 1.35 GHz grade is signed off as released in 1.0.1, and again on this
 release's flow: `make signoff` on `d680d1c` passed 13 of its 14 steps, its
@@ -79,28 +106,27 @@ bank whole run and both levels' `--release` runs on the same build pass
 byte. The top's whole run in that `make signoff` was killed by the kernel's
 out-of-memory handler while another top run shared the machine; the top's
 release run, which makes every check of a whole run and more, passed on the
-same build. The 1.45 GHz grade is **not signed off**: on `30bcc72` its bank
-passes (SIGNOFF PASS `bfc_bank_1450`, and the release run on a bank of the
-same DEF), and its top's whole run ends in SIGNOFF FAIL with 28 checks passed and one
-failed, `ir`, whose VSS drop of 2.0071% is over the top's 2% share; that row stands in `signoff/pending`.
-Release 1.1 is therefore not cut ([doc/release_notes.rst](doc/release_notes.rst)).
+same build. `make signoff` on `4521a7a` repeated this: the same layouts
+byte for byte, 13 of 14 steps passing with the same figures (flat timing
+func +18.4 ps setup at SS and +4.1 ps hold at FF), and the top's whole run
+killed by the out-of-memory handler once more while three sign-off runs
+shared the machine. A layout-only rebuild at `5fb0ee4` gave the same
+layouts of both levels once more.
 
 * Closed: the specification, the interface and the review table; the two
   protocol models; the RTL of both levels at full size, frozen; the
   testbench (ten runs, two-state and four-state) and the bank-level
   testbench, with mutants and coverage above their bars at both levels;
-  the 1.35 GHz grade at both levels, flat timing, scan shift, four-state
-  reset, targets, equivalence of both final netlists; the hand-off views
-  of both grades (`make handoff`, `make handoff GRADE=1450`, every check
-  passing) and the integration notes of the 1.35 GHz grade; the grade setting
+  the 1.35 GHz grade at both levels, with flat timing, scan shift,
+  four-state reset, targets and equivalence of both final netlists, its
+  hand-off views (`make handoff`) and integration notes; the grade setting
   (`GRADE=1450`, `build/1450/`, the grade's configurations and design
-  files, constraints that take their period from the grade); the 1.45 GHz
-  grade's bank, and its top's setup, hold, clocks, power and every other
-  check but `ir`.
-* Open: the 1.45 GHz grade's top IR drop (2.0071% against 2%; not yet
-  tried: swapping SLVT cells with setup to spare back to LVT on the routed
-  top, gate copies of 24 registers instead of 12); that grade's top release
-  run; the top's four surviving mutants, each explained in
+  files, constraints that take their period from the grade); one pin plan
+  for both grades.
+* Open: the 1.45 GHz grade with the shared pins (timing at its top, then
+  its sign-off runs, release runs, hand-off views and tables); a completed
+  top whole run of the 1.35 GHz grade inside `make signoff` on a machine
+  with memory for it; the top's four surviving mutants, each explained in
   `doc/verification.rst` (both mutant bars are met).
 * The top's equivalence step proves the RTL against the final netlist with
   its clock gate copies folded onto their gate, and Yosys proves the copies
@@ -108,15 +134,14 @@ Release 1.1 is therefore not cut ([doc/release_notes.rst](doc/release_notes.rst)
   without an answer on any copied gate (`runs/equivalence_copies.rst`,
   [tools/README.rst](tools/README.rst)). That proof takes a start in which
   each copy gives its gate's output.
-* CI: one whole `.ci/run` from a clean checkout with an empty HOME on
-  commit `c321e63` (the CI steps of this release, with the 1.45 GHz lane)
-  took 2,328 s (38 min 48 s), with all 22 steps passing, while both grades'
-  top sign-off runs and two hand-off builds shared the machine; that is over
-  the 30-minute aim, and the same steps were not timed on a quiet machine
-  this release (release 1.0.1's steps took 1,450 s there). The critical lane
-  is the top's: the bank's chain (318 s), the top's placement to final
-  database (641 s) and the top's layout checks (1,365 s). The 1.45 GHz lane
-  (1,060 s) runs beside it.
+* CI: the CI service's run of commit `4521a7a` passed in 1,629 s (27 min
+  9 s), inside the 30-minute aim. One whole `.ci/run` here, from a clean
+  checkout with an empty HOME on commit `c321e63` (the same steps), took
+  2,328 s with all 22 steps passing while both grades' top sign-off runs
+  and two hand-off builds shared the machine. The critical lane is the
+  top's: the bank's chain (318 s), the top's placement to final database
+  (641 s) and the top's layout checks (1,365 s), in that loaded run. The
+  1.45 GHz lane (1,060 s) runs beside it.
 * What CI leaves out of the 1.45 GHz grade: the top's clock tree, routing,
   ECO and final database, both levels' equivalence and sign-off layout
   checks, and the function checks of its configurations (the RTL and bench
@@ -150,6 +175,7 @@ changes.
 | `make project-checks` | scan shift of both levels, the four-state reset run and the targets |
 | `make GRADE=1450 ...` | any target above for the 1.45 GHz grade (core clock 689.7 ps), built in `build/1450/`; `make signoff GRADE=1450`, `make handoff GRADE=1450` and `make bank-paths GRADE=1450` give that grade's sign-off, hand-off views and bank-path tables |
 | `make check-grades` | the 1.45 GHz grade's configurations and design files against the 1.35 GHz grade's |
+| `make pin-plan` | at the 1.35 GHz grade: writes that grade's top pins to `flow/top/pin_plan.tsv`, the plan that both grades' pins stages are checked against |
 | `make hold-buffer-ends` | the setup-critical ends (under 50 ps at SS) whose worst path carries hold buffers, in each level's final database |
 | `make check-floorplan-bank`, `make check-floorplan-top`, `make early-bank`, `make early-top` | floorplan checks and early sign-off of each placed level |
 
