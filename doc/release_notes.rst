@@ -71,12 +71,16 @@ Verdicts
    SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    FAIL signoff-run-top: the run was killed by the kernel's out-of-memory handler
    signoff: 13 passed, 1 failed
+   make signoff-run-top, run again in the same clone:
+   SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The 1.35 GHz grade's top whole run in ``make signoff`` was killed by the
 out-of-memory handler each time other sign-off runs shared the machine
 (48 GB), four times on ``d680d1c`` and ``4521a7a``; its release run on the
 same layout, which makes every check of a whole run and applies the release
-bars on top, passed, and so did the other 13 steps of both runs. Records:
+bars on top, passed, and so did the other 13 steps of both runs. On
+``4521a7a`` the top's whole run, made again in the same clone with no other
+whole sign-off run beside it, passed with release 1.0.1's figures. Records:
 Whole sign-off runs of release 1.1 (``runs/signoff_release_1_1.rst``).
 
 Figures
@@ -118,8 +122,9 @@ Open
   banks 2 and 3, and on the export port's ``count[0]``) and hold
   (``exp_data[120]``, -0.5 ps at FF), then its whole and release runs, its
   hand-off views, and its integration and bank-path tables.
-* A completed top whole run of the 1.35 GHz grade inside ``make signoff``
-  (killed for memory; its release run stands for it).
+* A single uninterrupted ``make signoff`` of the 1.35 GHz grade: its top's
+  whole run was killed for memory whenever other whole sign-off runs
+  shared the machine, and passed when run again without them.
 * The top's four surviving mutants (both mutant bars are met).
 
 

@@ -82,6 +82,16 @@ equal release 1.0.1's (bank ``final.def`` ``37098e1e0059362b...``, top
 rebuild at ``5fb0ee4``, whose pins stage draws the shared pin plan at the
 1.45 GHz grade only. Flat timing read the same figures as on ``d680d1c``:
 func +18.4 ps setup at SS and +4.1 ps hold at FF, shift +337.6 and +4.1 ps.
+The top's whole run was then made again in the same clone, with no other
+whole sign-off run beside it (the 1.45 GHz grade's project steps, a layout
+chain and an early sign-off run shared the machine)::
+
+   make signoff-run-top                             (3,876 s)
+   SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with release 1.0.1's figures: +27.8 ps of setup at SS, +4.1 ps of hold at
+FF, 1.70% drop and 317.92 mW. Every step of this ``make signoff`` has so
+passed on one build, the top's in a second call.
 
 1.45 GHz grade, ``make signoff GRADE=1450``
 -------------------------------------------

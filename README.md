@@ -110,8 +110,12 @@ same build. `make signoff` on `4521a7a` repeated this: the same layouts
 byte for byte, 13 of 14 steps passing with the same figures (flat timing
 func +18.4 ps setup at SS and +4.1 ps hold at FF), and the top's whole run
 killed by the out-of-memory handler once more while three sign-off runs
-shared the machine. A layout-only rebuild at `5fb0ee4` gave the same
-layouts of both levels once more.
+shared the machine. Run again in the same clone (`make signoff-run-top`)
+with no other whole sign-off run beside it, it ended in SIGNOFF PASS `bfc_top` (29 checks, 3,876 s)
+with release 1.0.1's figures (+27.8 ps setup at SS, +4.1 ps hold at FF,
+1.70% drop, 317.92 mW), so every step of that `make signoff` has passed on
+one build, the top's step in a second call. A layout-only rebuild at
+`5fb0ee4` gave the same layouts of both levels once more.
 
 * Closed: the specification, the interface and the review table; the two
   protocol models; the RTL of both levels at full size, frozen; the
@@ -124,9 +128,9 @@ layouts of both levels once more.
   files, constraints that take their period from the grade); one pin plan
   for both grades.
 * Open: the 1.45 GHz grade with the shared pins (timing at its top, then
-  its sign-off runs, release runs, hand-off views and tables); a completed
-  top whole run of the 1.35 GHz grade inside `make signoff` on a machine
-  with memory for it; the top's four surviving mutants, each explained in
+  its sign-off runs, release runs, hand-off views and tables); a single
+  uninterrupted `make signoff` of the 1.35 GHz grade on a machine with
+  memory for the top's run beside others; the top's four surviving mutants, each explained in
   `doc/verification.rst` (both mutant bars are met).
 * The top's equivalence step proves the RTL against the final netlist with
   its clock gate copies folded onto their gate, and Yosys proves the copies
