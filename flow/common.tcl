@@ -34,6 +34,8 @@ set grade_settings {
     top_port_skew_ps 25.0
     top_port_clock_buffers 1
     top_early_launch_ps 0
+    top_gate_clock_delay_ps 0
+    top_eco_second_hold_round 0
     top_eco_take_hold_buffers 0
     top_slvt_gates 0
     top_port_buffers_export_only 0
@@ -51,6 +53,8 @@ set grade_settings {
     top_port_skew_ps 5.0
     top_port_clock_buffers 3
     top_early_launch_ps 40
+    top_gate_clock_delay_ps 30
+    top_eco_second_hold_round 1
     top_eco_take_hold_buffers 1
     top_slvt_gates 1
     top_port_buffers_export_only 1

@@ -148,6 +148,10 @@ puts [format "eco: %d of %d port registers more than %.0f ps ahead of the mean c
 # lockup latches do at the clock tree stage, by what its worst path needs and
 # its inputs can give, at most the grade's limit. Its hold at FF is repaired
 # below like any other. The 1.35 GHz grade moves none (limit 0).
+# Up to ten paths into each failing end are read, not only its worst: in run
+# g-t10 the request gate copies' worst paths came from candidate_valid, so
+# candidate[3], whose own paths to the same ends missed by 19 ps, was never
+# a worst path's start and kept its late clock.
 proc rise_arrival {pin} {
   with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -158,10 +162,14 @@ proc rise_arrival {pin} {
 set early_limit [grade_setting top_early_launch_ps]
 set moved_launches 0
 set launch_reach [expr {30 * $dbu}]
-set launch_buffer_ps 25.0
+# A BUFx12 of the register's own, fed from a clock net of the tree, took 44 to
+# 47 ps at SS in run g-t11 (the tree's nets there have slews of 30 to 66 ps),
+# where this step had counted 25 ps: candidate[3] then came 3 ps earlier
+# instead of 21.
+set launch_buffer_ps 45.0
 if {$early_limit > 0} {
   set worst_out [dict create]
-  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 4000 -endpoint_path_count 10 -unique_paths_to_endpoint] {
     set start [get_property $path startpoint]
     set inst [$start instance]
     if {$inst eq "NULL" || $inst eq "" || [get_property $path slack] eq ""} {
@@ -332,14 +340,131 @@ puts "eco: [dict size $taken] hold buffers taken off paths that miss setup"
 
 repair_timing -setup -setup_margin $setup_margin
 
+# clock gates later
+# A clock gate copy's enable is checked against the gate's own clock, which
+# the tree delivers ahead of the registers behind it by the gate's delay and
+# the subtree below it. In run g-t12, with the shared pins, the request gate
+# copies of table 1, banks 2 and 3, were clocked at 454 ps (SS, early) and
+# their enables missed by up to 4.7 ps, on paths of 16 stages from the
+# transit registers that repair could no longer shorten, while the
+# registers behind those copies launched into the banks' request pins with
+# over 300 ps to spare. A gate copy whose enable still misses the setup
+# margin after the setup repair therefore gets clock buffers of its own at
+# its clock pin (BUFx2, about 15 ps each at SS), as many as its enable needs,
+# up to the grade's limit, and only while every path launched by the
+# registers behind it keeps the margin plus 20 ps for each buffer and the
+# enable's hold at FF keeps the hold margin plus 10 ps for each. The hold of the registers behind the gate is
+# repaired below like any other. The 1.35 GHz grade delays none (limit 0).
+# Taken ahead of the setup repair in run g-t13, the step also delayed the 30
+# export port output gate copies, whose enables the repair mends, and the
+# 60 buffers in the east edge site left 690 router violations. After the
+# repair (g-t14) it still took those copies, at 6.6 to 7.6 ps, and the
+# export data registers behind them, whose clocks the port step above sets
+# against the export budgets, then missed hold at FF by 1.7 ps. A gate with
+# a port register behind it is therefore left as it is.
+proc gated_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pins {*}[gated_clock_pins $output]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+set gate_limit [grade_setting top_gate_clock_delay_ps]
+set gate_buffer_ps 15.0
+set delayed_gates 0
+if {$gate_limit > 0} {
+  set gate_need [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set inst [$end instance]
+    if {$inst eq "NULL" || $inst eq "" || ![string match ICG* [get_property $inst ref_name]] ||
+        [get_property $end lib_pin_name] ne "ENA"} {
+      continue
+    }
+    set name [get_full_name $inst]
+    set slack [get_property $path slack]
+    if {![dict exists $gate_need $name] || $slack < [dict get $gate_need $name]} {
+      dict set gate_need $name $slack
+    }
+  }
+  dict for {name enable_slack} $gate_need {
+    set inst [$block findInst $name]
+    set behind [gated_clock_pins [[$inst findITerm GCLK] getNet]]
+    set port_behind 0
+    foreach pin $behind {
+      if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+        incr port_behind
+      }
+    }
+    if {$port_behind} {
+      puts [format "eco: gate %s enable %.1f ps: %d port registers behind it, not delayed" $name $enable_slack $port_behind]
+      continue
+    }
+    set launch_slack 1e9
+    if {[llength $behind]} {
+      set found [find_timing_paths -path_delay max -scenes SS -from $behind]
+      if {[llength $found] && [get_property [lindex $found 0] slack] ne ""} {
+        set launch_slack [get_property [lindex $found 0] slack]
+      }
+    }
+    set hold_found [find_timing_paths -path_delay min -scenes FF -to [get_pins $name/ENA]]
+    set enable_hold [expr {[llength $hold_found] ? [get_property [lindex $hold_found 0] slack] : 1e9}]
+    set count [expr {int(ceil(($setup_margin - $enable_slack) / $gate_buffer_ps))}]
+    set count [expr {min($count, int($gate_limit / $gate_buffer_ps))}]
+    set count [expr {min($count, int(($launch_slack - $setup_margin) / 20.0))}]
+    set count [expr {min($count, int(($enable_hold - $hold_margin) / 10.0))}]
+    if {$count < 1} {
+      puts [format "eco: gate %s enable %.1f ps, behind it %.1f ps, enable hold %.1f ps: not delayed" \
+        $name $enable_slack $launch_slack $enable_hold]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [list [get_pins $name/CLK]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name gate_clock -net_name gate_clock]
+      foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend port_clock_nets [$net getName]
+        }
+      }
+    }
+    incr delayed_gates
+    puts [format "eco: gate %s enable %.1f ps, behind it %.1f ps, enable hold %.1f ps: %d clock buffers" \
+      $name $enable_slack $launch_slack $enable_hold $count]
+  }
+}
+puts "eco: $delayed_gates clock gates clocked later"
+
 # hold on the short branch
 # An end whose hold buffers were taken off above and that now misses the hold
 # margin gets its delay on the short branch: at the last pin of its worst
 # hold path at FF, walking back from the end, whose worst setup slack at SS
-# keeps the setup margin and 20 ps for the buffer (1.45 GHz grade: clock
+# keeps the setup margin and 25 ps for each buffer (1.45 GHz grade: clock
 # plan, Hold repair, rule 2). The pin's slack is that of every setup path
 # through it, so no other path through the pin can be pushed under the
 # margin. An end without such a pin is left to the hold repair below.
+# Each buffer is counted at 25 ps of setup at SS (a BUFx2 there took 21 to
+# 29 ps in g-t10), and a pin gets only as many buffers as its setup room
+# pays for: in g-t10 three buffers went in at the export port's count[0]
+# path with 55.6 ps of room, and that end missed setup by 8.5 ps.
+set short_buffer_ps 25.0
 set short_branch 0
 if {$take_all_hold} {
   set hold_cell [lindex [split $hold_buffer] 0]
@@ -358,11 +483,12 @@ if {$take_all_hold} {
         continue
       }
       set room [get_property $pin slack_max]
-      if {$room eq "" || $room < $setup_margin + 20.0} {
+      if {$room eq "" || $room < $setup_margin + $short_buffer_ps} {
         continue
       }
       set need [expr {$hold_margin - [get_property $path slack]}]
       set count [expr {max(1, min(3, int(ceil($need / 8.0))))}]
+      set count [expr {min($count, int(($room - $setup_margin) / $short_buffer_ps))}]
       lassign [[$block findInst [get_full_name $inst]] getLocation] x y
       for {set step 0} {$step < $count} {incr step} {
         insert_buffer -buffer_cell $hold_cell -load_pins [list [get_full_name $pin]] \
@@ -459,4 +585,74 @@ check_placement -verbose
 
 extracted_timing
 report_corners eco_out $corners
+
+# second hold round on the routed wires
+# The repair above times the nets that it adds or changes on estimated
+# wires. In run g-t15 the export data registers' new port clock nets read
+# 0.6 fF there and 1.2 to 1.6 fF once routed, so the registers' clocks came
+# 5.5 ps later at FF than the repair had seen, and exp_data[120], repaired
+# to +6.1 ps, ended at +0.6 ps. The 1.45 GHz grade therefore repairs hold
+# once more on this extraction and routes the new buffers' nets; the 1.35
+# GHz grade keeps its single round.
+set second_round 0
+if {[grade_setting top_eco_second_hold_round]} {
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin {*}[top_hold_setup_options] {*}$hold_options -max_buffer_percent 5
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr second_round
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco: second hold round: $second_round cells added, resized or moved, [dict size $touched] nets to reroute"
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set router_violations 0
+  if {[file exists $stage_dir/eco_drc.rpt]} {
+    set report [open $stage_dir/eco_drc.rpt]
+    set router_violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+  }
+  puts "eco: second hold round: $router_violations router violations"
+  if {$router_violations} {
+    error "eco: $router_violations violations left after the second hold round's detailed routing"
+  }
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+  extracted_timing
+  report_corners eco_second $corners
+}
 write_db $stage_dir/eco.odb
