@@ -603,6 +603,55 @@ if {[grade_setting top_eco_second_hold_round]} {
   }
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin {*}[top_hold_setup_options] {*}$hold_options -max_buffer_percent 5
+  # An end that the repair leaves under zero, where its guard keeps every
+  # buffer off the end's own pins, gets one SLVT BUFx2 on its short branch:
+  # at the last input pin of its worst hold path, walking back from the end,
+  # whose setup slack stays at 5 ps or more with the buffer in. Sign-off read
+  # the build of c70f071 at -0.34 ps of hold at FF from exp_ready to
+  # count[1], whose setup was 14.4 ps at the end and 25.0 ps at the full
+  # adder's input on the short branch; the buffer there takes 19.4 ps of
+  # setup at SS, so the hold repair's 10 ps guard would leave the end
+  # failing. This step keeps 5 ps of setup instead: sign-off read the export
+  # port's exp_ready paths about 5 ps better than this flow's final stage on
+  # that build (transferred +8.7 ps against +3.9 ps). With the buffer in,
+  # count[1] gained 5.1 ps of hold at FF and the adder's input kept 6.7 ps
+  # of setup.
+  set guard 5.0
+  set fine_hold 0
+  foreach path [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set points [get_property $path points]
+    set placed 0
+    for {set index [expr {[llength $points] - 2}]} {$index > 0 && !$placed} {incr index -1} {
+      set pin [get_property [lindex $points $index] pin]
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set room [get_property $pin slack_max]
+      if {$room eq "" || $room < $guard + 5.0} {
+        continue
+      }
+      set pin_name [get_full_name $pin]
+      lassign [[$block findInst [get_full_name $inst]] getLocation] x y
+      set buffer [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [list $pin_name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name fine_hold -net_name fine_hold]]
+      set after [get_property [get_pins $pin_name] slack_max]
+      set hold_after [get_property [lindex [find_timing_paths -path_delay min -scenes FF -to $end] 0] slack]
+      if {$after < $guard} {
+        remove_buffers [list $buffer]
+        puts [format "eco: %s hold %.1f ps at FF: a buffer at %s leaves %.1f ps of setup, taken out" \
+          [get_full_name $end] [get_property $path slack] $pin_name $after]
+        continue
+      }
+      incr fine_hold
+      set placed 1
+      puts [format "eco: %s hold %.1f ps at FF: a buffer at %s, hold now %.1f ps, setup there %.1f ps, then %.1f ps" \
+        [get_full_name $end] [get_property $path slack] $pin_name $hold_after $room $after]
+    }
+  }
+  puts "eco: second hold round: $fine_hold SLVT buffers on short branches"
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
