@@ -280,6 +280,35 @@ remove_fillers
 
 global_route -start_incremental
 
+# M3 straps across the row gap's west end (1.45 GHz grade, hub_straps.tcl),
+# drawn before the repairs. The cells whose pins they would block (16 on
+# ccf3092's layout, DPL-0010) are legalized away first, every other cell
+# held, so that the repairs below time them where they end up; their nets
+# are rerouted with the others.
+set gap_centres [grade_setting top_row_gap_straps]
+foreach centre $gap_centres {
+  lassign [row_gap_straps $block $centre] gap_x0 gap_y0 gap_x1 gap_y1
+  set held {}
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $gap_x0 && [$box xMin] < $gap_x1 && [$box yMax] > $gap_y0 && [$box yMin] < $gap_y1} {
+      incr freed
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: row gap straps at $centre um, $freed cells under them legalized"
+}
+
 # Hold buffers that setup can no longer afford
 # Hold repair on the global routes pads ends against clock arrivals that the
 # final tree no longer has. Where such buffers sit on a path that misses setup

@@ -127,3 +127,93 @@ proc hub_edge_straps {block} {
   }
   return $drawn
 }
+
+# bfc_top M3 straps across the row gap's west end (1.45 GHz grade)
+#
+# The row gap's rows run the die's width between the two tables' banks. At
+# the west end they hold the record input's registers behind the west edge's
+# pins, with their hold buffers and clock leaf buffers, and the core's M7
+# straps feed their rails only every 10.8 um a net. In make signoff
+# GRADE=1450 on ccf3092 the VSS rail at y 162.54 um dropped 15.6 mV between
+# the straps at x 4.428 and 15.228 um (2.2226% against the top's 2% share),
+# under clkbuf_leaf_70_clk and a row of hold buffers, while the rails beside
+# it stayed at 11 to 12.5 mV. One pair of M3 straps across the row gap at x
+# 8.262 (VSS) and 8.334 um (VDD) ties the gap's rails of each net together
+# there, as the tie rows' pairs do at the west strip. The drop analysis of
+# sign-off's own scripts, with that run's instance powers, read 12.6 mV on
+# its layout with the VSS strap added, and 12.4 mV on VSS and 12.2 mV on VDD
+# (1.78% and 1.75%) on the layout that the ECO then drew with the pair (run
+# g-t18). Each strap is 0.018 um wide with one M2 to M3 via of the tie
+# rows' straps at each rail of its net in the gap. The cells whose pins
+# the straps would block (16, DPL-0010) are moved by the ECO's legalizer.
+
+proc row_gap_straps {block centre_um} {
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set m3 [$tech findLayer M3]
+  set die [$block getDieArea]
+  # the row gap's rows: those that run the die's width
+  set lo {}
+  set hi {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= [$die xMin] + 1 && [$box xMax] >= [$die xMax] - 1000} {
+      lappend lo [$box yMin]
+      lappend hi [$box yMax]
+    }
+  }
+  if {[llength $lo] < 10} {
+    error "row gap straps: only [llength $lo] rows run the die's width"
+  }
+  set gap_lo [tcl::mathfunc::min {*}$lo]
+  set gap_hi [tcl::mathfunc::max {*}$hi]
+  set half [expr {round(0.009 * $dbu)}]
+  set centre [expr {round($centre_um * $dbu)}]
+  set footprint {}
+  foreach {net_name shift} {VSS -0.036 VDD 0.036} {
+    set net [$block findNet $net_name]
+    set x [expr {$centre + round($shift * $dbu)}]
+    set via ""
+    set rails {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set tech_via [$box getTechVia]
+          if {$via eq "" && $tech_via ne "NULL" && $tech_via ne "" &&
+              [[$tech_via getBottomLayer] getName] eq "M2" && [[$tech_via getTopLayer] getName] eq "M3"} {
+            foreach via_box [$tech_via getBoxes] {
+              if {[[$via_box getTechLayer] getName] eq "M3" && [$via_box xMax] - [$via_box xMin] == 2 * $half} {
+                set via $tech_via
+              }
+            }
+          }
+          continue
+        }
+        if {[[$box getTechLayer] getName] eq "M2" && [$box xMin] <= $x - $half && [$box xMax] >= $x + $half} {
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$y >= $gap_lo && $y <= $gap_hi} {
+            lappend rails $y
+          }
+        }
+      }
+    }
+    set rails [lsort -integer -unique $rails]
+    if {$via eq ""} {
+      error "row gap straps: no M2 to M3 via of the strap's width in the grid of $net_name"
+    }
+    if {[llength $rails] < 10} {
+      error "row gap straps: only [llength $rails] $net_name rails of the row gap cross x [expr {$x / double($dbu)}] um"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set bottom [expr {[lindex $rails 0] - $half}]
+    set top [expr {[lindex $rails end] + $half}]
+    odb::dbSBox_create $swire $m3 [expr {$x - $half}] $bottom [expr {$x + $half}] $top STRIPE
+    foreach y $rails {
+      odb::dbSBox_create $swire $via $x $y STRIPE
+    }
+    puts [format "row gap straps: %s M3 at %.3f um from %.3f to %.3f um, %d vias" $net_name \
+      [expr {$x / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}] [llength $rails]]
+    lappend footprint [expr {$x - $half}] [expr {$x + $half}]
+  }
+  return [list [tcl::mathfunc::min {*}$footprint] $gap_lo [tcl::mathfunc::max {*}$footprint] $gap_hi]
+}
