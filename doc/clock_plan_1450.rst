@@ -21,15 +21,17 @@ The grade was closed in fewer steps than planned, judged one run at a time
 (1.45 GHz grade: closure runs). Each step is a setting of the grade in
 ``flow/common.tcl``; at 1.35 GHz every one is off, and that grade's layouts
 equal release 1.0.1's. The figures below are the final stages' own
-reports of the build of ``30bcc72`` that ``make signoff GRADE=1450`` made.
+reports of the build of ``67a33a0`` that ``make signoff GRADE=1450`` made,
+whose top draws the 1.35 GHz grade's pins (the bank's figures are those
+of ``30bcc72``, whose bank is the same).
 
 ============================ ============================================= ==============================================
 Part of the plan             Built                                         Result
 ============================ ============================================= ==============================================
 top tree of fixed levels,    not built; the tree builder's own tree, with  the resolver paths that it was to fix pass
 bank arms, padded middle     its 30 ps skew bound, as at 1.35 GHz          (worst resolver end above +15 ps); top
-edge site, resolver balance                                                registers 474.3 to 534.6 ps at SS (mean
-                                                                           508.6 ps), bank pins 251.9 to 279.3 ps
+edge site, resolver balance                                                registers 514.7 to 585.4 ps at SS (mean
+                                                                           545.3 ps), bank pins 275.7 to 300.5 ps
 gate copies of at most 12    yes: 1,576 copies of 76 gates, cut by halving every gate enable passes; copies fold and
 registers                    the registers' set across its longer side     prove in the top's equivalence step
 gate cell                    ICGx2 in SLVT for every gate and its copies   about 10 ps less enable setup at SS
@@ -38,17 +40,30 @@ SRAM clock offset            padding buffers in front of each way's pair   40.5,
                              buffer (settings 35, 30, 25 and 30 ps), not   0 to 3; worst SRAM input setup +8.3 ps at SS,
                              taps on deeper register tree nets             hold at FF 24.0 ps or more
 hold rule 1 (guard)          yes, at both levels: a hold buffer may not    bank 89 of 1,712 setup-critical ends carry
-                             take an end under 10 ps of setup              hold buffers (177 of 1,132 at 1.35 GHz)
-hold rules 2 and 4           at the top's ECO: hold buffers taken off      226 short-branch buffers; rule 2 checks the
+                             take an end under 10 ps of setup, but for     hold buffers (177 of 1,132 at 1.35 GHz)
+                             the top's one SLVT buffer below, which keeps
+                             5 ps
+hold rules 2 and 4           at the top's ECO: hold buffers taken off      220 short-branch buffers; rule 2 checks the
                              failing paths, hold put back at the last pin  worst setup slack of all paths through the pin
                              of the hold path with room
 SLVT                         bank swaps on the global routes only (cap     bank 10.5%, top 29.0% of cells (limit 35%)
                              30%); the top as at 1.35 GHz, plus the gates
 port registers               export port registers: a clock buffer for     310 registers; export port paths from
-                             each 15 ps beyond 5 ps ahead of the mean, up  ``exp_ready`` +10.9 ps and more
+                             each 15 ps beyond 5 ps ahead of the mean, up  ``exp_ready`` +3.6 ps and more
                              to three; other port registers from 25 ps
-launch registers moved up    in the ECO, within their inputs' slack        no register moved in the adopted run
-their clock path
+launch registers moved up    in the ECO, within their inputs' slack,       no register moved in the adopted run: no net
+their clock path             reading ten paths into each failing end       of the tree lands near enough to the aim
+gate copies clocked later    not in the plan: in the top's ECO, after the  37 copies (request gates of tables 0 and 1,
+(added after the review)     setup repair, one or two BUFx2 at the clock   transit slot and export FIFO gates), 38
+                             pin of a gate copy whose enable misses the    buffers; every gate enable passes
+                             12 ps margin, where the registers behind it
+                             keep 20 ps a buffer and none is a port
+                             register
+second hold round            not in the plan: the top's ECO repairs hold   149 cells added or moved, one of them the
+(added after the review)     again on the routed extraction, and an end    SLVT buffer on ``count[1]``'s short branch;
+                             still under zero gets one SLVT BUFx2 on its   top hold at FF +5.1 ps at the final stage
+                             short branch that keeps 5 ps of setup
+top pins                     the 1.35 GHz grade's pin plan                 ``make pins-top`` passes at both grades
 ============================ ============================================= ==============================================
 
 Periods and budgets

@@ -453,7 +453,7 @@ had no part in it, working cases through the requirements and the plan.
      - Four swaps a path on ``cmp_base`` and ``read_mask`` (+12.5 ps, est.).
        A 16 ps buffer (9.4 ps at FF) on the ``read_pointer`` register gives
        +9.9 ps of setup and leaves 18.8 ps of hold, above 15 ps.
-     - Run: ``make signoff GRADE=1450``. In the bank's final stage the worst
+     - Run: ``make signoff GRADE=1450`` on ``30bcc72``. In the bank's final stage the worst
        ``cmp_base`` end keeps +26.0 ps and ``read_mask`` +34.7 ps at SS,
        after the route stage's repair with SLVT swaps. At the top
        ``read_pointer`` keeps +17.9 ps of setup at SS behind its port clock
@@ -466,7 +466,7 @@ had no part in it, working cases through the requirements and the plan.
      - minor
      - The plan now gives 55 ps, +53.4 ps and about +47 ps (est.). That is
        still above the +20 ps pass mark, so nothing else changes.
-     - Run: ``make signoff GRADE=1450``. In the top's final stage the worst
+     - Run: ``make signoff GRADE=1450`` on ``30bcc72``. In the top's final stage the worst
        enables keep +22.2 ps (transit slots), +39.0 ps (export FIFO entries),
        +23.8 ps (export port output) and +24.4 ps (FIFO stage) at SS, with
        SLVT gates; the estimate of +47 ps was not reached.
@@ -480,3 +480,19 @@ had no part in it, working cases through the requirements and the plan.
      - Run: ``make signoff GRADE=1450`` on ``30bcc72``. Sign-off's clocks
        check passed at both levels with the constraints at 689.7 ps and the
        locked limits of 0.6897 ns, which stay as locked.
+
+The rows above name the runs that covered them, all with the grade's own
+top pins. Since ``5fb0ee4`` the grade's top draws the 1.35 GHz grade's pin
+plan, and three steps of the top's ECO were added after this review to
+close it (1.45 GHz grade: closure runs, g-t11 to g-t17): clock gate copies
+whose enables still miss after the setup repair are clocked later by one
+or two BUFx2 at their clock pins, hold is repaired a second time on the
+routed extraction, and an end still under zero gets one SLVT buffer on its
+short branch that keeps 5 ps of setup, under the hold repair's 10 ps
+guard (1.45 GHz grade: clock plan, Hold repair, rule 1). These steps had
+no review of their own. In the final stage of ``67a33a0`` every gate
+enable passes at SS (the export port's output gates at +5.0 ps the
+closest), the worst setup end is the export port's ``transferred`` at
++3.6 ps and the worst hold end +5.1 ps at FF. The row gap's M3 straps of
+that commit (1.45 GHz grade: closure runs, Static drop at the top) are
+part of the power grid and had no review either.

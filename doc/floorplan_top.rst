@@ -585,12 +585,11 @@ The banks themselves show only their obstructions. The picture is of the release
    :width: 100%
 
 The 1.45 GHz grade's top (``make picture-routed-top GRADE=1450``, from the
-final DEF of ``make signoff GRADE=1450`` on ``a4af2ad``, the same layout as
-``0da0f8c``) has the same outline, banks and grid, with the M3 strap pairs
-along both hub edges that its ECO draws (1.45 GHz grade: closure runs,
-Static drop at the top); at this scale they lie on the hub's edges. Its
-top pins are not the 1.35 GHz grade's: that build placed them for the
-grade's own netlist, which ``5fb0ee4`` replaces by the shared pin plan
-(1.45 GHz grade: closure runs, Pins of the two grades). Its tree, clock
-gate copies and repairs differ from the 1.35 GHz grade's (1.45 GHz grade:
-clock plan, As built).
+final DEF of ``67a33a0``'s layout, built in a scratch folder; the final
+DEF of ``make signoff GRADE=1450`` on ``67a33a0`` is the same,
+``e705fe7028324ff4...``) has the same outline, banks, pins and grid, with
+the M3 strap pairs along both hub edges and across the row gap's west end
+that its ECO draws (1.45 GHz grade: closure runs, Static drop at the top);
+at this scale they lie on the hub's edges and at the die's west edge. Its
+tree, clock gate copies and repairs differ from the 1.35 GHz grade's
+(1.45 GHz grade: clock plan, As built).

@@ -9,8 +9,10 @@ and drop shares. It is not cut. The grade's ``make signoff GRADE=1450`` on
 but that build's top pins were placed by the pin placer for the grade's
 own netlist, and 542 of the 575 top pins stand elsewhere than the
 1.35 GHz grade's. With the 1.35 GHz grade's pins (``5fb0ee4``) the grade's
-top misses setup by 9.0 ps and hold by 0.5 ps at the end of its layout. The
-1.35 GHz grade stays signed off, with layouts equal to release 1.0.1's.
+top closes timing since ``ccf3092``, whose ``make signoff GRADE=1450``
+failed only the top's static drop (VSS 2.2226% against 2%); ``67a33a0``
+adds straps for it and has no finished whole sign-off run. The 1.35 GHz
+grade stays signed off, with layouts equal to release 1.0.1's.
 
 What changed
 ------------
@@ -39,11 +41,28 @@ What changed
 * Both grades' top pins come from one plan, ``flow/top/pin_plan.tsv`` (the
   1.35 GHz grade's placement, written by ``make pin-plan``), and ``make
   pins-top`` fails while a grade's pins differ from it.
+* The top's ECO at the 1.45 GHz grade, for the shared pins (1.45 GHz
+  grade: closure runs, g-t11 to g-t18): the early-launch step reads ten
+  paths into each failing end, short-branch hold buffers are counted at
+  25 ps of setup each, clock gate copies whose enables still miss after the
+  setup repair are clocked later by one or two BUFx2 (none with a port
+  register behind it), hold is repaired a second time on the routed
+  extraction, an end still under zero gets one SLVT buffer on its short
+  branch that keeps 5 ps of setup, and one pair of M3 straps crosses the
+  row gap's west end. All are off at 1.35 GHz.
 
 Verdicts
 --------
 
 ::
+
+   make signoff GRADE=1450 on ccf3092 (1.45 GHz grade, the shared top pins)
+   SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL bfc_top_1450 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: 13 passed, 1 failed
+
+   signoff run signoff/bfc_bank_1450.toml --release  (c70f071's build, the same bank DEF)
+   SIGNOFF PASS bfc_bank_1450: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
    make signoff GRADE=1450 on 0da0f8c (1.45 GHz grade, its top with pins of its own)
    SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -86,6 +105,14 @@ Whole sign-off runs of release 1.1 (``runs/signoff_release_1_1.rst``).
 Figures
 -------
 
+With the shared pins, ``make signoff GRADE=1450`` on ``ccf3092`` read, at
+the top: setup at SS +8.6 ps, hold at FF +3.1 ps, static drop 2.2226% on
+VSS (failing), power on the workload 344.71 mW, the clock after 552.3,
+411.8 and 332.1 ps at SS, TT and FF with 152.6 ps of skew at SS, port
+registers up to 28.7 ps from the mean; flat timing func +8.6 ps of setup
+at SS and +1.5 ps of hold at FF, shift +311.8 and +1.5 ps; the bank's
+figures are those below, its layout unchanged.
+
 The 1.45 GHz grade's figures of ``0da0f8c`` (its own top pins), against
 the 1.35 GHz grade's: setup at SS bank +15.6 ps (+18.8), top +16.4 ps
 (+27.8); hold at FF bank +18.4 ps (+15.0), top +2.6 ps (+4.1); static drop
@@ -117,11 +144,11 @@ tops have pins of their own, so neither hand-off serves a chip.
 Open
 ----
 
-* The 1.45 GHz grade with the 1.35 GHz grade's top pins (``5fb0ee4``):
-  setup at its top (-9.0 ps at SS on the request gate copies of table 1,
-  banks 2 and 3, and on the export port's ``count[0]``) and hold
-  (``exp_data[120]``, -0.5 ps at FF), then its whole and release runs, its
-  hand-off views, and its integration and bank-path tables.
+* The 1.45 GHz grade with the 1.35 GHz grade's top pins: the top's whole
+  run on ``67a33a0`` (whose row gap straps take the drop from 2.2226% on
+  ``ccf3092`` to 1.78% in sign-off's own drop scripts), then both levels'
+  release runs, the hand-off views, and the integration and bank-path
+  tables.
 * A single uninterrupted ``make signoff`` of the 1.35 GHz grade: its top's
   whole run was killed for memory whenever other whole sign-off runs
   shared the machine, and passed when run again without them.

@@ -9,7 +9,9 @@ run took from it. Each run built the grade with ``make GRADE=1450`` in a
 scratch build folder from the checkout of its time: commit ``f50a6bc`` (the
 grade setting, constraints and configurations) with the working changes
 named in the row, which were committed as ``1dae45c``, ``b837fb3``,
-``d680d1c`` and ``30bcc72``. The figures are the final stage's own report at SS and FF
+``d680d1c``, ``30bcc72``, ``b8b683e``, ``5fb0ee4``, ``c70f071``,
+``ccf3092`` and ``67a33a0``; g-t11 to g-t18 each ran the top's ECO and
+final stages again on g-t10's routed database. The figures are the final stage's own report at SS and FF
 (``build/1450/LEVEL/final.log``, extracted wires), unless a row names
 sign-off. The grade's whole sign-off runs are in their own records
 (Whole sign-off runs of release 1.1).
@@ -154,6 +156,80 @@ g-t10  the 1.35 GHz grade's top pins, drawn from   -9.0 ps,    -0.5 ps     ``5fb
                                                                            ``count[0]`` by 8.5 ps, and
                                                                            ``exp_data[120]`` misses hold at FF
                                                                            by 0.5 ps
+g-t11  from g-t10's routed database (ECO and       -8.6 ps,    -0.2 ps     ``count[0]`` passes. The early-launch
+       final stages only): the early-launch step   19 ends     1 end       step now finds ``candidate[3]``
+       reads ten paths into each failing end, not                          (-9.2 ps at the ECO's start) and
+       only the worst; short-branch hold buffers                           moves five registers, but each only
+       counted at 25 ps of setup each, as many as                          3 to 4 ps: the BUFx12 of the
+       the pin's room pays for                                             register's own, counted at 25 ps,
+                                                                           took 44 to 47 ps at SS
+g-t12  the launch register's own buffer counted    -4.7 ps,    +0.7 ps     no register moves: no net of the
+       at 45 ps                                    11 ends                 tree lands within the step's reach
+                                                                           of its aim. The request gate copies
+                                                                           of table 1, banks 2 and 3, miss by
+                                                                           up to 4.7 ps; their clock pins see
+                                                                           ``clk`` at 454 ps (SS, early),
+                                                                           their launch registers at 587 ps
+                                                                           (late), and the registers behind
+                                                                           them launch into the banks with
+                                                                           over 240 ps to spare
+g-t13  clock gate copies whose enables miss the    stopped     .           not adopted. Taken ahead of the
+       ECO's 12 ps margin clocked later by BUFx2   in the                  setup repair the step also took the
+       at their clock pins (about 15 ps each, at   ECO                     30 export port output gate copies
+       most two), ahead of the setup repair                                (enables -11 to -31 ps, which the
+                                                                           repair mends); their 60 buffers in
+                                                                           the east edge site left 690 router
+                                                                           violations
+g-t14  the same step after the setup repair        +0.2 ps,    -1.7 ps     setup passes; the step still took
+                                                   0 ends      1 end       the export output gates (+6.6 to
+                                                                           +7.6 ps), and the export data
+                                                                           registers behind them, clocked to
+                                                                           the export budgets by the port
+                                                                           step, missed hold
+                                                                           (``exp_data[174]``)
+g-t15  no gate with a port register behind it      +4.6 ps,    +0.6 ps     37 gate copies clocked later (request
+       is delayed                                  0 ends      0 ends      and slot gates). ``exp_data[120]``,
+                                                                           repaired to +6.1 ps in the ECO, ends
+                                                                           at +0.6 ps: its new port clock nets
+                                                                           read 0.6 fF on the ECO's estimated
+                                                                           wires and 1.2 to 1.6 fF routed, so
+                                                                           its clock comes 5.5 ps later at FF
+g-t16  a second hold repair in the ECO on the      +3.9 ps,    +3.4 ps     ``c70f071``. 159 cells
+       routed extraction, then a reroute of its    0 ends      0 ends      added or moved in the second round,
+       nets                                                                0 router violations. Worst setup
+                                                                           ends: the export port's
+                                                                           ``transferred`` behind ``exp_ready``
+                                                                           (+3.9 ps) and the export output gate
+                                                                           enables (+4.1 ps); worst hold
+                                                                           ``count[1]`` (+3.4 ps). Sign-off's
+                                                                           timing group on this build read
+                                                                           setup +8.6 ps at SS but hold -0.34
+                                                                           ps at FF from ``exp_ready`` to
+                                                                           ``count[1]``, timed from its own
+                                                                           reference register, 16.7 ps ahead
+                                                                           of the mean at FF
+g-t17  an end still under zero after the second    +3.9 ps,    +4.8 ps     ``ccf3092``. One buffer at
+       repair gets one SLVT BUFx2 at the last pin  0 ends      0 ends      the full adder's input on
+       of its short branch that keeps 5 ps of                              ``count[1]``'s short branch (26.1 ps
+       setup with the buffer in                                            of setup there, 6.7 ps after): 5.1
+                                                                           ps more hold at FF. The end's own
+                                                                           pins, with 14.4 ps, cannot take one.
+                                                                           Its whole sign-off run (``make
+                                                                           signoff GRADE=1450``): 28 checks
+                                                                           passed, ``ir`` failed, VSS 2.2226%
+                                                                           (15.6 mV) at ``clkbuf_leaf_70_clk``
+                                                                           (8.154, 162.54) um in the row gap's
+                                                                           west end; timing +8.6 ps setup at
+                                                                           SS and +3.1 ps hold at FF
+g-t18  one pair of M3 straps across the row gap's  +3.6 ps,    +5.1 ps     adopted (``67a33a0``). The 51 cells
+       west end at x 8.298 um, drawn before the    0 ends      0 ends      under the pair, 16 of them with
+       repairs, the cells under it legalized                               pins it blocks, legalized first.
+       away                                                                Sign-off's drop scripts on the final
+                                                                           DEF, with g-t17's instance powers:
+                                                                           VSS 1.78% (12.4 mV), VDD 1.75%;
+                                                                           sign-off's
+                                                                           timing group: +7.7 ps setup at SS,
+                                                                           +3.1 ps hold at FF
 =====  ==========================================  ==========  ==========  ======================================
 
 Pins of the two grades
@@ -175,15 +251,34 @@ Since ``5fb0ee4`` the pins of both grades come from one plan: the 1.35 GHz
 grade's pins stage writes its pins, ``make pin-plan`` copies them to
 ``flow/top/pin_plan.tsv``, the 1.45 GHz grade draws that plan's shapes, and
 ``make pins-top`` fails at either grade while its pins differ from the
-plan. g-t10 is the grade's first layout with those pins, and it does not
-close yet. Its worst setup paths run from
-``u_resolver.u_transit.candidate[3]``, whose clock arrives at 590.7 ps at
-SS, 45 ps after the registers' mean, through 16 stages and a buffer of
+plan. g-t10 is the grade's first layout with those pins, and it did not
+close: -9.0 ps of setup at SS and -0.5 ps of hold at FF. Its worst setup
+paths ran from ``u_resolver.u_transit.candidate[3]``, whose clock arrives
+at 590.7 ps at SS (late, derated), through 16 stages and a buffer of
 fanout 17 to the request gate copies' enables, whose clock arrives at 454
-ps. The ECO's step that moves launch registers up their clock path moved
-four of ``candidate[3]``'s neighbours but not ``candidate[3]`` itself, whose
-paths did not miss at the ECO's start; letting that step also take
-registers whose paths were within the ECO's 12 ps margin changed nothing.
+ps. The ECO's step that moves launch registers up their clock path had
+read only the worst path into each end, which came from
+``candidate_valid``, so ``candidate[3]``, at -19 ps on the same ends, was
+not seen; the export port's ``count[0]`` missed because the short-branch
+step had put three hold buffers (about 65 ps at SS) on a pin with 55.6 ps
+of setup room.
+
+g-t11 to g-t16 mended the ECO on g-t10's routed database. Moving the
+launch registers did not pay: with the buffer counted at its measured 45
+ps, no clock net of the tree lands near enough to the aim, and the step
+moves none. What closed the grade is the other side of those paths: the
+request gate copies, clocked about 90 ps ahead of their launch registers,
+are clocked later by one or two BUFx2 at their clock pins, but only where
+the registers behind the gate keep their own margin and none of them is a
+port register (g-t13, g-t14), and hold is repaired a second time on the
+routed extraction, since the first repair timed its new nets on estimated
+wires (g-t15). g-t16 (``c70f071``) ended at +3.9 ps of setup at SS and
++3.4 ps of hold at FF, but sign-off, which times the export port's input
+from a register of its own choice, read ``count[1]`` 0.34 ps short of hold
+at FF; g-t17 (``ccf3092``) gives that end's short branch one SLVT buffer
+and ends at +3.9 ps and +4.8 ps, with the 1.35 GHz grade's pins. Its
+whole sign-off run then failed only the static drop, in the row gap's west
+end (Static drop at the top), which g-t18 (``67a33a0``) mends.
 
 Static drop at the top
 ----------------------
@@ -208,6 +303,23 @@ that run's routed database in the same analysis (g-t9's first step), read
 gap's west end (12.7 mV at (9.3, 162.5) um, a region of 10 to 12.7 mV among
 the record input registers and their hold buffers), which the straps do not
 touch. g-t8 and g-t9 then drew the pairs in the flow.
+
+With the shared pins the row gap's west end became the worst point:
+``make signoff GRADE=1450`` on ``ccf3092`` read VSS 2.2226% (15.6 mV) at
+``clkbuf_leaf_70_clk`` (8.154, 162.54) um. Binned from that run's own
+voltage file, the VSS rail at y 162.54 um stood 3 to 4 mV above the gap's
+other rails at x 4 to 12 um (11 to 12.5 mV), under the record input's clock
+leaf buffer and a row of its hold buffers, on the 10.8 um between the
+core's VSS straps at x 4.428 and 15.228 um; the nearest bump is about 6 um
+away.
+An M3 strap of VSS across the gap at x 8.262 um, tied to each of the gap's
+22 VSS rails and added to that layout in the same analysis, read 12.6 mV.
+Since ``67a33a0`` the top's ECO draws that strap with a VDD partner at
+8.334 um at the 1.45 GHz grade, before its repairs, and legalizes the 51
+cells under the pair, 16 of them with pins that it would block; the same analysis on the resulting
+final DEF read 1.78% on VSS and 1.75% on VDD (g-t18). That analysis takes
+``ccf3092``'s instance powers, so cells that the ECO named anew count no
+power in it; the whole run on ``67a33a0`` judges the drop itself.
 
 The 1.35 GHz grade keeps its released grid: its top drops 1.70% (11.9 mV)
 and passes, and drawing the straps there would change its signed-off layout.

@@ -168,13 +168,15 @@ The run on ``03ef13a`` (``signoff_03ef13a.rst``) rebuilt the same layouts
 byte for byte and passed all fourteen steps with the top's new equivalence
 step, and its build is release 1.0.1.
 
-The 1.45 GHz grade's layout runs (g-b1 to g-b3 for the bank, g-t1 to g-t9
+The 1.45 GHz grade's layout runs (g-b1 to g-b3 for the bank, g-t1 to g-t18
 for the top) are in ``grade_1450_closure.rst``, after the release build's
 baseline at that period in ``grade_1450_baseline.rst``. The whole runs of
 both grades for release 1.1 (``make signoff`` on ``d680d1c`` and
 ``4521a7a``, ``make signoff GRADE=1450`` on ``d680d1c``, ``30bcc72``,
-``a4af2ad`` and ``0da0f8c``) are in ``signoff_release_1_1.rst``; the last
-is release 1.1.
+``a4af2ad``, ``0da0f8c`` and ``ccf3092``) are in
+``signoff_release_1_1.rst``. Up to ``0da0f8c`` the grade's tops had pins of
+their own; ``ccf3092`` is the first with the shared pins, and its top
+failed the static drop. Release 1.1 is not cut.
 
 The top's own equivalence check, which ended without an answer on the
 release 1.0 build, was bisected over the stages of that build in

@@ -152,18 +152,68 @@ each level: func +12.1 ps of setup at SS and +3.2 ps of hold at FF, shift
 +311.9 and +3.2 ps. Scan shift: the top's 17 chains (64,969 flops) and the
 bank's 2 chains (6,264) shift as listed.
 
+1.45 GHz grade with the shared pins, ``make signoff GRADE=1450`` on ``ccf3092``
+-------------------------------------------------------------------------------
+
+The grade's first whole runs with the 1.35 GHz grade's top pins, after the
+closure runs g-t11 to g-t17 (1.45 GHz grade: closure runs). Its build's
+top equals that of the scratch run g-t17 (final DEF ``775c3d7bc9bc27aa...``,
+netlist ``7cb61806e4cbcdeb...``), and its bank that of ``0da0f8c`` (final
+DEF ``57bb04909aea18ed...``)::
+
+   PASS signoff-clean_1450 (0 s)
+   PASS final-bank_1450 (95 s)
+   PASS views-bank_1450 (14 s)
+   PASS final-top_1450 (268 s)
+   PASS signoff-run-bank_1450 (1494 s)
+   SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL signoff-run-top_1450 (3704 s)
+   SIGNOFF FAIL bfc_top_1450 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+       fail drop/VSS: 2.2226 % (at most 2), 15.6 mV at clkbuf_leaf_70_clk (8.154, 162.54)
+   PASS equiv-final-bank_1450 (6 s)
+   PASS equiv-final-top_1450 (983 s)
+   PASS scan-shift-bank_1450 (11 s)
+   PASS scan-shift-top_1450 (314 s)
+   PASS four-state_1450 (0 s)
+   PASS bench_1450 (64 s)
+   PASS check-targets_1450 (2 s)
+   PASS flat_timing_1450 (68 s)
+   signoff: 0 open
+   signoff: 13 passed, 1 failed
+
+   signoff run signoff/bfc_bank_1450.toml --release  (c70f071's build, the same bank DEF; 2,149 s)
+   SIGNOFF PASS bfc_bank_1450: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's timing from its own reports: setup at SS +8.6 ps in func and
++311.8 ps in shift, hold at FF +3.1 ps in both modes; flat timing across
+both levels on sign-off's extraction: func +8.6 ps of setup at SS and +1.5
+ps of hold at FF, shift +311.8 and +1.5 ps. Power on the workload 344.71
+mW; the top's registers see ``clk`` after 552.3, 411.8 and 332.1 ps at SS,
+TT and FF, with 152.6 ps of skew at SS, and the port registers stand up to
+28.7 ps from the mean (bar 34.5 ps). SLVT is 25.4% of the top's cells
+(63,613) and 10.5% of the bank's. The one failing check is the static drop
+at the row gap's west end (1.45 GHz grade: closure runs, Static drop at
+the top); ``67a33a0`` draws a pair of M3 straps there, and no whole run of
+that commit has finished.
+
+A scratch run of sign-off's timing group on the same build before the
+whole run (``--only timing``, g-t16's layout, ``c70f071``) had failed hold
+at FF by 0.34 ps from ``exp_ready`` to ``u_export_port.count[1]``; that
+end's short branch got its buffer in ``ccf3092`` (g-t17), and the timing
+group on g-t17's and g-t18's layouts passed.
+
 Pins
 ----
 
-These runs judge a top whose pins are not those of the 1.35 GHz grade. The
+The 1.45 GHz grade's runs up to ``0da0f8c`` judge a top whose pins are
+not those of the 1.35 GHz grade. The
 top's pins stage ran the pin placer at each grade, the placer follows the
 netlist, and the grade's synthesis at 689.7 ps gives a netlist of its own:
 the final DEFs of ``4521a7a`` (1.35 GHz) and ``0da0f8c`` (1.45 GHz) place
 542 of the top's 575 pins differently (the bank's 1,692 pins are the same).
 One chip floorplan must serve both grades, so the passes above do not sign
-off the 1.45 GHz grade. ``5fb0ee4`` makes both grades draw one pin plan,
-and with it the grade's top does not close yet (1.45 GHz grade: closure
-runs, g-t10); no sign-off run has been made on that layout.
+off the 1.45 GHz grade. ``5fb0ee4`` makes both grades draw one pin plan;
+the runs on ``ccf3092`` above are the first with it.
 
 Figures
 -------

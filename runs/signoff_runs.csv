@@ -16,3 +16,5 @@ date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,op
 2026-12-25 15:33,a4af2adf0a5b,bfc_top_1450,FAIL,4537,0.016374,0.002649,344.502,ir,
 2026-12-25 16:40,0da0f8c9ff91,bfc_top_1450,PASS,4281,0.016374,0.002649,344.502,,
 2026-12-25 17:50,4521a7a3ffda,bfc_top,PASS,3876,0.027814,0.004124,317.922,,
+2026-12-25 20:34,ccf30920ea9e,bfc_bank_1450,PASS,1494,0.015646,0.018412,38.8335,,
+2026-12-25 21:36,ccf30920ea9e,bfc_top_1450,FAIL,3703,0.008623,0.003141,344.71,ir,
