@@ -320,13 +320,13 @@ the handshake bound is one period and the reset bound half a period (344
 ps). The chip must deliver the grade's clock with the grade's insertion
 delay below, which differs from the 1.35 GHz grade's, so a chip that takes
 either grade must balance its neighbours' clocks to the grade it places.
-The grade is not signed off yet. The tables below come from the same
-script run on the build of ``make signoff GRADE=1450`` on ``0da0f8c``
-(``python3 scripts/integration_figures.py build/1450 --commit 0da0f8c
---output doc/integration_figures_1450.rst``), whose top had pins of its
-own, placed for the grade's netlist, so they give the grade's clocks,
-budgets, drop and power as built then, and will be taken again from the
-build that signs it off with the shared pins (``flow/top/pin_plan.tsv``):
+The tables below come from the same script run on the build of ``make
+signoff GRADE=1450`` on ``67a33a0`` (``python3
+scripts/integration_figures.py build/1450 --commit 67a33a0 --output
+doc/integration_figures_1450.rst``), the grade's first build with the
+1.35 GHz grade's top pins (``flow/top/pin_plan.tsv``) whose whole sign-off
+runs passed at both levels. Release 1.1 is not cut: the grade's release
+runs have not been made on that build.
 
 .. include:: integration_figures_1450.rst
    :start-after: .. begin run
@@ -353,8 +353,8 @@ build that signs it off with the shared pins (``flow/top/pin_plan.tsv``):
    :end-before: .. end scan
 
 ``make handoff GRADE=1450`` writes the grade's views to
-``build/1450/handoff/``, each checked as the 1.35 GHz grade's are; no
-build of the grade with the shared pins has been handed off yet.
+``build/1450/handoff/``, each checked as the 1.35 GHz grade's are; the
+release notes say on which build it ran.
 
 Not checked
 -----------

@@ -9,9 +9,10 @@ and drop shares. It is not cut. The grade's ``make signoff GRADE=1450`` on
 but that build's top pins were placed by the pin placer for the grade's
 own netlist, and 542 of the 575 top pins stand elsewhere than the
 1.35 GHz grade's. With the 1.35 GHz grade's pins (``5fb0ee4``) the grade's
-top closes timing since ``ccf3092``, whose ``make signoff GRADE=1450``
-failed only the top's static drop (VSS 2.2226% against 2%); ``67a33a0``
-adds straps for it and has no finished whole sign-off run. The 1.35 GHz
+top closes timing since ``ccf3092``, and ``make signoff GRADE=1450`` on
+``67a33a0``, which adds straps for the top's static drop, passed all 14
+steps at both levels; the top's release run on that build and the grade's
+hand-off views are still to be made. The 1.35 GHz
 grade stays signed off, with layouts equal to release 1.0.1's.
 
 What changed
@@ -55,6 +56,11 @@ Verdicts
 --------
 
 ::
+
+   make signoff GRADE=1450 on 67a33a0 (1.45 GHz grade, the shared top pins)
+   SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bfc_top_1450: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: 14 passed, 0 failed
 
    make signoff GRADE=1450 on ccf3092 (1.45 GHz grade, the shared top pins)
    SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -105,13 +111,18 @@ Whole sign-off runs of release 1.1 (``runs/signoff_release_1_1.rst``).
 Figures
 -------
 
-With the shared pins, ``make signoff GRADE=1450`` on ``ccf3092`` read, at
-the top: setup at SS +8.6 ps, hold at FF +3.1 ps, static drop 2.2226% on
-VSS (failing), power on the workload 344.71 mW, the clock after 552.3,
-411.8 and 332.1 ps at SS, TT and FF with 152.6 ps of skew at SS, port
-registers up to 28.7 ps from the mean; flat timing func +8.6 ps of setup
-at SS and +1.5 ps of hold at FF, shift +311.8 and +1.5 ps; the bank's
-figures are those below, its layout unchanged.
+With the shared pins, ``make signoff GRADE=1450`` on ``67a33a0`` read, at
+the top: setup at SS +7.7 ps, hold at FF +3.1 ps, static drop 1.78% on VSS
+(12.46 mV) and 1.75% on VDD, power on the workload 344.71 mW, the clock
+after 552.2, 411.8 and 332.1 ps at SS, TT and FF with 152.6, 113.4 and
+97.8 ps of skew, port registers up to 28.6 ps from the mean; flat timing
+func +8.4 ps of setup at SS and +1.6 ps of hold at FF, shift +311.8 and
++1.7 ps; SLVT 25.4% of the top's 63,610 cells. The bank's figures are
+those below, its layout unchanged since ``30bcc72``. On ``ccf3092`` the
+top had read +8.6 ps and +3.1 ps, but 2.2226% of drop on VSS (failing).
+Against the 1.35 GHz grade the top's setup margin went from +27.8 to +7.7
+ps on a period 51 ps shorter, its hold from +4.1 to +3.1 ps, flat hold from
++4.1 to +1.6 ps and its drop from 1.70% to 1.78%.
 
 The 1.45 GHz grade's figures of ``0da0f8c`` (its own top pins), against
 the 1.35 GHz grade's: setup at SS bank +15.6 ps (+18.8), top +16.4 ps
@@ -144,11 +155,9 @@ tops have pins of their own, so neither hand-off serves a chip.
 Open
 ----
 
-* The 1.45 GHz grade with the 1.35 GHz grade's top pins: the top's whole
-  run on ``67a33a0`` (whose row gap straps take the drop from 2.2226% on
-  ``ccf3092`` to 1.78% in sign-off's own drop scripts), then both levels'
-  release runs, the hand-off views, and the integration and bank-path
-  tables.
+* Release 1.1: the top's release run on the build of ``67a33a0`` (the
+  bank's passed on ``c70f071``'s build, the same bank), the grade's
+  hand-off views with the shared pins, and the release record.
 * A single uninterrupted ``make signoff`` of the 1.35 GHz grade: its top's
   whole run was killed for memory whenever other whole sign-off runs
   shared the machine, and passed when run again without them.

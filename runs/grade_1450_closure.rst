@@ -229,7 +229,10 @@ g-t18  one pair of M3 straps across the row gap's  +3.6 ps,    +5.1 ps     adopt
                                                                            VSS 1.78% (12.4 mV), VDD 1.75%;
                                                                            sign-off's
                                                                            timing group: +7.7 ps setup at SS,
-                                                                           +3.1 ps hold at FF
+                                                                           +3.1 ps hold at FF. Its whole runs
+                                                                           (``make signoff GRADE=1450``) passed:
+                                                                           top +7.7 ps setup at SS, +3.1 ps hold
+                                                                           at FF, drop 1.78%
 =====  ==========================================  ==========  ==========  ======================================
 
 Pins of the two grades
@@ -319,7 +322,8 @@ Since ``67a33a0`` the top's ECO draws that strap with a VDD partner at
 cells under the pair, 16 of them with pins that it would block; the same analysis on the resulting
 final DEF read 1.78% on VSS and 1.75% on VDD (g-t18). That analysis takes
 ``ccf3092``'s instance powers, so cells that the ECO named anew count no
-power in it; the whole run on ``67a33a0`` judges the drop itself.
+power in it. The whole run on ``67a33a0`` (``make signoff GRADE=1450``)
+read 1.78% on VSS (12.46 mV, still at ``clkbuf_leaf_70_clk``) and passed.
 
 The 1.35 GHz grade keeps its released grid: its top drops 1.70% (11.9 mV)
 and passes, and drawing the straps there would change its signed-off layout.

@@ -44,16 +44,16 @@ bfc_top,timed_endpoints,65304
 bfc_top,wire_length_um,952649
 bfc_top_1450,bench_latency_cycles,13
 bfc_top_1450,bench_records_per_cycle,1
-bfc_top_1450,cell_area_um2,11030.3
+bfc_top_1450,cell_area_um2,11049.7
 bfc_top_1450,core_area_um2,236543
 bfc_top_1450,die_area_um2,236570
 bfc_top_1450,excepted_endpoints,2444
 bfc_top_1450,exceptions,8
-bfc_top_1450,hold_slack_ns,0.002649
+bfc_top_1450,hold_slack_ns,0.003122
 bfc_top_1450,max_delays_ns,1.0337
 bfc_top_1450,period_ns,0.6897
-bfc_top_1450,power_mw,344.502
-bfc_top_1450,setup_slack_ns,0.016374
+bfc_top_1450,power_mw,344.711
+bfc_top_1450,setup_slack_ns,0.007694
 bfc_top_1450,synth_cells,44337
 bfc_top_1450,timed_endpoints,68246
-bfc_top_1450,wire_length_um,959544
+bfc_top_1450,wire_length_um,955887

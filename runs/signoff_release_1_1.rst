@@ -152,6 +152,47 @@ each level: func +12.1 ps of setup at SS and +3.2 ps of hold at FF, shift
 +311.9 and +3.2 ps. Scan shift: the top's 17 chains (64,969 flops) and the
 bank's 2 chains (6,264) shift as listed.
 
+1.45 GHz grade with the shared pins, ``make signoff GRADE=1450`` on ``67a33a0``
+-------------------------------------------------------------------------------
+
+``67a33a0`` adds the row gap's M3 straps to ``ccf3092`` (closure run
+g-t18). Its build's top equals that of the scratch run g-t18 (final DEF
+``e705fe7028324ff4...``, netlist ``8bdba4138f419f59...``), and its bank
+that of ``0da0f8c``::
+
+   PASS signoff-clean_1450 (1 s)
+   PASS final-bank_1450 (101 s)
+   PASS views-bank_1450 (14 s)
+   PASS final-top_1450 (272 s)
+   PASS signoff-run-bank_1450 (1539 s)
+   SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS signoff-run-top_1450 (3668 s)
+   SIGNOFF PASS bfc_top_1450: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS equiv-final-bank_1450 (6 s)
+   PASS equiv-final-top_1450 (1024 s)
+   PASS scan-shift-bank_1450 (12 s)
+   PASS scan-shift-top_1450 (303 s)
+   PASS four-state_1450 (0 s)
+   PASS bench_1450 (66 s)
+   PASS check-targets_1450 (1 s)
+   PASS flat_timing_1450 (69 s)
+   signoff: 0 open
+   signoff: 14 passed, 0 failed
+
+The top's timing from its own reports: setup at SS +7.7 ps in func and
++311.8 ps in shift, hold at FF +3.1 ps in func and +3.3 ps in shift; flat
+timing across both levels on sign-off's extraction: func +8.4 ps of setup
+at SS and +1.6 ps of hold at FF, shift +311.8 and +1.7 ps. Static drop
+1.78% on VSS (12.46 mV at ``clkbuf_leaf_70_clk``, the row gap's west end)
+and 1.75% on VDD (12.23 mV at the west edge's input buffers). Power on the
+workload 344.71 mW at the top and 38.83 mW in a bank; the top's registers
+see ``clk`` after 552.2, 411.8 and 332.1 ps at SS, TT and FF with 152.6,
+113.4 and 97.8 ps of skew, and the port registers stand up to 28.6 ps
+from the mean (bar 34.5 ps). SLVT is 25.4% of the top's 63,610 cells and
+10.5% of the bank's 37,374. The top's release run has not been made on
+this build; the bank's release run on ``c70f071``'s build, with the same
+bank DEF, passed (its verdict is under the run on ``ccf3092`` below).
+
 1.45 GHz grade with the shared pins, ``make signoff GRADE=1450`` on ``ccf3092``
 -------------------------------------------------------------------------------
 

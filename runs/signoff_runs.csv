@@ -18,3 +18,5 @@ date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,op
 2026-12-25 17:50,4521a7a3ffda,bfc_top,PASS,3876,0.027814,0.004124,317.922,,
 2026-12-25 20:34,ccf30920ea9e,bfc_bank_1450,PASS,1494,0.015646,0.018412,38.8335,,
 2026-12-25 21:36,ccf30920ea9e,bfc_top_1450,FAIL,3703,0.008623,0.003141,344.71,ir,
+2026-12-25 22:16,67a33a02a731,bfc_bank_1450,PASS,1539,0.015646,0.018412,38.8335,,
+2026-12-25 23:17,67a33a02a731,bfc_top_1450,PASS,3668,0.007694,0.003122,344.711,,

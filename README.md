@@ -37,31 +37,32 @@ and pins: the 1.35 GHz grade (core clock 740.7 ps, `make`, built in
 (`03ef13a`) byte for byte, and from the release runs on that build; `make
 signoff` on `4521a7a` gave the same layouts and figures again, and a layout
 rebuild at `c70f071` the same layouts once more. The 1.45 GHz figures come
-from `make signoff GRADE=1450` on commit `ccf3092` from a clean checkout,
-the grade's first with the 1.35 GHz grade's top pins; its top failed the
-static drop there (see Status). Records are in `runs/`
+from `make signoff GRADE=1450` on commit `67a33a0` from a clean checkout,
+the grade's first build with the 1.35 GHz grade's top pins that passed
+every step; the grade's release runs on that build are not made yet (see
+Status). Records are in `runs/`
 (`runs/signoff_release_1_1.rst`, the whole runs in `runs/signoff_runs.csv`
 and `runs/signoff.csv`). Layout figures are after extraction. SRAM timing
 and power rest on the typical-only fakeram view, so they are estimates.
 
-| Target | Specification | 1.35 GHz grade (`d680d1c`) | 1.45 GHz grade (`ccf3092`) | Run |
+| Target | Specification | 1.35 GHz grade (`d680d1c`) | 1.45 GHz grade (`67a33a0`) | Run |
 |---|---|---|---|---|
 | Sustained rate | 1 record per clock | 1.0000 | 1.0000 | testbench `+test=workload`, sign-off bench |
 | Record-to-result latency | one value, at most 16 | 13 in all eight banks | 13 in all eight banks | testbench; `check-targets` |
-| Core clock at SS, 22 ps setup uncertainty, 5% OCV | no negative slack at 740.7 or 689.7 ps | bank +18.8 ps; top +27.8 ps | bank +15.6 ps; top +8.6 ps | sign-off slack |
+| Core clock at SS, 22 ps setup uncertainty, 5% OCV | no negative slack at 740.7 or 689.7 ps | bank +18.8 ps; top +27.8 ps | bank +15.6 ps; top +7.7 ps | sign-off slack |
 | Hold at FF, 8 ps uncertainty | no negative slack | bank +15.0 ps; top +4.1 ps | bank +18.4 ps; top +3.1 ps | sign-off slack |
-| Flat timing across both levels | no negative slack, func and shift, SS and FF | func +18.4 ps (SS setup), +4.1 ps (FF hold); shift +337.6 ps, +4.1 ps | func +8.6 ps (SS setup), +1.5 ps (FF hold); shift +311.8 ps, +1.5 ps | `make flat-timing` |
-| Port registers near the mean clock arrival | 5% of the period (37.0 or 34.5 ps) | bank 16.5 ps; top 19.7 ps | bank 14.4 ps; top 28.7 ps | sign-off clocks |
-| Clock insertion at SS (top registers) | none | 538.6 ps, skew 155.1 ps | 552.3 ps, skew 152.6 ps | sign-off clocks |
+| Flat timing across both levels | no negative slack, func and shift, SS and FF | func +18.4 ps (SS setup), +4.1 ps (FF hold); shift +337.6 ps, +4.1 ps | func +8.4 ps (SS setup), +1.6 ps (FF hold); shift +311.8 ps, +1.7 ps | `make flat-timing` |
+| Port registers near the mean clock arrival | 5% of the period (37.0 or 34.5 ps) | bank 16.5 ps; top 19.7 ps | bank 14.4 ps; top 28.6 ps | sign-off clocks |
+| Clock insertion at SS (top registers) | none | 538.6 ps, skew 155.1 ps | 552.2 ps, skew 152.6 ps | sign-off clocks |
 | Outline | about 2.2:1, long west to east | 723.456 x 327 um, 2.212 | the same | `make check-targets` |
 | Pin placement | one chip floorplan for both grades | the plan `flow/top/pin_plan.tsv` | the same plan, drawn as it is; bank pins the same | `make pins-top` at both grades |
 | Bank utilization at start | 62% | 63.0% at the floorplan | 63.1% at the floorplan | `make check-targets` |
 | Plain channels | at most 12 um | row gap 11.928 um, channels 8.000 um | the same | `make check-floorplan-top` |
 | Routing layers | bank M1 to M6, top to M7, M8 and M9 power | as specified | as specified | floorplan checks, sign-off routing |
 | SLVT share | at most 35% of cells | bank 10.3%, top 17.1% | bank 10.5%, top 25.4% | `make check-targets` |
-| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.66%; top 1.70% (11.9 mV) | bank 0.72%; **top 2.2226% (15.6 mV), over the 2% share**; 1.78% on `67a33a0` by sign-off's own drop scripts (no whole run yet) | sign-off ir, top fed at 203 bump sites a net |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.66%; top 1.70% (11.9 mV) | bank 0.72%; top 1.78% (12.5 mV) | sign-off ir, top fed at 203 bump sites a net |
 | SRAM power | at least 3 mW each in the bank's power run | 3.80 to 3.93 mW | 4.09 to 4.21 mW | `make check-targets` |
-| Cells | about 30,000 per bank, 35,000 at the top | bank 36,712, top 57,291 final | bank 37,374, top 63,613 final | final databases |
+| Cells | about 30,000 per bank, 35,000 at the top | bank 36,712, top 57,291 final | bank 37,374, top 63,610 final | final databases |
 | Mutants caught | 85% of 30, 70% of 20 in control | bank 100%, 100%; top 93.3%, 90% | bank 100%, 100%; top 93.3%, 90% | sign-off mutants |
 | Coverage | 90% of lines and branches | bank 100%, 98.6%; top 99.8%, 99.4% | bank 100%, 98.6%; top 99.8%, 99.4% | sign-off coverage |
 | DRC and LVS | no class of error beyond a stock block's | both levels pass | both levels pass | sign-off drc, lvs |
@@ -70,39 +71,34 @@ and power rest on the typical-only fakeram view, so they are estimates.
 
 Setup-critical ends (under 50 ps at SS) whose worst path carries hold
 buffers (`make hold-buffer-ends`): 1.35 GHz grade, bank 177 of 1,132 and
-top 2 of 67; 1.45 GHz grade (`ccf3092`), bank 89 of 1,712 and top 203 of
-2,417, where hold repair may not take an end under 10 ps of setup and the
+top 2 of 67; 1.45 GHz grade (`67a33a0`), bank 89 of 1,712 and top 203 of
+2,418, where hold repair may not take an end under 10 ps of setup and the
 top's ECO moves hold onto short branches (1.45 GHz grade: clock plan, As
-built). With the shared pins 2,417 of the top's ends sit under 50 ps at
+built). With the shared pins 2,418 of the top's ends sit under 50 ps at
 SS, against 517 on `0da0f8c` with the grade's own pins.
 
 ## Status
 
-The 1.45 GHz grade is **not signed off**, and release 1.1 is not cut
-([doc/release_notes.rst](doc/release_notes.rst)).
+`make signoff GRADE=1450` on `67a33a0` from a clean checkout passed all 14
+steps: SIGNOFF PASS `bfc_bank_1450` (28 checks) and SIGNOFF PASS
+`bfc_top_1450` (29 checks), with the 1.35 GHz grade's top pins; flat timing
+func +8.4 ps setup at SS and +1.6 ps hold at FF. Release 1.1 is **not cut**
+([doc/release_notes.rst](doc/release_notes.rst)): the top's release run on
+that build, the grade's hand-off views and the release record are still to
+be made. The bank's release run passed (29 checks) on the build of
+`c70f071`, whose bank equals that of `67a33a0`.
 
 Since `5fb0ee4` both grades take their top pins from one plan,
 `flow/top/pin_plan.tsv`, and `make pins-top` fails while a grade's pins
 differ from it; the grade's earlier sign-off passes (up to `0da0f8c`)
-judged tops whose pins were the grade's own. With the shared pins the
-grade's top closes timing since `ccf3092`: the top's ECO clocks 37 clock
-gate copies later, repairs hold a second time on the routed extraction and
-gives one end a buffer on its short branch (1.45 GHz grade: closure runs,
-g-t11 to g-t17). `make signoff GRADE=1450` on `ccf3092` from a clean
-checkout passed 13 of its 14 steps: SIGNOFF PASS `bfc_bank_1450` (28
-checks), flat timing func +8.6 ps setup at SS and +1.5 ps hold at FF, scan
-shift, equivalence of both final netlists and the targets; but SIGNOFF FAIL
-`bfc_top_1450` with 28 checks passed and `ir` failed: VSS 2.2226% (15.6 mV)
-at the row gap's west end, against the top's 2% share, while the top's
-timing read +8.6 ps setup at SS and +3.1 ps hold at FF. `67a33a0` draws one
-pair of M3 straps across the row gap's west end in the top's ECO; sign-off's
-own drop scripts on that layout read 1.78% on VSS and 1.75% on VDD (with
-`ccf3092`'s instance powers), and sign-off's timing group +7.7 ps and +3.1
-ps. No whole sign-off run of `67a33a0` has finished; `make signoff
-GRADE=1450` on it is the next step, then both levels' release runs, the
-grade's hand-off views and its integration and bank-path tables. The
-bank's release run on the build of `c70f071`, whose bank equals that of
-`67a33a0`, passed (29 checks).
+judged tops whose pins were the grade's own. With the shared pins the top's
+ECO at the grade clocks 37 clock gate copies later, repairs hold a second
+time on the routed extraction, gives one end a buffer on its short branch
+(1.45 GHz grade: closure runs, g-t11 to g-t17) and draws one pair of M3
+straps across the row gap's west end (g-t18). `make signoff GRADE=1450` on
+`ccf3092`, before the straps, failed only the top's static drop (VSS
+2.2226%, 15.6 mV, at the row gap's west end, against the top's 2% share);
+on `67a33a0` the top drops 1.78% (VSS, 12.5 mV).
 
 The 1.35 GHz grade is signed off as released in 1.0.1, and again on this
 release's flow: `make signoff` on `d680d1c` passed 13 of its 14 steps, its
@@ -131,9 +127,11 @@ one build, the top's step in a second call. Layout-only rebuilds at
   hand-off views (`make handoff`) and integration notes; the grade setting
   (`GRADE=1450`, `build/1450/`, the grade's configurations and design
   files, constraints that take their period from the grade); one pin plan
-  for both grades.
-* Open: the 1.45 GHz grade with the shared pins (the top's whole run on
-  `67a33a0`, then the grade's release runs, hand-off views and tables); a single
+  for both grades; the 1.45 GHz grade's whole sign-off runs with the shared
+  pins, its flat timing, scan shift, equivalence, targets, integration
+  tables and bank-path tables (`67a33a0`).
+* Open: release 1.1 (the 1.45 GHz grade's top release run on the build
+  of `67a33a0`, its hand-off views and the release record); a single
   uninterrupted `make signoff` of the 1.35 GHz grade on a machine with
   memory for the top's run beside others; the top's four surviving mutants, each explained in
   `doc/verification.rst` (both mutant bars are met).
