@@ -11,8 +11,8 @@ own netlist, and 542 of the 575 top pins stand elsewhere than the
 1.35 GHz grade's. With the 1.35 GHz grade's pins (``5fb0ee4``) the grade's
 top closes timing since ``ccf3092``, and ``make signoff GRADE=1450`` on
 ``67a33a0``, which adds straps for the top's static drop, passed all 14
-steps at both levels; the top's release run on that build and the grade's
-hand-off views are still to be made. The 1.35 GHz
+steps at both levels, and its hand-off views passed their checks; the
+top's release run on that build is still to be made. The 1.35 GHz
 grade stays signed off, with layouts equal to release 1.0.1's.
 
 What changed
@@ -148,16 +148,24 @@ run folder was replaced by a link to the top's release run of the same
 build, whose reports the top's checks read; ``HANDOFF_SIGNOFF_bfc_top``
 (``c321e63``) now names such a run without the link.
 
-``make handoff GRADE=1450`` ran on the build of ``30bcc72`` (30 views,
-every check passing) and was not run again on ``0da0f8c``; both builds'
-tops have pins of their own, so neither hand-off serves a chip.
+``make handoff GRADE=1450`` on the build of ``make signoff GRADE=1450`` on
+``67a33a0``, the grade's first with the shared pins, wrote all 30 views in
+20 minutes with every check passing (each stand-alone SDC reads cleanly
+with sign-off's reference pins and worst slacks: top func +7.69 ps setup
+at SS and +3.12 ps hold at FF, shift +311.76 and +3.26 ps, 0.00 ps apart).
+The manifest names the build ``67a33a0 with uncommitted changes``, because
+that clone's ``make signoff`` had appended its rows to
+``runs/signoff_runs.csv`` and ``make bank-paths`` had written the grade's
+bank-path table there, both committed afterwards. Earlier, ``make handoff
+GRADE=1450`` ran on the build of ``30bcc72``, whose top had pins of its
+own.
 
 Open
 ----
 
 * Release 1.1: the top's release run on the build of ``67a33a0`` (the
-  bank's passed on ``c70f071``'s build, the same bank), the grade's
-  hand-off views with the shared pins, and the release record.
+  bank's passed on ``c70f071``'s build, the same bank), then the release
+  record.
 * A single uninterrupted ``make signoff`` of the 1.35 GHz grade: its top's
   whole run was killed for memory whenever other whole sign-off runs
   shared the machine, and passed when run again without them.

@@ -84,8 +84,8 @@ steps: SIGNOFF PASS `bfc_bank_1450` (28 checks) and SIGNOFF PASS
 `bfc_top_1450` (29 checks), with the 1.35 GHz grade's top pins; flat timing
 func +8.4 ps setup at SS and +1.6 ps hold at FF. Release 1.1 is **not cut**
 ([doc/release_notes.rst](doc/release_notes.rst)): the top's release run on
-that build, the grade's hand-off views and the release record are still to
-be made. The bank's release run passed (29 checks) on the build of
+that build and the release record are still to be made; `make handoff
+GRADE=1450` on that build wrote all 30 views with every check passing. The bank's release run passed (29 checks) on the build of
 `c70f071`, whose bank equals that of `67a33a0`.
 
 Since `5fb0ee4` both grades take their top pins from one plan,
@@ -128,10 +128,10 @@ one build, the top's step in a second call. Layout-only rebuilds at
   (`GRADE=1450`, `build/1450/`, the grade's configurations and design
   files, constraints that take their period from the grade); one pin plan
   for both grades; the 1.45 GHz grade's whole sign-off runs with the shared
-  pins, its flat timing, scan shift, equivalence, targets, integration
-  tables and bank-path tables (`67a33a0`).
+  pins, its flat timing, scan shift, equivalence, targets, hand-off views,
+  integration tables and bank-path tables (`67a33a0`).
 * Open: release 1.1 (the 1.45 GHz grade's top release run on the build
-  of `67a33a0`, its hand-off views and the release record); a single
+  of `67a33a0` and the release record); a single
   uninterrupted `make signoff` of the 1.35 GHz grade on a machine with
   memory for the top's run beside others; the top's four surviving mutants, each explained in
   `doc/verification.rst` (both mutant bars are met).
