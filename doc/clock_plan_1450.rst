@@ -54,13 +54,14 @@ port registers               export port registers: a clock buffer for     310 r
 launch registers moved up    in the ECO, within their inputs' slack,       no register moved in the adopted run: no net
 their clock path             reading ten paths into each failing end       of the tree lands near enough to the aim
 gate copies clocked later    not in the plan: in the top's ECO, after the  37 copies (request gates of tables 0 and 1,
-(added after the review)     setup repair, one or two BUFx2 at the clock   transit slot and export FIFO gates), 38
+(reviewed after the build)   setup repair, one or two BUFx2 at the clock   transit slot and export FIFO gates), 38
                              pin of a gate copy whose enable misses the    buffers; every gate enable passes
                              12 ps margin, where the registers behind it
-                             keep 20 ps a buffer and none is a port
-                             register
+                             keep the margin plus 20 ps a buffer, the
+                             enable keeps 5 ps of hold plus 10 ps a
+                             buffer, and none is a port register
 second hold round            not in the plan: the top's ECO repairs hold   149 cells added or moved, one of them the
-(added after the review)     again on the routed extraction, and an end    SLVT buffer on ``count[1]``'s short branch;
+(reviewed after the build)   again on the routed extraction, and an end    SLVT buffer on ``count[1]``'s short branch;
                              still under zero gets one SLVT BUFx2 on its   top hold at FF +5.1 ps at the final stage
                              short branch that keeps 5 ps of setup
 top pins                     the 1.35 GHz grade's pin plan                 ``make pins-top`` passes at both grades

@@ -489,10 +489,118 @@ whose enables still miss after the setup repair are clocked later by one
 or two BUFx2 at their clock pins, hold is repaired a second time on the
 routed extraction, and an end still under zero gets one SLVT buffer on its
 short branch that keeps 5 ps of setup, under the hold repair's 10 ps
-guard (1.45 GHz grade: clock plan, Hold repair, rule 1). These steps had
-no review of their own. In the final stage of ``67a33a0`` every gate
-enable passes at SS (the export port's output gates at +5.0 ps the
-closest), the worst setup end is the export port's ``transferred`` at
-+3.6 ps and the worst hold end +5.1 ps at FF. The row gap's M3 straps of
-that commit (1.45 GHz grade: closure runs, Static drop at the top) are
-part of the power grid and had no review either.
+guard (1.45 GHz grade: clock plan, Hold repair, rule 1). In the final
+stage of ``67a33a0`` every gate enable passes at SS (the export port's
+output gates at +5.0 ps the closest), the worst setup end is the export
+port's ``transferred`` at +3.6 ps and the worst hold end +5.1 ps at FF. The
+row gap's M3 straps of that commit (1.45 GHz grade: closure runs, Static
+drop at the top) are part of the power grid. These four additions were
+reviewed only after they were built, in the section below.
+
+Review of the steps added for the shared pins
+---------------------------------------------
+
+The three ECO steps and the row gap's straps were reviewed after the
+build of ``67a33a0`` by a reviewer who had no part in them and read only
+the requirements, the architecture plan, the grade's clock plan with its
+As built, the closure runs g-t11 to g-t18 and the grade's limits. The
+review was not made before the steps were built, as the requirements ask
+for a change of the clocking. Two of its cases rest on readings of the plan
+that the flow does not follow, and the rows say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - The 1.35 GHz grade was last shown equal to release 1.0.1 before the
+       shared pin plan (``5fb0ee4``) and the four additions (``c70f071``,
+       ``ccf3092``, ``67a33a0``). The row gap's straps stand at fixed
+       coordinates, so a setting that leaked would draw them on the
+       1.35 GHz top.
+     - serious
+     - None in the flow. Each addition is a grade setting in
+       ``flow/common.tcl`` that is off at 1.35 GHz (no gate delay, no
+       second hold round, no straps).
+     - Run: ``make signoff`` of the 1.35 GHz grade on ``d3b43a7``, whose
+       flow files are those of ``67a33a0``. Its final DEF and netlist of
+       both levels equal release 1.0.1's byte for byte (bank ``final.def``
+       ``37098e1e0059362b...``, top ``076dcda338adbf5d...``), as did a
+       layout rebuild at ``c70f071``.
+   * - 40
+     - The short-branch buffer is triggered by hold read in the ECO's own
+       timing. On ``c70f071`` the final stage read ``exp_ready`` to
+       ``count[1]`` at +3.4 ps and sign-off at -0.34 ps, so an input end
+       read between 0 and about 4 ps would get no buffer and could fail
+       sign-off.
+     - serious
+     - None. The ECO's repairs, this step included, time the inputs on
+       ``clk`` as if launched 15 ps ahead of the mean clock arrival at FF;
+       only the final stage reads the constraints as they are. On
+       ``67a33a0`` the step read ``count[1]`` at -12.7 ps, below sign-off's
+       reading, and buffered it.
+     - Run: ``make signoff GRADE=1450`` on ``67a33a0``: hold at FF +3.1 ps
+       (func) and +3.3 ps (shift) at the top, flat +1.6 ps. The ECO log
+       of that build lists the step's reading.
+   * - 41
+     - A gate copy is delayed while its registers keep 20 ps of setup per
+       BUFx2, but each buffer costs them about 15.75 ps at SS with the
+       derate, so an enable at +11 ps with registers at +20 ps would end at
+       +25.3 and +4.3 ps, under the 12 ps margin.
+     - minor
+     - None. The step asks the registers behind the gate for the 12 ps
+       margin plus 20 ps per buffer, so one buffer leaves them at least
+       16 ps. The clock plan's As built now gives the rule in full.
+     - Run: the ECO of ``67a33a0``: the 37 delayed copies (22 request
+       gate copies of table 0, bank 3 and table 1, banks 2 and 3, one of
+       them with two buffers, 10 transit slot and 5 export FIFO entry gate
+       copies) had at least 106.1 ps of setup behind them. Sign-off setup
+       at SS +7.7 ps.
+   * - 42
+     - The step checks the enable's hold but not hold into the registers
+       behind a delayed gate, which lose about 9.5 ps at FF per buffer, on
+       D pins in func and SI pins in shift. With two buffers that is 19 ps.
+       Routed clock nets were also seen 5.5 ps later at FF than estimated
+       (g-t15).
+     - minor
+     - None added. The registers' hold is left to the repairs after the
+       step: the layout frees ``scan_en``, so both the D and the SI paths
+       are repaired, once on the estimated wires and again on the routed
+       extraction. The delayed copies' enables kept at least 134.0 ps of
+       hold at FF.
+     - Run: ``make signoff GRADE=1450`` on ``67a33a0``: hold at FF +3.1 ps
+       in func and +3.3 ps in shift, flat timing +1.6 and +1.7 ps.
+   * - 43
+     - The closure record named the delayed gates as request and slot
+       gates, while the clock plan also named export FIFO gates.
+     - minor
+     - The closure record's row g-t15 now lists the three kinds, with the
+       count of each from the ECO log of ``67a33a0``.
+     - The ECO log of ``67a33a0``, one line per delayed gate with its
+       enable, launch and hold slacks.
+   * - 44
+     - The row gap's straps stand at x 8.262 and 8.334 um, fitted to one
+       layout's worst point, while the requirements ask for a power grid
+       that finds its objects by query. The worst point had moved between
+       builds (x 9.3 um, then 8.154 um), and the top keeps 0.22% of its 2%.
+     - minor
+     - None in this release. The x is a grade setting, and a layout whose
+       hot spot moves away from the pair will fail sign-off's ``ir`` check
+       rather than pass unseen. Deriving the pair from the west edge site
+       by query would move it, so it needs a whole run of its own.
+     - Run: ``make signoff GRADE=1450`` on ``67a33a0``: VSS 1.7797%
+       (12.5 mV at ``clkbuf_leaf_70_clk``) and VDD 1.7467% (12.2 mV) of
+       the 0.7 V supply; the bank 0.72%, 2.50% together against 3%. Open.
+
+The reviewer's remaining questions have answers in the runs. Both hold
+rounds repair shift paths, because the layout leaves ``scan_en`` free.
+Sign-off's ``clocks`` and ``electrical`` checks, which judge clock edges and
+slew at every corner, passed on ``67a33a0`` with the 38 new buffers. The
+port registers' spread from the mean (28.6 ps at most, bar 34.5 ps) is
+sign-off's own reading with the delayed copies in. The drop shares are
+percentages of the 0.7 V supply, which is what sign-off reports.

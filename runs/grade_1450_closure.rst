@@ -187,8 +187,10 @@ g-t14  the same step after the setup repair        +0.2 ps,    -1.7 ps     setup
                                                                            the export budgets by the port
                                                                            step, missed hold
                                                                            (``exp_data[174]``)
-g-t15  no gate with a port register behind it      +4.6 ps,    +0.6 ps     37 gate copies clocked later (request
-       is delayed                                  0 ends      0 ends      and slot gates). ``exp_data[120]``,
+g-t15  no gate with a port register behind it      +4.6 ps,    +0.6 ps     37 gate copies clocked later (22
+       is delayed                                  0 ends      0 ends      request, 10 transit slot and 5
+                                                                           export FIFO entry gate copies).
+                                                                           ``exp_data[120]``,
                                                                            repaired to +6.1 ps in the ECO, ends
                                                                            at +0.6 ps: its new port clock nets
                                                                            read 0.6 fF on the ECO's estimated
