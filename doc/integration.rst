@@ -325,8 +325,8 @@ signoff GRADE=1450`` on ``67a33a0`` (``python3
 scripts/integration_figures.py build/1450 --commit 67a33a0 --output
 doc/integration_figures_1450.rst``), the grade's first build with the
 1.35 GHz grade's top pins (``flow/top/pin_plan.tsv``) whose whole sign-off
-runs passed at both levels. Release 1.1 is not cut: the grade's release
-runs have not been made on that build.
+runs passed at both levels, and whose build, with both levels' release
+runs passed on it, is release 1.1's 1.45 GHz grade.
 
 .. include:: integration_figures_1450.rst
    :start-after: .. begin run

@@ -1,19 +1,21 @@
-Release 1.1 (not cut)
-=====================
+Release 1.1
+===========
 
-Release 1.1 is to add a 1.45 GHz grade (core clock 689.7 ps) of the same
-block beside the 1.35 GHz grade of release 1.0.1: the same RTL, outlines,
-pins, port budgets in picoseconds, latency, corners, uncertainties, derate
-and drop shares. It is not cut. The grade's ``make signoff GRADE=1450`` on
-``0da0f8c`` passed at both levels, and so did both levels' release runs,
-but that build's top pins were placed by the pin placer for the grade's
-own netlist, and 542 of the 575 top pins stand elsewhere than the
-1.35 GHz grade's. With the 1.35 GHz grade's pins (``5fb0ee4``) the grade's
-top closes timing since ``ccf3092``, and ``make signoff GRADE=1450`` on
-``67a33a0``, which adds straps for the top's static drop, passed all 14
-steps at both levels, and its hand-off views passed their checks; the
-top's release run on that build is still to be made. The 1.35 GHz
-grade stays signed off, with layouts equal to release 1.0.1's.
+Release 1.1 adds a 1.45 GHz grade (core clock 689.7 ps) of the same block
+beside the 1.35 GHz grade of release 1.0.1: the same RTL, outlines, pins,
+port budgets in picoseconds, latency, corners, uncertainties, derate and
+drop shares. The 1.45 GHz grade of release 1.1 is the build of commit
+``67a33a0``: ``make signoff GRADE=1450`` from a clean checkout built both
+levels with the 1.35 GHz grade's top pins and passed all 14 steps, the
+sign-off command's release runs passed at both levels on that same build,
+and ``make handoff GRADE=1450`` on it wrote all 30 views with every check
+passing. The 1.35 GHz grade of release 1.1 is release 1.0.1's layout:
+``make signoff`` on ``d3b43a7``, whose flow files are those of
+``67a33a0``, rebuilt both levels to release 1.0.1's final DEFs and
+netlists byte for byte and passed all 14 steps in one call, and both
+levels' release runs and ``make handoff`` passed on the build of
+``d680d1c``, with the same layouts. Later commits add only records and
+documents.
 
 What changed
 ------------
@@ -62,6 +64,17 @@ Verdicts
    SIGNOFF PASS bfc_top_1450: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    signoff: 14 passed, 0 failed
 
+   signoff run signoff/bfc_top_1450.toml --release   (the same build)
+   SIGNOFF PASS bfc_top_1450: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   signoff run signoff/bfc_bank_1450.toml --release  (the same build)
+   SIGNOFF PASS bfc_bank_1450: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   make signoff on d3b43a7 (1.35 GHz grade, release 1.0.1's layouts)
+   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: 14 passed, 0 failed
+
    make signoff GRADE=1450 on ccf3092 (1.45 GHz grade, the shared top pins)
    SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF FAIL bfc_top_1450 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
@@ -105,7 +118,9 @@ out-of-memory handler each time other sign-off runs shared the machine
 same layout, which makes every check of a whole run and applies the release
 bars on top, passed, and so did the other 13 steps of both runs. On
 ``4521a7a`` the top's whole run, made again in the same clone with no other
-whole sign-off run beside it, passed with release 1.0.1's figures. Records:
+whole sign-off run beside it, passed with release 1.0.1's figures. On
+``d3b43a7``, with only a bank's release run beside it, the whole ``make
+signoff`` passed in one call with the same layouts and figures. Records:
 Whole sign-off runs of release 1.1 (``runs/signoff_release_1_1.rst``).
 
 Figures
@@ -137,6 +152,16 @@ and +3.2 ps of hold at FF, shift +311.9 and +3.2 ps (1.35 GHz: +18.4,
 ECO over the hub rows' end caps (1.45 GHz grade: closure runs, Static drop
 at the top).
 
+CI
+--
+
+The CI service's run of commit ``d3b43a7`` passed in 1,322 s (22 min 2 s),
+inside the 30-minute aim. It keeps the 1.35 GHz grade through detailed
+routing and the layout checks at both levels, and builds the 1.45 GHz
+grade's bank to its views, places its top and runs early sign-off on both
+placed levels. The rest of the 1.45 GHz grade is left to ``make signoff
+GRADE=1450``.
+
 Hand-off
 --------
 
@@ -163,12 +188,17 @@ own.
 Open
 ----
 
-* Release 1.1: the top's release run on the build of ``67a33a0`` (the
-  bank's passed on ``c70f071``'s build, the same bank), then the release
-  record.
-* A single uninterrupted ``make signoff`` of the 1.35 GHz grade: its top's
-  whole run was killed for memory whenever other whole sign-off runs
-  shared the machine, and passed when run again without them.
+* The row gap's M3 straps stand at a fixed x (8.262 and 8.334 um), a
+  setting of the grade fitted to one layout's worst point, where the
+  requirements ask for a grid that finds its objects by query (Design
+  review, row 44). A layout whose hot spot moves away from the pair fails
+  sign-off's ``ir`` check.
+* The 1.45 GHz grade's margins are thin: top setup +7.7 ps at SS, flat
+  hold +1.6 ps at FF, with the export port's paths from ``exp_ready`` the
+  closest. 2,418 top ends sit under 50 ps of setup at SS.
+* The ECO steps added for the shared pins were reviewed after they were
+  built, not before (Design review, Review of the steps added for the
+  shared pins).
 * The top's four surviving mutants (both mutant bars are met).
 
 

@@ -171,13 +171,15 @@ step, and its build is release 1.0.1.
 The 1.45 GHz grade's layout runs (g-b1 to g-b3 for the bank, g-t1 to g-t18
 for the top) are in ``grade_1450_closure.rst``, after the release build's
 baseline at that period in ``grade_1450_baseline.rst``. The whole runs of
-both grades for release 1.1 (``make signoff`` on ``d680d1c`` and
-``4521a7a``, ``make signoff GRADE=1450`` on ``d680d1c``, ``30bcc72``,
-``a4af2ad``, ``0da0f8c``, ``ccf3092`` and ``67a33a0``) are in
-``signoff_release_1_1.rst``. Up to ``0da0f8c`` the grade's tops had pins of
-their own; ``ccf3092`` is the first with the shared pins, and its top
-failed the static drop; ``67a33a0`` passed every step. Release 1.1 is not
-cut.
+both grades for release 1.1 (``make signoff`` on ``d680d1c``,
+``4521a7a`` and ``d3b43a7``, ``make signoff GRADE=1450`` on ``d680d1c``,
+``30bcc72``, ``a4af2ad``, ``0da0f8c``, ``ccf3092`` and ``67a33a0``) and
+their release runs are in ``signoff_release_1_1.rst``. Up to ``0da0f8c``
+the grade's tops had pins of their own; ``ccf3092`` is the first with the
+shared pins, and its top failed the static drop; ``67a33a0`` passed every
+step and both release runs, and its build is release 1.1's 1.45 GHz
+grade. ``d3b43a7`` is the 1.35 GHz grade's first ``make signoff`` of the
+release that passed every step in one call.
 
 The top's own equivalence check, which ended without an answer on the
 release 1.0 build, was bisected over the stages of that build in

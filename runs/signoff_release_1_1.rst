@@ -4,6 +4,57 @@ Whole sign-off runs of release 1.1
 Both grades were signed off from clean checkouts, each clone with an empty
 ``build/``, on a machine of 15 cores and 48 GB that the runs shared.
 
+1.35 GHz grade, ``make signoff`` on ``d3b43a7``
+-----------------------------------------------
+
+``d3b43a7`` has the flow files of ``67a33a0``, so every layout step of the
+1.45 GHz grade stands in it, switched off at 1.35 GHz. This run is the
+grade's first ``make signoff`` of release 1.1 in which every step passed in
+one call. The top's release run of the 1.45 GHz grade had ended three
+minutes before its top run started, and only the 1.45 GHz bank's release
+run shared the machine with it::
+
+   PASS signoff-clean (0 s)
+   PASS final-bank (103 s)
+   PASS views-bank (14 s)
+   PASS final-top (225 s)
+   PASS signoff-run-bank (1560 s)
+   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS signoff-run-top (3612 s)
+   SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS equiv-final-bank (6 s)
+   PASS equiv-final-top (166 s)
+   PASS scan-shift-bank (11 s)
+   PASS scan-shift-top (295 s)
+   PASS four-state (0 s)
+   PASS bench (66 s)
+   PASS check-targets (2 s)
+   PASS flat_timing (69 s)
+   signoff: 0 open
+   signoff: 14 passed, 0 failed
+
+The final DEF and netlist of both levels equal release 1.0.1's byte for
+byte (bank ``final.def`` ``37098e1e0059362b...``, netlist
+``bfc3076a18788b2a...``; top ``final.def`` ``076dcda338adbf5d...``,
+netlist ``fac559ae76dba7a8...``), so the 1.45 GHz grade's settings leave
+the 1.35 GHz grade's layouts as released. Every figure equals release
+1.0.1's, and no margin shrank:
+
+======================================== ================ ================
+Figure (sign-off's reports)              1.0.1            ``d3b43a7``
+======================================== ================ ================
+bank setup at SS, hold at FF             +18.8, +15.0 ps  +18.8, +15.0 ps
+top setup at SS, hold at FF              +27.8, +4.1 ps   +27.8, +4.1 ps
+top shift setup at SS                    +337.6 ps        +337.6 ps
+flat func setup at SS, hold at FF        +18.4, +4.1 ps   +18.4, +4.1 ps
+flat shift setup at SS, hold at FF       +337.6, +4.1 ps  +337.6, +4.1 ps
+static drop, bank and top                0.66%, 1.70%     0.66%, 1.70%
+power on the workload, bank and top      36.60, 317.92 mW 36.60, 317.92 mW
+top clock at SS, skew                    538.6, 155.1 ps  538.6, 155.1 ps
+port registers from the mean, bank, top  16.5, 19.7 ps    16.5, 19.7 ps
+SLVT share, bank and top                 10.3%, 17.1%     10.3%, 17.1%
+======================================== ================ ================
+
 1.35 GHz grade, ``make signoff`` on ``d680d1c``
 -----------------------------------------------
 
@@ -189,9 +240,25 @@ workload 344.71 mW at the top and 38.83 mW in a bank; the top's registers
 see ``clk`` after 552.2, 411.8 and 332.1 ps at SS, TT and FF with 152.6,
 113.4 and 97.8 ps of skew, and the port registers stand up to 28.6 ps
 from the mean (bar 34.5 ps). SLVT is 25.4% of the top's 63,610 cells and
-10.5% of the bank's 37,374. The top's release run has not been made on
-this build; the bank's release run on ``c70f071``'s build, with the same
-bank DEF, passed (its verdict is under the run on ``ccf3092`` below).
+10.5% of the bank's 37,374.
+
+Both levels' release runs were then made on this build, each with an
+output folder of its own, the top's alone on the machine and the bank's
+beside the 1.35 GHz grade's ``make signoff``::
+
+   signoff run signoff/bfc_top_1450.toml --release   (3,912 s, 13.9 GB at most)
+   SIGNOFF PASS bfc_top_1450: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   signoff run signoff/bfc_bank_1450.toml --release  (2,210 s)
+   SIGNOFF PASS bfc_bank_1450: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run read the whole run's figures again: setup at SS
++7.694 ps, hold at FF +3.122 ps, 344.71 mW, and every release bar passed
+(``record`` 17 of 17). The clone's working tree held the whole run's
+uncommitted table rows (committed since), and they were set aside for both
+release runs, so each judged ``67a33a0`` as committed. The bank's release
+run on ``c70f071``'s build, with the same bank DEF (``57bb04909aea18ed...``),
+had passed before (its verdict is under the run on ``ccf3092`` below).
 
 1.45 GHz grade with the shared pins, ``make signoff GRADE=1450`` on ``ccf3092``
 -------------------------------------------------------------------------------

@@ -20,3 +20,5 @@ date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,op
 2026-12-25 21:36,ccf30920ea9e,bfc_top_1450,FAIL,3703,0.008623,0.003141,344.71,ir,
 2026-12-25 22:16,67a33a02a731,bfc_bank_1450,PASS,1539,0.015646,0.018412,38.8335,,
 2026-12-25 23:17,67a33a02a731,bfc_top_1450,PASS,3668,0.007694,0.003122,344.711,,
+2026-12-26 01:40,d3b43a72e298,bfc_bank,PASS,1560,0.018798,0.015022,36.5959,,
+2026-12-26 02:40,d3b43a72e298,bfc_top,PASS,3612,0.027814,0.004124,317.922,,

@@ -32,20 +32,19 @@ frozen outline, which joins the specification's limits as a goal:
 Blueberry-FC comes in two grades from one checkout, the same RTL, outlines
 and pins: the 1.35 GHz grade (core clock 740.7 ps, `make`, built in
 `build/`) and the 1.45 GHz grade (689.7 ps, `make GRADE=1450`, built in
-`build/1450/`). The 1.35 GHz figures come from `make signoff` on commit
-`d680d1c` from a clean checkout, whose layouts equal those of release 1.0.1
-(`03ef13a`) byte for byte, and from the release runs on that build; `make
-signoff` on `4521a7a` gave the same layouts and figures again, and a layout
-rebuild at `c70f071` the same layouts once more. The 1.45 GHz figures come
-from `make signoff GRADE=1450` on commit `67a33a0` from a clean checkout,
-the grade's first build with the 1.35 GHz grade's top pins that passed
-every step; the grade's release runs on that build are not made yet (see
-Status). Records are in `runs/`
+`build/1450/`). Release 1.1 holds both. The 1.35 GHz figures come from
+`make signoff` on commit `d3b43a7` from a clean checkout, which passed all
+14 steps in one call with layouts equal to those of release 1.0.1
+(`03ef13a`) byte for byte, and from the release runs on the build of
+`d680d1c`, with the same layouts. The 1.45 GHz figures come from `make
+signoff GRADE=1450` on commit `67a33a0` from a clean checkout, the grade's
+first build with the 1.35 GHz grade's top pins that passed every step, and
+from both levels' release runs on that build. Records are in `runs/`
 (`runs/signoff_release_1_1.rst`, the whole runs in `runs/signoff_runs.csv`
 and `runs/signoff.csv`). Layout figures are after extraction. SRAM timing
 and power rest on the typical-only fakeram view, so they are estimates.
 
-| Target | Specification | 1.35 GHz grade (`d680d1c`) | 1.45 GHz grade (`67a33a0`) | Run |
+| Target | Specification | 1.35 GHz grade (`d3b43a7`) | 1.45 GHz grade (`67a33a0`) | Run |
 |---|---|---|---|---|
 | Sustained rate | 1 record per clock | 1.0000 | 1.0000 | testbench `+test=workload`, sign-off bench |
 | Record-to-result latency | one value, at most 16 | 13 in all eight banks | 13 in all eight banks | testbench; `check-targets` |
@@ -79,14 +78,25 @@ SS, against 517 on `0da0f8c` with the grade's own pins.
 
 ## Status
 
-`make signoff GRADE=1450` on `67a33a0` from a clean checkout passed all 14
-steps: SIGNOFF PASS `bfc_bank_1450` (28 checks) and SIGNOFF PASS
-`bfc_top_1450` (29 checks), with the 1.35 GHz grade's top pins; flat timing
-func +8.4 ps setup at SS and +1.6 ps hold at FF. Release 1.1 is **not cut**
-([doc/release_notes.rst](doc/release_notes.rst)): the top's release run on
-that build and the release record are still to be made; `make handoff
-GRADE=1450` on that build wrote all 30 views with every check passing. The bank's release run passed (29 checks) on the build of
-`c70f071`, whose bank equals that of `67a33a0`.
+Release 1.1 is cut ([doc/release_notes.rst](doc/release_notes.rst)), and
+both grades are signed off:
+
+* 1.45 GHz grade: `make signoff GRADE=1450` on `67a33a0` from a clean
+  checkout passed all 14 steps, SIGNOFF PASS `bfc_bank_1450` (28 checks)
+  and SIGNOFF PASS `bfc_top_1450` (29 checks), with the 1.35 GHz grade's
+  top pins; flat timing func +8.4 ps setup at SS and +1.6 ps hold at FF.
+  Both levels' release runs on that build passed (SIGNOFF PASS, bank 29
+  checks, top 30), and `make handoff GRADE=1450` on it wrote all 30 views
+  with every check passing.
+* 1.35 GHz grade: `make signoff` on `d3b43a7` from a clean checkout passed
+  all 14 steps in one call (SIGNOFF PASS `bfc_bank`, 28 checks, and
+  `bfc_top`, 29 checks) with release 1.0.1's layouts and figures. Both
+  levels' release runs (bank 29 checks, top 30) and `make handoff` passed
+  on the build of `d680d1c`, with the same layouts. Earlier `make signoff`
+  runs of this release on `d680d1c` and `4521a7a` lost the top's whole run
+  to the kernel's out-of-memory handler while other top runs shared the
+  machine (48 GB); in the 1.45 GHz top's release run one process alone
+  reached 13.9 GB.
 
 Since `5fb0ee4` both grades take their top pins from one plan,
 `flow/top/pin_plan.tsv`, and `make pins-top` fails while a grade's pins
@@ -95,28 +105,12 @@ judged tops whose pins were the grade's own. With the shared pins the top's
 ECO at the grade clocks 37 clock gate copies later, repairs hold a second
 time on the routed extraction, gives one end a buffer on its short branch
 (1.45 GHz grade: closure runs, g-t11 to g-t17) and draws one pair of M3
-straps across the row gap's west end (g-t18). `make signoff GRADE=1450` on
-`ccf3092`, before the straps, failed only the top's static drop (VSS
-2.2226%, 15.6 mV, at the row gap's west end, against the top's 2% share);
-on `67a33a0` the top drops 1.78% (VSS, 12.5 mV).
-
-The 1.35 GHz grade is signed off as released in 1.0.1, and again on this
-release's flow: `make signoff` on `d680d1c` passed 13 of its 14 steps, its
-bank whole run and both levels' `--release` runs on the same build pass
-(bank 29 checks, top 30), and its layouts equal release 1.0.1's byte for
-byte. The top's whole run in that `make signoff` was killed by the kernel's
-out-of-memory handler while another top run shared the machine; the top's
-release run, which makes every check of a whole run and more, passed on the
-same build. `make signoff` on `4521a7a` repeated this: the same layouts
-byte for byte, 13 of 14 steps passing with the same figures (flat timing
-func +18.4 ps setup at SS and +4.1 ps hold at FF), and the top's whole run
-killed by the out-of-memory handler once more while three sign-off runs
-shared the machine. Run again in the same clone (`make signoff-run-top`)
-with no other whole sign-off run beside it, it ended in SIGNOFF PASS `bfc_top` (29 checks, 3,876 s)
-with release 1.0.1's figures (+27.8 ps setup at SS, +4.1 ps hold at FF,
-1.70% drop, 317.92 mW), so every step of that `make signoff` has passed on
-one build, the top's step in a second call. Layout-only rebuilds at
-`5fb0ee4` and `c70f071` gave the same layouts of both levels once more.
+straps across the row gap's west end (g-t18). These four additions were
+reviewed after they were built (Design review, Review of the steps added
+for the shared pins). `make signoff GRADE=1450` on `ccf3092`, before the
+straps, failed only the top's static drop (VSS 2.2226%, 15.6 mV, at the
+row gap's west end, against the top's 2% share); on `67a33a0` the top
+drops 1.78% (VSS, 12.5 mV).
 
 * Closed: the specification, the interface and the review table; the two
   protocol models; the RTL of both levels at full size, frozen; the
@@ -127,22 +121,23 @@ one build, the top's step in a second call. Layout-only rebuilds at
   hand-off views (`make handoff`) and integration notes; the grade setting
   (`GRADE=1450`, `build/1450/`, the grade's configurations and design
   files, constraints that take their period from the grade); one pin plan
-  for both grades; the 1.45 GHz grade's whole sign-off runs with the shared
-  pins, its flat timing, scan shift, equivalence, targets, hand-off views,
-  integration tables and bank-path tables (`67a33a0`).
-* Open: release 1.1 (the 1.45 GHz grade's top release run on the build
-  of `67a33a0` and the release record); a single
-  uninterrupted `make signoff` of the 1.35 GHz grade on a machine with
-  memory for the top's run beside others; the top's four surviving mutants, each explained in
-  `doc/verification.rst` (both mutant bars are met).
+  for both grades; the 1.45 GHz grade's whole sign-off and release runs
+  with the shared pins, its flat timing, scan shift, equivalence, targets,
+  hand-off views, integration tables and bank-path tables (`67a33a0`);
+  release 1.1.
+* Open: the row gap's straps at a fixed x, fitted to one layout's worst
+  point, where the grid should find its objects by query (Design review,
+  row 44); the thin margins of the 1.45 GHz top (+7.7 ps setup at SS,
+  flat hold +1.6 ps at FF); the top's four surviving mutants, each
+  explained in `doc/verification.rst` (both mutant bars are met).
 * The top's equivalence step proves the RTL against the final netlist with
   its clock gate copies folded onto their gate, and Yosys proves the copies
   equal to their gate by induction, because the equivalence tool ends
   without an answer on any copied gate (`runs/equivalence_copies.rst`,
   [tools/README.rst](tools/README.rst)). That proof takes a start in which
   each copy gives its gate's output.
-* CI: the CI service's run of commit `86b2796` passed in 1,286 s (21 min
-  26 s), inside the 30-minute aim. One whole `.ci/run` here, from a clean
+* CI: the CI service's run of commit `d3b43a7` passed in 1,322 s (22 min
+  2 s), inside the 30-minute aim. One whole `.ci/run` here, from a clean
   checkout with an empty HOME on commit `c321e63` (the same steps), took
   2,328 s with all 22 steps passing while both grades' top sign-off runs
   and two hand-off builds shared the machine. The critical lane is the
@@ -208,7 +203,7 @@ each runs, are listed in [tools/README.rst](tools/README.rst).
 | [doc/bank_paths.rst](doc/bank_paths.rst) | each bank's request and response path, stage by stage |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the chip: outline, pins, clocks, budgets, power, reset, ring and scan hookup |
 | [doc/handoff.rst](doc/handoff.rst) | the hand-off views and how they are built |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0 and 1.0.1, and 1.1 (not cut) |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0, 1.0.1 and 1.1 |
 | [doc/clock_plan_1450.rst](doc/clock_plan_1450.rst) | the 1.45 GHz grade's clock plan and what of it was built |
 | [doc/project_checks.rst](doc/project_checks.rst) | the project's own checks |
 | [runs/runs.rst](runs/runs.rst) | one table of the layout runs of both levels, and their records |
