@@ -61,27 +61,27 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets
-# The budgets are shares of the period and must hold in all eight placements.
-# Request and response ports are registered at the pin. A request leaves the
-# hub's register and crosses up to 200 um of wire through the inner bank's
-# feedthrough, so the outside gets 45% of the cycle on requests and 50% on
-# responses. The feedthrough is combinational across the bank: 35% in and 35%
-# out leave 30% (222.2 ps at 740.7 ps, 206.9 ps at 689.7 ps) for the crossing. Scan ports get 30% each
-# way. The earliest change at a registered input is taken as 15 ps, an assumed
-# fast-corner clock-to-output time of the register outside. Feedthrough inputs
-# get no such credit.
+# The budgets are shares of the period and hold in all eight placements. In an
+# outer bank the request pins are driven by the inner bank's ft_req_out and the
+# response pins drive its ft_rsp_in, so the feedthrough shares are set to add
+# up with the request and response shares along those paths (integration
+# notes, Port budgets). The reset comes from the top's synchronizer and is not
+# fed through. The earliest change at a registered input is taken as 15 ps,
+# an assumed fast-corner clock-to-output time of the register outside.
+# Feedthrough inputs get no such credit.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set request_inputs [get_ports {req_* rst_n}]
+set request_inputs [get_ports req_*]
+set reset_inputs [get_ports rst_n]
 set response_outputs [get_ports rsp_*]
 set scan_inputs [get_ports {scan_in* scan_en}]
 set scan_outputs [get_ports scan_out*]
-set through_inputs [get_ports {ft_req_in* ft_rsp_in*}]
-set through_outputs [get_ports {ft_req_out* ft_rsp_out*}]
 
-set_input_delay {*}$outside -max [expr {0.45 * $period}] $request_inputs
+set_input_delay {*}$outside -max [expr {0.58 * $period}] $request_inputs
 set_input_delay {*}$outside -min 15 $request_inputs
+set_input_delay {*}$outside -max [expr {0.45 * $period}] $reset_inputs
+set_input_delay {*}$outside -min 15 $reset_inputs
 set_output_delay {*}$outside -max [expr {0.50 * $period}] $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 
@@ -90,7 +90,12 @@ set_input_delay {*}$outside -min 15 $scan_inputs
 set_output_delay {*}$outside -max [expr {0.30 * $period}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
-set_input_delay {*}$outside -max [expr {0.35 * $period}] $through_inputs
-set_input_delay {*}$outside -min 0 $through_inputs
-set_output_delay {*}$outside -max [expr {0.35 * $period}] $through_outputs
-set_output_delay {*}$outside -min 0 $through_outputs
+# feedthrough, request toward the outer bank and response toward the hub
+set_input_delay {*}$outside -max [expr {0.25 * $period}] [get_ports ft_req_in*]
+set_input_delay {*}$outside -min 0 [get_ports ft_req_in*]
+set_output_delay {*}$outside -max [expr {0.44 * $period}] [get_ports ft_req_out*]
+set_output_delay {*}$outside -min 0 [get_ports ft_req_out*]
+set_input_delay {*}$outside -max [expr {0.52 * $period}] [get_ports ft_rsp_in*]
+set_input_delay {*}$outside -min 0 [get_ports ft_rsp_in*]
+set_output_delay {*}$outside -max [expr {0.20 * $period}] [get_ports ft_rsp_out*]
+set_output_delay {*}$outside -min 0 [get_ports ft_rsp_out*]

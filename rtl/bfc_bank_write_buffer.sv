@@ -2,7 +2,9 @@
 //
 // A slot is free, dirty, or retiring (drained but still seen by the one
 // compare whose read came before the drain). In a cycle when the macros are
-// not read, the lowest dirty slot of each way is written back. The merge
+// not read, one dirty slot of each way is written back, taken in turn from
+// just above the way's last drained slot, so a slot that is merged again
+// before every free cycle can't hold the way's other slots back. The merge
 // stage loads a slot with an early enable and commits it later in the cycle,
 // so the slot's clock gate does not wait for the merge decision.
 module bfc_bank_write_buffer
@@ -43,17 +45,45 @@ module bfc_bank_write_buffer
   logic [SLOTS-1:0] slot_dirty;
   logic [SLOTS-1:0] slot_key_dirty;
 
-  // drain selection, lowest dirty slot of each way
+  // drain selection, the first dirty slot of each way above its last drained
+  // slot, or the lowest when none lies above
   logic [WAYS-1:0][SLOTS-1:0] drain_select;
+  logic [WAYS-1:0][SLOTS-1:0] drain_above;
+  logic [WAYS-1:0][SLOTS-1:0] drain_request;
+  logic [WAYS-1:0][SLOTS-1:0] drain_upper;
+  logic [WAYS-1:0][SLOTS-1:0] first_upper;
+  logic [WAYS-1:0][SLOTS-1:0] first_any;
   logic [SLOTS-1:0] drained;
 
   always_comb begin
-    drain_select = '0;
     for (int way = 0; way < WAYS; way++) begin
-      for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-        if (slot_dirty[slot] && slot_way[slot] == 2'(way)) begin
-          drain_select[way] = '0;
-          drain_select[way][slot] = 1'b1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        drain_request[way][slot] = slot_dirty[slot] && (slot_way[slot] == 2'(way));
+        drain_upper[way][slot] = drain_request[way][slot] && drain_above[way][slot];
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        first_upper[way][slot] = drain_upper[way][slot];
+        first_any[way][slot] = drain_request[way][slot];
+        for (int lower = 0; lower < slot; lower++) begin
+          first_upper[way][slot] = first_upper[way][slot] && !drain_upper[way][lower];
+          first_any[way][slot] = first_any[way][slot] && !drain_request[way][lower];
+        end
+      end
+      drain_select[way] = (|drain_upper[way]) ? first_upper[way] : first_any[way];
+    end
+  end
+
+  // rotating start, the slots above the one drained last
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < WAYS; way++) begin
+      if (!reset_n) begin
+        drain_above[way] <= '0;
+      end else if (drain_enable && drain_valid[way]) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          drain_above[way][slot] <= 1'b0;
+          for (int lower = 0; lower < slot; lower++) begin
+            if (drain_select[way][lower]) drain_above[way][slot] <= 1'b1;
+          end
         end
       end
     end

@@ -186,6 +186,8 @@ module bfc_resolver (
   logic [1:0]   slot_op_way;
   entry_t       slot_entry;
   logic         slot_export;
+  logic         slot_waiting;
+  logic         evict_waiting;
   logic         transit_idle;
   logic         insert_event;
   logic         kick_event;
@@ -313,6 +315,7 @@ module bfc_resolver (
     .second_room        (second_room),
     .room_hint          (room_hint),
     .slot_export        (slot_export),
+    .export_waiting     (slot_waiting),
     .idle               (transit_idle),
     .insert_event       (insert_event),
     .kick_event         (kick_event),
@@ -340,6 +343,7 @@ module bfc_resolver (
     .lookup_bank   ({lookup_hash_b[9:8], lookup_hash_a[9:8]}),
     .second_room   (second_room),
     .evict_valid   (evict_valid),
+    .evict_waiting (evict_waiting),
     .evict_table   (evict_table),
     .evict_bank    (evict_bank),
     .evict_bucket  (evict_bucket),
@@ -378,6 +382,7 @@ module bfc_resolver (
     .second_entry    (evict_export ? evict_entry : slot_entry),
     .second_room     (second_room),
     .room_hint       (room_hint),
+    .export_waiting  (slot_waiting || evict_waiting),
     .evict_reserve   (evict_valid),
     .evict_release   (evict_release),
     .export_valid    (export_valid),

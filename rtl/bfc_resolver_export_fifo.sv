@@ -2,7 +2,9 @@
 // register that takes the decision's export one cycle before it is written
 // and the head register that feeds the export port, and keeps the free space that is not reserved for granted lookups and
 // EVICTs in flight. Two entries can be written per cycle: the staged decision
-// export first, then a transit slot export or an EVICT response.
+// export first, then a transit slot export or an EVICT response. While a
+// transit slot export or an EVICT waits, new grants and records exported
+// alone leave two free entries to it.
 module bfc_resolver_export_fifo (
   input  logic            clk,
   input  logic            reset_n,
@@ -21,6 +23,7 @@ module bfc_resolver_export_fifo (
   input  bfc_pkg::entry_t second_entry,
   output logic            second_room,
   output logic            room_hint,
+  input  logic            export_waiting,
   // EVICT reservations
   input  logic            evict_reserve,
   input  logic            evict_release,
@@ -37,6 +40,8 @@ module bfc_resolver_export_fifo (
   logic [4:0]        avail;
   logic [4:0]        avail_next;
   logic              grant;
+  logic              hold_back;
+  logic [4:0]        held_back;
   logic              pop;
   logic              stage_valid;
   entry_t            stage_entry;
@@ -60,10 +65,20 @@ module bfc_resolver_export_fifo (
 
   // space checks
   // A record exported alone may use the entry that its own grant releases in
-  // this cycle. Slot exports and EVICTs leave one unreserved entry to it.
-  assign grant = lookup_valid && (avail != 5'd0);
+  // this cycle. Slot exports and EVICTs leave one unreserved entry to it. The
+  // waiting flag is registered, so the checks stay as short as the plain ones.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_back <= 1'b0;
+    end else begin
+      hold_back <= export_waiting;
+    end
+  end
+
+  assign held_back = hold_back ? 5'd2 : 5'd0;
+  assign grant = lookup_valid && (avail > held_back);
   assign lookup_grant = grant && reset_n;
-  assign record_room = ({1'b0, avail} + {5'd0, decided_grant}) > {5'd0, grant};
+  assign record_room = ({1'b0, avail} + {5'd0, decided_grant}) > ({1'b0, held_back} + {5'd0, grant});
   assign second_room = avail >= (5'd2 + {4'd0, grant});
   assign room_hint = avail >= 5'd3;
 

@@ -14,6 +14,7 @@ module bfc_resolver_flush (
   input  logic                     second_room,
   // EVICT out
   output logic                     evict_valid,
+  output logic                     evict_waiting,
   output logic                     evict_table,
   output logic [1:0]               evict_bank,
   output logic [7:0]               evict_bucket,
@@ -55,7 +56,8 @@ module bfc_resolver_flush (
   assign evict_bucket = position[12:5];
 
   assign conflict = lookup_valid && (lookup_bank[evict_table] == evict_bank);
-  assign evict_valid = (phase == PHASE_EVICT) && !scan_done && second_room && !conflict && reset_n;
+  assign evict_waiting = (phase == PHASE_EVICT) && !scan_done;
+  assign evict_valid = evict_waiting && second_room && !conflict && reset_n;
   assign in_flight = |flight_valid[FLIGHT-1:1];
 
   // phase

@@ -40,6 +40,7 @@ module bfc_resolver_transit (
   input  logic                     second_room,
   input  logic                     room_hint,
   output logic                     slot_export,
+  output logic                     export_waiting,
   output logic                     idle,
   // events
   output logic                     insert_event,
@@ -98,6 +99,7 @@ module bfc_resolver_transit (
   logic                   candidate_export;
   logic [3:0]             candidate;
   logic [3:0]             round_robin;
+  logic [2:0]             retries;
 
   // operations in flight
   logic [FLIGHT:1]        flight_valid;
@@ -173,6 +175,10 @@ module bfc_resolver_transit (
   logic                   next_valid;
   logic                   next_export;
   logic [3:0]             next_index;
+  logic                   candidate_lost;
+  logic                   keep;
+  logic                   keep_queue;
+  logic [SLOTS-1:0]       passed_over;
 
   // one-hot of the candidate
   always_comb begin
@@ -517,12 +523,21 @@ module bfc_resolver_transit (
     flight_table <= {flight_table[FLIGHT-1:1], op_table};
   end
 
-  // Next candidate. The current candidate is always passed over, so a blocked
-  // entry lets the others go first and is tried again a cycle later.
+  // Next candidate. A candidate that lost its turn only to the bank's lookup
+  // of the same cycle, or an export only to FIFO space, stays the candidate
+  // for up to eight cycles in a row, so that it meets a free cycle of its bank
+  // whatever their phase. Any other candidate is passed over once, so a
+  // blocked entry lets the others go first and is tried again a cycle later.
+  assign candidate_lost = candidate_export ? (candidate_ready_export && !second_room)
+                                           : (candidate_ready_op && !candidate_blocked && conflict);
+  assign keep = candidate_valid && candidate_lost && (retries != 3'd7);
+  assign keep_queue = keep && !candidate_export && !candidate_walk;
+  assign passed_over = keep ? '0 : candidate_onehot;
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      export_choice[slot] = valid[slot] && !in_flight[slot] && (export_pending[slot] || flush_busy) && !candidate_onehot[slot];
-      walk_choice[slot] = ready_op[slot] && walk[slot] && !candidate_onehot[slot];
+      export_choice[slot] = valid[slot] && !in_flight[slot] && (export_pending[slot] || flush_busy) && !passed_over[slot];
+      walk_choice[slot] = ready_op[slot] && walk[slot] && !passed_over[slot];
       queue_choice[slot] = ready_op[slot] && !walk[slot] && !candidate_onehot[slot];
       queue_upper[slot] = queue_choice[slot] && (4'(slot) >= round_robin);
     end
@@ -545,6 +560,8 @@ module bfc_resolver_transit (
           next_index = 4'(slot);
         end
       end
+    end else if (keep_queue) begin
+      next_index = candidate;
     end else if (|queue_upper) begin
       for (int slot = SLOTS - 1; slot >= 0; slot--) begin
         if (queue_upper[slot]) begin
@@ -568,17 +585,24 @@ module bfc_resolver_transit (
       candidate_export <= 1'b0;
       candidate <= '0;
       round_robin <= '0;
+      retries <= '0;
     end else begin
       candidate_valid <= next_valid;
       candidate_export <= next_export;
       candidate <= next_index;
-      if (next_valid && !next_export && !(|walk_choice)) begin
+      if (next_valid && !next_export && !(|walk_choice) && !keep_queue) begin
         round_robin <= (next_index == 4'(SLOTS - 1)) ? 4'd0 : next_index + 4'd1;
+      end
+      if (next_valid && keep && (next_index == candidate) && (next_export == candidate_export)) begin
+        retries <= retries + 3'd1;
+      end else begin
+        retries <= '0;
       end
     end
   end
 
   // status and events
+  assign export_waiting = |(valid & ~in_flight & (export_pending | {SLOTS{flush_busy}}));
   assign idle = !(|valid);
   assign insert_event = response_inserted;
   assign kick_event = response_swapped;
