@@ -222,9 +222,13 @@ different flows is seen at the ports only where two of them meet the last
 free way of a bucket. A queued flow whose banks are busy in
 every cycle can wait, and hold back the queue, for as long as that traffic
 lasts, so under such traffic new flows can meet a full queue. A queued flow
-is held back only while its bank has no cycle free of its table's lookups,
-or no write buffer slot for the INSERT. With a free cycle every few cycles
-and a slot to spare, it is inserted while that traffic lasts.
+is held back only while a lookup of its key is in flight, or its bank has no
+cycle free of its table's lookups or no write buffer slot for the INSERT.
+With a free cycle every few cycles and a slot to spare, it is inserted while
+that traffic lasts. A record's lookup counts as in flight for eight cycles,
+so a new flow whose records come at most eight cycles apart stays in the
+insert queue, merging there, and can be inserted only after a gap of at
+least nine cycles.
 
 The packet limit is the ``PKT_LIMIT`` register. An entry restarts when its
 packet count before the merge is at or above it. Because a count is at most
@@ -295,11 +299,13 @@ receives a hop count of 0 serves the frame: it sets bit 7 of byte 1, and bit
 6 too if the address is not in the map. A read replaces bytes 3 to 6 with the
 register's value (0 for an unknown address). A write takes bytes 3 to 6 into
 the register when byte 6 has arrived; a write to a read-only or unknown
-register changes nothing. A frame that loses ``ring_in_valid`` before its seventh byte is not served:
-a write changes no register. Its bytes are still forwarded two cycles later,
-with whatever changes were already made to them, and the next valid byte
-starts a new frame. The first valid byte after ``ring_rst_n`` ends starts a
-frame.
+register changes nothing. A frame that loses ``ring_in_valid`` before its
+seventh byte is not served: a write changes no register. Its bytes are still
+forwarded two cycles later, with whatever changes were already made to them,
+and the next valid byte starts a new frame. If the frame ends before its
+address byte, bit 6 is carried. A valid byte right after a frame's seventh
+byte starts the next frame, and the first valid byte after ``ring_rst_n``
+ends starts a frame.
 
 Registers:
 
@@ -310,8 +316,8 @@ Address Name               Kind Content                               Reset
 0x01    ``CONTROL``        RW   bit 0 ``FLUSH``: write 1 to start a   0
                                 flush; reads 1 until it has ended
 0x02    ``STATUS``         RO   bit 0 flush running, bit 1 core in    bit 1 set
-                                reset                                 while
-                                                                      ``rst_n``
+                                reset, which follows ``rst_n``        while
+                                within 4 ``ring_clk`` cycles          ``rst_n``
                                                                       is low
 0x03    ``PKT_LIMIT``      RW   bits 23:0, the packet limit           0x00FFFFFF
 0x10    ``RECORDS``        RO   records accepted                      0
@@ -327,7 +333,9 @@ Address Name               Kind Content                               Reset
 0x1A    ``KICKS``          RO   victims displaced by the walk         0
 0x1B    ``WALK_EXPORTS``   RO   walk entries exported                 0
 0x1C    ``SAT_EXPORTS``    RO   old entries exported by a restart     0
-0x1D    ``FLUSH_EXPORTS``  RO   entries exported by a flush           0
+0x1D    ``FLUSH_EXPORTS``  RO   entries exported by a flush,          0
+                                including a swap victim returned
+                                during the flush
 0x1E    ``EXPORT_DROPS``   RO   exports dropped at a full FIFO        0
 0x1F    ``EXPORTS``        RO   entries transferred on ``exp_``       0
 ======= ================== ==== ===================================== ============
@@ -387,14 +395,18 @@ Reset            Effect alone                                Minimum low time
                  The ring keeps running,
                  reads ``STATUS`` bit 1 as 1, and the
                  core reloads the settings when it ends. A
-                 pending flush waits for its end.
+                 pending flush waits for its end, and a
+                 running one stops when the reset takes
+                 hold.
 ``ring_rst_n``   Returns every ring register to its reset    16 ``ring_clk``
                  value and drops any frame in progress.      cycles and
                  ``ring_out_valid`` is 0 while it holds.     64 ``clk``
                  The core keeps its table and traffic, and   cycles
                  takes the reset values of the settings
                  when the ring side leaves reset. A flush
-                 already running in the core completes.
+                 already running in the core completes,
+                 and ``FLUSH`` and ``STATUS`` bit 0 read 1
+                 until it has ended.
 ================ =========================================== =================
 
 Both conditions of a minimum low time must hold, for example 64 ``clk``
@@ -404,8 +416,9 @@ A reset takes hold within eight rising edges of its own clock after its pin
 falls. A record sampled at or after the first rising edge at which ``rst_n``
 is low gets no result. Results of earlier records, and a transfer on
 ``exp_``, may still appear in the first eight cycles after the fall, and none
-appear after that until the reset ends. In the same way ``ring_out_valid``
-falls within eight ``ring_clk`` edges of ``ring_rst_n`` falling.
+appear after that until the reset ends. They are complete and valid. In the
+same way ``ring_out_valid`` falls within eight ``ring_clk`` edges of
+``ring_rst_n`` falling.
 
 A reset ends three rising edges of its own clock after its pin goes high:
 with ``rst_n`` high at edges *k*, *k* + 1 and *k* + 2, a record sampled at

@@ -222,10 +222,15 @@ registered hash unit. A busy answer repeats the same operation. A carried
 entry that leaves the walk by the 16-cycle hold starts again in the insert
 queue with table A.
 
-The window of rule 2 holds seven lookups, from the request crossbar register
-through the response crossbar register. An operation injected in a cycle
-takes the transit copy as the resolver's decision of that same cycle leaves
-it, through the bypass.
+In the cycle in which an operation is injected, the window of rule 2 holds
+seven lookups, from the request crossbar register through the response
+crossbar register, whose lookup is being decided. A lookup of K in the hash
+register needs no compare, because it goes to the operation's bank, and an
+operation never takes the bank of the same cycle's lookup. Together the two
+rules cover the lookups of the records presented in eight consecutive
+cycles, from the hash register to the decision, and every later record of K
+meets the operation in the bank. An operation carries the transit copy as
+its slot holds it, because the decision of the same cycle is never of K.
 
 Export path
 ~~~~~~~~~~~
