@@ -41,7 +41,7 @@ set grade_settings {
     top_port_buffers_export_only 0
     top_hub_edge_straps 0
     top_row_gap_straps {}
-    top_pins_from_plan 0
+    top_pins_from_plan 1
   }
   1450 {
     bank_vt_swap 1

@@ -74,13 +74,12 @@ for {set x $m7_strap(offset)} {$x < $die_width} {set x [expr {$x + $m7_strap(pit
   }
 }
 
-# One chip floorplan serves both grades, so the pins of every grade are those
-# of the 1.35 GHz grade. That grade places them here by place_pins, which
-# follows the netlist, and flow/top/pin_plan.tsv holds its result (make
-# pin-plan writes it from that grade's pins stage). The other grades draw the
-# plan's shapes as they are; the pin placer would follow their own netlists
-# and put 542 of the 575 pins elsewhere (1.45 GHz grade: closure runs, g-t10).
-if {[grade_setting top_pins_from_plan]} {
+# One chip floorplan serves both grades and every release since 1.1, so each
+# grade draws the shapes of flow/top/pin_plan.tsv as they are. The pin placer
+# follows the netlist and would move pins with any change to it (542 of the
+# 575 at the 1.45 GHz grade, 1.45 GHz grade: closure runs, g-t10). make
+# pin-plan sets PIN_PLAN_PLACE to place them afresh at the 1.35 GHz grade.
+if {[grade_setting top_pins_from_plan] && ![info exists ::env(PIN_PLAN_PLACE)]} {
   set plan [open $project/flow/top/pin_plan.tsv]
   set drawn 0
   set named {}

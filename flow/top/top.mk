@@ -29,8 +29,8 @@ $(TOP_LAYOUT)/floorplan.odb: $(BUILD)/stamps/floorplan-top.sha256
 $(TOP_LAYOUT)/scan.odb: $(BUILD)/stamps/scan-top.sha256
 	$(call top_layout,flow/top/scan_swap.tcl,$(TOP_LAYOUT)/scan_swap.log)
 
-# Both grades share one pin plan, the 1.35 GHz grade's placement, committed
-# as flow/top/pin_plan.tsv (make pin-plan after a change to that grade's pins).
+# Both grades draw one pin plan, flow/top/pin_plan.tsv, which make pin-plan
+# writes from the pin placer at the 1.35 GHz grade.
 $(TOP_LAYOUT)/pins.odb: $(BUILD)/stamps/pins-top.sha256
 	$(call top_layout,flow/top/pins.tcl,$(TOP_LAYOUT)/pins.log)
 	@cmp -s $(TOP_LAYOUT)/pin_plan.tsv flow/top/pin_plan.tsv || \
@@ -39,7 +39,7 @@ $(TOP_LAYOUT)/pins.odb: $(BUILD)/stamps/pins-top.sha256
 .PHONY: pin-plan
 pin-plan: $(TOP_LAYOUT)/scan.odb
 	@test "$(GRADE)" = 1350 || { echo "pin-plan: the plan is the 1.35 GHz grade's pins (GRADE=1350)"; exit 1; }
-	$(call top_layout,flow/top/pins.tcl,$(TOP_LAYOUT)/pins.log)
+	PIN_PLAN_PLACE=1 $(call top_layout,flow/top/pins.tcl,$(TOP_LAYOUT)/pins.log)
 	cp $(TOP_LAYOUT)/pin_plan.tsv flow/top/pin_plan.tsv
 
 # The bump sites that sign-off feeds the grid from are committed beside its
