@@ -44,32 +44,31 @@ module bfc_bank_write_buffer
 
   logic [SLOTS-1:0] slot_dirty;
   logic [SLOTS-1:0] slot_key_dirty;
+  logic [SLOTS-1:0][WAYS-1:0] slot_way_onehot;
 
   // drain selection, the first dirty slot of each way above its last drained
   // slot, or the lowest when none lies above
+  // The select drives the write data of every macro, the bank's longest path,
+  // so it is kept flat: a one-hot copy of each slot's way saves the compare,
+  // and both choices are one product term each.
   logic [WAYS-1:0][SLOTS-1:0] drain_select;
   logic [WAYS-1:0][SLOTS-1:0] drain_above;
   logic [WAYS-1:0][SLOTS-1:0] drain_request;
   logic [WAYS-1:0][SLOTS-1:0] drain_upper;
-  logic [WAYS-1:0][SLOTS-1:0] first_upper;
-  logic [WAYS-1:0][SLOTS-1:0] first_any;
+  logic [WAYS-1:0] upper_none;
   logic [SLOTS-1:0] drained;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        drain_request[way][slot] = slot_dirty[slot] && (slot_way[slot] == 2'(way));
-        drain_upper[way][slot] = drain_request[way][slot] && drain_above[way][slot];
+        drain_request[way][slot] = slot_dirty[slot] && slot_way_onehot[slot][way];
+        drain_upper[way][slot] = slot_dirty[slot] && slot_way_onehot[slot][way] && drain_above[way][slot];
       end
+      upper_none[way] = !(|drain_upper[way]);
       for (int slot = 0; slot < SLOTS; slot++) begin
-        first_upper[way][slot] = drain_upper[way][slot];
-        first_any[way][slot] = drain_request[way][slot];
-        for (int lower = 0; lower < slot; lower++) begin
-          first_upper[way][slot] = first_upper[way][slot] && !drain_upper[way][lower];
-          first_any[way][slot] = first_any[way][slot] && !drain_request[way][lower];
-        end
+        drain_select[way][slot] = (drain_upper[way][slot] && !(|(drain_upper[way] & SLOTS'((1 << slot) - 1))))
+          || (drain_request[way][slot] && upper_none[way] && !(|(drain_request[way] & SLOTS'((1 << slot) - 1))));
       end
-      drain_select[way] = (|drain_upper[way]) ? first_upper[way] : first_any[way];
     end
   end
 
@@ -134,6 +133,7 @@ module bfc_bank_write_buffer
     logic       slot_clk;
     logic [7:0] bucket;
     logic [1:0] way;
+    logic [WAYS-1:0] way_onehot;
     entry_t     entry;
 
     bfc_clock_gate u_gate (
@@ -146,11 +146,13 @@ module bfc_bank_write_buffer
     always_ff @(posedge slot_clk) begin
       bucket <= load_bucket;
       way <= load_way;
+      way_onehot <= WAYS'(1) << load_way;
       entry <= load_entry;
     end
 
     assign slot_bucket[slot] = bucket;
     assign slot_way[slot] = way;
+    assign slot_way_onehot[slot] = way_onehot;
     assign slot_entry[slot] = entry;
   end
 
