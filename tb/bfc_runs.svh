@@ -314,6 +314,97 @@
     flush_and_check("flows");
   endtask
 
+  // The walk's last carried entry waits for FIFO space, and must get it while
+  // records of held flows restart their entries at limit 1 in every cycle.
+  // The newcomer meets a full pair, and the collector stalls for 100 cycles
+  // from its record on, so the FIFO is full when the eighth kick is made. The
+  // entry should leave about 20 cycles after exp_ready rises.
+  task automatic walk_under_restarts();
+    key_t family [$];
+    key_t hot [$];
+    logic [9:0] bucket_a;
+    logic [9:0] bucket_b;
+    logic [31:0] kicks_start;
+    logic [31:0] walk_exports_start;
+    logic [31:0] kicks_now;
+    logic [31:0] walk_exports_now;
+    longint risen;
+    longint left;
+    int bound;
+    bit due;
+    bit stop;
+
+    bound = 60;
+    do begin
+      bucket_a = 10'(random32());
+    end while (model.bucket_held[bucket_a] != 0);
+    bucket_b = 10'(random32());
+    hash_family(bucket_a, bucket_b, 9, family);
+    for (int index = 0; index < 8; index++) begin
+      put(traffic_record(family[index]));
+      put_idle(30);
+    end
+    for (int index = 0; index < 300; index++) begin
+      hot.push_back(fresh_key());
+      put(traffic_record(hot[index]));
+      put_idle(1);
+    end
+    put_idle(300);
+    set_limit(24'd1);
+    settle();
+    ring_read(REG_KICKS, kicks_start);
+    ring_read(REG_WALK_EXPORTS, walk_exports_start);
+    watched_status.delete();
+    foreach (family[index]) watched_status[family[index]] = -1;
+    watched_export = -1;
+
+    due = 0;
+    stop = 0;
+    fork
+      while (!stop) begin
+        if (due) begin
+          put(traffic_record(family[8]));
+          due = 0;
+        end else begin
+          put(traffic_record(hot[below(300)]));
+        end
+      end
+      begin
+        wait_cycles(200);
+        due = 1;
+        do @(posedge clk); while (!(rec_valid === 1'b1 && rec_data[119:0] == family[8]));
+        ready_mode = READY_LOW;
+        wait_cycles(100);
+        ready_mode = READY_HIGH;
+        risen = cycle;
+        while (watched_export < 0 && cycle - risen < bound) @(posedge clk);
+        left = watched_export;
+        if (left < 0) begin
+          ring_read(REG_KICKS, kicks_now);
+          ring_read(REG_WALK_EXPORTS, walk_exports_now);
+        end
+        stop = 1;
+      end
+    join
+    watched_status.delete();
+
+    if (left < 0) begin
+      fail($sformatf("walk under restarts: the walk's entry did not leave within %0d cycles after exp_ready rose (KICKS moved by %0d, WALK_EXPORTS by %0d)",
+                     bound, kicks_now - kicks_start, walk_exports_now - walk_exports_start));
+    end else begin
+      $display("BENCH walk under restarts: the walk's entry left at cycle %0d, %0d cycles after exp_ready rose",
+               left, left - risen);
+    end
+    set_limit(LIMIT_RESET);
+    settle();
+    check_counters(0, "walk under restarts");
+    $display("BENCH walk under restarts: KICKS moved by %0d, WALK_EXPORTS by %0d",
+             counter_value[10] - kicks_start, counter_value[11] - walk_exports_start);
+    if (counter_value[10] - kicks_start < 32'd8 || counter_value[11] == walk_exports_start) begin
+      fail("walk under restarts: expected a walk of eight kicks and its export");
+    end
+  endtask
+
   // run 3: cuckoo walks and the hold bound
   task automatic run_walks();
     key_t family [$];
@@ -403,6 +494,7 @@
     settle();
     check_counters(0, "hold");
     require(counter_value[10] >= 1, "kicks behind an active victim");
+    walk_under_restarts();
     flush_and_check("walks");
   endtask
 
@@ -550,6 +642,117 @@
     flush_and_check("backpressure");
   endtask
 
+  // Polls FLUSH until it reads 0 or more than limit cycles have passed since
+  // started. ended is the cycle of the read that saw 0, or -1.
+  task automatic flush_end_within(input longint started, input int limit, output longint ended);
+    logic [31:0] value;
+    ended = -1;
+    while (cycle - started <= limit) begin
+      wait_ring(8);
+      ring_read(REG_CONTROL, value);
+      if (value[0] === 1'b0) begin
+        ended = cycle;
+        break;
+      end
+    end
+  endtask
+
+  // Closes a flush that met traffic. Flows that arrived after its end may be
+  // held, but nothing held before the request.
+  task automatic flush_traffic_end(input string label, input longint requested, input longint ended,
+                                   input int limit, input logic [31:0] drops_before);
+    if (ended < 0) begin
+      fail($sformatf("%s: FLUSH still reads 1 %0d cycles after the request", label, limit));
+      wait_flush_end(label);
+    end else begin
+      $display("BENCH %s: FLUSH read 0 at cycle %0d, %0d cycles after the request", label, ended,
+               ended - requested);
+    end
+    settle();
+    void'(model.held_since_before(requested, 1));
+    model.check_conservation(cycle, label);
+    check_counters(0, label);
+    $display("BENCH %s: %0d exports dropped", label, counter_value[14] - drops_before);
+    if (counter_value[14] == drops_before) begin
+      fail($sformatf("%s: no record exported alone was dropped while flush exports waited", label));
+    end
+  endtask
+
+  // A flush must end while a record exported alone arrives in every cycle.
+  // The records are of flows that the block does not hold, so each gets
+  // status 6 and may be dropped, and the flush exports, which wait for FIFO
+  // space, must still get it. Such a flush takes about 11,000 cycles, and
+  // 20,000 bound it.
+  task automatic flush_under_singles();
+    key_t held [$];
+    key_t others [$];
+    longint requested;
+    longint ended;
+    logic [31:0] drops_before;
+    int step;
+    bit stop;
+
+    for (int index = 0; index < 200; index++) begin
+      held.push_back(fresh_key());
+      put(traffic_record(held[index]));
+      put_idle(1);
+    end
+    for (int index = 0; index < 400; index++) others.push_back(fresh_key());
+    put_idle(300);
+    drain_records();
+    ring_read(REG_EXPORT_DROPS, drops_before);
+    ring_write(REG_CONTROL, 32'd1);
+    requested = cycle;
+    wait_ring(40);
+    step = 0;
+    stop = 0;
+    fork
+      while (!stop) begin
+        put(traffic_record(others[step % 400]));
+        step++;
+      end
+      begin
+        flush_end_within(requested, 20000, ended);
+        stop = 1;
+      end
+    join
+    flush_traffic_end("flush under new flows", requested, ended, 20000, drops_before);
+  endtask
+
+  // The same with records of held flows in every cycle at limit 1, so each
+  // restarts its entry and holds a FIFO entry for the old one until the flush
+  // evicts it.
+  task automatic flush_under_restarts();
+    key_t held [$];
+    longint requested;
+    longint ended;
+    logic [31:0] drops_before;
+    bit stop;
+
+    for (int index = 0; index < 300; index++) begin
+      held.push_back(fresh_key());
+      put(traffic_record(held[index]));
+      put_idle(1);
+    end
+    put_idle(300);
+    drain_records();
+    ring_read(REG_EXPORT_DROPS, drops_before);
+    set_limit(24'd1);
+    stop = 0;
+    fork
+      while (!stop) put(traffic_record(held[below(300)]));
+      begin
+        wait_cycles(1000);
+        ring_write(REG_CONTROL, 32'd1);
+        requested = cycle;
+        flush_end_within(requested, 20000, ended);
+        stop = 1;
+      end
+    join
+    set_limit(LIMIT_RESET);
+    flush_traffic_end("flush under restarts", requested, ended, 20000, drops_before);
+  endtask
+
   // run 6: flush
   task automatic run_flush();
     key_t tcp [$];
@@ -659,6 +862,11 @@
     check_counters(0, "flush after reset");
     require(counter_value[7] > 0, "a flush pending in reset runs after it");
     flush_and_check("flush end");
+
+    // flushes that meet an export in every cycle
+    flush_under_singles();
+    flush_under_restarts();
+    flush_and_check("flush after traffic");
   endtask
 
   // run 7: the register ring

@@ -126,6 +126,11 @@ module bfc_tb;
   bit          result_logging;
   result_t     result_log [$];
 
+  // latest status of chosen flows, and the cycle at which one of them was
+  // last transferred on exp_
+  int          watched_status [logic [119:0]];
+  longint      watched_export;
+
   // export checking
   bit           exp_valid_at_negedge;
   bit           exp_held;
@@ -293,6 +298,7 @@ module bfc_tb;
             last_place[record.key] = {result.table_b, result.bank, result.bucket, result.way};
           end
           if (result_logging) result_log.push_back(result);
+          if (watched_status.exists(record.key)) watched_status[record.key] = result.status;
           phase_status[result.status]++;
           if (result.status == STATUS_HIT || result.status == STATUS_RESTART_TABLE) begin
             bank_latency[{result.table_b, result.bank}] = latency;
@@ -325,6 +331,7 @@ module bfc_tb;
           else begin
             if (trace) $display("TRACE %0d export %s", cycle, entry_text(exp_data));
             model.export_seen(exp_data, cycle);
+            if (watched_status.exists(exp_data[119:0])) watched_export = cycle;
           end
         end
         exp_held = exp_valid && exp_ready !== 1'b1;
