@@ -1503,6 +1503,131 @@
     end
   endtask
 
+  // A fresh key whose table A bucket lies in the bank, is empty and is not
+  // the table A bucket of any key in taken
+  function automatic key_t lone_key(logic [1:0] bank, key_t taken [$]);
+    key_t key;
+    bit clash;
+    do begin
+      key = key_in_banks(bank, 2'(random32()));
+      clash = model.bucket_held[hash_a(key)] != 0;
+      foreach (taken[index]) if (hash_a(taken[index]) == hash_a(key)) clash = 1;
+    end while (clash);
+    return key;
+  endfunction
+
+  // Inserts flows that are alone in their table A buckets, so each must be
+  // found in way 0 of that bucket.
+  task automatic place_lone(input key_t keys [$], input string label, output bit placed);
+    logic [12:0] places [$];
+    foreach (keys[index]) begin
+      put(traffic_record(keys[index]));
+      put_idle(30);
+    end
+    locate(keys, places);
+    placed = 1;
+    foreach (keys[index]) begin
+      if (places[index] !== place_code(1'b0, hash_a(keys[index]), 2'd0)) begin
+        fail($sformatf("%s: flow %0d found at %s, expected in way 0 of its table A bucket", label, index,
+                       model.place_text(places[index])));
+        placed = 0;
+      end
+    end
+  endtask
+
+  // Records of the two hot flows in every cycle of a period but its last,
+  // which is free. The new flows are sent once, three cycles apart from
+  // arrival on, and again free_cycles periods after the lookup of the last
+  // one has left the pipeline, each in place of a hot record. Returns the
+  // status of each second record.
+  task automatic free_cycle_pattern(input key_t hot [$], input key_t fresh [$], input int period,
+                                    input int arrival, input int free_cycles, ref int statuses [$]);
+    int check;
+    int sent;
+    int checked;
+    int hot_count;
+    watched_status.delete();
+    foreach (fresh[index]) watched_status[fresh[index]] = -1;
+    check = arrival + 3 * (fresh.size() - 1) + 8 + free_cycles * period;
+    sent = 0;
+    checked = 0;
+    hot_count = 0;
+    for (int step = 0; checked < fresh.size(); step++) begin
+      if (sent < fresh.size() && step == arrival + 3 * sent) begin
+        put(traffic_record(fresh[sent]));
+        sent++;
+      end else if (step % period == period - 1) begin
+        put_idle(1);
+      end else if (step >= check) begin
+        put(traffic_record(fresh[checked]));
+        checked++;
+      end else begin
+        put(traffic_record(hot[hot_count % 2]));
+        hot_count++;
+      end
+    end
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    statuses.delete();
+    foreach (fresh[index]) statuses.push_back(watched_status[fresh[index]]);
+    watched_status.delete();
+  endtask
+
+  // A queued flow must be inserted while its bank has a free cycle in every
+  // two to eight and a slot to spare, whatever the phase of its arrival
+  // against the free cycles. Two flows held in the bank take every cycle but
+  // the last of each period. A new flow arrives in any of eight cycles, or
+  // three arrive together, and each must hit eight free cycles after its
+  // lookup has left the pipeline. It is sent only once before that, because
+  // a flow whose records come eight cycles apart or closer stays queued.
+  task automatic queued_phases();
+    key_t hot [$];
+    key_t fresh [$];
+    key_t taken [$];
+    int statuses [$];
+    int periods [4];
+    int free_cycles;
+    int arrival;
+    logic [1:0] bank;
+    string seen;
+    string missed;
+    bit placed;
+
+    periods = '{2, 4, 6, 8};
+    free_cycles = 8;
+    bank = 2'(random32());
+    for (int index = 0; index < 2; index++) hot.push_back(lone_key(bank, hot));
+    place_lone(hot, "queued phases", placed);
+    if (!placed) return;
+    foreach (periods[choice]) begin
+      seen = "";
+      missed = "";
+      for (int variant = 0; variant < 9; variant++) begin
+        arrival = 40 + (variant < 8 ? variant : 0);
+        fresh.delete();
+        repeat (variant < 8 ? 1 : 3) begin
+          taken = hot;
+          foreach (fresh[index]) taken.push_back(fresh[index]);
+          fresh.push_back(lone_key(bank, taken));
+        end
+        free_cycle_pattern(hot, fresh, periods[choice], arrival, free_cycles, statuses);
+        seen = {seen, variant == 8 ? ", three flows" : "", $sformatf(" %0d", statuses[0])};
+        for (int index = 1; index < statuses.size(); index++) seen = {seen, $sformatf(" %0d", statuses[index])};
+        foreach (statuses[index]) begin
+          if (statuses[index] != STATUS_HIT) begin
+            missed = {missed, $sformatf(" %0d", arrival + 3 * index), variant == 8 ? " (one of three)" : ""};
+          end
+        end
+        put_idle(40);
+      end
+      $display("BENCH queued phases, a free cycle in every %0d, arrivals 40 to 47:%s", periods[choice], seen);
+      if (missed != "") begin
+        fail($sformatf("queued phases: a free cycle in every %0d, new flows sent in cycles%s not inserted %0d free cycles later",
+                       periods[choice], missed, free_cycles));
+      end
+    end
+  endtask
+
   // run 9: directed cases of the plan review
   task automatic run_review();
     key_t family [$];
@@ -1515,6 +1640,7 @@
     walk_victims();
     slot_order();
     spare_slot();
+    queued_phases();
     settle();
     check_counters(0, "victims and slots");
 
