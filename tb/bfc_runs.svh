@@ -1628,6 +1628,86 @@
     end
   endtask
 
+  // Write buffer slots of one way must drain while a slot of that way taken
+  // earlier merges again between every two free cycles. Nine flows sit in
+  // way 0 of their own buckets of one bank. The first two merge in five
+  // cycles of every six, the next six take the other six slots in periods 2
+  // to 7, and eight free cycles later the ninth must find a slot. In the
+  // second part five new flows of the bank are queued under the same pattern
+  // and must all be inserted.
+  task automatic drain_order();
+    key_t lone [$];
+    key_t fresh [$];
+    key_t taken [$];
+    logic [1:0] bank;
+    int last_period;
+    int status;
+    bit placed;
+    string seen;
+
+    bank = 2'(random32());
+    for (int index = 0; index < 9; index++) lone.push_back(lone_key(bank, lone));
+    place_lone(lone, "drain order", placed);
+    if (!placed) return;
+
+    last_period = 16;
+    watched_status.delete();
+    watched_status[lone[8]] = -1;
+    for (int period = 0; period < last_period; period++) begin
+      put(traffic_record(lone[0]));
+      put(traffic_record(lone[1]));
+      put(traffic_record(period >= 2 && period <= 7 ? lone[period] : lone[0]));
+      put(traffic_record(lone[1]));
+      put(traffic_record(lone[0]));
+      put_idle(1);
+    end
+    put(traffic_record(lone[8]));
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    status = watched_status[lone[8]];
+    watched_status.delete();
+    $display("BENCH drain order: a held flow of the bank in period %0d, %0d free cycles after six slots were taken, got status %0d",
+             last_period, last_period - 8, status);
+    if (status != STATUS_HIT) begin
+      fail($sformatf("drain order: a held flow of the bank got status %0d %0d free cycles after six slots were taken, expected 0",
+                     status, last_period - 8));
+    end
+    put_idle(40);
+
+    taken = lone;
+    for (int index = 0; index < 5; index++) begin
+      fresh.push_back(lone_key(bank, taken));
+      taken.push_back(fresh[index]);
+    end
+    watched_status.delete();
+    foreach (fresh[index]) watched_status[fresh[index]] = -1;
+    for (int period = 0; period < last_period + 5; period++) begin
+      put(traffic_record(lone[0]));
+      put(traffic_record(lone[1]));
+      if (period >= 2 && period < 7) put(traffic_record(fresh[period - 2]));
+      else if (period >= last_period) put(traffic_record(fresh[period - last_period]));
+      else put(traffic_record(lone[0]));
+      put(traffic_record(lone[1]));
+      put(traffic_record(lone[0]));
+      put_idle(1);
+    end
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    seen = "";
+    foreach (fresh[index]) begin
+      status = watched_status[fresh[index]];
+      seen = {seen, $sformatf(" %0d", status)};
+      if (status != STATUS_HIT) begin
+        fail($sformatf("drain order: queued flow %0d of 5 got status %0d in period %0d, expected 0",
+                       index + 1, status, last_period + index));
+      end
+    end
+    watched_status.delete();
+    $display("BENCH drain order: five flows queued in periods 2 to 6 got statuses%s in periods %0d to %0d",
+             seen, last_period, last_period + 4);
+    put_idle(40);
+  endtask
+
   // run 9: directed cases of the plan review
   task automatic run_review();
     key_t family [$];
@@ -1640,6 +1720,7 @@
     walk_victims();
     slot_order();
     spare_slot();
+    drain_order();
     queued_phases();
     settle();
     check_counters(0, "victims and slots");

@@ -95,6 +95,8 @@ module bfc_bank_tb;
   typedef struct {
     bit            reset;
     bank_request_t request;
+    bit            watch;
+    logic [3:0]    wanted;
   } drive_t;
 
   drive_t drive_queue [$];
@@ -103,10 +105,18 @@ module bfc_bank_tb;
   localparam int HISTORY = 64;
   bank_request_t presented [HISTORY];
   bit            reset_seen [HISTORY];
+  bit            watched [HISTORY];
+  logic [3:0]    wanted [HISTORY];
   longint        cycle;
   bit            judged;
   longint        responses;
   longint        resets;
+
+  // operations whose status a run requires, whatever the model can know
+  bit            drive_watch;
+  logic [3:0]    drive_wanted;
+  string         watch_label;
+  int            watch_judged;
 
   // keys issued into each bucket, for lookups that should hit
   logic [119:0] bucket_keys [256][$];
@@ -128,9 +138,12 @@ module bfc_bank_tb;
     end else begin
       item.reset = 0;
       item.request.valid = 0;
+      item.watch = 0;
     end
     rst_n = !item.reset;
     req_valid = item.request.valid;
+    drive_watch = item.request.valid && item.watch;
+    drive_wanted = item.wanted;
     if (item.request.valid) begin
       req_op = item.request.op;
       req_bucket = item.request.bucket;
@@ -166,6 +179,8 @@ module bfc_bank_tb;
     presented[slot].grant = req_grant;
     presented[slot].entry = req_entry;
     presented[slot].limit = req_limit;
+    watched[slot] = drive_watch && presented[slot].valid;
+    wanted[slot] = drive_wanted;
 
     if (judged) begin
       // An operation gets its response only when rst_n stayed high until then.
@@ -193,6 +208,16 @@ module bfc_bank_tb;
           if (trace) begin
             $display("TRACE %0d %s bucket %0d way %0d -> %s way %0d mask %b", cycle, op_name(request.op),
                      request.bucket, request.way, status_name(rsp_status), rsp_way, rsp_mask);
+          end
+          if (watched[(cycle - latency) % HISTORY]) begin
+            $display("BENCH %s: %s of cycle %0d, bucket %0d, got %s", watch_label, op_name(request.op),
+                     cycle - latency, request.bucket, status_name(rsp_status));
+            if (rsp_status != wanted[(cycle - latency) % HISTORY]) begin
+              fail($sformatf("%s: %s of cycle %0d, bucket %0d, got %s, expected %s", watch_label,
+                             op_name(request.op), cycle - latency, request.bucket, status_name(rsp_status),
+                             status_name(wanted[(cycle - latency) % HISTORY])));
+            end
+            watch_judged++;
           end
           model.operate(cycle - latency, request, response);
           responses++;
@@ -223,6 +248,7 @@ module bfc_bank_tb;
     item.request.grant = grant;
     item.request.entry = entry;
     item.request.limit = limit;
+    item.watch = 0;
     drive_queue.push_back(item);
     if (op == 2'd1 || op == 2'd2) bucket_keys[bucket].push_back(entry.key);
   endtask
@@ -231,6 +257,7 @@ module bfc_bank_tb;
     drive_t item;
     item.reset = 0;
     item.request.valid = 0;
+    item.watch = 0;
     repeat (cycles) drive_queue.push_back(item);
   endtask
 
@@ -238,8 +265,15 @@ module bfc_bank_tb;
     drive_t item;
     item.reset = 1;
     item.request.valid = 0;
+    item.watch = 0;
     repeat (cycles) drive_queue.push_back(item);
     resets++;
+  endtask
+
+  // The operation queued last must get this status.
+  task automatic expect_status(logic [3:0] status);
+    drive_queue[drive_queue.size() - 1].watch = 1;
+    drive_queue[drive_queue.size() - 1].wanted = status;
   endtask
 
   // Waits until every queued cycle has been driven and judged.
@@ -463,12 +497,63 @@ module bfc_bank_tb;
       settle();
     end
 
+    drain_turns();
+
     // a reset in the middle of a burst empties the bank
     for (int index = 0; index < 6; index++) lookup(4 + index, index % 4);
     reset_pulse(1);
     for (int index = 0; index < 6; index++) miss(4 + index);
     settle();
     for (int bucket = 0; bucket < 256; bucket++) require(model.mask_of(bucket) == 4'h0, "bank not empty after reset");
+  endtask
+
+  // Slots of way 0 must drain while a slot of that way taken earlier merges
+  // again between every two free cycles. Way 0 of buckets 160 to 168 holds one
+  // entry each. Buckets 160 and 161 merge in five cycles of every six, 162 to
+  // 167 take the other six slots in periods 2 to 7, and eight free cycles
+  // later a LOOKUP of 168, and in a second round an INSERT into the empty
+  // bucket 170, must find a slot.
+  task automatic drain_turns();
+    entry_t entry;
+    int last_period;
+    int judged_before;
+
+    for (int bucket = 160; bucket <= 170; bucket++) begin
+      require(model.mask_of(bucket) == 4'h0, $sformatf("drain turns: bucket %0d not empty", bucket));
+    end
+    for (int bucket = 160; bucket <= 168; bucket++) begin
+      entry = new_entry();
+      entry.packets = 24'd1;
+      send(2'd1, bucket, 0, 1, entry, 24'hFFFFFF);
+      pause(6);
+    end
+    settle();
+
+    last_period = 16;
+    watch_label = "drain turns";
+    judged_before = watch_judged;
+    for (int round = 0; round < 2; round++) begin
+      for (int period = 0; period <= last_period; period++) begin
+        if (round == 0 && period == last_period) begin
+          lookup(168, 0);
+          expect_status(BANK_HIT);
+          break;
+        end
+        lookup(160, 0);
+        lookup(161, 0);
+        lookup(period >= 2 && period <= 7 ? 160 + period : 160, 0);
+        lookup(161, 0);
+        lookup(160, 0);
+        if (round == 1 && period == last_period) begin
+          send(2'd1, 170, 0, 1, new_entry(), 24'hFFFFFF);
+          expect_status(BANK_INSERTED);
+          break;
+        end
+        pause(1);
+      end
+      settle();
+    end
+    require(watch_judged - judged_before == 2, "drain turns: both watched operations judged");
   endtask
 
   // every bucket and way filled, merged into and evicted, then a long reset
