@@ -314,6 +314,97 @@
     flush_and_check("flows");
   endtask
 
+  // The walk's last carried entry waits for FIFO space, and must get it while
+  // records of held flows restart their entries at limit 1 in every cycle.
+  // The newcomer meets a full pair, and the collector stalls for 100 cycles
+  // from its record on, so the FIFO is full when the eighth kick is made. The
+  // entry should leave about 20 cycles after exp_ready rises.
+  task automatic walk_under_restarts();
+    key_t family [$];
+    key_t hot [$];
+    logic [9:0] bucket_a;
+    logic [9:0] bucket_b;
+    logic [31:0] kicks_start;
+    logic [31:0] walk_exports_start;
+    logic [31:0] kicks_now;
+    logic [31:0] walk_exports_now;
+    longint risen;
+    longint left;
+    int bound;
+    bit due;
+    bit stop;
+
+    bound = 60;
+    do begin
+      bucket_a = 10'(random32());
+    end while (model.bucket_held[bucket_a] != 0);
+    bucket_b = 10'(random32());
+    hash_family(bucket_a, bucket_b, 9, family);
+    for (int index = 0; index < 8; index++) begin
+      put(traffic_record(family[index]));
+      put_idle(30);
+    end
+    for (int index = 0; index < 300; index++) begin
+      hot.push_back(fresh_key());
+      put(traffic_record(hot[index]));
+      put_idle(1);
+    end
+    put_idle(300);
+    set_limit(24'd1);
+    settle();
+    ring_read(REG_KICKS, kicks_start);
+    ring_read(REG_WALK_EXPORTS, walk_exports_start);
+    watched_status.delete();
+    foreach (family[index]) watched_status[family[index]] = -1;
+    watched_export = -1;
+
+    due = 0;
+    stop = 0;
+    fork
+      while (!stop) begin
+        if (due) begin
+          put(traffic_record(family[8]));
+          due = 0;
+        end else begin
+          put(traffic_record(hot[below(300)]));
+        end
+      end
+      begin
+        wait_cycles(200);
+        due = 1;
+        do @(posedge clk); while (!(rec_valid === 1'b1 && rec_data[119:0] == family[8]));
+        ready_mode = READY_LOW;
+        wait_cycles(100);
+        ready_mode = READY_HIGH;
+        risen = cycle;
+        while (watched_export < 0 && cycle - risen < bound) @(posedge clk);
+        left = watched_export;
+        if (left < 0) begin
+          ring_read(REG_KICKS, kicks_now);
+          ring_read(REG_WALK_EXPORTS, walk_exports_now);
+        end
+        stop = 1;
+      end
+    join
+    watched_status.delete();
+
+    if (left < 0) begin
+      fail($sformatf("walk under restarts: the walk's entry did not leave within %0d cycles after exp_ready rose (KICKS moved by %0d, WALK_EXPORTS by %0d)",
+                     bound, kicks_now - kicks_start, walk_exports_now - walk_exports_start));
+    end else begin
+      $display("BENCH walk under restarts: the walk's entry left at cycle %0d, %0d cycles after exp_ready rose",
+               left, left - risen);
+    end
+    set_limit(LIMIT_RESET);
+    settle();
+    check_counters(0, "walk under restarts");
+    $display("BENCH walk under restarts: KICKS moved by %0d, WALK_EXPORTS by %0d",
+             counter_value[10] - kicks_start, counter_value[11] - walk_exports_start);
+    if (counter_value[10] - kicks_start < 32'd8 || counter_value[11] == walk_exports_start) begin
+      fail("walk under restarts: expected a walk of eight kicks and its export");
+    end
+  endtask
+
   // run 3: cuckoo walks and the hold bound
   task automatic run_walks();
     key_t family [$];
@@ -403,6 +494,7 @@
     settle();
     check_counters(0, "hold");
     require(counter_value[10] >= 1, "kicks behind an active victim");
+    walk_under_restarts();
     flush_and_check("walks");
   endtask
 
@@ -550,6 +642,117 @@
     flush_and_check("backpressure");
   endtask
 
+  // Polls FLUSH until it reads 0 or more than limit cycles have passed since
+  // started. ended is the cycle of the read that saw 0, or -1.
+  task automatic flush_end_within(input longint started, input int limit, output longint ended);
+    logic [31:0] value;
+    ended = -1;
+    while (cycle - started <= limit) begin
+      wait_ring(8);
+      ring_read(REG_CONTROL, value);
+      if (value[0] === 1'b0) begin
+        ended = cycle;
+        break;
+      end
+    end
+  endtask
+
+  // Closes a flush that met traffic. Flows that arrived after its end may be
+  // held, but nothing held before the request.
+  task automatic flush_traffic_end(input string label, input longint requested, input longint ended,
+                                   input int limit, input logic [31:0] drops_before);
+    if (ended < 0) begin
+      fail($sformatf("%s: FLUSH still reads 1 %0d cycles after the request", label, limit));
+      wait_flush_end(label);
+    end else begin
+      $display("BENCH %s: FLUSH read 0 at cycle %0d, %0d cycles after the request", label, ended,
+               ended - requested);
+    end
+    settle();
+    void'(model.held_since_before(requested, 1));
+    model.check_conservation(cycle, label);
+    check_counters(0, label);
+    $display("BENCH %s: %0d exports dropped", label, counter_value[14] - drops_before);
+    if (counter_value[14] == drops_before) begin
+      fail($sformatf("%s: no record exported alone was dropped while flush exports waited", label));
+    end
+  endtask
+
+  // A flush must end while a record exported alone arrives in every cycle.
+  // The records are of flows that the block does not hold, so each gets
+  // status 6 and may be dropped, and the flush exports, which wait for FIFO
+  // space, must still get it. Such a flush takes about 11,000 cycles, and
+  // 20,000 bound it.
+  task automatic flush_under_singles();
+    key_t held [$];
+    key_t others [$];
+    longint requested;
+    longint ended;
+    logic [31:0] drops_before;
+    int step;
+    bit stop;
+
+    for (int index = 0; index < 200; index++) begin
+      held.push_back(fresh_key());
+      put(traffic_record(held[index]));
+      put_idle(1);
+    end
+    for (int index = 0; index < 400; index++) others.push_back(fresh_key());
+    put_idle(300);
+    drain_records();
+    ring_read(REG_EXPORT_DROPS, drops_before);
+    ring_write(REG_CONTROL, 32'd1);
+    requested = cycle;
+    wait_ring(40);
+    step = 0;
+    stop = 0;
+    fork
+      while (!stop) begin
+        put(traffic_record(others[step % 400]));
+        step++;
+      end
+      begin
+        flush_end_within(requested, 20000, ended);
+        stop = 1;
+      end
+    join
+    flush_traffic_end("flush under new flows", requested, ended, 20000, drops_before);
+  endtask
+
+  // The same with records of held flows in every cycle at limit 1, so each
+  // restarts its entry and holds a FIFO entry for the old one until the flush
+  // evicts it.
+  task automatic flush_under_restarts();
+    key_t held [$];
+    longint requested;
+    longint ended;
+    logic [31:0] drops_before;
+    bit stop;
+
+    for (int index = 0; index < 300; index++) begin
+      held.push_back(fresh_key());
+      put(traffic_record(held[index]));
+      put_idle(1);
+    end
+    put_idle(300);
+    drain_records();
+    ring_read(REG_EXPORT_DROPS, drops_before);
+    set_limit(24'd1);
+    stop = 0;
+    fork
+      while (!stop) put(traffic_record(held[below(300)]));
+      begin
+        wait_cycles(1000);
+        ring_write(REG_CONTROL, 32'd1);
+        requested = cycle;
+        flush_end_within(requested, 20000, ended);
+        stop = 1;
+      end
+    join
+    set_limit(LIMIT_RESET);
+    flush_traffic_end("flush under restarts", requested, ended, 20000, drops_before);
+  endtask
+
   // run 6: flush
   task automatic run_flush();
     key_t tcp [$];
@@ -659,6 +862,11 @@
     check_counters(0, "flush after reset");
     require(counter_value[7] > 0, "a flush pending in reset runs after it");
     flush_and_check("flush end");
+
+    // flushes that meet an export in every cycle
+    flush_under_singles();
+    flush_under_restarts();
+    flush_and_check("flush after traffic");
   endtask
 
   // run 7: the register ring
@@ -1295,6 +1503,211 @@
     end
   endtask
 
+  // A fresh key whose table A bucket lies in the bank, is empty and is not
+  // the table A bucket of any key in taken
+  function automatic key_t lone_key(logic [1:0] bank, key_t taken [$]);
+    key_t key;
+    bit clash;
+    do begin
+      key = key_in_banks(bank, 2'(random32()));
+      clash = model.bucket_held[hash_a(key)] != 0;
+      foreach (taken[index]) if (hash_a(taken[index]) == hash_a(key)) clash = 1;
+    end while (clash);
+    return key;
+  endfunction
+
+  // Inserts flows that are alone in their table A buckets, so each must be
+  // found in way 0 of that bucket.
+  task automatic place_lone(input key_t keys [$], input string label, output bit placed);
+    logic [12:0] places [$];
+    foreach (keys[index]) begin
+      put(traffic_record(keys[index]));
+      put_idle(30);
+    end
+    locate(keys, places);
+    placed = 1;
+    foreach (keys[index]) begin
+      if (places[index] !== place_code(1'b0, hash_a(keys[index]), 2'd0)) begin
+        fail($sformatf("%s: flow %0d found at %s, expected in way 0 of its table A bucket", label, index,
+                       model.place_text(places[index])));
+        placed = 0;
+      end
+    end
+  endtask
+
+  // Records of the two hot flows in every cycle of a period but its last,
+  // which is free. The new flows are sent once, three cycles apart from
+  // arrival on, and again free_cycles periods after the lookup of the last
+  // one has left the pipeline, each in place of a hot record. Returns the
+  // status of each second record.
+  task automatic free_cycle_pattern(input key_t hot [$], input key_t fresh [$], input int period,
+                                    input int arrival, input int free_cycles, ref int statuses [$]);
+    int check;
+    int sent;
+    int checked;
+    int hot_count;
+    watched_status.delete();
+    foreach (fresh[index]) watched_status[fresh[index]] = -1;
+    check = arrival + 3 * (fresh.size() - 1) + 8 + free_cycles * period;
+    sent = 0;
+    checked = 0;
+    hot_count = 0;
+    for (int step = 0; checked < fresh.size(); step++) begin
+      if (sent < fresh.size() && step == arrival + 3 * sent) begin
+        put(traffic_record(fresh[sent]));
+        sent++;
+      end else if (step % period == period - 1) begin
+        put_idle(1);
+      end else if (step >= check) begin
+        put(traffic_record(fresh[checked]));
+        checked++;
+      end else begin
+        put(traffic_record(hot[hot_count % 2]));
+        hot_count++;
+      end
+    end
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    statuses.delete();
+    foreach (fresh[index]) statuses.push_back(watched_status[fresh[index]]);
+    watched_status.delete();
+  endtask
+
+  // A queued flow must be inserted while its bank has a free cycle in every
+  // two to eight and a slot to spare, whatever the phase of its arrival
+  // against the free cycles. Two flows held in the bank take every cycle but
+  // the last of each period. A new flow arrives in any of eight cycles, or
+  // three arrive together, and each must hit eight free cycles after its
+  // lookup has left the pipeline. It is sent only once before that, because
+  // a flow whose records come eight cycles apart or closer stays queued.
+  task automatic queued_phases();
+    key_t hot [$];
+    key_t fresh [$];
+    key_t taken [$];
+    int statuses [$];
+    int periods [4];
+    int free_cycles;
+    int arrival;
+    logic [1:0] bank;
+    string seen;
+    string missed;
+    bit placed;
+
+    periods = '{2, 4, 6, 8};
+    free_cycles = 8;
+    bank = 2'(random32());
+    for (int index = 0; index < 2; index++) hot.push_back(lone_key(bank, hot));
+    place_lone(hot, "queued phases", placed);
+    if (!placed) return;
+    foreach (periods[choice]) begin
+      seen = "";
+      missed = "";
+      for (int variant = 0; variant < 9; variant++) begin
+        arrival = 40 + (variant < 8 ? variant : 0);
+        fresh.delete();
+        repeat (variant < 8 ? 1 : 3) begin
+          taken = hot;
+          foreach (fresh[index]) taken.push_back(fresh[index]);
+          fresh.push_back(lone_key(bank, taken));
+        end
+        free_cycle_pattern(hot, fresh, periods[choice], arrival, free_cycles, statuses);
+        seen = {seen, variant == 8 ? ", three flows" : "", $sformatf(" %0d", statuses[0])};
+        for (int index = 1; index < statuses.size(); index++) seen = {seen, $sformatf(" %0d", statuses[index])};
+        foreach (statuses[index]) begin
+          if (statuses[index] != STATUS_HIT) begin
+            missed = {missed, $sformatf(" %0d", arrival + 3 * index), variant == 8 ? " (one of three)" : ""};
+          end
+        end
+        put_idle(40);
+      end
+      $display("BENCH queued phases, a free cycle in every %0d, arrivals 40 to 47:%s", periods[choice], seen);
+      if (missed != "") begin
+        fail($sformatf("queued phases: a free cycle in every %0d, new flows sent in cycles%s not inserted %0d free cycles later",
+                       periods[choice], missed, free_cycles));
+      end
+    end
+  endtask
+
+  // Write buffer slots of one way must drain while a slot of that way taken
+  // earlier merges again between every two free cycles. Nine flows sit in
+  // way 0 of their own buckets of one bank. The first two merge in five
+  // cycles of every six, the next six take the other six slots in periods 2
+  // to 7, and eight free cycles later the ninth must find a slot. In the
+  // second part five new flows of the bank are queued under the same pattern
+  // and must all be inserted.
+  task automatic drain_order();
+    key_t lone [$];
+    key_t fresh [$];
+    key_t taken [$];
+    logic [1:0] bank;
+    int last_period;
+    int status;
+    bit placed;
+    string seen;
+
+    bank = 2'(random32());
+    for (int index = 0; index < 9; index++) lone.push_back(lone_key(bank, lone));
+    place_lone(lone, "drain order", placed);
+    if (!placed) return;
+
+    last_period = 16;
+    watched_status.delete();
+    watched_status[lone[8]] = -1;
+    for (int period = 0; period < last_period; period++) begin
+      put(traffic_record(lone[0]));
+      put(traffic_record(lone[1]));
+      put(traffic_record(period >= 2 && period <= 7 ? lone[period] : lone[0]));
+      put(traffic_record(lone[1]));
+      put(traffic_record(lone[0]));
+      put_idle(1);
+    end
+    put(traffic_record(lone[8]));
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    status = watched_status[lone[8]];
+    watched_status.delete();
+    $display("BENCH drain order: a held flow of the bank in period %0d, %0d free cycles after six slots were taken, got status %0d",
+             last_period, last_period - 8, status);
+    if (status != STATUS_HIT) begin
+      fail($sformatf("drain order: a held flow of the bank got status %0d %0d free cycles after six slots were taken, expected 0",
+                     status, last_period - 8));
+    end
+    put_idle(40);
+
+    taken = lone;
+    for (int index = 0; index < 5; index++) begin
+      fresh.push_back(lone_key(bank, taken));
+      taken.push_back(fresh[index]);
+    end
+    watched_status.delete();
+    foreach (fresh[index]) watched_status[fresh[index]] = -1;
+    for (int period = 0; period < last_period + 5; period++) begin
+      put(traffic_record(lone[0]));
+      put(traffic_record(lone[1]));
+      if (period >= 2 && period < 7) put(traffic_record(fresh[period - 2]));
+      else if (period >= last_period) put(traffic_record(fresh[period - last_period]));
+      else put(traffic_record(lone[0]));
+      put(traffic_record(lone[1]));
+      put(traffic_record(lone[0]));
+      put_idle(1);
+    end
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    seen = "";
+    foreach (fresh[index]) begin
+      status = watched_status[fresh[index]];
+      seen = {seen, $sformatf(" %0d", status)};
+      if (status != STATUS_HIT) begin
+        fail($sformatf("drain order: queued flow %0d of 5 got status %0d in period %0d, expected 0",
+                       index + 1, status, last_period + index));
+      end
+    end
+    watched_status.delete();
+    $display("BENCH drain order: five flows queued in periods 2 to 6 got statuses%s in periods %0d to %0d",
+             seen, last_period, last_period + 4);
+    put_idle(40);
+  endtask
+
   // run 9: directed cases of the plan review
   task automatic run_review();
     key_t family [$];
@@ -1307,6 +1720,8 @@
     walk_victims();
     slot_order();
     spare_slot();
+    drain_order();
+    queued_phases();
     settle();
     check_counters(0, "victims and slots");
 
