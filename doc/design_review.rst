@@ -604,3 +604,69 @@ slew at every corner, passed on ``67a33a0`` with the 38 new buffers. The
 port registers' spread from the mean (28.6 ps at most, bar 34.5 ps) is
 sign-off's own reading with the delayed copies in. The drop shares are
 percentages of the 0.7 V supply, which is what sign-off reports.
+
+Faults found after release 1.1
+------------------------------
+
+Tests at the ports of ``bfc_top`` and a reading of the bank's budgets found
+three faults of the RTL and one of the bank's constraints after release 1.1.
+Each needed a new layout of both levels at both grades (release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - With a record in every cycle and every record exporting, the export
+       FIFO never reached the three free entries that a waiting EVICT or
+       transit export needs, because every entry that the collector freed
+       was reserved again by the next lookup. A flush under such traffic,
+       and a walk whose last entry waited after ``exp_ready`` had been low,
+       never ended.
+     - serious
+     - While a transit export or an EVICT waits, new restart grants and
+       records exported alone leave two free entries to it.
+     - Bench runs ``flush`` (two flushes under a record in every cycle,
+       each ending within 20,000 cycles) and ``walks`` (the walk's entry
+       transferred within 60 cycles of ``exp_ready`` rising); both failed
+       on the RTL of release 1.1.
+   * - 46
+     - The transit candidate was always passed over in the next cycle, so a
+       lone queued flow was tried every other cycle and several flows at a
+       fixed period. With its bank free in one cycle of every two, four, six
+       or eight, out of phase, the flow was never inserted.
+     - serious
+     - A candidate that lost its cycle to the bank's lookup keeps its turn
+       for up to eight cycles in a row, and the rotation moves on only with
+       a new candidate.
+     - Bench run ``review`` (new flows at eight offsets against a free cycle
+       in every 2, 4, 6 and 8, one and three flows); it failed on the RTL
+       of release 1.1 at every odd offset.
+   * - 47
+     - The write buffer drained the lowest dirty slot of a way, so a slot
+       merged again before every free cycle was drained every time and the
+       way's other slots never were. A hot bank then answered every later
+       INSERT busy and every new way unmerged.
+     - serious
+     - Each way drains the first dirty slot above the one it drained last.
+     - Bench run ``review`` (a held flow and five queued flows must get in
+       after the six slots drain) and the bank bench's ``buffer`` run; both
+       failed on the RTL of release 1.1.
+   * - 48
+     - The bank's budgets gave requests 45% outside, responses 50% and each
+       feedthrough 35% in and 35% out. On an outer bank's link the shares
+       then added up to 126 ps over the period on the request and 89 ps
+       over on the response at 1.35 GHz, and the layout closed only because
+       the crossings and the hub used less than their shares.
+     - minor
+     - Budgets of 58% on requests, 25% and 44% on the request feedthrough
+       and 52% and 20% on the response feedthrough, so that each outer link
+       adds up to one period less the uncertainty (Integration notes, Port
+       budgets).
+     - The bank's sign-off at both grades meets every share (budget table
+       of the integration notes).

@@ -144,11 +144,44 @@ stages of the synchronizers.
    :start-after: .. begin budgets
    :end-before: .. end budgets
 
-The bank budgets hold in all eight placements, because every bank port is
-registered at the pin except the feedthrough buses, whose 35% in and 35% out
-leave 30% of the period (222 ps) for the crossing. The chip does not see
-them. They are listed because the bank abstract is part of the hand-off, and
-the flat timing of both levels confirms them bank by bank.
+The chip does not see the bank budgets. They are listed because the bank
+abstract is part of the hand-off, and they must hold in all eight
+placements of the one abstract. An inner bank's request and response pins
+face the hub. An outer bank's request pins are driven by the inner bank's
+``ft_req_out`` and its response pins drive the inner bank's ``ft_rsp_in``,
+across the 8 um channel between the two banks, so on an outer bank's link
+four shares follow one another within one period less the 22 ps of
+uncertainty. The bank's sign-off meets the two bank shares of each path, and
+the top's two shares are what is left:
+
+=========================================== ========== ========== ==========
+Request to an outer bank                    Share      1.35 GHz   1.45 GHz
+=========================================== ========== ========== ==========
+hub register to the inner ``ft_req_in``     25%        185.2 ps   172.4 ps
+crossing of the inner bank                  31% less u 207.6 ps   191.8 ps
+channel to the outer ``req_*``              2% plus u  36.8 ps    35.8 ps
+outer ``req_*`` to its register             42% less u 289.1 ps   267.7 ps
+total                                       T less u   718.7 ps   667.7 ps
+=========================================== ========== ========== ==========
+
+=========================================== ========== ========== ==========
+Response from an outer bank                 Share      1.35 GHz   1.45 GHz
+=========================================== ========== ========== ==========
+outer register to its ``rsp_*``             50% less u 348.4 ps   322.9 ps
+channel to the inner ``ft_rsp_in``          2% plus u  36.8 ps    35.8 ps
+crossing of the inner bank                  28% less u 185.4 ps   171.1 ps
+inner ``ft_rsp_out`` to the hub register    20%        148.1 ps   137.9 ps
+total                                       T less u   718.7 ps   667.7 ps
+=========================================== ========== ========== ==========
+
+Here T is the period and u the setup uncertainty. The bank's external delays
+follow from these shares: 58% on ``req_*`` (the hub, the crossing and the
+channel), 44% on ``ft_req_out``, 52% on ``ft_rsp_in`` and 20% on
+``ft_rsp_out``. An inner bank's request pins then leave the hub 58% of the
+period and its responses 50%. The reset ``rst_n`` of the bank comes from the
+top's synchronizer, is never fed through and keeps 45%. The flat timing of
+both levels times every link of the eight banks as built (Bank paths,
+section Timing).
 
 Power
 -----

@@ -214,21 +214,22 @@ partition below), and the walk's first SWAP goes to table A.
 
 Queued flows that wait for an INSERT take turns in a fixed rotation over the
 entries of the insert queue. A flow whose turn comes while a lookup of its
-key is in flight, or while its table's lookup takes its bank, waits for its
-next turn. Exports and the walk's SWAPs go ahead of the rotation and never
-move it. So a flow that waits never gets a second turn before every other
-flow that waited as long has had one. The order between the INSERTs of
-different flows is seen at the ports only where two of them meet the last
-free way of a bucket. A queued flow whose banks are busy in
-every cycle can wait, and hold back the queue, for as long as that traffic
-lasts, so under such traffic new flows can meet a full queue. A queued flow
-is held back only while a lookup of its key is in flight, or its bank has no
-cycle free of its table's lookups or no write buffer slot for the INSERT.
-With a free cycle every few cycles and a slot to spare, it is inserted while
-that traffic lasts. A record's lookup counts as in flight for eight cycles,
-so a new flow whose records come at most eight cycles apart stays in the
-insert queue, merging there, and can be inserted only after a gap of at
-least nine cycles.
+key is in flight waits for its next turn. A flow whose turn comes while its
+table's lookup takes its bank keeps the turn for up to eight cycles in a
+row, and is inserted in the first of them that leaves its bank free.
+Exports and the walk's SWAPs go ahead of the rotation and never move it. So
+a flow that waits never gets a second turn before every other flow that
+waited as long has had one. The order between the INSERTs of different
+flows is seen at the ports only where two of them meet the last free way of
+a bucket. A queued flow whose banks are busy in every cycle can wait, and
+hold back the queue, for as long as that traffic lasts, so under such
+traffic new flows can meet a full queue. A queued flow is held back only
+while a lookup of its key is in flight, or its bank has no cycle free of its
+table's lookups or no write buffer slot for the INSERT. With a free cycle in
+every eight and a slot to spare, it is inserted while that traffic lasts. A
+record's lookup counts as in flight for eight cycles, so a new flow whose
+records come at most eight cycles apart stays in the insert queue, merging
+there, until a gap of at least nine cycles.
 
 The packet limit is the ``PKT_LIMIT`` register. An entry restarts when its
 packet count before the merge is at or above it. Because a count is at most
@@ -262,9 +263,14 @@ flush
 
 Export space is reserved ahead. A lookup that carries a restart grant holds
 one FIFO entry from the request crossbar until its result, and a flush holds
-one for each EVICT that it sends. Every other export sees the FIFO as full
-when all its free entries are reserved, so a record exported alone can be
-dropped while entries are still free.
+one for each EVICT that it sends. While the walk's last entry or a flush
+export waits, new restart grants and records exported alone leave two free
+entries to it, so it leaves within a few cycles of the collector taking
+entries. Every other export sees the FIFO as full when all its free entries
+are held, so a record exported alone can be dropped while entries are still
+free. At most seven entries are held by the grants of lookups in flight, at
+most seven by EVICTs in flight and two for a waiting export. A record
+exported alone may use the entry that its own lookup's grant held.
 
 The export FIFO holds 16 entries. The order of exports from one cycle, and
 between different flows, is the design's. Two exports of one flow leave in
@@ -378,6 +384,15 @@ already in flight returns is exported instead of being carried on. Records of fl
 entry is evicted. When ``FLUSH`` reads 0 again, the table and the transit set
 are empty and every entry they held has entered the export FIFO.
 
+A flush sends at most one EVICT a cycle, 8,192 in all. With no records and
+the collector taking an entry every cycle, it ends about 8,200 cycles after
+the transit set has drained. Records slow it, because an EVICT waits while
+the lookup of its cycle takes its bank and while fewer than two FIFO entries
+are free, and records exported alone are then dropped. With a record in
+every cycle, every record exporting and the collector taking an entry every
+cycle, flushes of 200 and 300 held flows in the testbench ended 11,113 and
+11,383 cycles after the request (bench run ``flush``, seed 1).
+
 Resets
 ------
 
@@ -395,9 +410,9 @@ Reset            Effect alone                                Minimum low time
                  The ring keeps running,
                  reads ``STATUS`` bit 1 as 1, and the
                  core reloads the settings when it ends. A
-                 pending flush waits for its end, and a
-                 running one stops when the reset takes
-                 hold.
+                 pending flush waits for its end. A flush
+                 running when ``rst_n`` falls ends with
+                 it.
 ``ring_rst_n``   Returns every ring register to its reset    16 ``ring_clk``
                  value and drops any frame in progress.      cycles and
                  ``ring_out_valid`` is 0 while it holds.     64 ``clk``
@@ -507,7 +522,9 @@ EVICT      way ``req_way`` free       10 empty    not specified
 A merge needs a write buffer slot. It uses the slot that already holds its
 way, or a free one. The buffer has eight slots and writes them back to the
 macros in cycles when no operation reads them, up to one slot a way in each
-such cycle. INSERT, SWAP and a restart need a slot in the same way. An
+such cycle. A way's dirty slots are written back in turn, starting above
+the slot that the way wrote back last, so each is written back within eight
+such cycles even while another slot of the way is merged again in between. INSERT, SWAP and a restart need a slot in the same way. An
 INSERT or SWAP that could find no slot free at the bank input, counting the
 slots that operations ahead of it may take, is answered busy without reading
 the macros, and that cycle is used for draining. EVICT needs no slot and is

@@ -205,14 +205,14 @@ was seen to fail on a copy in which a bank budget was changed from 45 to
 
 One chip floorplan serves both grades, so both grades' top pins come from
 one plan, ``flow/top/pin_plan.tsv``: port, layer and pin shape in database
-units. The 1.35 GHz grade's pins stage places the pins with the pin placer
-and writes them in the plan's form to ``build/top/pin_plan.tsv``; ``make
-pin-plan`` copies that file into ``flow/top/``. The 1.45 GHz grade's pins
-stage draws the plan's shapes and writes its own copy the same way. ``make
-pins-top`` (and every target that needs the top's pins) fails at either
-grade while the grade's copy differs from the plan. It was seen to fail on
-the 1.45 GHz grade with its own pin placement, which put 542 of the 575 top
-pins elsewhere. The bank's pins are placed by a plan of their own at both
+units. Each grade's pins stage draws the plan's shapes and writes the pins
+as drawn, in the plan's form, to the build folder. ``make pins-top`` (and
+every target that needs the top's pins) fails at either grade while that
+copy differs from the plan. ``make pin-plan`` runs the pin placer at the
+1.35 GHz grade instead and copies its result into ``flow/top/``, for a
+change of the plan itself. The check was seen to fail on the 1.45 GHz grade
+with its own pin placement, which put 542 of the 575 top pins elsewhere, and
+on the 1.35 GHz grade with the pin placer run on the RTL of release 1.2. The bank's pins are placed by a plan of their own at both
 grades; their final DEFs on ``4521a7a`` and ``0da0f8c`` had the same 1,692
 pins.
 

@@ -138,7 +138,9 @@ the top exports the record alone.
 
 The buffer drains to the macros in cycles in which no operation reads them.
 Each macro has its own address, so up to one slot per way drains in such a
-cycle. A drained slot stays visible to forwarding until every read issued
+cycle. Each way takes its dirty slots in turn, from just above the slot it
+drained last, so a slot that a hot flow merges again before every free
+cycle can't keep the way's other slots from draining. A drained slot stays visible to forwarding until every read issued
 before its drain has passed the compare stage (the review, finding 2), and
 only then is it free. A merge into a way whose slot is draining writes that
 slot again, and never takes a second slot for the same way. An EVICT frees
@@ -161,7 +163,8 @@ A merge whose entry has reached the packet limit returns the old entry for
 export and restarts the way with the record. It does so only when the lookup
 carries a restart grant. The resolver grants it while the export FIFO has
 room reserved for every export that the operations in flight could still
-produce. Without the grant the entry stays as it is and the record is
+produce, and, while the walk's last entry or a flush export waits, room for
+that export as well. Without the grant the entry stays as it is and the record is
 returned unmerged, so at most one packet goes to an unmerged export and no
 entry is lost (the review, finding 5).
 
@@ -174,7 +177,10 @@ Top and resolver
 The request crossbar has, for each table, the lookup and one resolver
 operation as sources and the table's four banks as destinations. A resolver
 operation goes to a bank only in a cycle in which that table's lookup goes to
-another bank. The response crossbar brings back the lookup's and the
+another bank. The transit entry whose turn it is, chosen a cycle ahead, keeps
+its turn for up to eight cycles in a row while the lookup takes its bank, so
+that it meets a free cycle of its bank whatever the phase of the traffic. An
+entry held back by rule 2 below gives its turn to the next at once. The response crossbar brings back the lookup's and the
 operation's responses of each table.
 
 The transit set
@@ -244,7 +250,12 @@ crossbar until its decision, and a restart of a transit copy uses the same
 grant. An EVICT enters the crossbar only with an entry reserved for its
 answer, because a response cannot wait. Every other export sees the FIFO as
 full when its free entries are all reserved, so a record exported alone is
-dropped and counted then.
+dropped and counted then. A waiting walk or flush export needs two free
+entries, one for itself and one left to a record exported alone. While one
+waits, the resolver keeps those two entries out of new grants and away from
+records exported alone, because with a record in every cycle each entry
+that the collector frees would otherwise be reserved again by the next
+lookup and the export would never leave.
 
 Flush
 ~~~~~
@@ -314,6 +325,10 @@ SRAM read             218 ps clock to output in the typical view, 240 ps
                       derated, so read data is registered beside the macro
 link stage            one cycle flop to flop, about 200 um to an outer bank
                       and 360 um for the record feed and the result
+bank ports            outside shares of the period: requests 58%,
+                      responses 50%, feedthrough in and out 25% and 44%
+                      (request) and 52% and 20% (response), so that an
+                      outer bank's links fit one period
 latency               13 cycles, against the limit of 16
 SLVT                  at most 35% of the cells at each level
 IR drop               2% at the top, 1% in a bank

@@ -188,7 +188,11 @@ walks           a bucket pair that ping-pongs (``KICKS`` at   cuckoo walk, revie
                 2 by 2 cluster of buckets, and the hold
                 bound: every table A resident active every
                 six cycles, flows join the full pair, new
-                flows behind must get in
+                flows behind must get in, and a walk started
+                while 300 held flows restart every cycle and
+                ``exp_ready`` is low for 100 cycles (its last
+                entry must be transferred within 60 cycles
+                of ``exp_ready`` rising)
 limits          each bank pair in turn read every cycle       statuses 3 to 7,
                 (status 5 required in each), one pair hit     review 5, 6, 11, 12, 17
                 every other cycle while inserts target it,
@@ -208,7 +212,11 @@ flush           TCP flows whose flags change, read back by a  flush, review 4, 1
                 low, a flush during live traffic, inserts and
                 walks (nothing held before the request may
                 survive), a flush requested in core reset
-                (``UNMERGED_FLUSH`` must move after it)
+                (``UNMERGED_FLUSH`` must move after it), and
+                two flushes under a record in every cycle,
+                one of 400 flows that are not held and one
+                of 300 held flows at limit 1 (each must end
+                within 20,000 cycles, with drops counted)
 ring            every register, unknown addresses, writes to  register ring
                 read-only registers, unnamed bits, hop counts
                 other than 0, frames cut at every length,
@@ -232,9 +240,15 @@ review          lookups 1 to 12 cycles behind an INSERT of    review 1, 2, 6, 9,
                 a bucket whose ways 0 to 2 hold slots (way 3
                 is displaced), eight places that take all
                 eight slots and merge again into them (two
-                more get status 5), and a new flow that must
+                more get status 5), a new flow that must
                 be inserted while its bank has a free cycle
-                in every five and a slot to spare
+                in every five and a slot to spare, new flows
+                sent at each of eight offsets against a free
+                cycle in every 2, 4, 6 or 8 (one and three
+                flows), and a bank whose way 0 slot is
+                merged between every two free cycles while
+                six more way-0 slots must drain (a held
+                flow, then five queued flows, must get in)
 random          six rounds of mixed traffic, a hot pair, new  all of the above at random
                 flows, random limit writes and flushes, each
                 with a random collector
@@ -350,8 +364,12 @@ buffer              24 full buckets, then from a quiet bank: nine merges
                     victims with no way, ways 0 to 2, ways 0 and 1 and every
                     way holding a slot, restarts with and without a grant
                     and at limit 0, EVICT, INSERT, LOOKUP and SWAP on one
-                    bucket 1 to 6 cycles apart, and a one-cycle reset in a
-                    burst, after which every bucket must be empty
+                    bucket 1 to 6 cycles apart, a one-cycle reset in a
+                    burst, after which every bucket must be empty, and
+                    way-0 merges with a free cycle in every six, one slot
+                    merged between every two free cycles, while six other
+                    way-0 slots must drain (a LOOKUP must then merge and
+                    an INSERT be inserted)
 fill                every way of all 256 buckets filled, merged into in a
                     random bucket order, and evicted, then a 12-cycle reset
 =================== =========================================================
