@@ -16,21 +16,18 @@ set_thread_count $threads
 
 # grade
 # The grade picks the core period in the constraints (BFC_GRADE) and the
-# settings below. The 1.45 GHz grade's are set out in the 1.45 GHz grade:
-# clock plan. The 1.35 GHz grade's are those of release 1.0.1, but for the
-# bank's, which are the 1.45 GHz grade's since release 1.2, because with the
-# write buffer's rotating drain the release 1.0.1 settings left the bank's
-# write data paths without setup margin at 1.35 GHz.
+# settings below. The 1.35 GHz grade's settings are those of release 1.0.1;
+# the 1.45 GHz grade's are set out in the 1.45 GHz grade: clock plan.
 set grade 1350
 if {[info exists ::env(BFC_GRADE)] && $::env(BFC_GRADE) ne ""} {
   set grade $::env(BFC_GRADE)
 }
 set grade_settings {
   1350 {
-    bank_vt_swap 1
-    bank_hold_setup_margin_ps 10
-    bank_route_setup_margin_ps 10
-    bank_sram_clock_offsets_ps {35 30 25 30}
+    bank_vt_swap 0
+    bank_hold_setup_margin_ps 0
+    bank_route_setup_margin_ps 0
+    bank_sram_clock_offsets_ps {0 0 0 0}
     slvt_cap_pct 35
     top_gate_cluster 0
     top_hold_setup_margin_ps 0

@@ -433,7 +433,7 @@ if {$pad_count} {
 # Hold is repaired with 10 ps in hand: flat timing at the top read hold inside a
 # block some 5 ps worse than the block alone, and the SRAM inputs need 50 ps.
 # A hold buffer may not take an end's setup slack under the grade's margin
-# (10 ps at both grades since release 1.2).
+# (0 ps at 1.35 GHz, as released; 10 ps at 1.45 GHz).
 # The layout tool's hook keeps the repair to ends under the margin.
 set_opt_config -keep_sizing_vt 1
 repair_timing -setup -setup_margin 0 -skip_vt_swap

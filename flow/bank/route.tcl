@@ -25,7 +25,7 @@ report_corners groute $corners
 # inside a block another 4 to 6 ps worse. With 10 in hand the bank kept 4.9 ps.
 # The layout tool's hook keeps the repair to ends under the margin: padding
 # ends that already meet it narrowly took most of the hold buffers.
-# Both grades repair setup to 10 ps, with swaps to SLVT up to the cap,
+# The 1.45 GHz grade repairs setup to 10 ps, with swaps to SLVT up to its cap,
 # and keeps its hold buffers off ends with less setup slack than that.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
