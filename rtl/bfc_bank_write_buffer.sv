@@ -46,43 +46,62 @@ module bfc_bank_write_buffer
   logic [SLOTS-1:0] slot_key_dirty;
   logic [SLOTS-1:0][WAYS-1:0] slot_way_onehot;
 
-  // drain selection, the first dirty slot of each way above its last drained
-  // slot, or the lowest when none lies above
+  // drain selection
   // The select drives the write data of every macro, the bank's longest path,
-  // so it is kept flat: a one-hot copy of each slot's way saves the compare,
-  // and both choices are one product term each.
+  // so each way's slot is chosen a cycle ahead and registered. The choice
+  // takes the first dirty slot above the one the way drained last, or the
+  // lowest when none lies above, from the slots that stay dirty without this
+  // cycle's merges. A chosen slot is therefore still dirty when it is used,
+  // and a slot first written in this cycle can drain from the next but one.
   logic [WAYS-1:0][SLOTS-1:0] drain_select;
+  logic [WAYS-1:0][SLOTS-1:0] drain_choice;
   logic [WAYS-1:0][SLOTS-1:0] drain_above;
-  logic [WAYS-1:0][SLOTS-1:0] drain_request;
-  logic [WAYS-1:0][SLOTS-1:0] drain_upper;
+  logic [WAYS-1:0][SLOTS-1:0] above_next;
+  logic [WAYS-1:0][SLOTS-1:0] choice_request;
+  logic [WAYS-1:0][SLOTS-1:0] choice_upper;
   logic [WAYS-1:0] upper_none;
+  logic [SLOTS-1:0] dirty_next;
   logic [SLOTS-1:0] drained;
+
+  assign drain_select = drain_choice;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        drain_request[way][slot] = slot_dirty[slot] && slot_way_onehot[slot][way];
-        drain_upper[way][slot] = slot_dirty[slot] && slot_way_onehot[slot][way] && drain_above[way][slot];
-      end
-      upper_none[way] = !(|drain_upper[way]);
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        drain_select[way][slot] = (drain_upper[way][slot] && !(|(drain_upper[way] & SLOTS'((1 << slot) - 1))))
-          || (drain_request[way][slot] && upper_none[way] && !(|(drain_request[way] & SLOTS'((1 << slot) - 1))));
+      above_next[way] = drain_above[way];
+      if (drain_enable && drain_valid[way]) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          above_next[way][slot] = 1'b0;
+          for (int lower = 0; lower < slot; lower++) begin
+            if (drain_select[way][lower]) above_next[way][slot] = 1'b1;
+          end
+        end
       end
     end
   end
 
-  // rotating start, the slots above the one drained last
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      dirty_next[slot] = slot_dirty[slot] && !drained[slot] && !(release_valid && release_slot[slot]);
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        choice_request[way][slot] = dirty_next[slot] && slot_way_onehot[slot][way];
+        choice_upper[way][slot] = choice_request[way][slot] && above_next[way][slot];
+      end
+      upper_none[way] = !(|choice_upper[way]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int way = 0; way < WAYS; way++) begin
       if (!reset_n) begin
         drain_above[way] <= '0;
-      end else if (drain_enable && drain_valid[way]) begin
+        drain_choice[way] <= '0;
+      end else begin
+        drain_above[way] <= above_next[way];
         for (int slot = 0; slot < SLOTS; slot++) begin
-          drain_above[way][slot] <= 1'b0;
-          for (int lower = 0; lower < slot; lower++) begin
-            if (drain_select[way][lower]) drain_above[way][slot] <= 1'b1;
-          end
+          drain_choice[way][slot] <= (choice_upper[way][slot] && !(|(choice_upper[way] & SLOTS'((1 << slot) - 1))))
+            || (choice_request[way][slot] && upper_none[way] && !(|(choice_request[way] & SLOTS'((1 << slot) - 1))));
         end
       end
     end
