@@ -523,8 +523,9 @@ A merge needs a write buffer slot. It uses the slot that already holds its
 way, or a free one. The buffer has eight slots and writes them back to the
 macros in cycles when no operation reads them, up to one slot a way in each
 such cycle. A way's dirty slots are written back in turn, starting above
-the slot that the way wrote back last, so each is written back within eight
-such cycles even while another slot of the way is merged again in between. INSERT, SWAP and a restart need a slot in the same way. An
+the slot that the way wrote back last, so each is written back within nine
+such cycles after it was written, even while another slot of the way is
+merged again in between. INSERT, SWAP and a restart need a slot in the same way. An
 INSERT or SWAP that could find no slot free at the bank input, counting the
 slots that operations ahead of it may take, is answered busy without reading
 the macros, and that cycle is used for draining. EVICT needs no slot and is

@@ -140,7 +140,9 @@ The buffer drains to the macros in cycles in which no operation reads them.
 Each macro has its own address, so up to one slot per way drains in such a
 cycle. Each way takes its dirty slots in turn, from just above the slot it
 drained last, so a slot that a hot flow merges again before every free
-cycle can't keep the way's other slots from draining. A drained slot stays visible to forwarding until every read issued
+cycle can't keep the way's other slots from draining. The slot is chosen a
+cycle ahead and registered, because its select drives the write data of
+every macro, so a slot written in one cycle can drain from the next but one. A drained slot stays visible to forwarding until every read issued
 before its drain has passed the compare stage (the review, finding 2), and
 only then is it free. A merge into a way whose slot is draining writes that
 slot again, and never takes a second slot for the same way. An EVICT frees

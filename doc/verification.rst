@@ -316,7 +316,7 @@ The model applies each operation in the order presented. It keeps the valid
 bits and entries of every bucket and, while it can know them, the ways that
 hold write buffer slots. A bank that has had no operation for 20 cycles has
 written back and freed every slot, because eight slots of one way drain in
-eight cycles without a read. From such a quiet bank, or from a reset, the
+nine cycles without a read. From such a quiet bank, or from a reset, the
 model counts slots exactly. It predicts busy from the rule at the bank input
 (free slots less every LOOKUP and every INSERT or SWAP that is not busy in
 the three cycles ahead), a merge without a slot, and the SWAP victim. This

@@ -12,7 +12,7 @@ package bfc_bank_model;
   localparam int RESPONSE_LATENCY = 5;
   localparam int SLOT_COUNT = 8;
 
-  // Eight slots of one way drain in eight cycles without a read and are free
+  // Eight slots of one way drain in nine cycles without a read and are free
   // once the last earlier read has passed the compare, well inside this.
   localparam int QUIET_CYCLES = 20;
 
