@@ -22,7 +22,8 @@ proc output_net {inst} {
 # old scan_en buffers
 # Synthesis left deep buffer chains on scan_en, and the timing-driven placement
 # adds buffer trees with inverter pairs. They are removed, and the tree is built
-# anew below once the chains are stitched. Inverters are followed with their
+# anew below once the chains are stitched. Inverters, clock inverters among
+# them (the placement's repair picks those too), are followed with their
 # parity, and a pin that would need the inverted enable stops the stage.
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
@@ -40,10 +41,10 @@ while {[llength $pending]} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
+    if {[regexp {^(BUF|HB)} $master]} {
       lappend enable_buffers $inst
       lappend pending [list [output_net $inst] $inverted]
-    } elseif {[string match INV* $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       lappend enable_buffers $inst
       lappend pending [list [output_net $inst] [expr {!$inverted}]]
     } elseif {$inverted} {

@@ -61,10 +61,10 @@ while {[llength $pending]} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
+    if {[regexp {^(BUF|HB)} $master]} {
       lappend enable_buffers $inst
       lappend pending [list [output_net $inst] $inverted]
-    } elseif {[string match INV* $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       lappend enable_buffers $inst
       lappend pending [list [output_net $inst] [expr {!$inverted}]]
     } elseif {$inverted} {
