@@ -39,6 +39,7 @@ set grade_settings {
     top_eco_take_hold_buffers 0
     top_slvt_gates 0
     top_port_buffers_export_only 0
+    top_port_buffers_shared 0
     top_hub_edge_straps 0
     top_row_gap_straps {}
     top_pins_from_plan 1
@@ -59,6 +60,7 @@ set grade_settings {
     top_eco_take_hold_buffers 1
     top_slvt_gates 1
     top_port_buffers_export_only 1
+    top_port_buffers_shared 1
     top_hub_edge_straps 1
     top_row_gap_straps {8.298}
     top_pins_from_plan 1

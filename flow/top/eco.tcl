@@ -119,14 +119,33 @@ foreach name [dict keys $port_registers] {
   }
   lappend delayed $clock_pin
 }
-set port_clock_nets {}
+# At the 1.45 GHz grade the port registers that one clock net feeds share
+# their buffers, placed at the registers' centre and counted from the one
+# nearest the mean. Most port registers sit behind clock gate copies of 8 to
+# 12 registers, and a buffer for each of them put 438 registers' buffers into
+# the row gap's ends on 3e1d210 and left 517 router violations there.
+set groups {}
 foreach clock_pin $delayed {
-  set inst [$block findInst [file dirname $clock_pin]]
-  set origin [$inst getLocation]
-  set count [expr {max(1, min($port_buffers_max, int(ceil(($mean - [dict get $arrival_of $clock_pin] - 5.0) / 15.0))))}]
+  set key $clock_pin
+  if {[grade_setting top_port_buffers_shared]} {
+    set key [[[[$block findInst [file dirname $clock_pin]] findITerm CLK] getNet] getName]
+  }
+  dict lappend groups $key $clock_pin
+}
+set port_clock_nets {}
+dict for {key pins} $groups {
+  set ahead 1e9
+  set x 0.0
+  set y 0.0
+  foreach clock_pin $pins {
+    set ahead [expr {min($ahead, $mean - [dict get $arrival_of $clock_pin])}]
+    set origin [[$block findInst [file dirname $clock_pin]] getLocation]
+    set x [expr {$x + [lindex $origin 0] / double($dbu) / [llength $pins]}]
+    set y [expr {$y + [lindex $origin 1] / double($dbu) / [llength $pins]}]
+  }
+  set count [expr {max(1, min($port_buffers_max, int(ceil(($ahead - 5.0) / 15.0))))}]
   for {set step 0} {$step < $count} {incr step} {
-    set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [list $clock_pin] \
-      -location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]] \
+    set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list $x $y] \
       -buffer_name port_clock -net_name port_clock]
     foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
       set net [$iterm getNet]
@@ -136,8 +155,8 @@ foreach clock_pin $delayed {
     }
   }
 }
-puts [format "eco: %d of %d port registers more than %.0f ps ahead of the mean clock arrival (%.1f ps) get a clock buffer" \
-  [llength $delayed] [dict size $port_registers] $port_skew_ps $mean]
+puts [format "eco: %d of %d port registers more than %.0f ps ahead of the mean clock arrival (%.1f ps) get a clock buffer, in %d groups" \
+  [llength $delayed] [dict size $port_registers] $port_skew_ps $mean [dict size $groups]]
 
 # launch registers earlier
 # In the 1.45 GHz grade's first top run, every clock gate enable that missed
