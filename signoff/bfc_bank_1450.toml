@@ -33,7 +33,12 @@ plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=
 
 # partition budgets, as the bank SDC sets them (shares of the 689.7 ps period)
 [[timing.port]]
-name = ["req_*", "rst_n"]
+name = ["req_*"]
+modes = ["func", "shift"]
+input_pct = [2.1, 58.0]
+
+[[timing.port]]
+name = ["rst_n"]
 modes = ["func", "shift"]
 input_pct = [2.1, 45.0]
 
@@ -43,14 +48,24 @@ modes = ["func", "shift"]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
-name = ["ft_req_in*", "ft_rsp_in*"]
+name = ["ft_req_in*"]
 modes = ["func", "shift"]
-input_pct = [0.0, 35.0]
+input_pct = [0.0, 25.0]
 
 [[timing.port]]
-name = ["ft_req_out*", "ft_rsp_out*"]
+name = ["ft_req_out*"]
 modes = ["func", "shift"]
-output_pct = [0.0, 35.0]
+output_pct = [0.0, 44.0]
+
+[[timing.port]]
+name = ["ft_rsp_in*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 52.0]
+
+[[timing.port]]
+name = ["ft_rsp_out*"]
+modes = ["func", "shift"]
+output_pct = [0.0, 20.0]
 
 [[timing.port]]
 name = ["scan_*"]
