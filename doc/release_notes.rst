@@ -1,3 +1,90 @@
+Release 1.2
+===========
+
+Release 1.2 repairs three faults of the RTL that tests at the ports of
+``bfc_top`` found after release 1.1, and the bank's port budgets, at both
+grades (Design review, Faults found after release 1.1). The RTL, the bank's
+constraints and both levels' layouts are new; the outlines, the top pins,
+the latency, the corners and the drop shares are release 1.1's.
+
+Release 1.2 is not yet signed off. Its builds and the whole runs made so
+far are listed under Verdicts, and the runs in Layout runs of release 1.2
+(``runs/release_1_2.rst``).
+
+What changed
+------------
+
+* Export FIFO (Interface, Export): while the walk's last entry, a victim
+  returned during a flush or an EVICT waits for space, new restart grants
+  and records exported alone leave two free entries to it. Under a record
+  in every cycle that exports, a flush and a walk now end (Design review,
+  row 45).
+* Insert queue (Interface, What happens to a record): a queued flow whose
+  turn meets its bank taken by the lookup keeps the turn for up to eight
+  cycles in a row, so it is inserted whatever the phase of the bank's free
+  cycles (row 46).
+* Write buffer (Interface, The bank partition bfc_bank): each way writes
+  back its dirty slots in turn from just above the slot it wrote back last,
+  chosen a cycle ahead, so a slot that is merged again between every two
+  free cycles no longer keeps the way's other slots from draining (row 47).
+  A slot written in one cycle can drain from the next but one.
+* Bank budgets (Integration notes, Port budgets): requests 58% outside,
+  responses 50%, ``ft_req_in`` 25%, ``ft_req_out`` 44%, ``ft_rsp_in`` 52%
+  and ``ft_rsp_out`` 20%, so that the shares along an outer bank's request
+  and response add up to one period less the uncertainty at both grades
+  (row 48). The bank's reset keeps 45%.
+* The interface states eight behaviours that a reader of the ports had to
+  guess: a queued flow's own lookups in flight, ``FLUSH`` and ``STATUS``
+  after a ring reset during a flush, bit 6 of a frame cut before its
+  address byte, frames with no gap, a swap victim in ``FLUSH_EXPORTS``,
+  results and transfers in the cycles after ``rst_n`` falls, a flush
+  running when ``rst_n`` falls, and the delay of ``STATUS`` bit 1.
+* Tests: two flushes and a walk under a record in every cycle (runs
+  ``flush`` and ``walks``), queued flows against free cycles of period 2 to
+  8 at every offset and the write buffer's drain order (run ``review``),
+  and the drain order at the bank's ports (bank run ``buffer``). Each
+  failed on the RTL of release 1.1.
+* Layout: both grades draw the top pins of release 1.1 from
+  ``flow/top/pin_plan.tsv`` (the pin placer, which follows the netlist,
+  moved them with the new RTL); the scan stitch stages follow clock
+  inverters in the old ``scan_en`` tree; at the 1.45 GHz grade the top's
+  ECO gives the port registers of one clock net a shared clock buffer.
+
+Verdicts
+--------
+
+::
+
+   make signoff GRADE=1450 on 244bb55 (1.45 GHz grade), build steps
+   PASS final-bank_1450 (209 s), views-bank_1450 (29 s), final-top_1450 (615 s)
+   signoff-run-bank_1450 made again on that build at 247a095
+   SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   equiv-final-bank, equiv-final-top, scan-shift-bank, scan-shift-top, four-state, bench on that build: PASS
+   signoff-run-top_1450: running
+
+   make signoff on 3e1d210 (1.35 GHz grade)
+   PASS final-bank (174 s), views-bank (23 s), final-top (426 s)
+   FAIL signoff-run-bank: sdc only (the configuration declared release 1.1's budgets)
+   signoff-run-top and the project steps: running
+   signoff-run-bank made again at 247a095 on the same layouts (make final-top
+   on 244bb55 rebuilt them byte for byte): running
+
+Open
+----
+
+* Sign-off of release 1.2 at both grades (Verdicts), its hand-off views and
+  its release runs. ``make handoff`` was not run on these builds, so the
+  views of a release 1.1 hand-off do not match the release 1.2 layouts.
+* The integration notes' and the bank paths' generated tables are still
+  those of release 1.1.
+* The bank's hold at FF at the 1.45 GHz grade is +0.8 ps, on a path
+  between two write buffer slots.
+* The top at the 1.45 GHz grade changes a good deal from build to build of
+  one top RTL: its clock tree's mean moved by 52 ps between builds whose
+  only difference was the bank (Layout runs of release 1.2).
+* The row gap's M3 straps stand at a fixed x (Design review, row 44).
+
+
 Release 1.1
 ===========
 

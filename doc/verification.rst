@@ -509,3 +509,18 @@ Not checked
 * A new flow whose walk is starved because its bank is read in every cycle.
   The specification bounds no wait for that case. In the RTL the insert
   queue then stops taking new flows for other banks until traffic pauses.
+* The bounds of the cases added for release 1.2 (a flush within 20,000
+  cycles, a walk's entry within 60 cycles of ``exp_ready`` rising, an insert
+  within eight free cycles) were set from the repaired RTL, because the
+  interface states none for these cases. A slower design that still meets
+  the interface could fail them.
+* In the two flushes under a record in every cycle, drops are required
+  because the collector takes one entry a cycle against one record
+  exported alone a cycle plus the flush's exports. That is arithmetic, not
+  a rule of the interface.
+* The queued-flow cases set the new flow's arrival at each of eight offsets
+  against the pattern of free cycles, but not the pattern's phase against
+  the design's rotation, so a lock at another modulus could slip through.
+* The walk case's failure message reads ``KICKS`` and ``WALK_EXPORTS`` over
+  the ring, which can lag by up to 1 us. The pass itself is taken at the
+  export port.

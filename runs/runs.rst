@@ -181,6 +181,10 @@ step and both release runs, and its build is release 1.1's 1.45 GHz
 grade. ``d3b43a7`` is the 1.35 GHz grade's first ``make signoff`` of the
 release that passed every step in one call.
 
+The runs of release 1.2, which rebuilt both levels at both grades from the
+repaired RTL, are in ``release_1_2.rst``, with the eight runs that stopped
+on the way and what each changed.
+
 The top's own equivalence check, which ended without an answer on the
 release 1.0 build, was bisected over the stages of that build in
 ``equivalence_copies.rst``: the first stage that stops proving is the copy

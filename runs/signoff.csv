@@ -15,18 +15,18 @@ bfc_bank,timed_endpoints,28990
 bfc_bank,wire_length_um,630804
 bfc_bank_1450,bench_latency_cycles,13
 bfc_bank_1450,bench_records_per_cycle,1
-bfc_bank_1450,cell_area_um2,5770.62
+bfc_bank_1450,cell_area_um2,5593.86
 bfc_bank_1450,core_area_um2,24406.2
 bfc_bank_1450,die_area_um2,24992.7
 bfc_bank_1450,excepted_endpoints,0
 bfc_bank_1450,exceptions,2
-bfc_bank_1450,hold_slack_ns,0.018412
+bfc_bank_1450,hold_slack_ns,0.000844
 bfc_bank_1450,period_ns,0.6897
-bfc_bank_1450,power_mw,38.8335
-bfc_bank_1450,setup_slack_ns,0.015646
-bfc_bank_1450,synth_cells,25860
-bfc_bank_1450,timed_endpoints,28990
-bfc_bank_1450,wire_length_um,631708
+bfc_bank_1450,power_mw,39.0804
+bfc_bank_1450,setup_slack_ns,0.024376
+bfc_bank_1450,synth_cells,26182
+bfc_bank_1450,timed_endpoints,29374
+bfc_bank_1450,wire_length_um,615555
 bfc_top,bench_latency_cycles,13
 bfc_top,bench_records_per_cycle,1
 bfc_top,cell_area_um2,10146.1

@@ -22,3 +22,5 @@ date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,op
 2026-12-25 23:17,67a33a02a731,bfc_top_1450,PASS,3668,0.007694,0.003122,344.711,,
 2026-12-26 01:40,d3b43a72e298,bfc_bank,PASS,1560,0.018798,0.015022,36.5959,,
 2026-12-26 02:40,d3b43a72e298,bfc_top,PASS,3612,0.027814,0.004124,317.922,,
+2026-12-26 15:47,3e1d210ab811,bfc_bank,FAIL,4238,0.0263,0.016328,36.4472,sdc,
+2026-12-26 17:23,247a095f2d50,bfc_bank_1450,PASS,4415,0.024376,0.000844,39.0804,,

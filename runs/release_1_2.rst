@@ -1,0 +1,118 @@
+Layout runs of release 1.2
+==========================
+
+Release 1.2 repairs three faults of the RTL (the export FIFO's space for
+waiting exports, the transit candidate's turn and the write buffer's drain
+order) and the bank's port budgets (Design review, Faults found after
+release 1.1, rows 45 to 48). Every one changes what is laid out, so both
+levels were built again from the changed RTL at both grades, each run with
+``make signoff`` from a clean checkout with an empty ``build/``, on a
+machine of 15 cores and 48 GB that two such runs shared. Runs that did not
+get to the end were stopped once their first failing step was read, and the
+next run took the fix.
+
+Runs that stopped
+-----------------
+
+=========  =======  ==================================================  ==========================================================
+Commit     Grade    Where it stopped                                    Cause and fix
+=========  =======  ==================================================  ==========================================================
+8744021    1.35     top pins stage: the pins differ from the plan       The pin placer follows the netlist and moved the pins
+                                                                        with the new resolver. Both grades now draw the plan
+                                                                        (``d166b52``), so release 1.1's pins stay.
+8744021    1.45     bank sign-off ``slack``: -1.9 ps at SS, 3 ends      The rotating drain start lengthened the path from a
+                    (``g_slot[0].way[0]`` to way 0's counter macro      slot's state through the drain select to the macros'
+                    ``wd_in[55]``); stopped before the top's run        write data. The top had built with +5.2 ps of setup.
+d166b52    1.35     bank sign-off ``slack``: -4.6 ps at SS, 2 ends      The same path (``g_slot[5].way[0]`` to way 3's key macro
+                    (``wd_in[43]``)                                     ``wd_in[43]``).
+54744cf    1.45     stopped in the top's sign-off run                   A flat select with a one-hot copy of each slot's way:
+                                                                        the bank's sign-off passed (+9.1 ps setup at SS,
+                                                                        +16.1 ps hold at FF), but the top built with -42.6 ps
+                                                                        at SS, its clock tree 50 ps later than on 8744021.
+54744cf    1.35     stopped after the bank's final stage                The layout tool read -43.0 ps at SS on 470 write data
+                                                                        ends, with four hold buffers on the worst one's last
+                                                                        gates.
+6c62625    1.35     top ECO: 91 router violations                       The 1.45 GHz grade's bank settings at 1.35 GHz: the
+                                                                        bank read -3.4 ps, and its longer insertion delay put
+                                                                        the top's mean clock arrival at 572.1 ps, so 180 of the
+                                                                        506 port registers got a clock buffer at the row gap's
+                                                                        west end. Reverted in ``dee1da7``.
+3e1d210    1.45     bank scan stitching                                 The drain choice registered a cycle ahead (the bank
+                                                                        built with +8.2 ps at 1.45 GHz and +14.9 ps at 1.35
+                                                                        GHz). The placement's repair had put a clock inverter
+                                                                        into the bank's scan_en tree, which the stitch stage
+                                                                        did not follow (``72c2945``).
+72c2945    1.45     top ECO: 517 router violations                      438 of the 552 port registers, behind 54 clock nets,
+                                                                        got buffers of their own at the row gap's ends. At
+                                                                        the 1.45 GHz grade the registers of one clock net now
+                                                                        share their buffers.
+=========  =======  ==================================================  ==========================================================
+
+The stops at 8744021, d166b52 and 54744cf all came from the write buffer's
+drain select, whose rotating start had made the path from a slot's state
+through the select and the write data multiplexer to the macros longer by
+about two gates, on the bank's worst path. The flat form saved a gate but
+not the layout's spread from build to build, so the choice moved a cycle
+ahead into a register (``3e1d210``), and the path starts at that register
+as it did before the repair. Sign-off's reading of the same path:
+
+=========  =====  ================================  ============================
+Commit     Grade  Drain select                      Bank setup at SS (sign-off)
+=========  =====  ================================  ============================
+8744021    1.45   rotating start, in the cycle      -1.9 ps (3 ends)
+d166b52    1.35   rotating start, in the cycle      -4.6 ps (2 ends)
+54744cf    1.45   flat, one-hot ways                +9.1 ps
+3e1d210    1.35   registered a cycle ahead          +26.3 ps (``sdc`` failed)
+244bb55    1.45   registered a cycle ahead          +24.4 ps (run at 247a095)
+=========  =====  ================================  ============================
+
+The top at the 1.45 GHz grade was the other spread. From the same top RTL
+its clock tree put the registers' mean arrival, as the ECO read it, at
+515.8 ps on 8744021, 564.6 ps on 54744cf and 567.5 ps on 72c2945, because
+the bank's abstract, and with it the top's synthesis and placement,
+changed with each bank. The ECO delayed 296, 138 and 438 port registers on
+these three. Shared buffers (``244bb55``) take the 438 registers of
+72c2945's layout on 54 clock nets, and the ECO then routed without a
+violation. The layout tool's final stage read +7.8 ps of setup at SS and
++5.1 ps of hold at FF.
+
+The 1.35 GHz grade's layouts do not depend on ``72c2945``, ``244bb55`` or
+the documents after ``3e1d210``: ``make final-top`` on ``244bb55`` from a
+clean checkout rebuilt both levels' final DEFs and netlists byte for byte
+(bank ``final.def`` ``3a63b98a13dd9b40...``, netlist
+``b4ec2f99d4be0fdc...``; top ``final.def`` ``6222ce58999a211f...``,
+netlist ``8eba3116341e0da1...``).
+
+Whole runs
+----------
+
+``make signoff GRADE=1450`` on ``244bb55`` built both levels (bank 209 s,
+its views 29 s, top 615 s). Its bank's whole run would have failed the
+``sdc`` check, as the 1.35 GHz grade's did, so it was stopped, the
+configurations were corrected in ``247a095`` and the steps after the build
+were made again on the same build at that commit::
+
+   PASS signoff-run-bank (4415 s)
+   SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS equiv-final-bank (15 s)
+   PASS scan-shift-bank (20 s)
+   PASS four-state (1 s)
+   PASS bench (233 s)
+   PASS equiv-final-top (1877 s)
+   PASS scan-shift-top (661 s)
+
+The bank read +24.4 ps of setup at SS and +0.8 ps of hold at FF (between
+``u_write_buffer.g_slot[7].entry[250]`` and ``g_slot[2].entry[205]``), a
+static drop of 0.48% and 39.08 mW on the workload. The top's whole run is
+still running.
+
+``make signoff`` on ``3e1d210`` built both levels (bank 174 s, its views
+23 s, top 426 s). The bank's whole run failed only its ``sdc`` check::
+
+   FAIL  sdc          16 of 20 items passed, 2549 s
+        fail input_delay/func: ft_req_in[0], ft_req_in[100], ft_req_in[101] and 291 more: [0, 0.1852] ns against the mean clock arrival at SS (min at most 0, max at least 0.259245)
+        fail output_delay/func: ft_rsp_out[0], ft_rsp_out[100], ft_rsp_out[101] and 264 more: [0, 0.1481] ns against the mean clock arrival at SS (min at most 0, max at least 0.259245)
+
+The bank read +26.3 ps of setup at SS and +16.3 ps of hold at FF. The
+top's whole run and the project steps are still running, and so is the
+bank's whole run at ``247a095`` on the same layouts.

@@ -17,9 +17,12 @@ rows. The routed top is pictured in [doc/floorplan_top.rst](doc/floorplan_top.rs
 
 ## RTL freeze
 
-The RTL is frozen as of commit `45264d8`, the last change to `rtl/`. A later
-RTL change needs a reason from a report, a review or a failing test. The
-frozen outline, which joins the specification's limits as a goal:
+The RTL is frozen as of commit `3e1d210`, the last change to `rtl/`. It
+changed after the freeze of releases 1.0 to 1.1 (`45264d8`) only for three
+faults that tests at the ports found (Design review, rows 45 to 47), each
+with a test that failed before the repair. A later RTL change needs a
+reason from a report, a review or a failing test. The frozen outline, which
+joins the specification's limits as a goal:
 
 | Figure | Value | Source |
 |---|---|---|
@@ -32,17 +35,19 @@ frozen outline, which joins the specification's limits as a goal:
 Blueberry-FC comes in two grades from one checkout, the same RTL, outlines
 and pins: the 1.35 GHz grade (core clock 740.7 ps, `make`, built in
 `build/`) and the 1.45 GHz grade (689.7 ps, `make GRADE=1450`, built in
-`build/1450/`). Release 1.1 holds both. The 1.35 GHz figures come from
-`make signoff` on commit `d3b43a7` from a clean checkout, which passed all
-14 steps in one call with layouts equal to those of release 1.0.1
+`build/1450/`). The table gives release 1.1's figures, because release
+1.2's layouts are not yet signed off (Status). The 1.35 GHz figures come
+from `make signoff` on commit `d3b43a7` from a clean checkout, which passed
+all 14 steps in one call with layouts equal to those of release 1.0.1
 (`03ef13a`) byte for byte, and from the release runs on the build of
 `d680d1c`, with the same layouts. The 1.45 GHz figures come from `make
 signoff GRADE=1450` on commit `67a33a0` from a clean checkout, the grade's
 first build with the 1.35 GHz grade's top pins that passed every step, and
 from both levels' release runs on that build. Records are in `runs/`
-(`runs/signoff_release_1_1.rst`, the whole runs in `runs/signoff_runs.csv`
-and `runs/signoff.csv`). Layout figures are after extraction. SRAM timing
-and power rest on the typical-only fakeram view, so they are estimates.
+(`runs/signoff_release_1_1.rst`, `runs/release_1_2.rst`, the whole runs in
+`runs/signoff_runs.csv` and `runs/signoff.csv`). Layout figures are after
+extraction. SRAM timing and power rest on the typical-only fakeram view, so
+they are estimates.
 
 | Target | Specification | 1.35 GHz grade (`d3b43a7`) | 1.45 GHz grade (`67a33a0`) | Run |
 |---|---|---|---|---|
@@ -54,7 +59,7 @@ and power rest on the typical-only fakeram view, so they are estimates.
 | Port registers near the mean clock arrival | 5% of the period (37.0 or 34.5 ps) | bank 16.5 ps; top 19.7 ps | bank 14.4 ps; top 28.6 ps | sign-off clocks |
 | Clock insertion at SS (top registers) | none | 538.6 ps, skew 155.1 ps | 552.2 ps, skew 152.6 ps | sign-off clocks |
 | Outline | about 2.2:1, long west to east | 723.456 x 327 um, 2.212 | the same | `make check-targets` |
-| Pin placement | one chip floorplan for both grades | the plan `flow/top/pin_plan.tsv` | the same plan, drawn as it is; bank pins the same | `make pins-top` at both grades |
+| Pin placement | one chip floorplan for both grades | release 1.1's plan `flow/top/pin_plan.tsv`, drawn as it is | the same plan; bank pins the same | `make pins-top` at both grades |
 | Bank utilization at start | 62% | 63.0% at the floorplan | 63.1% at the floorplan | `make check-targets` |
 | Plain channels | at most 12 um | row gap 11.928 um, channels 8.000 um | the same | `make check-floorplan-top` |
 | Routing layers | bank M1 to M6, top to M7, M8 and M9 power | as specified | as specified | floorplan checks, sign-off routing |
@@ -78,58 +83,61 @@ SS, against 517 on `0da0f8c` with the grade's own pins.
 
 ## Status
 
-Release 1.1 is cut ([doc/release_notes.rst](doc/release_notes.rst)), and
-both grades are signed off:
+Release 1.2 repairs three faults of the RTL and the bank's port budgets
+(Design review, Faults found after release 1.1), with both levels laid out
+again at both grades ([doc/release_notes.rst](doc/release_notes.rst)). It is
+not yet signed off at either grade:
 
-* 1.45 GHz grade: `make signoff GRADE=1450` on `67a33a0` from a clean
-  checkout passed all 14 steps, SIGNOFF PASS `bfc_bank_1450` (28 checks)
-  and SIGNOFF PASS `bfc_top_1450` (29 checks), with the 1.35 GHz grade's
-  top pins; flat timing func +8.4 ps setup at SS and +1.6 ps hold at FF.
-  Both levels' release runs on that build passed (SIGNOFF PASS, bank 29
-  checks, top 30), and `make handoff GRADE=1450` on it wrote all 30 views
-  with every check passing.
-* 1.35 GHz grade: `make signoff` on `d3b43a7` from a clean checkout passed
-  all 14 steps in one call (SIGNOFF PASS `bfc_bank`, 28 checks, and
-  `bfc_top`, 29 checks) with release 1.0.1's layouts and figures. Both
-  levels' release runs (bank 29 checks, top 30) and `make handoff` passed
-  on the build of `d680d1c`, with the same layouts. Earlier `make signoff`
-  runs of this release on `d680d1c` and `4521a7a` lost the top's whole run
-  to the kernel's out-of-memory handler while other top runs shared the
-  machine (48 GB); in the 1.45 GHz top's release run one process alone
-  reached 13.9 GB.
+* 1.45 GHz grade: `make signoff GRADE=1450` on `244bb55` from a clean
+  checkout built both levels; after the bank's sign-off configuration was
+  brought to the new budgets (`247a095`, no layout input changed), the
+  bank's whole run on that build gave SIGNOFF PASS `bfc_bank_1450` (28
+  checks; setup +24.4 ps at SS, hold +0.8 ps at FF, drop 0.48%). The top's
+  whole run on the same build is still running, and with it the grade's
+  flat timing and targets; equivalence of both final netlists, scan shift
+  of both levels, the four-state reset run and the bench passed on it.
+* 1.35 GHz grade: `make signoff` on `3e1d210` from a clean checkout built
+  both levels. The bank's whole run failed only its `sdc` check, because
+  the configuration still declared release 1.1's budgets (setup +26.3 ps,
+  hold +16.3 ps). `make final-top` on `244bb55` rebuilt both final DEFs and
+  netlists byte for byte, and the bank's whole run on that build at
+  `247a095` and the top's whole run of `3e1d210` are still running.
 
-Since `5fb0ee4` both grades take their top pins from one plan,
-`flow/top/pin_plan.tsv`, and `make pins-top` fails while a grade's pins
-differ from it; the grade's earlier sign-off passes (up to `0da0f8c`)
-judged tops whose pins were the grade's own. With the shared pins the top's
-ECO at the grade clocks 37 clock gate copies later, repairs hold a second
-time on the routed extraction, gives one end a buffer on its short branch
-(1.45 GHz grade: closure runs, g-t11 to g-t17) and draws one pair of M3
-straps across the row gap's west end (g-t18). These four additions were
-reviewed after they were built (Design review, Review of the steps added
-for the shared pins). `make signoff GRADE=1450` on `ccf3092`, before the
-straps, failed only the top's static drop (VSS 2.2226%, 15.6 mV, at the
-row gap's west end, against the top's 2% share); on `67a33a0` the top
-drops 1.78% (VSS, 12.5 mV).
+
+The flow of release 1.2 keeps release 1.1's top pins at both grades (both
+draw `flow/top/pin_plan.tsv`; the pin placer, which follows the netlist,
+would move them), follows clock inverters in the old `scan_en` tree when
+stitching, and at the 1.45 GHz grade lets the port registers of one clock
+net share their clock buffers in the top's ECO. Eight runs stopped on the
+way to these layouts, each for a cause that the next run fixed
+([runs/release_1_2.rst](runs/release_1_2.rst)). With the shared pins the
+top's ECO at the 1.45 GHz grade also clocks clock gate copies later,
+repairs hold a second time on the routed extraction, gives an end a buffer
+on its short branch (1.45 GHz grade: closure runs, g-t11 to g-t17) and
+draws one pair of M3 straps across the row gap's west end (g-t18), as in
+release 1.1.
 
 * Closed: the specification, the interface and the review table; the two
-  protocol models; the RTL of both levels at full size, frozen; the
-  testbench (ten runs, two-state and four-state) and the bank-level
-  testbench, with mutants and coverage above their bars at both levels;
-  the 1.35 GHz grade at both levels, with flat timing, scan shift,
-  four-state reset, targets and equivalence of both final netlists, its
-  hand-off views (`make handoff`) and integration notes; the grade setting
-  (`GRADE=1450`, `build/1450/`, the grade's configurations and design
-  files, constraints that take their period from the grade); one pin plan
-  for both grades; the 1.45 GHz grade's whole sign-off and release runs
-  with the shared pins, its flat timing, scan shift, equivalence, targets,
-  hand-off views, integration tables and bank-path tables (`67a33a0`);
-  release 1.1.
-* Open: the row gap's straps at a fixed x, fitted to one layout's worst
-  point, where the grid should find its objects by query (Design review,
-  row 44); the thin margins of the 1.45 GHz top (+7.7 ps setup at SS,
-  flat hold +1.6 ps at FF); the top's four surviving mutants, each
-  explained in `doc/verification.rst` (both mutant bars are met).
+  protocol models; the RTL of both levels at full size, frozen, with the
+  three repairs of release 1.2 and a test for each that failed before it;
+  the testbench (ten runs, two-state and four-state) and the bank-level
+  testbench; release 1.1 at both grades (its figures in the table below),
+  with its hand-off views and integration notes; one pin plan for both
+  grades and every release since 1.1; the bank's port budgets, which add up
+  along the outer banks' links at both grades (integration notes, Port
+  budgets).
+* Open: release 1.2's sign-off at both grades (above); its hand-off views
+  (`make handoff` was not run on its builds, so the views in a hand-off of
+  release 1.1 do not match these layouts) and its release runs; the
+  integration and bank-path tables, which are still those of release 1.1;
+  the bank's hold at FF at the 1.45 GHz grade (+0.8 ps, between two write
+  buffer slots); the row gap's straps at a fixed x, fitted to one layout's
+  worst point, where the grid should find its objects by query (Design
+  review, row 44); the top's spread from build to build at the 1.45 GHz
+  grade, whose clock tree mean moved by 52 ps between builds of one top RTL
+  ([runs/release_1_2.rst](runs/release_1_2.rst)); the top's four surviving
+  mutants of release 1.1, each explained in `doc/verification.rst`; the
+  weaknesses of the new tests listed in `doc/verification.rst`.
 * The top's equivalence step proves the RTL against the final netlist with
   its clock gate copies folded onto their gate, and Yosys proves the copies
   equal to their gate by induction, because the equivalence tool ends
@@ -177,7 +185,7 @@ changes.
 | `make project-checks` | scan shift of both levels, the four-state reset run and the targets |
 | `make GRADE=1450 ...` | any target above for the 1.45 GHz grade (core clock 689.7 ps), built in `build/1450/`; `make signoff GRADE=1450`, `make handoff GRADE=1450` and `make bank-paths GRADE=1450` give that grade's sign-off, hand-off views and bank-path tables |
 | `make check-grades` | the 1.45 GHz grade's configurations and design files against the 1.35 GHz grade's |
-| `make pin-plan` | at the 1.35 GHz grade: writes that grade's top pins to `flow/top/pin_plan.tsv`, the plan that both grades' pins stages are checked against |
+| `make pin-plan` | at the 1.35 GHz grade: places the top pins with the pin placer and writes them to `flow/top/pin_plan.tsv`, the plan that both grades' pins stages draw and are checked against |
 | `make hold-buffer-ends` | the setup-critical ends (under 50 ps at SS) whose worst path carries hold buffers, in each level's final database |
 | `make check-floorplan-bank`, `make check-floorplan-top`, `make early-bank`, `make early-top` | floorplan checks and early sign-off of each placed level |
 
@@ -203,7 +211,7 @@ each runs, are listed in [tools/README.rst](tools/README.rst).
 | [doc/bank_paths.rst](doc/bank_paths.rst) | each bank's request and response path, stage by stage |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the chip: outline, pins, clocks, budgets, power, reset, ring and scan hookup |
 | [doc/handoff.rst](doc/handoff.rst) | the hand-off views and how they are built |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0, 1.0.1 and 1.1 |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.0, 1.0.1, 1.1 and 1.2 |
 | [doc/clock_plan_1450.rst](doc/clock_plan_1450.rst) | the 1.45 GHz grade's clock plan and what of it was built |
 | [doc/project_checks.rst](doc/project_checks.rst) | the project's own checks |
 | [runs/runs.rst](runs/runs.rst) | one table of the layout runs of both levels, and their records |
