@@ -149,10 +149,10 @@ the latency of 13 cycles in every bank are those above; its layouts differ.
 ``make bank-paths GRADE=1450`` measures its build (``build/1450/``) and
 writes ``doc/bank_paths_figures_1450.rst``. Slack is setup slack at SS in
 functional mode at 689.7 ps, with the same uncertainty and derate, and hold
-slack at FF. The tables are of ``make signoff GRADE=1450`` on ``67a33a0``,
-the grade's first build with the 1.35 GHz grade's top pins whose whole
-sign-off runs passed at both levels (``make bank-paths GRADE=1450
-BANK_PATHS_COMMIT=67a33a0``).
+slack at FF. The tables are of release 1.2's build of ``make signoff
+GRADE=1450`` on ``244bb55``, whose flat timing was made on that build at
+``247a095`` (``make bank-paths GRADE=1450 BANK_PATHS_COMMIT=244bb55``).
+The 1.35 GHz grade's tables above are of ``make signoff`` on ``3e1d210``.
 
 .. include:: bank_paths_figures_1450.rst
    :start-after: .. begin run

@@ -668,5 +668,6 @@ Each needed a new layout of both levels at both grades (release 1.2).
        and 52% and 20% on the response feedthrough, so that each outer link
        adds up to one period less the uncertainty (Integration notes, Port
        budgets).
-     - The bank's sign-off at both grades meets every share (budget table
-       of the integration notes).
+     - Sign-off's ``sdc`` and ``slack`` checks of the bank at both grades
+       on the builds of release 1.2 (SIGNOFF PASS ``bfc_bank`` and
+       ``bfc_bank_1450`` at ``247a095``, Layout runs of release 1.2).

@@ -353,13 +353,13 @@ the handshake bound is one period and the reset bound half a period (344
 ps). The chip must deliver the grade's clock with the grade's insertion
 delay below, which differs from the 1.35 GHz grade's, so a chip that takes
 either grade must balance its neighbours' clocks to the grade it places.
-The tables below come from the same script run on the build of ``make
-signoff GRADE=1450`` on ``67a33a0`` (``python3
-scripts/integration_figures.py build/1450 --commit 67a33a0 --output
-doc/integration_figures_1450.rst``), the grade's first build with the
-1.35 GHz grade's top pins (``flow/top/pin_plan.tsv``) whose whole sign-off
-runs passed at both levels, and whose build, with both levels' release
-runs passed on it, is release 1.1's 1.45 GHz grade.
+The tables below come from the same script run on release 1.2's build of
+``make signoff GRADE=1450`` on ``244bb55``, whose whole sign-off runs of
+both levels passed on that build at ``247a095`` (``python3
+scripts/integration_figures.py build/1450 --commit 247a095 --output
+doc/integration_figures_1450.rst``, with the build's record of its
+stopped ``make signoff`` set aside so that the script names the whole
+runs).
 
 .. include:: integration_figures_1450.rst
    :start-after: .. begin run

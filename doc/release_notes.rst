@@ -7,9 +7,12 @@ grades (Design review, Faults found after release 1.1). The RTL, the bank's
 constraints and both levels' layouts are new; the outlines, the top pins,
 the latency, the corners and the drop shares are release 1.1's.
 
-Release 1.2 is not yet signed off. Its builds and the whole runs made so
-far are listed under Verdicts, and the runs in Layout runs of release 1.2
-(``runs/release_1_2.rst``).
+The 1.45 GHz grade of release 1.2 is the build of ``make signoff
+GRADE=1450`` on ``244bb55``, signed off by both levels' whole runs and the
+project's steps made on that build at ``247a095``. The 1.35 GHz grade is
+the build of ``make signoff`` on ``3e1d210``, rebuilt byte for byte on
+``244bb55``; its bank is signed off at ``247a095``, and its top's whole run
+at that commit had not ended at this writing (Verdicts).
 
 What changed
 ------------
@@ -57,28 +60,59 @@ Verdicts
 
    make signoff GRADE=1450 on 244bb55 (1.45 GHz grade), build steps
    PASS final-bank_1450 (209 s), views-bank_1450 (29 s), final-top_1450 (615 s)
-   signoff-run-bank_1450 made again on that build at 247a095
+   the steps after the build, made on that build at 247a095:
    SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   equiv-final-bank, equiv-final-top, scan-shift-bank, scan-shift-top, four-state, bench on that build: PASS
-   signoff-run-top_1450: running
+   SIGNOFF PASS bfc_top_1450: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS equiv-final-bank, equiv-final-top, scan-shift-bank, scan-shift-top,
+        four-state, bench, check-targets (8 of 8), flat-timing
 
    make signoff on 3e1d210 (1.35 GHz grade)
-   PASS final-bank (174 s), views-bank (23 s), final-top (426 s)
-   FAIL signoff-run-bank: sdc only (the configuration declared release 1.1's budgets)
-   signoff-run-top and the project steps: running
-   signoff-run-bank made again at 247a095 on the same layouts (make final-top
-   on 244bb55 rebuilt them byte for byte): running
+   SIGNOFF FAIL bfc_bank: 27 passed; failed: sdc (the old budget declarations)
+   SIGNOFF FAIL bfc_top: 28 passed; failed: levels (the bank's verdict)
+   PASS equiv-final-bank, equiv-final-top, scan-shift-bank, scan-shift-top,
+        four-state, bench, check-targets (8 of 8), flat_timing
+   signoff: 12 passed, 2 failed
+
+   make final-top on 244bb55 (1.35 GHz grade): both levels' final DEFs,
+   netlists and bank views equal those of 3e1d210; on that build at 247a095:
+   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff-run-top: running at this writing
+
+Figures
+-------
+
+========================================== ===================== =====================
+Figure (sign-off's reports)                1.35 GHz              1.45 GHz
+========================================== ===================== =====================
+bank setup at SS, hold at FF               +26.3, +16.3 ps       +24.4, +0.8 ps
+top setup at SS, hold at FF                +12.1, +4.5 ps        +16.2, +3.1 ps
+flat func setup at SS, hold at FF          +10.2, +4.5 ps        +18.2, +0.8 ps
+flat shift setup at SS, hold at FF         +335.3, +4.5 ps       +308.3, +0.8 ps
+static drop, bank and top                  0.69%, 1.91%          0.48%, 1.94%
+top clock at SS, skew                      559.0, 121.2 ps       573.2, 138.5 ps
+port registers from the mean, bank, top    16.6, 20.9 ps         17.6, 25.7 ps
+SLVT share, bank and top                   7.4%, 23.2%           12.0%, 25.5%
+outer links' least setup at SS (flat)      request 68.8 ps,      request 83.3 ps,
+                                           response 57.1 ps      response 89.5 ps
+========================================== ===================== =====================
+
+The 1.35 GHz top figures are of ``3e1d210``'s whole run, whose only failed
+check was ``levels``. Against release 1.1 the 1.35 GHz top lost 15.7 ps of
+setup and its drop rose from 1.70% to 1.91%; at 1.45 GHz the top gained
+8.5 ps of setup, the bank lost 17.6 ps of hold (to +0.8 ps, between two
+write buffer slots) and the top's drop rose from 1.78% to 1.94%.
 
 Open
 ----
 
-* Sign-off of release 1.2 at both grades (Verdicts), its hand-off views and
-  its release runs. ``make handoff`` was not run on these builds, so the
-  views of a release 1.1 hand-off do not match the release 1.2 layouts.
-* The integration notes' and the bank paths' generated tables are still
-  those of release 1.1.
-* The bank's hold at FF at the 1.45 GHz grade is +0.8 ps, on a path
-  between two write buffer slots.
+* The 1.35 GHz top's whole run at ``247a095`` (Verdicts).
+* Hand-off views and release runs of release 1.2. ``make handoff`` was not
+  run on these builds, so the views of a release 1.1 hand-off do not match
+  the release 1.2 layouts.
+* Thin margins: the 1.45 GHz bank's hold at FF (+0.8 ps) and the top's
+  static drop at both grades (1.91% and 1.94% of the top's 2%).
+* Two new surviving control mutants of the bank, in the write buffer's
+  rotating start (Verification, Mutants).
 * The top at the 1.45 GHz grade changes a good deal from build to build of
   one top RTL: its clock tree's mean moved by 52 ps between builds whose
   only difference was the bank (Layout runs of release 1.2).

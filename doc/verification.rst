@@ -484,6 +484,17 @@ applied to a copy of the RTL:
   flow met a full queue (status 6 instead of 2), and in ``limits`` two
   one-packet exports left in the other order. The interface allows both.
 
+On the RTL of release 1.2 (whole runs on ``3e1d210`` and ``247a095``, both
+grades) the draw gave the top 28 of 30 and 19 of 20, the bank 30 of 30 and
+18 of 20. Mutant 106 of the top's draw now falls on other logic and is
+caught. Mutants 4, 13 and 99 (now line 315) survive as above. The bank's
+two survivors are new, both in the write buffer's rotating start
+(``rtl/bfc_bank_write_buffer.sv``, lines 71 and 72): mutant 99 moves the
+start only in cycles without a drain, and mutant 106 moves it whenever a
+way has a choice. Both still rotate the start, so every slot of a way
+still drains in turn under the benches' patterns, and no test here tells
+them apart from the RTL. They stay listed.
+
 Not checked
 -----------
 

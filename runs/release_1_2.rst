@@ -90,29 +90,56 @@ Whole runs
 its views 29 s, top 615 s). Its bank's whole run would have failed the
 ``sdc`` check, as the 1.35 GHz grade's did, so it was stopped, the
 configurations were corrected in ``247a095`` and the steps after the build
-were made again on the same build at that commit::
+were made on the same build at that commit, with another grade's runs on
+the machine (load average about 23 on 15 cores)::
 
    PASS signoff-run-bank (4415 s)
    SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS signoff-run-top (6553 s)
+   SIGNOFF PASS bfc_top_1450: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    PASS equiv-final-bank (15 s)
+   PASS equiv-final-top (1877 s)
    PASS scan-shift-bank (20 s)
+   PASS scan-shift-top (661 s)
    PASS four-state (1 s)
    PASS bench (233 s)
-   PASS equiv-final-top (1877 s)
-   PASS scan-shift-top (661 s)
+   PASS check-targets (8 of 8)
+   PASS flat-timing
 
 The bank read +24.4 ps of setup at SS and +0.8 ps of hold at FF (between
 ``u_write_buffer.g_slot[7].entry[250]`` and ``g_slot[2].entry[205]``), a
-static drop of 0.48% and 39.08 mW on the workload. The top's whole run is
-still running.
+static drop of 0.48% and 39.08 mW on the workload; the top +16.2 ps and
++3.1 ps, a drop of 1.94% (13.5 mV) and 344.88 mW. Flat timing read +18.2
+ps of setup at SS and +0.8 ps of hold at FF in func. ``make early-bank`` and
+``make early-top`` at the grade, CI's lane for it, passed on the same build.
 
 ``make signoff`` on ``3e1d210`` built both levels (bank 174 s, its views
-23 s, top 426 s). The bank's whole run failed only its ``sdc`` check::
+23 s, top 426 s) and passed 12 of its 14 steps. The bank's whole run
+failed only its ``sdc`` check, and the top's only ``levels``, which reads
+the bank's verdict::
 
    FAIL  sdc          16 of 20 items passed, 2549 s
         fail input_delay/func: ft_req_in[0], ft_req_in[100], ft_req_in[101] and 291 more: [0, 0.1852] ns against the mean clock arrival at SS (min at most 0, max at least 0.259245)
         fail output_delay/func: ft_rsp_out[0], ft_rsp_out[100], ft_rsp_out[101] and 264 more: [0, 0.1481] ns against the mean clock arrival at SS (min at most 0, max at least 0.259245)
+   SIGNOFF FAIL bfc_bank (not signed off): 27 passed; failed: sdc
+   FAIL  levels
+        bfc_bank: build/signoff/bfc_bank/report.json says FAIL
+   SIGNOFF FAIL bfc_top (not signed off): 28 passed; failed: levels
+   PASS equiv-final-bank (12 s), equiv-final-top (375 s), scan-shift-bank (20 s),
+        scan-shift-top (696 s), four-state (1 s), bench (276 s),
+        check-targets (3 s), flat_timing (145 s)
+   signoff: 12 passed, 2 failed
 
-The bank read +26.3 ps of setup at SS and +16.3 ps of hold at FF. The
-top's whole run and the project steps are still running, and so is the
-bank's whole run at ``247a095`` on the same layouts.
+The bank read +26.3 ps of setup at SS and +16.3 ps of hold at FF; the top
++12.1 ps and +4.5 ps, a drop of 1.91% (13.4 mV) and 316.80 mW; flat timing
++10.2 ps and +4.5 ps in func. On the rebuild of ``244bb55`` (the same
+DEFs, netlists and bank views) at ``247a095``::
+
+   PASS signoff-run-bank (5318 s)
+   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's whole run there first stopped on a missing typical bank view,
+because ``make final-top`` builds only the views that the top's layout
+reads; ``make views-bank`` then wrote it (the slow and fast views equal
+those of ``3e1d210``), and the top's whole run was started again. It had
+not ended at this writing.

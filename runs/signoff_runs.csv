@@ -24,3 +24,7 @@ date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,op
 2026-12-26 02:40,d3b43a72e298,bfc_top,PASS,3612,0.027814,0.004124,317.922,,
 2026-12-26 15:47,3e1d210ab811,bfc_bank,FAIL,4238,0.0263,0.016328,36.4472,sdc,
 2026-12-26 17:23,247a095f2d50,bfc_bank_1450,PASS,4415,0.024376,0.000844,39.0804,,
+2026-12-26 18:03,3e1d210ab811,bfc_top,FAIL,8189,0.01207,0.004502,316.797,levels,
+2026-12-26 18:03,247a095f2d50,bfc_bank,PASS,5317,0.0263,0.016328,36.4472,,
+2026-12-26 19:12,247a095f2d50,bfc_top_1450,PASS,6553,0.016159,0.003078,344.883,,
+2026-12-26 19:18,247a095f2d50,bfc_top,FAIL,4395,,,,gatesim size equiv rtl structure crossings macros power ir corners parasitics slack clocks electrical sdc constrained exceptions,

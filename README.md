@@ -35,74 +35,70 @@ joins the specification's limits as a goal:
 Blueberry-FC comes in two grades from one checkout, the same RTL, outlines
 and pins: the 1.35 GHz grade (core clock 740.7 ps, `make`, built in
 `build/`) and the 1.45 GHz grade (689.7 ps, `make GRADE=1450`, built in
-`build/1450/`). The table gives release 1.1's figures, because release
-1.2's layouts are not yet signed off (Status). The 1.35 GHz figures come
-from `make signoff` on commit `d3b43a7` from a clean checkout, which passed
-all 14 steps in one call with layouts equal to those of release 1.0.1
-(`03ef13a`) byte for byte, and from the release runs on the build of
-`d680d1c`, with the same layouts. The 1.45 GHz figures come from `make
-signoff GRADE=1450` on commit `67a33a0` from a clean checkout, the grade's
-first build with the 1.35 GHz grade's top pins that passed every step, and
-from both levels' release runs on that build. Records are in `runs/`
-(`runs/signoff_release_1_1.rst`, `runs/release_1_2.rst`, the whole runs in
-`runs/signoff_runs.csv` and `runs/signoff.csv`). Layout figures are after
-extraction. SRAM timing and power rest on the typical-only fakeram view, so
-they are estimates.
+`build/1450/`). The table gives release 1.2's figures. The 1.45 GHz figures
+come from the build of `make signoff GRADE=1450` on `244bb55` from a clean
+checkout, with both levels' whole runs and the project's steps made on that
+build at `247a095`. The 1.35 GHz figures come from `make signoff` on
+`3e1d210` from a clean checkout and, for the bank, from its whole run at
+`247a095` on a rebuild of the same layouts (Status). Records are in `runs/`
+(`runs/release_1_2.rst`, the whole runs in `runs/signoff_runs.csv` and
+`runs/signoff.csv`). Layout figures are after extraction. SRAM timing and
+power rest on the typical-only fakeram view, so they are estimates.
 
-| Target | Specification | 1.35 GHz grade (`d3b43a7`) | 1.45 GHz grade (`67a33a0`) | Run |
+| Target | Specification | 1.35 GHz grade (`3e1d210`, bank at `247a095`) | 1.45 GHz grade (`244bb55`, at `247a095`) | Run |
 |---|---|---|---|---|
 | Sustained rate | 1 record per clock | 1.0000 | 1.0000 | testbench `+test=workload`, sign-off bench |
 | Record-to-result latency | one value, at most 16 | 13 in all eight banks | 13 in all eight banks | testbench; `check-targets` |
-| Core clock at SS, 22 ps setup uncertainty, 5% OCV | no negative slack at 740.7 or 689.7 ps | bank +18.8 ps; top +27.8 ps | bank +15.6 ps; top +7.7 ps | sign-off slack |
-| Hold at FF, 8 ps uncertainty | no negative slack | bank +15.0 ps; top +4.1 ps | bank +18.4 ps; top +3.1 ps | sign-off slack |
-| Flat timing across both levels | no negative slack, func and shift, SS and FF | func +18.4 ps (SS setup), +4.1 ps (FF hold); shift +337.6 ps, +4.1 ps | func +8.4 ps (SS setup), +1.6 ps (FF hold); shift +311.8 ps, +1.7 ps | `make flat-timing` |
-| Port registers near the mean clock arrival | 5% of the period (37.0 or 34.5 ps) | bank 16.5 ps; top 19.7 ps | bank 14.4 ps; top 28.6 ps | sign-off clocks |
-| Clock insertion at SS (top registers) | none | 538.6 ps, skew 155.1 ps | 552.2 ps, skew 152.6 ps | sign-off clocks |
+| Core clock at SS, 22 ps setup uncertainty, 5% OCV | no negative slack at 740.7 or 689.7 ps | bank +26.3 ps; top +12.1 ps | bank +24.4 ps; top +16.2 ps | sign-off slack |
+| Hold at FF, 8 ps uncertainty | no negative slack | bank +16.3 ps; top +4.5 ps | bank +0.8 ps; top +3.1 ps | sign-off slack |
+| Flat timing across both levels | no negative slack, func and shift, SS and FF | func +10.2 ps (SS setup), +4.5 ps (FF hold); shift +335.3 ps, +4.5 ps | func +18.2 ps (SS setup), +0.8 ps (FF hold); shift +308.3 ps, +0.8 ps | `make flat-timing` |
+| Port registers near the mean clock arrival | 5% of the period (37.0 or 34.5 ps) | bank 16.6 ps; top 20.9 ps | bank 17.6 ps; top 25.7 ps | sign-off clocks |
+| Clock insertion at SS (top registers) | none | 559.0 ps, skew 121.2 ps | 573.2 ps, skew 138.5 ps | sign-off clocks |
 | Outline | about 2.2:1, long west to east | 723.456 x 327 um, 2.212 | the same | `make check-targets` |
 | Pin placement | one chip floorplan for both grades | release 1.1's plan `flow/top/pin_plan.tsv`, drawn as it is | the same plan; bank pins the same | `make pins-top` at both grades |
-| Bank utilization at start | 62% | 63.0% at the floorplan | 63.1% at the floorplan | `make check-targets` |
+| Bank utilization at start | 62% | 63.2% at the floorplan | 63.2% at the floorplan | `make check-targets` |
 | Plain channels | at most 12 um | row gap 11.928 um, channels 8.000 um | the same | `make check-floorplan-top` |
 | Routing layers | bank M1 to M6, top to M7, M8 and M9 power | as specified | as specified | floorplan checks, sign-off routing |
-| SLVT share | at most 35% of cells | bank 10.3%, top 17.1% | bank 10.5%, top 25.4% | `make check-targets` |
-| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.66%; top 1.70% (11.9 mV) | bank 0.72%; top 1.78% (12.5 mV) | sign-off ir, top fed at 203 bump sites a net |
-| SRAM power | at least 3 mW each in the bank's power run | 3.80 to 3.93 mW | 4.09 to 4.21 mW | `make check-targets` |
-| Cells | about 30,000 per bank, 35,000 at the top | bank 36,712, top 57,291 final | bank 37,374, top 63,610 final | final databases |
-| Mutants caught | 85% of 30, 70% of 20 in control | bank 100%, 100%; top 93.3%, 90% | bank 100%, 100%; top 93.3%, 90% | sign-off mutants |
-| Coverage | 90% of lines and branches | bank 100%, 98.6%; top 99.8%, 99.4% | bank 100%, 98.6%; top 99.8%, 99.4% | sign-off coverage |
+| SLVT share | at most 35% of cells | bank 7.4%, top 23.2% | bank 12.0%, top 25.5% | `make check-targets` |
+| Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.69%; top 1.91% (13.4 mV) | bank 0.48%; top 1.94% (13.5 mV) | sign-off ir, top fed at 203 bump sites a net |
+| SRAM power | at least 3 mW each in the bank's power run | 3.80 to 3.94 mW | 4.09 to 4.19 mW | `make check-targets` |
+| Cells | about 30,000 per bank, 35,000 at the top | bank 36,799, top 62,456 final | bank 34,960, top 60,175 final | final databases |
+| Mutants caught | 85% of 30, 70% of 20 in control | bank 100%, 90%; top 93.3%, 95% | bank 100%, 90%; top 93.3%, 95% | sign-off mutants |
+| Coverage | 90% of lines and branches | bank 100%, 98.7%; top 99.8%, 99.4% | bank 100%, 98.7%; top 99.8%, 99.4% | sign-off coverage |
 | DRC and LVS | no class of error beyond a stock block's | both levels pass | both levels pass | sign-off drc, lvs |
 | Scan | every chain shifts as listed | 17 top chains, 2 bank chains pass | 17 top chains, 2 bank chains pass | `make scan-shift-top`, `make scan-shift-bank` |
 | Reset | no control output unknown after reset | 74 monitors, none unknown | the same RTL run | `make four-state` |
 
-Setup-critical ends (under 50 ps at SS) whose worst path carries hold
-buffers (`make hold-buffer-ends`): 1.35 GHz grade, bank 177 of 1,132 and
-top 2 of 67; 1.45 GHz grade (`67a33a0`), bank 89 of 1,712 and top 203 of
-2,418, where hold repair may not take an end under 10 ps of setup and the
-top's ECO moves hold onto short branches (1.45 GHz grade: clock plan, As
-built). With the shared pins 2,418 of the top's ends sit under 50 ps at
-SS, against 517 on `0da0f8c` with the grade's own pins.
+`make hold-buffer-ends` lists the setup-critical ends (under 50 ps at SS)
+whose worst path carries hold buffers. It was not run on the builds of
+release 1.2.
 
 ## Status
 
 Release 1.2 repairs three faults of the RTL and the bank's port budgets
 (Design review, Faults found after release 1.1), with both levels laid out
-again at both grades ([doc/release_notes.rst](doc/release_notes.rst)). It is
-not yet signed off at either grade:
+again at both grades ([doc/release_notes.rst](doc/release_notes.rst)):
 
-* 1.45 GHz grade: `make signoff GRADE=1450` on `244bb55` from a clean
-  checkout built both levels; after the bank's sign-off configuration was
-  brought to the new budgets (`247a095`, no layout input changed), the
-  bank's whole run on that build gave SIGNOFF PASS `bfc_bank_1450` (28
-  checks; setup +24.4 ps at SS, hold +0.8 ps at FF, drop 0.48%). The top's
-  whole run on the same build is still running, and with it the grade's
-  flat timing and targets; equivalence of both final netlists, scan shift
-  of both levels, the four-state reset run and the bench passed on it.
-* 1.35 GHz grade: `make signoff` on `3e1d210` from a clean checkout built
-  both levels. The bank's whole run failed only its `sdc` check, because
-  the configuration still declared release 1.1's budgets (setup +26.3 ps,
-  hold +16.3 ps). `make final-top` on `244bb55` rebuilt both final DEFs and
-  netlists byte for byte, and the bank's whole run on that build at
-  `247a095` and the top's whole run of `3e1d210` are still running.
-
+* 1.45 GHz grade, signed off: `make signoff GRADE=1450` on `244bb55` from
+  a clean checkout built both levels. The bank's sign-off configuration
+  still declared release 1.1's budgets, so that run was stopped in the
+  bank's whole run, the configurations were corrected in `247a095` (no
+  layout input changed) and the steps after the build were made on the
+  same build at that commit: SIGNOFF PASS `bfc_bank_1450` (28 checks) and
+  SIGNOFF PASS `bfc_top_1450` (29 checks), equivalence of both final
+  netlists, scan shift of both levels, the four-state reset run, the bench,
+  the targets and flat timing (func +18.2 ps setup at SS, +0.8 ps hold at
+  FF), all passing.
+* 1.35 GHz grade, not yet signed off: `make signoff` on `3e1d210` from a
+  clean checkout passed 12 of its 14 steps. The bank's whole run failed
+  only `sdc` (the old budget declarations) and the top's only `levels`,
+  which reads the bank's verdict; every other check of both passed, and so
+  did equivalence, scan shift, the four-state run, the bench, the targets
+  and flat timing (func +10.2 ps setup at SS, +4.5 ps hold at FF). `make
+  final-top` on `244bb55` rebuilt both levels' final DEFs, netlists and
+  bank views byte for byte, and on that build at `247a095` the bank's whole
+  run gave SIGNOFF PASS `bfc_bank` (28 checks). The top's whole run there
+  was still running at this commit.
 
 The flow of release 1.2 keeps release 1.1's top pins at both grades (both
 draw `flow/top/pin_plan.tsv`; the pin placer, which follows the netlist,
@@ -121,23 +117,28 @@ release 1.1.
   protocol models; the RTL of both levels at full size, frozen, with the
   three repairs of release 1.2 and a test for each that failed before it;
   the testbench (ten runs, two-state and four-state) and the bank-level
-  testbench; release 1.1 at both grades (its figures in the table below),
-  with its hand-off views and integration notes; one pin plan for both
-  grades and every release since 1.1; the bank's port budgets, which add up
-  along the outer banks' links at both grades (integration notes, Port
-  budgets).
-* Open: release 1.2's sign-off at both grades (above); its hand-off views
-  (`make handoff` was not run on its builds, so the views in a hand-off of
-  release 1.1 do not match these layouts) and its release runs; the
-  integration and bank-path tables, which are still those of release 1.1;
-  the bank's hold at FF at the 1.45 GHz grade (+0.8 ps, between two write
-  buffer slots); the row gap's straps at a fixed x, fitted to one layout's
-  worst point, where the grid should find its objects by query (Design
-  review, row 44); the top's spread from build to build at the 1.45 GHz
-  grade, whose clock tree mean moved by 52 ps between builds of one top RTL
-  ([runs/release_1_2.rst](runs/release_1_2.rst)); the top's four surviving
-  mutants of release 1.1, each explained in `doc/verification.rst`; the
-  weaknesses of the new tests listed in `doc/verification.rst`.
+  testbench; the bank's port budgets, which add up along the outer banks'
+  links and which the bank's sign-off meets at both grades (integration
+  notes, Port budgets); one pin plan for both grades and every release
+  since 1.1; release 1.2 at the 1.45 GHz grade.
+* Open: the 1.35 GHz grade's top whole run at `247a095` (above); release
+  1.2's hand-off views (`make handoff` was not run on its builds, so the
+  views of a release 1.1 hand-off do not match these layouts) and its
+  release runs; the 1.35 GHz grade's integration tables, still release
+  1.1's (its bank-path tables are of `3e1d210`); `make hold-buffer-ends`
+  on the new builds; thin margins: the bank's hold at FF at the 1.45 GHz
+  grade (+0.8 ps, between two write buffer slots, and flat hold +0.8 ps on
+  the same path) and the top's static drop (1.91% and 1.94% of its 2%
+  share); the row gap's straps at a fixed x, fitted to one layout's worst
+  point, where the grid should find its objects by query (Design review,
+  row 44); the top's spread from build to build at the 1.45 GHz grade,
+  whose clock tree mean moved by 52 ps between builds of one top RTL
+  ([runs/release_1_2.rst](runs/release_1_2.rst)); three surviving mutants
+  of the top (4, 13 and 99 of release 1.1's four, explained in
+  `doc/verification.rst`) and two new control mutants of the bank in the
+  write buffer's rotating start (99 and 106), which still rotate the
+  drain and have no test that tells them apart; the weaknesses of the new
+  tests listed in `doc/verification.rst`. Both mutant bars are met.
 * The top's equivalence step proves the RTL against the final netlist with
   its clock gate copies folded onto their gate, and Yosys proves the copies
   equal to their gate by induction, because the equivalence tool ends
