@@ -11,8 +11,8 @@ The 1.45 GHz grade of release 1.2 is the build of ``make signoff
 GRADE=1450`` on ``244bb55``, signed off by both levels' whole runs and the
 project's steps made on that build at ``247a095``. The 1.35 GHz grade is
 the build of ``make signoff`` on ``3e1d210``, rebuilt byte for byte on
-``244bb55``; its bank is signed off at ``247a095``, and its top's whole run
-at that commit had not ended at this writing (Verdicts).
+``244bb55``, with both levels signed off on that rebuild at ``247a095``
+(Verdicts).
 
 What changed
 ------------
@@ -76,7 +76,7 @@ Verdicts
    make final-top on 244bb55 (1.35 GHz grade): both levels' final DEFs,
    netlists and bank views equal those of 3e1d210; on that build at 247a095:
    SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   signoff-run-top: running at this writing
+   SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Figures
 -------
@@ -105,7 +105,6 @@ write buffer slots) and the top's drop rose from 1.78% to 1.94%.
 Open
 ----
 
-* The 1.35 GHz top's whole run at ``247a095`` (Verdicts).
 * Hand-off views and release runs of release 1.2. ``make handoff`` was not
   run on these builds, so the views of a release 1.1 hand-off do not match
   the release 1.2 layouts.

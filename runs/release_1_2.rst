@@ -141,5 +141,8 @@ DEFs, netlists and bank views) at ``247a095``::
 The top's whole run there first stopped on a missing typical bank view,
 because ``make final-top`` builds only the views that the top's layout
 reads; ``make views-bank`` then wrote it (the slow and fast views equal
-those of ``3e1d210``), and the top's whole run was started again. It had
-not ended at this writing.
+those of ``3e1d210``), and the top's whole run was started again::
+
+   SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal those of ``3e1d210``'s whole run of the same layout.

@@ -28,3 +28,4 @@ date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,op
 2026-12-26 18:03,247a095f2d50,bfc_bank,PASS,5317,0.0263,0.016328,36.4472,,
 2026-12-26 19:12,247a095f2d50,bfc_top_1450,PASS,6553,0.016159,0.003078,344.883,,
 2026-12-26 19:18,247a095f2d50,bfc_top,FAIL,4395,,,,gatesim size equiv rtl structure crossings macros power ir corners parasitics slack clocks electrical sdc constrained exceptions,
+2026-12-26 20:15,247a095f2d50,bfc_top,PASS,3250,0.01207,0.004502,316.797,,

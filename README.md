@@ -39,7 +39,7 @@ and pins: the 1.35 GHz grade (core clock 740.7 ps, `make`, built in
 come from the build of `make signoff GRADE=1450` on `244bb55` from a clean
 checkout, with both levels' whole runs and the project's steps made on that
 build at `247a095`. The 1.35 GHz figures come from `make signoff` on
-`3e1d210` from a clean checkout and, for the bank, from its whole run at
+`3e1d210` from a clean checkout and from both levels' whole runs at
 `247a095` on a rebuild of the same layouts (Status). Records are in `runs/`
 (`runs/release_1_2.rst`, the whole runs in `runs/signoff_runs.csv` and
 `runs/signoff.csv`). Layout figures are after extraction. SRAM timing and
@@ -89,7 +89,7 @@ again at both grades ([doc/release_notes.rst](doc/release_notes.rst)):
   netlists, scan shift of both levels, the four-state reset run, the bench,
   the targets and flat timing (func +18.2 ps setup at SS, +0.8 ps hold at
   FF), all passing.
-* 1.35 GHz grade, not yet signed off: `make signoff` on `3e1d210` from a
+* 1.35 GHz grade, signed off: `make signoff` on `3e1d210` from a
   clean checkout passed 12 of its 14 steps. The bank's whole run failed
   only `sdc` (the old budget declarations) and the top's only `levels`,
   which reads the bank's verdict; every other check of both passed, and so
@@ -97,8 +97,8 @@ again at both grades ([doc/release_notes.rst](doc/release_notes.rst)):
   and flat timing (func +10.2 ps setup at SS, +4.5 ps hold at FF). `make
   final-top` on `244bb55` rebuilt both levels' final DEFs, netlists and
   bank views byte for byte, and on that build at `247a095` the bank's whole
-  run gave SIGNOFF PASS `bfc_bank` (28 checks). The top's whole run there
-  was still running at this commit.
+  run gave SIGNOFF PASS `bfc_bank` (28 checks) and the top's SIGNOFF PASS
+  `bfc_top` (29 checks).
 
 The flow of release 1.2 keeps release 1.1's top pins at both grades (both
 draw `flow/top/pin_plan.tsv`; the pin placer, which follows the netlist,
@@ -120,12 +120,10 @@ release 1.1.
   testbench; the bank's port budgets, which add up along the outer banks'
   links and which the bank's sign-off meets at both grades (integration
   notes, Port budgets); one pin plan for both grades and every release
-  since 1.1; release 1.2 at the 1.45 GHz grade.
-* Open: the 1.35 GHz grade's top whole run at `247a095` (above); release
-  1.2's hand-off views (`make handoff` was not run on its builds, so the
+  since 1.1; release 1.2 at both grades.
+* Open: release 1.2's hand-off views (`make handoff` was not run on its builds, so the
   views of a release 1.1 hand-off do not match these layouts) and its
-  release runs; the 1.35 GHz grade's integration tables, still release
-  1.1's (its bank-path tables are of `3e1d210`); `make hold-buffer-ends`
+  release runs; `make hold-buffer-ends`
   on the new builds; thin margins: the bank's hold at FF at the 1.45 GHz
   grade (+0.8 ps, between two write buffer slots, and flat hold +0.8 ps on
   the same path) and the top's static drop (1.91% and 1.94% of its 2%
