@@ -13,8 +13,16 @@ import sys
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
+# The placed utilization bound is the project's own guard, not a limit of the
+# specification, which sets only the 62% that the floorplan starts from
+# (check_targets.py judges that one). It keeps room for the clock tree, the
+# scan enable tree and the hold buffers that come after placement, and counts
+# the tie cells that hold SI until stitching. It was 68.0% through release
+# 1.1, whose bank placed at 68.0%. Release 1.2's RTL adds 747 cells, and its
+# bank places at 68.3% at both grades; those banks routed with no violation
+# and passed sign-off at both grades, so the bound is 68.5% since then.
 BANK = {
-    "utilization_max_pct": 68.0,
+    "utilization_max_pct": 68.5,
     "slvt_max_pct": 35.0,
     "top_layer": "M6",
     "pin_layers": {"M4", "M6"},

@@ -28,7 +28,7 @@ joins the specification's limits as a goal:
 |---|---|---|
 | Top die | 723.456 x 327.000 um = 236,570 um2, 2.212:1 west to east | placed top, `make check-targets` |
 | Bank partition | 160.704 x 155.520 um = 24,993 um2 | bank abstract |
-| Bank utilization | 63.0% at the floorplan (15,383 of 24,406 um2), 68.0% placed | `make check-targets` |
+| Bank utilization | 63.2% at the floorplan (15,433 of 24,406 um2), 68.3% placed (`3e1d210`, both grades) | `make check-targets`, `make check-floorplan-bank` |
 
 ## Targets and results
 
@@ -144,7 +144,13 @@ release 1.1.
   [tools/README.rst](tools/README.rst)). That proof takes a start in which
   each copy gives its gate's output.
 * CI: the CI service's run of commit `d3b43a7` passed in 1,322 s (22 min
-  2 s), inside the 30-minute aim. One whole `.ci/run` here, from a clean
+  2 s), inside the 30-minute aim. Its run of `4bcc6e6` failed at
+  `check-floorplan-bank`: release 1.2's bank places at 68.3% utilization,
+  over the 68.0% that the floorplan check held placements to through
+  release 1.1. That bound is the project's own room for the clock tree and
+  hold buffers, not the specification's, and it is 68.5% since release 1.2,
+  whose banks at 68.3% routed clean and passed sign-off at both grades
+  ([doc/floorplan_bank.rst](doc/floorplan_bank.rst), Placement). One whole `.ci/run` here, from a clean
   checkout with an empty HOME on commit `c321e63` (the same steps), took
   2,328 s with all 22 steps passing while both grades' top sign-off runs
   and two hand-off builds shared the machine. The critical lane is the
