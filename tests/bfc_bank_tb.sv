@@ -97,6 +97,7 @@ module bfc_bank_tb;
     bank_request_t request;
     bit            watch;
     logic [3:0]    wanted;
+    int            tag;
   } drive_t;
 
   drive_t drive_queue [$];
@@ -107,6 +108,7 @@ module bfc_bank_tb;
   bit            reset_seen [HISTORY];
   bit            watched [HISTORY];
   logic [3:0]    wanted [HISTORY];
+  int            tags [HISTORY];
   longint        cycle;
   bit            judged;
   longint        responses;
@@ -117,6 +119,11 @@ module bfc_bank_tb;
   logic [3:0]    drive_wanted;
   string         watch_label;
   int            watch_judged;
+
+  // statuses of tagged operations, kept for a run to judge afterwards
+  int            drive_tag;
+  logic [3:0]    tagged_status [int];
+  longint        tagged_cycle [int];
 
   // keys issued into each bucket, for lookups that should hit
   logic [119:0] bucket_keys [256][$];
@@ -139,11 +146,13 @@ module bfc_bank_tb;
       item.reset = 0;
       item.request.valid = 0;
       item.watch = 0;
+      item.tag = 0;
     end
     rst_n = !item.reset;
     req_valid = item.request.valid;
     drive_watch = item.request.valid && item.watch;
     drive_wanted = item.wanted;
+    drive_tag = item.request.valid ? item.tag : 0;
     if (item.request.valid) begin
       req_op = item.request.op;
       req_bucket = item.request.bucket;
@@ -181,6 +190,7 @@ module bfc_bank_tb;
     presented[slot].limit = req_limit;
     watched[slot] = drive_watch && presented[slot].valid;
     wanted[slot] = drive_wanted;
+    tags[slot] = presented[slot].valid ? drive_tag : 0;
 
     if (judged) begin
       // An operation gets its response only when rst_n stayed high until then.
@@ -219,6 +229,10 @@ module bfc_bank_tb;
             end
             watch_judged++;
           end
+          if (tags[(cycle - latency) % HISTORY] != 0) begin
+            tagged_status[tags[(cycle - latency) % HISTORY]] = rsp_status;
+            tagged_cycle[tags[(cycle - latency) % HISTORY]] = cycle - latency;
+          end
           model.operate(cycle - latency, request, response);
           responses++;
         end
@@ -249,6 +263,7 @@ module bfc_bank_tb;
     item.request.entry = entry;
     item.request.limit = limit;
     item.watch = 0;
+    item.tag = 0;
     drive_queue.push_back(item);
     if (op == 2'd1 || op == 2'd2) bucket_keys[bucket].push_back(entry.key);
   endtask
@@ -258,6 +273,7 @@ module bfc_bank_tb;
     item.reset = 0;
     item.request.valid = 0;
     item.watch = 0;
+    item.tag = 0;
     repeat (cycles) drive_queue.push_back(item);
   endtask
 
@@ -266,6 +282,7 @@ module bfc_bank_tb;
     item.reset = 1;
     item.request.valid = 0;
     item.watch = 0;
+    item.tag = 0;
     repeat (cycles) drive_queue.push_back(item);
     resets++;
   endtask
@@ -274,6 +291,11 @@ module bfc_bank_tb;
   task automatic expect_status(logic [3:0] status);
     drive_queue[drive_queue.size() - 1].watch = 1;
     drive_queue[drive_queue.size() - 1].wanted = status;
+  endtask
+
+  // The status of the operation queued last is kept under this tag.
+  task automatic tag_last(int tag);
+    drive_queue[drive_queue.size() - 1].tag = tag;
   endtask
 
   // Waits until every queued cycle has been driven and judged.
@@ -498,6 +520,7 @@ module bfc_bank_tb;
     end
 
     drain_turns();
+    drain_order();
 
     // a reset in the middle of a burst empties the bank
     for (int index = 0; index < 6; index++) lookup(4 + index, index % 4);
@@ -554,6 +577,122 @@ module bfc_bank_tb;
       settle();
     end
     require(watch_judged - judged_before == 2, "drain turns: both watched operations judged");
+  endtask
+
+  // Only way 0 holds slots, all eight of them, so each free cycle drains
+  // exactly one. Buckets 224 to 247 hold one entry each in way 0, and 224 to
+  // 231 take the slots of a quiet bank. Each round then has a free cycle, a LOOKUP
+  // of the next new bucket, which must merge into the slot just drained, the
+  // only free one, and a LOOKUP of every bucket used so far, in which the
+  // bucket that lost the slot is the one unmerged. The new bucket's slot comes
+  // last in the way's turn, so the buckets must drain in the order in which
+  // they took their slots, the first eight in any order. Four to six misses
+  // come before each free cycle, so that no LOOKUP of a held bucket is in
+  // flight when its slot drains, and their count varies the busy cycles
+  // between two drains.
+  task automatic drain_order();
+    localparam int ROUNDS = 16;
+    localparam int FIRST = 224;
+    localparam int NEW_TAG = 99;
+    entry_t      entry;
+    int          taken_round [8 + ROUNDS];
+    bit          holds [8 + ROUNDS];
+    int          drained;
+    int          lost;
+    int          oldest;
+    int          tag;
+    logic [3:0]  status;
+    string       order;
+
+    for (int bucket = FIRST; bucket < FIRST + 8 + ROUNDS; bucket++) begin
+      require(model.mask_of(bucket) == 4'h0, $sformatf("drain order: bucket %0d not empty", bucket));
+    end
+    require(model.mask_of(250) == 4'h0, "drain order: bucket 250 not empty");
+    for (int place = 0; place < 8 + ROUNDS; place++) begin
+      entry = new_entry();
+      entry.packets = 24'd1;
+      send(2'd1, FIRST + place, 0, 1, entry, 24'hFFFFFF);
+      pause(6);
+    end
+    settle();
+
+    // stimulus
+    tagged_status.delete();
+    tagged_cycle.delete();
+    for (int place = 0; place < 8; place++) lookup(FIRST + place, 0);
+    for (int round = 1; round <= ROUNDS; round++) begin
+      for (int index = 0; index < 4 + round % 3; index++) miss(250);
+      pause(1);
+      lookup(FIRST + 7 + round, 0);
+      tag_last(round * 100 + NEW_TAG);
+      for (int place = 0; place < 8 + round; place++) begin
+        lookup(FIRST + place, 0);
+        tag_last(round * 100 + place);
+      end
+    end
+    for (int index = 0; index < 4; index++) miss(250);
+    settle();
+
+    // judged from the statuses
+    foreach (holds[place]) begin
+      holds[place] = place < 8;
+      taken_round[place] = 0;
+    end
+    order = "";
+    for (int round = 1; round <= ROUNDS; round++) begin
+      tag = round * 100 + NEW_TAG;
+      if (!tagged_status.exists(tag)) begin
+        fail($sformatf("drain order: round %0d, no response for the LOOKUP of bucket %0d", round, FIRST + 7 + round));
+        return;
+      end
+      if (tagged_status[tag] != BANK_HIT) begin
+        fail($sformatf("drain order: LOOKUP of cycle %0d, bucket %0d, got %s, expected hit in the slot drained just before",
+                       tagged_cycle[tag], FIRST + 7 + round, status_name(tagged_status[tag])));
+      end
+
+      drained = -1;
+      lost = 0;
+      for (int place = 0; place < 8 + round; place++) begin
+        tag = round * 100 + place;
+        if (!tagged_status.exists(tag)) begin
+          fail($sformatf("drain order: round %0d, no response for the LOOKUP of bucket %0d", round, FIRST + place));
+          return;
+        end
+        status = tagged_status[tag];
+        if (holds[place] || place == 7 + round) begin
+          if (status == BANK_UNMERGED && place != 7 + round) begin
+            drained = place;
+            lost++;
+          end else if (status != BANK_HIT) begin
+            fail($sformatf("drain order: LOOKUP of cycle %0d, bucket %0d, got %s, expected hit in its slot",
+                           tagged_cycle[tag], FIRST + place, status_name(status)));
+          end
+        end else if (status != BANK_UNMERGED) begin
+          fail($sformatf("drain order: LOOKUP of cycle %0d, bucket %0d, got %s, expected unmerged (no slot of its own and none free)",
+                         tagged_cycle[tag], FIRST + place, status_name(status)));
+        end
+      end
+      if (lost != 1) begin
+        fail($sformatf("drain order: round %0d (free cycle before cycle %0d), %0d buckets lost their slot, expected one",
+                       round, tagged_cycle[round * 100 + NEW_TAG], lost));
+        return;
+      end
+
+      oldest = drained;
+      foreach (holds[place]) begin
+        if (holds[place] && taken_round[place] < taken_round[oldest]) oldest = place;
+      end
+      if (taken_round[oldest] < taken_round[drained]) begin
+        fail($sformatf("drain order: the free cycle before cycle %0d drained bucket %0d, slot taken in round %0d, ahead of bucket %0d, slot taken in round %0d",
+                       tagged_cycle[round * 100 + NEW_TAG], FIRST + drained, taken_round[drained],
+                       FIRST + oldest, taken_round[oldest]));
+      end
+      order = {order, $sformatf(" %0d", FIRST + drained)};
+      holds[drained] = 0;
+      holds[7 + round] = 1;
+      taken_round[7 + round] = round;
+    end
+    $display("BENCH drain order: buckets drained%s", order);
   endtask
 
   // every bucket and way filled, merged into and evicted, then a long reset
