@@ -134,8 +134,9 @@ release 1.1.
   ([runs/release_1_2.rst](runs/release_1_2.rst)); three surviving mutants
   of the top (4, 13 and 99 of release 1.1's four, explained in
   `doc/verification.rst`) and two new control mutants of the bank in the
-  write buffer's rotating start (99 and 106), which still rotate the
-  drain and have no test that tells them apart; the weaknesses of the new
+  write buffer's rotating start (99 and 106), which the bank testbench's
+  buffer run now fails on, though the sign-off mutants check has not been
+  run again since; the weaknesses of the new
   tests listed in `doc/verification.rst`. Both mutant bars are met.
 * The top's equivalence step proves the RTL against the final netlist with
   its clock gate copies folded onto their gate, and Yosys proves the copies
