@@ -520,7 +520,8 @@ module bfc_bank_tb;
     end
 
     drain_turns();
-    drain_order();
+    drain_order_buckets();
+    for (way = 0; way < 4; way++) drain_order(way);
 
     // a reset in the middle of a burst empties the bank
     for (int index = 0; index < 6; index++) lookup(4 + index, index % 4);
@@ -579,22 +580,43 @@ module bfc_bank_tb;
     require(watch_judged - judged_before == 2, "drain turns: both watched operations judged");
   endtask
 
-  // Only way 0 holds slots, all eight of them, so each free cycle drains
-  // exactly one. Buckets 224 to 247 hold one entry each in way 0, and 224 to
-  // 231 take the slots of a quiet bank. Each round then has a free cycle, a LOOKUP
-  // of the next new bucket, which must merge into the slot just drained, the
-  // only free one, and a LOOKUP of every bucket used so far, in which the
-  // bucket that lost the slot is the one unmerged. The new bucket's slot comes
-  // last in the way's turn, so the buckets must drain in the order in which
-  // they took their slots, the first eight in any order. Four to six misses
-  // come before each free cycle, so that no LOOKUP of a held bucket is in
-  // flight when its slot drains, and their count varies the busy cycles
-  // between two drains.
-  task automatic drain_order();
+  // Every way of buckets 224 to 247, with one-packet entries so that no
+  // merge of the drain order cases reaches the limit
+  task automatic drain_order_buckets();
+    entry_t entry;
+
+    for (int bucket = 224; bucket <= 247; bucket++) begin
+      require(model.mask_of(bucket) == 4'h0, $sformatf("drain order: bucket %0d not empty", bucket));
+    end
+    require(model.mask_of(250) == 4'h0, "drain order: bucket 250 not empty");
+    for (int bucket = 224; bucket <= 247; bucket++) begin
+      for (int way = 0; way < 4; way++) begin
+        entry = new_entry();
+        entry.packets = 24'd1;
+        send(2'd1, bucket, way, 1, entry, 24'hFFFFFF);
+      end
+      pause(6);
+    end
+    settle();
+    for (int bucket = 224; bucket <= 247; bucket++) begin
+      require(model.mask_of(bucket) == 4'hF, $sformatf("drain order: bucket %0d not filled", bucket));
+    end
+  endtask
+
+  // Only one way holds slots, all eight of them, so each free cycle drains
+  // exactly one. Buckets 224 to 231 take the slots of a quiet bank. Each
+  // round then has a free cycle, a LOOKUP of the next new bucket, which must
+  // merge into the slot just drained, the only free one, and a LOOKUP of
+  // every bucket used so far, in which the bucket that lost the slot is the
+  // one unmerged. The new bucket's slot comes last in the way's turn, so the
+  // buckets must drain in the order in which they took their slots, the
+  // first eight in any order. Four to six misses come before each free
+  // cycle, so that no LOOKUP of a held bucket is in flight when its slot
+  // drains, and their count varies the busy cycles between two drains.
+  task automatic drain_order(int way);
     localparam int ROUNDS = 16;
     localparam int FIRST = 224;
     localparam int NEW_TAG = 99;
-    entry_t      entry;
     int          taken_round [8 + ROUNDS];
     bit          holds [8 + ROUNDS];
     int          drained;
@@ -602,31 +624,22 @@ module bfc_bank_tb;
     int          oldest;
     int          tag;
     logic [3:0]  status;
+    string       label;
     string       order;
 
-    for (int bucket = FIRST; bucket < FIRST + 8 + ROUNDS; bucket++) begin
-      require(model.mask_of(bucket) == 4'h0, $sformatf("drain order: bucket %0d not empty", bucket));
-    end
-    require(model.mask_of(250) == 4'h0, "drain order: bucket 250 not empty");
-    for (int place = 0; place < 8 + ROUNDS; place++) begin
-      entry = new_entry();
-      entry.packets = 24'd1;
-      send(2'd1, FIRST + place, 0, 1, entry, 24'hFFFFFF);
-      pause(6);
-    end
-    settle();
+    label = $sformatf("drain order, way %0d", way);
 
     // stimulus
     tagged_status.delete();
     tagged_cycle.delete();
-    for (int place = 0; place < 8; place++) lookup(FIRST + place, 0);
+    for (int place = 0; place < 8; place++) lookup(FIRST + place, way);
     for (int round = 1; round <= ROUNDS; round++) begin
       for (int index = 0; index < 4 + round % 3; index++) miss(250);
       pause(1);
-      lookup(FIRST + 7 + round, 0);
+      lookup(FIRST + 7 + round, way);
       tag_last(round * 100 + NEW_TAG);
       for (int place = 0; place < 8 + round; place++) begin
-        lookup(FIRST + place, 0);
+        lookup(FIRST + place, way);
         tag_last(round * 100 + place);
       end
     end
@@ -642,12 +655,12 @@ module bfc_bank_tb;
     for (int round = 1; round <= ROUNDS; round++) begin
       tag = round * 100 + NEW_TAG;
       if (!tagged_status.exists(tag)) begin
-        fail($sformatf("drain order: round %0d, no response for the LOOKUP of bucket %0d", round, FIRST + 7 + round));
+        fail($sformatf("%s: round %0d, no response for the LOOKUP of bucket %0d", label, round, FIRST + 7 + round));
         return;
       end
       if (tagged_status[tag] != BANK_HIT) begin
-        fail($sformatf("drain order: LOOKUP of cycle %0d, bucket %0d, got %s, expected hit in the slot drained just before",
-                       tagged_cycle[tag], FIRST + 7 + round, status_name(tagged_status[tag])));
+        fail($sformatf("%s: LOOKUP of cycle %0d, bucket %0d, got %s, expected hit in the slot drained just before",
+                       label, tagged_cycle[tag], FIRST + 7 + round, status_name(tagged_status[tag])));
       end
 
       drained = -1;
@@ -655,7 +668,7 @@ module bfc_bank_tb;
       for (int place = 0; place < 8 + round; place++) begin
         tag = round * 100 + place;
         if (!tagged_status.exists(tag)) begin
-          fail($sformatf("drain order: round %0d, no response for the LOOKUP of bucket %0d", round, FIRST + place));
+          fail($sformatf("%s: round %0d, no response for the LOOKUP of bucket %0d", label, round, FIRST + place));
           return;
         end
         status = tagged_status[tag];
@@ -664,17 +677,17 @@ module bfc_bank_tb;
             drained = place;
             lost++;
           end else if (status != BANK_HIT) begin
-            fail($sformatf("drain order: LOOKUP of cycle %0d, bucket %0d, got %s, expected hit in its slot",
-                           tagged_cycle[tag], FIRST + place, status_name(status)));
+            fail($sformatf("%s: LOOKUP of cycle %0d, bucket %0d, got %s, expected hit in its slot",
+                           label, tagged_cycle[tag], FIRST + place, status_name(status)));
           end
         end else if (status != BANK_UNMERGED) begin
-          fail($sformatf("drain order: LOOKUP of cycle %0d, bucket %0d, got %s, expected unmerged (no slot of its own and none free)",
-                         tagged_cycle[tag], FIRST + place, status_name(status)));
+          fail($sformatf("%s: LOOKUP of cycle %0d, bucket %0d, got %s, expected unmerged (no slot of its own and none free)",
+                         label, tagged_cycle[tag], FIRST + place, status_name(status)));
         end
       end
       if (lost != 1) begin
-        fail($sformatf("drain order: round %0d (free cycle before cycle %0d), %0d buckets lost their slot, expected one",
-                       round, tagged_cycle[round * 100 + NEW_TAG], lost));
+        fail($sformatf("%s: round %0d (free cycle before cycle %0d), %0d buckets lost their slot, expected one",
+                       label, round, tagged_cycle[round * 100 + NEW_TAG], lost));
         return;
       end
 
@@ -683,8 +696,8 @@ module bfc_bank_tb;
         if (holds[place] && taken_round[place] < taken_round[oldest]) oldest = place;
       end
       if (taken_round[oldest] < taken_round[drained]) begin
-        fail($sformatf("drain order: the free cycle before cycle %0d drained bucket %0d, slot taken in round %0d, ahead of bucket %0d, slot taken in round %0d",
-                       tagged_cycle[round * 100 + NEW_TAG], FIRST + drained, taken_round[drained],
+        fail($sformatf("%s: the free cycle before cycle %0d drained bucket %0d, slot taken in round %0d, ahead of bucket %0d, slot taken in round %0d",
+                       label, tagged_cycle[round * 100 + NEW_TAG], FIRST + drained, taken_round[drained],
                        FIRST + oldest, taken_round[oldest]));
       end
       order = {order, $sformatf(" %0d", FIRST + drained)};
@@ -692,7 +705,7 @@ module bfc_bank_tb;
       holds[7 + round] = 1;
       taken_round[7 + round] = round;
     end
-    $display("BENCH drain order: buckets drained%s", order);
+    $display("BENCH %s: buckets drained%s", label, order);
   endtask
 
   // every bucket and way filled, merged into and evicted, then a long reset
