@@ -370,25 +370,28 @@ buffer              24 full buckets, then from a quiet bank: nine merges
                     merged between every two free cycles, while six other
                     way-0 slots must drain (a LOOKUP must then merge and
                     an INSERT be inserted), and the drain order of a full
-                    buffer over 16 rounds (below)
+                    buffer in each way over 16 rounds (below)
 fill                every way of all 256 buckets filled, merged into in a
                     random bucket order, and evicted, then a 12-cycle reset
 =================== =========================================================
 
-The drain order case fills all eight slots with way 0 of buckets 224 to
-231, so each free cycle drains exactly one slot. Each of its 16 rounds has
-four to six misses, one free cycle, a LOOKUP of a new bucket (232 onwards)
-and a LOOKUP of every bucket used so far. The misses keep every held bucket
-out of the pipeline when its slot drains, and their number changes the
-busy cycles between two drains. Only the slot just drained is free, so the
-new bucket must merge into it, and the bucket that lost it is the one that
-is then unmerged. Every other bucket that holds a slot must merge, and every
-bucket without one must be unmerged. The new bucket's slot is the one the
-way drained last, so it comes last in the way's turn, and the buckets must
-lose their slots in the order in which they took them. The first eight may go in any order, because the interface leaves the
-slot that each merge takes, and so the start of the turn, to the design.
-The run prints the order as ``BENCH drain order``. On the RTL it reads 225
-to 231, 224, then 232 to 239.
+The drain order case runs on each way in turn. Every way of buckets 224 to
+247 holds an entry, and buckets 224 to 231 take all eight slots in the way
+under test, so each free cycle drains exactly one slot. Each of its 16
+rounds has four to six misses, one free cycle, a LOOKUP of a new bucket (232
+onwards) and a LOOKUP of every bucket used so far. The misses keep every
+held bucket out of the pipeline when its slot drains, and their number
+changes the busy cycles between two drains. Only the slot just drained is
+free, so the new bucket must merge into it, and the bucket that lost it is
+the one that is then unmerged. Every other bucket that holds a slot must
+merge, and every bucket without one must be unmerged. The new bucket's slot
+is the one the way drained last, so it comes last in the way's turn, and the
+buckets must lose their slots in the order in which they took them. The
+first eight may go in any order, because the interface leaves the slot that
+each merge takes, and so the start of the turn, to the design. The run
+prints the order of each way as ``BENCH drain order``. On the RTL way 0
+reads 225 to 231, 224, then 232 to 239, and each later way starts one bucket
+further on.
 
 ``+latency=N`` changes the expected response latency, and ``+trace``
 prints every response. With ``make bench-bank BANK_BENCH_ARGS=+latency=6``
@@ -518,23 +521,35 @@ The buffer run's drain order case (section Bank testbench) was added for
 these two. We applied each mutant to a copy of the RTL outside the
 repository and ran the bank testbench on it with the same runs as ``make
 bench-bank``. Random (seeds 1 to 3) and fill pass on both mutants, and
-buffer fails on both with nine errors. The two mutants drain the same
-buckets in the same order in this case, and both logs begin:
+buffer fails on both with 36 errors, nine in each way. The two mutants drain
+the same buckets in the same order in this case, and both logs begin:
 
 .. code-block:: text
 
-   BENCH ERROR cycle 1933: drain order: the free cycle before cycle 1562 drained bucket 233, slot taken in round 2, ahead of bucket 226, slot taken in round 0
-   BENCH ERROR cycle 1933: drain order: the free cycle before cycle 1640 drained bucket 236, slot taken in round 5, ahead of bucket 228, slot taken in round 0
-   BENCH ERROR cycle 1933: drain order: the free cycle before cycle 1709 drained bucket 240, slot taken in round 9, ahead of bucket 229, slot taken in round 0
-   BENCH drain order: buckets drained 224 225 233 227 231 226 236 230 228 240 239 238 237 243 235 234
+   BENCH ERROR cycle 2005: drain order, way 0: the free cycle before cycle 1634 drained bucket 233, slot taken in round 2, ahead of bucket 226, slot taken in round 0
+   BENCH ERROR cycle 2005: drain order, way 0: the free cycle before cycle 1712 drained bucket 236, slot taken in round 5, ahead of bucket 228, slot taken in round 0
+   BENCH ERROR cycle 2005: drain order, way 0: the free cycle before cycle 1781 drained bucket 240, slot taken in round 9, ahead of bucket 229, slot taken in round 0
 
 Bucket 229 kept its slot through all 16 rounds, while nine buckets that took
-theirs later drained ahead of it. On the RTL all five runs pass. The buffer
-run with seeds 1 to 8 also passed on the RTL and failed on both mutants. In
-the four-state simulator (seed 1) it passed on the RTL and failed on both
-mutants with the same nine errors, their cycle numbers one higher. The
-sign-off mutants check has not been run again since, so the figures above
-are still those of its last run, with 99 and 106 listed as survivors.
+theirs later drained ahead of it. The buffer run with seeds 1 to 8 also
+passed on the RTL and failed on both copies. In the four-state simulator
+(seed 1) it passed on the RTL and failed on both copies with the same 36
+errors, their cycle numbers one higher.
+
+The sign-off mutants check mutates the elaborated design, in which the loop
+over the ways is unrolled, and its mutants 99 and 106 change the copy of
+way 2 alone. The case's first version tested way 0 only, and ``signoff run
+signoff/bfc_bank.toml --only mutants`` still listed both as survivors. With
+every way tested, the same command caught 30 of 30 mutants in the bank and
+20 of 20 in its control logic. Both mutants now fail the buffer run, with
+nine errors in way 2 each, the first reading:
+
+.. code-block:: text
+
+   BENCH ERROR cycle 2843: drain order, way 2: the free cycle before cycle 2472 drained bucket 233, slot taken in round 2, ahead of bucket 226, slot taken in round 0
+
+On the RTL all five bank runs pass. The whole sign-off has not been run
+again since.
 
 Not checked
 -----------
@@ -547,12 +562,12 @@ Not checked
 * In the bank testbench, busy and unmerged answers while the write buffer's
   slots are not known (about nine in ten responses of the random run), and
   the cases listed above in which the model accepts either outcome.
-* The write buffer's drain order beyond the buffer run's one directed case,
-  which has way 0 alone holding slots and no slot free before each drain.
-  Drains with free slots or of several ways in one free cycle are not
-  judged, and neither is where a way's turn starts, since that follows from
-  which free slot a merge takes. Nor is it checked that a slot written in
-  one cycle can drain only from the next but one.
+* The write buffer's drain order beyond the buffer run's directed case,
+  which has one way at a time holding every slot and no slot free before
+  each drain. Drains with free slots or of several ways in one free cycle
+  are not judged, and neither is where a way's turn starts, since that
+  follows from which free slot a merge takes. Nor is it checked that a slot
+  written in one cycle can drain only from the next but one.
 * ``scan_out`` of the bank, which its layout stitches.
 * Whether a record that got status 5 found the buffer full, except in the
   directed case of the workload's second part, and whether ``INSERTS`` and ``KICKS`` have
