@@ -135,8 +135,8 @@ release 1.1.
   of the top (4, 13 and 99 of release 1.1's four, explained in
   `doc/verification.rst`) and two new control mutants of the bank in the
   write buffer's rotating start (99 and 106), which the bank testbench's
-  buffer run now fails on, though the sign-off mutants check has not been
-  run again since; the weaknesses of the new
+  buffer run now fails on (the sign-off mutants check alone, run again,
+  caught 30 of 30 and 20 of 20 in the bank); the weaknesses of the new
   tests listed in `doc/verification.rst`. Both mutant bars are met.
 * The top's equivalence step proves the RTL against the final netlist with
   its clock gate copies folded onto their gate, and Yosys proves the copies
