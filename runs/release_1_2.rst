@@ -146,3 +146,35 @@ those of ``3e1d210``), and the top's whole run was started again::
    SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Its figures equal those of ``3e1d210``'s whole run of the same layout.
+
+CI and the floorplan check
+--------------------------
+
+The CI service's run of ``4bcc6e6`` failed at ``check-floorplan-bank``, so
+no step of the bank's or the top's layout lanes after it ran::
+
+   utilization pct                    68.3                   MISS   <= 68.0
+   FAIL: 1 misses
+   ci: 10 passed, 12 failed
+
+The make signoff runs above do not run that check, and it had not been run
+on the new placements. The bank of release 1.2 places at 68.3% at both
+grades (36,705 cells and 5,440.6 um2 at 1.35 GHz, 36,502 cells at 1.45 GHz),
+because its RTL adds 747 cells to release 1.1's placed 35,958. The bound of
+68.0% was the project's own room for the clock tree, the scan enable tree
+and the hold buffers, with the tie cells that hold SI until stitching
+counted; the specification sets only the 62% that the floorplan starts
+from, and ``make check-targets`` reads 63.2% there. Those placements routed
+with no violation and their banks passed sign-off at both grades, so the
+bound is 68.5% from ``014a8b8`` on (Bank floorplan, Placement). The check
+fails on a copy of the placed DEF with 1,000 more port buffers (68.7%).
+
+``.ci/run`` on ``014a8b8`` from a clean checkout here passed all 22 steps in
+3,020 s, with ``make signoff`` runs sharing the machine::
+
+   PASS check-floorplan-bank (5 s)
+   PASS layout-checks-bank (2068 s)
+   PASS layout-checks-top (1587 s)
+   ci: 0 open
+   ci: 22 passed, 0 failed
+

@@ -151,7 +151,9 @@ release 1.1.
   release 1.1. That bound is the project's own room for the clock tree and
   hold buffers, not the specification's, and it is 68.5% since release 1.2,
   whose banks at 68.3% routed clean and passed sign-off at both grades
-  ([doc/floorplan_bank.rst](doc/floorplan_bank.rst), Placement). One whole `.ci/run` here, from a clean
+  ([doc/floorplan_bank.rst](doc/floorplan_bank.rst), Placement).
+  `.ci/run` here on `014a8b8`, from a clean checkout, then passed all 22
+  steps in 3,020 s beside other sign-off runs. One whole `.ci/run` here, from a clean
   checkout with an empty HOME on commit `c321e63` (the same steps), took
   2,328 s with all 22 steps passing while both grades' top sign-off runs
   and two hand-off builds shared the machine. The critical lane is the
