@@ -231,3 +231,8 @@ ends in the bank and 2 of 67 at the top; on the 1.45 GHz grade's build of
 latter being record input registers ``u_input.data_out`` whose path from
 the pin has no other branch. On the build of ``d680d1c``, which gave every
 port register ahead of the mean a clock buffer, the top had 143 of 632.
+On the builds of release 1.2 (``make signoff`` on ``295044b``, whose
+layouts equal those of ``3e1d210`` at 1.35 GHz and of ``244bb55`` at
+1.45 GHz byte for byte) it lists 21 of 667 in the bank and 13 of 206 at the
+top at 1.35 GHz, and 157 of 1,384 in the bank and 4 of 284 at the top at
+1.45 GHz.

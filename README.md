@@ -70,8 +70,9 @@ power rest on the typical-only fakeram view, so they are estimates.
 | Reset | no control output unknown after reset | 74 monitors, none unknown | the same RTL run | `make four-state` |
 
 `make hold-buffer-ends` lists the setup-critical ends (under 50 ps at SS)
-whose worst path carries hold buffers. It was not run on the builds of
-release 1.2.
+whose worst path carries hold buffers. On the builds of `make signoff` on
+`295044b` it lists 21 of 667 such ends in the bank and 13 of 206 at the top
+at 1.35 GHz, and 157 of 1,384 and 4 of 284 at 1.45 GHz.
 
 ## Status
 
@@ -123,8 +124,7 @@ release 1.1.
   since 1.1; release 1.2 at both grades.
 * Open: release 1.2's hand-off views (`make handoff` was not run on its builds, so the
   views of a release 1.1 hand-off do not match these layouts) and its
-  release runs; `make hold-buffer-ends`
-  on the new builds; thin margins: the bank's hold at FF at the 1.45 GHz
+  release runs; thin margins: the bank's hold at FF at the 1.45 GHz
   grade (+0.8 ps, between two write buffer slots, and flat hold +0.8 ps on
   the same path) and the top's static drop (1.91% and 1.94% of its 2%
   share); the row gap's straps at a fixed x, fitted to one layout's worst
