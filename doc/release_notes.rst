@@ -7,12 +7,9 @@ grades (Design review, Faults found after release 1.1). The RTL, the bank's
 constraints and both levels' layouts are new; the outlines, the top pins,
 the latency, the corners and the drop shares are release 1.1's.
 
-The 1.45 GHz grade of release 1.2 is the build of ``make signoff
-GRADE=1450`` on ``244bb55``, signed off by both levels' whole runs and the
-project's steps made on that build at ``247a095``. The 1.35 GHz grade is
-the build of ``make signoff`` on ``3e1d210``, rebuilt byte for byte on
-``244bb55``, with both levels signed off on that rebuild at ``247a095``
-(Verdicts).
+Both grades of release 1.2 are the builds of ``make signoff`` on
+``295044b`` from clean checkouts, whose layouts equal those of ``3e1d210``
+(1.35 GHz) and ``244bb55`` (1.45 GHz) byte for byte (Verdicts).
 
 What changed
 ------------
@@ -64,25 +61,27 @@ Verdicts
 
 ::
 
-   make signoff GRADE=1450 on 244bb55 (1.45 GHz grade), build steps
-   PASS final-bank_1450 (209 s), views-bank_1450 (29 s), final-top_1450 (615 s)
-   the steps after the build, made on that build at 247a095:
+   make signoff GRADE=1450 on 295044b (1.45 GHz grade), one call
    SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS bfc_top_1450: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    PASS equiv-final-bank, equiv-final-top, scan-shift-bank, scan-shift-top,
-        four-state, bench, check-targets (8 of 8), flat-timing
+        four-state, bench, check-targets (8 of 8), flat_timing
+   signoff: 14 passed, 0 failed
 
-   make signoff on 3e1d210 (1.35 GHz grade)
-   SIGNOFF FAIL bfc_bank: 27 passed; failed: sdc (the old budget declarations)
-   SIGNOFF FAIL bfc_top: 28 passed; failed: levels (the bank's verdict)
+   make signoff on 295044b (1.35 GHz grade), first call
+   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL signoff-run-top (killed by the out-of-memory handler, 766 s in)
    PASS equiv-final-bank, equiv-final-top, scan-shift-bank, scan-shift-top,
         four-state, bench, check-targets (8 of 8), flat_timing
-   signoff: 12 passed, 2 failed
+   signoff: 13 passed, 1 failed
 
-   make final-top on 244bb55 (1.35 GHz grade): both levels' final DEFs,
-   netlists and bank views equal those of 3e1d210; on that build at 247a095:
-   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   make final-top on 244bb55 (1.35 GHz grade, the same layouts byte for byte), at 247a095
    SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Earlier runs on the same layouts: ``make signoff`` on ``3e1d210`` passed 12
+of 14 steps (the bank's ``sdc`` check read the old budget declarations, and
+the top's ``levels`` the bank's verdict), and both grades' levels passed at
+``247a095`` (Layout runs of release 1.2).
 
 Figures
 -------
@@ -102,8 +101,7 @@ outer links' least setup at SS (flat)      request 68.8 ps,      request 83.3 ps
                                            response 57.1 ps      response 89.5 ps
 ========================================== ===================== =====================
 
-The 1.35 GHz top figures are of ``3e1d210``'s whole run, whose only failed
-check was ``levels``. Against release 1.1 the 1.35 GHz top lost 15.7 ps of
+Against release 1.1 the 1.35 GHz top lost 15.7 ps of
 setup and its drop rose from 1.70% to 1.91%; at 1.45 GHz the top gained
 8.5 ps of setup, the bank lost 17.6 ps of hold (to +0.8 ps, between two
 write buffer slots) and the top's drop rose from 1.78% to 1.94%.
@@ -111,13 +109,13 @@ write buffer slots) and the top's drop rose from 1.78% to 1.94%.
 Open
 ----
 
-* Hand-off views and release runs of release 1.2. ``make handoff`` was not
-  run on these builds, so the views of a release 1.1 hand-off do not match
-  the release 1.2 layouts.
+* One call of ``make signoff`` at the 1.35 GHz grade that passes all 14
+  steps (Layout runs of release 1.2).
+* Release runs of release 1.2 (``signoff run --release``) at both grades.
+  ``make handoff`` wrote all 30 views at each grade with every check passing
+  (Hand-off views, Release 1.2).
 * Thin margins: the 1.45 GHz bank's hold at FF (+0.8 ps) and the top's
   static drop at both grades (1.91% and 1.94% of the top's 2%).
-* Two new surviving control mutants of the bank, in the write buffer's
-  rotating start (Verification, Mutants).
 * The top at the 1.45 GHz grade changes a good deal from build to build of
   one top RTL: its clock tree's mean moved by 52 ps between builds whose
   only difference was the bank (Layout runs of release 1.2).

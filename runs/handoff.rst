@@ -158,3 +158,41 @@ Release build
 
 The reference pins of all twelve SDCs equal sign-off's at their level, mode
 and corner. The sizes of the views are listed in the release notes.
+
+Release 1.2
+-----------
+
+``make handoff`` on the 1.35 GHz rebuild of ``244bb55`` at ``247a095``,
+whose final databases, DEFs and bank views equal those of ``3e1d210`` and
+of ``make signoff`` on ``295044b`` byte for byte, wrote all 30 views and
+passed every check in 38 minutes, one job at a time beside two whole
+sign-off runs. Its manifest names the commit "with uncommitted changes"; the
+changes were the two run tables under ``runs/`` that the whole runs had
+written there, which no view reads::
+
+   check_gds_cells: build/handoff/gds/bfc_bank.gds: 172 cells, top bfc_bank, 0 defined more than once, 0 with a $n suffix: PASS
+   check_gds_cells: build/handoff/gds/bfc_top.gds: 211 cells, top bfc_top, 0 defined more than once, 0 with a $n suffix: PASS
+   check_sdc: bfc_bank func SS: worst setup 26.30 ps, sign-off 26.30 ps, difference +0.00 ps (tolerance 1), read clean: PASS
+   check_sdc: bfc_bank func FF: worst hold 16.33 ps, sign-off 16.33 ps, difference +0.00 ps (tolerance 1), read clean: PASS
+   check_sdc: bfc_top func SS: worst setup 12.07 ps, sign-off 12.07 ps, difference +0.00 ps (tolerance 1), read clean: PASS
+   check_sdc: bfc_top func FF: worst hold 4.50 ps, sign-off 4.50 ps, difference -0.00 ps (tolerance 1), read clean: PASS
+   check_sdc: bfc_top shift SS: worst setup 335.34 ps, sign-off 335.34 ps, difference +0.00 ps (tolerance 1), read clean: PASS
+
+The reference pins of all twelve SDCs equal sign-off's at their level, mode
+and corner.
+
+``make -j 4 handoff GRADE=1450 LAYOUT_THREADS=2`` on the build of ``make
+signoff GRADE=1450`` on ``295044b``, with a clean checkout, wrote all 30
+views and passed every check in 11.8 minutes, beside the other grade's top
+whole run. The manifest names ``295044b``::
+
+   check_gds_cells: build/1450/handoff/gds/bfc_bank.gds: 172 cells, top bfc_bank, 0 defined more than once, 0 with a $n suffix: PASS
+   check_gds_cells: build/1450/handoff/gds/bfc_top.gds: 213 cells, top bfc_top, 0 defined more than once, 0 with a $n suffix: PASS
+   check_sdc: bfc_bank func SS: worst setup 24.38 ps, sign-off 24.38 ps, difference -0.00 ps (tolerance 1), read clean: PASS
+   check_sdc: bfc_bank func FF: worst hold 0.84 ps, sign-off 0.84 ps, difference -0.00 ps (tolerance 1), read clean: PASS
+   check_sdc: bfc_top func SS: worst setup 16.16 ps, sign-off 16.16 ps, difference +0.00 ps (tolerance 1), read clean: PASS
+   check_sdc: bfc_top func FF: worst hold 3.08 ps, sign-off 3.08 ps, difference +0.00 ps (tolerance 1), read clean: PASS
+   check_sdc: bfc_top shift SS: worst setup 308.32 ps, sign-off 308.32 ps, difference -0.00 ps (tolerance 1), read clean: PASS
+
+Here too the reference pins of all twelve SDCs equal sign-off's.
+

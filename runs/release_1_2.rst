@@ -178,3 +178,64 @@ fails on a copy of the placed DEF with 1,000 more port buffers (68.7%).
    ci: 0 open
    ci: 22 passed, 0 failed
 
+One call of make signoff per grade
+----------------------------------
+
+Neither grade had passed every step in one call of ``make signoff`` at one
+commit, so both were run again on ``295044b`` from clean checkouts, side by
+side. That commit adds the bank testbench's drain order case and the
+floorplan check's new bound to the layouts' commits, and changes no input
+of the layout. Both grades' final DEFs, netlists and bank views equal those
+of the earlier builds byte for byte (1.35 GHz: bank ``final.def``
+``3a63b98a13dd9b40...``, top ``final.def`` ``6222ce58999a211f...``;
+1.45 GHz: bank ``8cd409a67a1bf911...``, top ``05865fc7227cbba1...``).
+
+``make signoff GRADE=1450`` on ``295044b`` passed all 14 steps in one call
+(268 minutes, beside the other grade's runs)::
+
+   PASS final-bank_1450 (167 s), views-bank_1450 (21 s), final-top_1450 (464 s)
+   PASS signoff-run-bank_1450 (3246 s)
+   SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS signoff-run-top_1450 (8443 s)
+   SIGNOFF PASS bfc_top_1450: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS equiv-final-bank_1450 (17 s), equiv-final-top_1450 (2523 s),
+        scan-shift-bank_1450 (25 s), scan-shift-top_1450 (761 s),
+        four-state_1450 (1 s), bench_1450 (307 s), check-targets_1450 (4 s),
+        flat_timing_1450 (137 s)
+   signoff: 14 passed, 0 failed
+
+Its figures equal those of the earlier runs on the same layouts: bank
++24.4 ps of setup at SS and +0.8 ps of hold at FF, top +16.2 ps and +3.1 ps
+with a drop of 1.94% (VSS, 13.5 mV) and 344.88 mW, flat timing +18.2 ps
+and +0.8 ps in func. The top's DRC took 8,425 s of its whole run on the
+loaded machine. The bank's mutants check gave 30 of 30 and 20 of 20 with the
+drain order case; the top's 28 of 30 and 19 of 20.
+
+``make signoff`` on ``295044b`` passed 13 of its 14 steps. The bank's whole
+run passed, and the top's was killed by the out-of-memory handler 766 s in,
+when a bank release run had joined it and the other grade's bank whole
+run (43 GB in use in the minute before, by a log taken once a minute)::
+
+   PASS signoff-run-bank (3113 s)
+   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL signoff-run-top (766 s)
+       Killed
+   PASS equiv-final-bank (18 s), equiv-final-top (323 s), scan-shift-bank (20 s),
+        scan-shift-top (678 s), four-state (1 s), bench (244 s),
+        check-targets (3 s), flat_timing (129 s)
+   signoff: 13 passed, 1 failed
+
+The bank release run was stopped, and ``make signoff`` was called again in
+the same clone. Its first call had written the run table, so the second
+call's ``signoff-clean`` refused the checkout until the table was restored,
+and the call then emptied the build and rebuilt the same layouts::
+
+   PASS final-bank (190 s), views-bank (27 s), final-top (541 s)
+   PASS signoff-run-bank (5291 s)
+
+Its top whole run had passed every check but ``drc`` when these records were
+written, with 205 of the 482 DRC windows done, and the call is not
+finished. The 1.35 GHz grade's one-call pass stays open. Flat timing in the
+first call read +10.2 ps of setup at SS and +4.5 ps of hold at FF in func,
+as before.
+

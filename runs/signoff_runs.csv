@@ -29,3 +29,7 @@ date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,op
 2026-12-26 19:12,247a095f2d50,bfc_top_1450,PASS,6553,0.016159,0.003078,344.883,,
 2026-12-26 19:18,247a095f2d50,bfc_top,FAIL,4395,,,,gatesim size equiv rtl structure crossings macros power ir corners parasitics slack clocks electrical sdc constrained exceptions,
 2026-12-26 20:15,247a095f2d50,bfc_top,PASS,3250,0.01207,0.004502,316.797,,
+2026-12-26 22:54,295044b5743f,bfc_bank,PASS,3112,0.0263,0.016328,36.4472,,
+2026-12-26 23:01,295044b5743f,bfc_bank_1450,PASS,3245,0.024376,0.000844,39.0804,,
+2026-12-27 01:22,295044b5743f,bfc_top_1450,PASS,8442,0.016159,0.003078,344.883,,
+2026-12-27 01:41,295044b5743f,bfc_bank,PASS,5291,0.0263,0.016328,36.4472,,

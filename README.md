@@ -35,17 +35,16 @@ joins the specification's limits as a goal:
 Blueberry-FC comes in two grades from one checkout, the same RTL, outlines
 and pins: the 1.35 GHz grade (core clock 740.7 ps, `make`, built in
 `build/`) and the 1.45 GHz grade (689.7 ps, `make GRADE=1450`, built in
-`build/1450/`). The table gives release 1.2's figures. The 1.45 GHz figures
-come from the build of `make signoff GRADE=1450` on `244bb55` from a clean
-checkout, with both levels' whole runs and the project's steps made on that
-build at `247a095`. The 1.35 GHz figures come from `make signoff` on
-`3e1d210` from a clean checkout and from both levels' whole runs at
-`247a095` on a rebuild of the same layouts (Status). Records are in `runs/`
-(`runs/release_1_2.rst`, the whole runs in `runs/signoff_runs.csv` and
-`runs/signoff.csv`). Layout figures are after extraction. SRAM timing and
+`build/1450/`). The table gives release 1.2's figures, from `make signoff`
+and `make signoff GRADE=1450` on `295044b` from clean checkouts (Status;
+the 1.35 GHz top's whole run from `247a095`),
+whose layouts equal those of `3e1d210` (1.35 GHz) and `244bb55` (1.45 GHz)
+byte for byte. Records are in `runs/` (`runs/release_1_2.rst`, the whole
+runs in `runs/signoff_runs.csv` and `runs/signoff.csv`). Layout figures are
+after extraction. SRAM timing and
 power rest on the typical-only fakeram view, so they are estimates.
 
-| Target | Specification | 1.35 GHz grade (`3e1d210`, bank at `247a095`) | 1.45 GHz grade (`244bb55`, at `247a095`) | Run |
+| Target | Specification | 1.35 GHz grade (`295044b`; top sign-off at `247a095`, same layouts) | 1.45 GHz grade (`295044b`) | Run |
 |---|---|---|---|---|
 | Sustained rate | 1 record per clock | 1.0000 | 1.0000 | testbench `+test=workload`, sign-off bench |
 | Record-to-result latency | one value, at most 16 | 13 in all eight banks | 13 in all eight banks | testbench; `check-targets` |
@@ -63,7 +62,7 @@ power rest on the typical-only fakeram view, so they are estimates.
 | Static IR drop | 3% per rail (2% top, 1% bank) | bank 0.69%; top 1.91% (13.4 mV) | bank 0.48%; top 1.94% (13.5 mV) | sign-off ir, top fed at 203 bump sites a net |
 | SRAM power | at least 3 mW each in the bank's power run | 3.80 to 3.94 mW | 4.09 to 4.19 mW | `make check-targets` |
 | Cells | about 30,000 per bank, 35,000 at the top | bank 36,799, top 62,456 final | bank 34,960, top 60,175 final | final databases |
-| Mutants caught | 85% of 30, 70% of 20 in control | bank 100%, 90%; top 93.3%, 95% | bank 100%, 90%; top 93.3%, 95% | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 in control | bank 100%, 100%; top 93.3%, 95% | bank 100%, 100%; top 93.3%, 95% | sign-off mutants |
 | Coverage | 90% of lines and branches | bank 100%, 98.7%; top 99.8%, 99.4% | bank 100%, 98.7%; top 99.8%, 99.4% | sign-off coverage |
 | DRC and LVS | no class of error beyond a stock block's | both levels pass | both levels pass | sign-off drc, lvs |
 | Scan | every chain shifts as listed | 17 top chains, 2 bank chains pass | 17 top chains, 2 bank chains pass | `make scan-shift-top`, `make scan-shift-bank` |
@@ -80,26 +79,25 @@ Release 1.2 repairs three faults of the RTL and the bank's port budgets
 (Design review, Faults found after release 1.1), with both levels laid out
 again at both grades ([doc/release_notes.rst](doc/release_notes.rst)):
 
-* 1.45 GHz grade, signed off: `make signoff GRADE=1450` on `244bb55` from
-  a clean checkout built both levels. The bank's sign-off configuration
-  still declared release 1.1's budgets, so that run was stopped in the
-  bank's whole run, the configurations were corrected in `247a095` (no
-  layout input changed) and the steps after the build were made on the
-  same build at that commit: SIGNOFF PASS `bfc_bank_1450` (28 checks) and
-  SIGNOFF PASS `bfc_top_1450` (29 checks), equivalence of both final
-  netlists, scan shift of both levels, the four-state reset run, the bench,
-  the targets and flat timing (func +18.2 ps setup at SS, +0.8 ps hold at
-  FF), all passing.
-* 1.35 GHz grade, signed off: `make signoff` on `3e1d210` from a
-  clean checkout passed 12 of its 14 steps. The bank's whole run failed
-  only `sdc` (the old budget declarations) and the top's only `levels`,
-  which reads the bank's verdict; every other check of both passed, and so
-  did equivalence, scan shift, the four-state run, the bench, the targets
-  and flat timing (func +10.2 ps setup at SS, +4.5 ps hold at FF). `make
-  final-top` on `244bb55` rebuilt both levels' final DEFs, netlists and
-  bank views byte for byte, and on that build at `247a095` the bank's whole
-  run gave SIGNOFF PASS `bfc_bank` (28 checks) and the top's SIGNOFF PASS
-  `bfc_top` (29 checks).
+* 1.45 GHz grade, signed off: `make signoff GRADE=1450` on `295044b` from
+  a clean checkout passed all 14 steps in one call: SIGNOFF PASS
+  `bfc_bank_1450` (28 checks) and SIGNOFF PASS `bfc_top_1450` (29 checks),
+  equivalence of both final netlists, scan shift of both levels, the
+  four-state reset run, the bench, the targets and flat timing (func
+  +18.2 ps setup at SS, +0.8 ps hold at FF). Its layouts equal those of
+  `244bb55`, on which the grade was first signed off, byte for byte.
+* 1.35 GHz grade, signed off: `make signoff` on `295044b` from a clean
+  checkout passed 13 of its 14 steps. Its top whole run was killed by the
+  machine's out-of-memory handler beside the other grade's bank whole run
+  and a bank release run; the bank's
+  whole run gave SIGNOFF PASS `bfc_bank` (28 checks), and equivalence, scan
+  shift, the four-state run, the bench, the targets and flat timing (func
+  +10.2 ps setup at SS, +4.5 ps hold at FF) passed. A second call in the
+  same clone, which empties the build, rebuilt the same layouts and gave
+  SIGNOFF PASS `bfc_bank` again; its top whole run was still in DRC when
+  these records were written. The top's SIGNOFF PASS `bfc_top` (29 checks)
+  stands from the whole run at `247a095` on the same layouts, byte for
+  byte.
 
 The flow of release 1.2 keeps release 1.1's top pins at both grades (both
 draw `flow/top/pin_plan.tsv`; the pin placer, which follows the netlist,
@@ -122,22 +120,22 @@ release 1.1.
   links and which the bank's sign-off meets at both grades (integration
   notes, Port budgets); one pin plan for both grades and every release
   since 1.1; release 1.2 at both grades.
-* Open: release 1.2's hand-off views (`make handoff` was not run on its builds, so the
-  views of a release 1.1 hand-off do not match these layouts) and its
-  release runs; thin margins: the bank's hold at FF at the 1.45 GHz
-  grade (+0.8 ps, between two write buffer slots, and flat hold +0.8 ps on
-  the same path) and the top's static drop (1.91% and 1.94% of its 2%
-  share); the row gap's straps at a fixed x, fitted to one layout's worst
-  point, where the grid should find its objects by query (Design review,
-  row 44); the top's spread from build to build at the 1.45 GHz grade,
-  whose clock tree mean moved by 52 ps between builds of one top RTL
-  ([runs/release_1_2.rst](runs/release_1_2.rst)); three surviving mutants
-  of the top (4, 13 and 99 of release 1.1's four, explained in
-  `doc/verification.rst`) and two new control mutants of the bank in the
-  write buffer's rotating start (99 and 106), which the bank testbench's
-  buffer run now fails on (the sign-off mutants check alone, run again,
-  caught 30 of 30 and 20 of 20 in the bank); the weaknesses of the new
-  tests listed in `doc/verification.rst`. Both mutant bars are met.
+* Open: one call of `make signoff` at the 1.35 GHz grade that passes all
+  14 steps (runs/release_1_2.rst); release 1.2's release runs (`signoff run --release` at either
+  grade; `make handoff` passed at both grades, `runs/handoff.rst`); thin
+  margins: the bank's hold at FF at the 1.45 GHz grade (+0.8 ps, between two
+  write buffer slots, and flat hold +0.8 ps on the same path) and the top's
+  static drop (1.91% and 1.94% of its 2% share); the row gap's straps at a
+  fixed x, fitted to one layout's worst point, where the grid should find
+  its objects by query (Design review, row 44); the top's spread from build
+  to build at the 1.45 GHz grade, whose clock tree mean moved by 52 ps
+  between builds of one top RTL ([runs/release_1_2.rst](runs/release_1_2.rst));
+  three surviving mutants of the top (4, 13 and 99 of release 1.1's four,
+  explained in `doc/verification.rst`); the weaknesses of the tests listed
+  in `doc/verification.rst`, among them the write buffer's drain order
+  beyond the buffer run's directed case. Both mutant bars are met, and the
+  bank's two control survivors of the first release 1.2 runs (99 and 106)
+  now fail the bank testbench's buffer run.
 * The top's equivalence step proves the RTL against the final netlist with
   its clock gate copies folded onto their gate, and Yosys proves the copies
   equal to their gate by induction, because the equivalence tool ends
