@@ -75,8 +75,10 @@ Verdicts
         four-state, bench, check-targets (8 of 8), flat_timing
    signoff: 13 passed, 1 failed
 
-   make final-top on 244bb55 (1.35 GHz grade, the same layouts byte for byte), at 247a095
+   make signoff on 295044b (1.35 GHz grade), second call in the same clone
+   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   (its project steps still running when these notes were written)
 
 Earlier runs on the same layouts: ``make signoff`` on ``3e1d210`` passed 12
 of 14 steps (the bank's ``sdc`` check read the old budget declarations, and
@@ -109,8 +111,8 @@ write buffer slots) and the top's drop rose from 1.78% to 1.94%.
 Open
 ----
 
-* One call of ``make signoff`` at the 1.35 GHz grade that passes all 14
-  steps (Layout runs of release 1.2).
+* One finished call of ``make signoff`` at the 1.35 GHz grade that passes
+  all 14 steps (Layout runs of release 1.2).
 * Release runs of release 1.2 (``signoff run --release``) at both grades.
   ``make handoff`` wrote all 30 views at each grade with every check passing
   (Hand-off views, Release 1.2).

@@ -233,9 +233,16 @@ and the call then emptied the build and rebuilt the same layouts::
    PASS final-bank (190 s), views-bank (27 s), final-top (541 s)
    PASS signoff-run-bank (5291 s)
 
-Its top whole run had passed every check but ``drc`` when these records were
-written, with 205 of the 482 DRC windows done, and the call is not
-finished. The 1.35 GHz grade's one-call pass stays open. Flat timing in the
-first call read +10.2 ps of setup at SS and +4.5 ps of hold at FF in func,
-as before.
+Its top whole run then passed, with the figures of the run at ``247a095``
+on the same layouts (+12.1 ps of setup at SS, +4.5 ps of hold at FF,
+316.80 mW); the DRC took 7,602 s of its 7,623::
+
+   PASS signoff-run-top (7623 s)
+   SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The call's project steps were still running when these records were
+written, so the 1.35 GHz grade has its levels signed off on ``295044b`` but
+not yet one finished call that passes all 14 steps. The same steps passed in
+the first call on the same layouts, where flat timing read +10.2 ps of setup
+at SS and +4.5 ps of hold at FF in func.
 

@@ -36,15 +36,14 @@ Blueberry-FC comes in two grades from one checkout, the same RTL, outlines
 and pins: the 1.35 GHz grade (core clock 740.7 ps, `make`, built in
 `build/`) and the 1.45 GHz grade (689.7 ps, `make GRADE=1450`, built in
 `build/1450/`). The table gives release 1.2's figures, from `make signoff`
-and `make signoff GRADE=1450` on `295044b` from clean checkouts (Status;
-the 1.35 GHz top's whole run from `247a095`),
+and `make signoff GRADE=1450` on `295044b` from clean checkouts (Status),
 whose layouts equal those of `3e1d210` (1.35 GHz) and `244bb55` (1.45 GHz)
 byte for byte. Records are in `runs/` (`runs/release_1_2.rst`, the whole
 runs in `runs/signoff_runs.csv` and `runs/signoff.csv`). Layout figures are
 after extraction. SRAM timing and
 power rest on the typical-only fakeram view, so they are estimates.
 
-| Target | Specification | 1.35 GHz grade (`295044b`; top sign-off at `247a095`, same layouts) | 1.45 GHz grade (`295044b`) | Run |
+| Target | Specification | 1.35 GHz grade (`295044b`) | 1.45 GHz grade (`295044b`) | Run |
 |---|---|---|---|---|
 | Sustained rate | 1 record per clock | 1.0000 | 1.0000 | testbench `+test=workload`, sign-off bench |
 | Record-to-result latency | one value, at most 16 | 13 in all eight banks | 13 in all eight banks | testbench; `check-targets` |
@@ -94,10 +93,9 @@ again at both grades ([doc/release_notes.rst](doc/release_notes.rst)):
   shift, the four-state run, the bench, the targets and flat timing (func
   +10.2 ps setup at SS, +4.5 ps hold at FF) passed. A second call in the
   same clone, which empties the build, rebuilt the same layouts and gave
-  SIGNOFF PASS `bfc_bank` again; its top whole run was still in DRC when
-  these records were written. The top's SIGNOFF PASS `bfc_top` (29 checks)
-  stands from the whole run at `247a095` on the same layouts, byte for
-  byte.
+  SIGNOFF PASS `bfc_bank` again and SIGNOFF PASS `bfc_top` (29 checks,
+  the figures of the run at `247a095` on the same layouts); its project
+  steps were still running when these records were written.
 
 The flow of release 1.2 keeps release 1.1's top pins at both grades (both
 draw `flow/top/pin_plan.tsv`; the pin placer, which follows the netlist,
@@ -120,8 +118,8 @@ release 1.1.
   links and which the bank's sign-off meets at both grades (integration
   notes, Port budgets); one pin plan for both grades and every release
   since 1.1; release 1.2 at both grades.
-* Open: one call of `make signoff` at the 1.35 GHz grade that passes all
-  14 steps (runs/release_1_2.rst); release 1.2's release runs (`signoff run --release` at either
+* Open: one finished call of `make signoff` at the 1.35 GHz grade that
+  passes all 14 steps (runs/release_1_2.rst); release 1.2's release runs (`signoff run --release` at either
   grade; `make handoff` passed at both grades, `runs/handoff.rst`); thin
   margins: the bank's hold at FF at the 1.45 GHz grade (+0.8 ps, between two
   write buffer slots, and flat hold +0.8 ps on the same path) and the top's
