@@ -136,6 +136,7 @@ module bfc_resolver_transit (
   logic                   walk_active;
   logic                   walk_ready;
   logic                   walk_issue;
+  logic                   walk_held;
   logic                   hold_exit;
   logic                   hold_requeue;
   logic                   start_walk;
@@ -178,7 +179,9 @@ module bfc_resolver_transit (
   logic                   candidate_lost;
   logic                   keep;
   logic                   keep_queue;
+  logic                   take_again;
   logic [SLOTS-1:0]       passed_over;
+  logic [SLOTS-1:0]       held_next;
 
   // one-hot of the candidate
   always_comb begin
@@ -291,11 +294,15 @@ module bfc_resolver_transit (
   assign walk_active = |walk_onehot;
   assign walk_ready = |(walk_onehot & ready_op);
   assign walk_issue = issue && candidate_walk;
+  assign walk_held = |(walk_onehot & blocked);
   assign kicks_next = kicks + 4'd1;
 
-  // The hold exit re-queues the carried entry ahead of any new flow, so a new
-  // flow in the same cycle sees the queue with that entry already in it.
-  assign hold_exit = walk_ready && !walk_issue && (hold == 5'(HOLD_LIMIT - 1));
+  // The hold counts only cycles in which rule 2 holds the carried entry. A
+  // cycle that the bank's lookup or another entry takes neither counts nor
+  // clears it, so a walk under busy banks still finishes. The hold exit
+  // re-queues the carried entry ahead of any new flow, so a new flow in the
+  // same cycle sees the queue with that entry already in it.
+  assign hold_exit = walk_ready && walk_held && (hold == 5'(HOLD_LIMIT - 1));
   assign hold_requeue = hold_exit && (queue_count < 4'(INSERT_QUEUE_DEPTH));
   assign queue_room = (queue_count + {3'd0, hold_requeue}) < 4'(INSERT_QUEUE_DEPTH);
 
@@ -322,10 +329,10 @@ module bfc_resolver_transit (
       end else if (response_swapped) begin
         kicks <= kicks_next;
       end
-      if (walk_ready && !walk_issue && !hold_exit) begin
-        hold <= hold + 5'd1;
-      end else begin
+      if (!walk_ready || walk_issue || hold_exit) begin
         hold <= '0;
+      end else if (walk_held) begin
+        hold <= hold + 5'd1;
       end
     end
   end
@@ -527,18 +534,23 @@ module bfc_resolver_transit (
   // of the same cycle, or an export only to FIFO space, stays the candidate
   // for up to eight cycles in a row, so that it meets a free cycle of its bank
   // whatever their phase. Any other candidate is passed over once, so a
-  // blocked entry lets the others go first and is tried again a cycle later.
+  // blocked entry lets the others go first. An entry whose window bits
+  // already show that rule 2 holds it in the next cycle gets no turn, and
+  // when no other entry can take the turn, the candidate takes it again. So
+  // an entry's turns never fall into a fixed pattern against the traffic.
   assign candidate_lost = candidate_export ? (candidate_ready_export && !second_room)
                                            : (candidate_ready_op && !candidate_blocked && conflict);
   assign keep = candidate_valid && candidate_lost && (retries != 3'd7);
   assign keep_queue = keep && !candidate_export && !candidate_walk;
   assign passed_over = keep ? '0 : candidate_onehot;
+  assign take_again = candidate_valid && (candidate_export ? (candidate_ready_export && room_hint) : candidate_ready_op);
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       export_choice[slot] = valid[slot] && !in_flight[slot] && (export_pending[slot] || flush_busy) && !passed_over[slot];
-      walk_choice[slot] = ready_op[slot] && walk[slot] && !passed_over[slot];
-      queue_choice[slot] = ready_op[slot] && !walk[slot] && !candidate_onehot[slot];
+      held_next[slot] = |window_hit[slot];
+      walk_choice[slot] = ready_op[slot] && walk[slot] && !held_next[slot] && !passed_over[slot];
+      queue_choice[slot] = ready_op[slot] && !walk[slot] && !held_next[slot] && !candidate_onehot[slot];
       queue_upper[slot] = queue_choice[slot] && (4'(slot) >= round_robin);
     end
   end
@@ -574,6 +586,9 @@ module bfc_resolver_transit (
           next_index = 4'(slot);
         end
       end
+    end else if (take_again) begin
+      next_export = candidate_export;
+      next_index = candidate;
     end else begin
       next_valid = 1'b0;
     end
@@ -590,7 +605,7 @@ module bfc_resolver_transit (
       candidate_valid <= next_valid;
       candidate_export <= next_export;
       candidate <= next_index;
-      if (next_valid && !next_export && !(|walk_choice) && !keep_queue) begin
+      if (next_valid && !next_export && !(|walk_choice) && !keep_queue && (|queue_choice)) begin
         round_robin <= (next_index == 4'(SLOTS - 1)) ? 4'd0 : next_index + 4'd1;
       end
       if (next_valid && keep && (next_index == candidate) && (next_export == candidate_export)) begin

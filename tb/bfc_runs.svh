@@ -1628,6 +1628,301 @@
     end
   endtask
 
+  // Records of two held flows in every cycle of a period but the first, which
+  // is free. Each new flow is sent once at its arrival step, and again in
+  // place of a held record once the given step is reached. Returns the
+  // status of each second record.
+  task automatic free_first_pattern(input key_t hot [$], input key_t fresh [$], input int arrivals [$],
+                                    input int period, input int check, ref int statuses [$]);
+    int sent;
+    int checked;
+    int hot_count;
+    bit arriving;
+    watched_status.delete();
+    foreach (fresh[index]) watched_status[fresh[index]] = -1;
+    sent = 0;
+    checked = 0;
+    hot_count = 0;
+    for (int step = 0; checked < fresh.size(); step++) begin
+      arriving = 0;
+      foreach (arrivals[index]) begin
+        if (arrivals[index] == step) begin
+          put(traffic_record(fresh[index]));
+          arriving = 1;
+        end
+      end
+      if (arriving) continue;
+      if (step % period == 0) begin
+        put_idle(1);
+      end else if (step >= check) begin
+        put(traffic_record(fresh[checked]));
+        checked++;
+      end else begin
+        put(traffic_record(hot[hot_count % 2]));
+        hot_count++;
+      end
+    end
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    statuses.delete();
+    foreach (fresh[index]) statuses.push_back(watched_status[fresh[index]]);
+    watched_status.delete();
+  endtask
+
+  // A lone queued flow must be inserted in any free cycle of its bank, not
+  // only in those that fall on its turns. Two held flows of the bank take
+  // eight cycles of every nine, and a new flow of the bank arrives once in
+  // each of the eight busy phases. Then two or three new flows arrive at
+  // random phases under a free cycle in every 9 or every 18. Last, a new flow
+  // alone in an idle block comes every nine cycles, so that rule 2 leaves it
+  // one cycle in nine, and it must be inserted while it keeps coming.
+  task automatic lone_turns();
+    key_t hot [$];
+    key_t fresh [$];
+    key_t taken [$];
+    int arrivals [$];
+    int statuses [$];
+    int periods [2];
+    int status;
+    int arrival;
+    int last_queued;
+    bit clash;
+    logic [1:0] bank;
+    string seen;
+    bit placed;
+
+    bank = 2'(random32());
+    for (int index = 0; index < 2; index++) hot.push_back(lone_key(bank, hot));
+    place_lone(hot, "lone turns", placed);
+    if (!placed) return;
+
+    seen = "";
+    for (int phase = 1; phase < 9; phase++) begin
+      taken = hot;
+      fresh.delete();
+      fresh.push_back(lone_key(bank, taken));
+      arrivals.delete();
+      arrivals.push_back(45 + phase);
+      free_first_pattern(hot, fresh, arrivals, 9, 1800, statuses);
+      seen = {seen, $sformatf(" %0d", statuses[0])};
+      if (statuses[0] != STATUS_HIT) begin
+        fail($sformatf("lone turns: a new flow sent in cycle %0d, a free cycle in every 9, got status %0d in cycle 1800, expected 0",
+                       45 + phase, statuses[0]));
+      end
+      put_idle(40);
+    end
+    $display("BENCH lone turns, a free cycle in every 9, one new flow in cycles 46 to 53:%s", seen);
+
+    // A second new flow of the bank, whose records come seven or eight
+    // cycles apart, stays queued under rule 2 and must not take the first
+    // one's turns.
+    seen = "";
+    for (int phase = 1; phase < 9; phase++) begin
+      taken = hot;
+      fresh.delete();
+      for (int index = 0; index < 2; index++) begin
+        fresh.push_back(lone_key(bank, taken));
+        taken.push_back(fresh[index]);
+      end
+      watched_status.delete();
+      watched_status[fresh[0]] = -1;
+      last_queued = 0;
+      for (int step = 0; step <= 1801; step++) begin
+        if (step % 9 == 0) begin
+          put_idle(1);
+        end else if (step == 45 + phase || step == 1801) begin
+          put(traffic_record(fresh[0]));
+        end else if (step >= 40 && step - last_queued >= 7) begin
+          put(traffic_record(fresh[1]));
+          last_queued = step;
+        end else begin
+          put(traffic_record(hot[step % 2]));
+        end
+      end
+      drain_records();
+      wait_cycles(RESULT_LATENCY + 2);
+      status = watched_status[fresh[0]];
+      watched_status.delete();
+      seen = {seen, $sformatf(" %0d", status)};
+      if (status != STATUS_HIT) begin
+        fail($sformatf("lone turns: a new flow sent in cycle %0d beside a queued flow held by rule 2, a free cycle in every 9, got status %0d in cycle 1800, expected 0",
+                       45 + phase, status));
+      end
+      put_idle(40);
+    end
+    $display("BENCH lone turns, beside a flow held by rule 2, one new flow in cycles 46 to 53:%s", seen);
+
+    periods = '{9, 18};
+    foreach (periods[choice]) begin
+      for (int round = 0; round < 3; round++) begin
+        taken = hot;
+        fresh.delete();
+        arrivals.delete();
+        repeat (2 + round % 2) begin
+          fresh.push_back(lone_key(bank, taken));
+          taken.push_back(fresh[fresh.size() - 1]);
+          do begin
+            arrival = 40 + below(3 * periods[choice]);
+            clash = arrival % periods[choice] == 0;
+            foreach (arrivals[index]) if (arrivals[index] == arrival) clash = 1;
+          end while (clash);
+          arrivals.push_back(arrival);
+        end
+        free_first_pattern(hot, fresh, arrivals, periods[choice], 1800, statuses);
+        seen = "";
+        foreach (statuses[index]) begin
+          seen = {seen, $sformatf(" %0d (cycle %0d)", statuses[index], arrivals[index])};
+          if (statuses[index] != STATUS_HIT) begin
+            fail($sformatf("lone turns: new flow %0d of %0d sent in cycle %0d, a free cycle in every %0d, got status %0d in cycle 1800, expected 0",
+                           index + 1, fresh.size(), arrivals[index], periods[choice], statuses[index]));
+          end
+        end
+        $display("BENCH lone turns, a free cycle in every %0d, new flows:%s", periods[choice], seen);
+        put_idle(40);
+      end
+    end
+
+    taken.delete();
+    fresh.delete();
+    fresh.push_back(lone_key(2'(random32()), taken));
+    watched_status.delete();
+    watched_status[fresh[0]] = -1;
+    for (int index = 0; index < 40; index++) begin
+      put(traffic_record(fresh[0]));
+      put_idle(8);
+    end
+    drain_records();
+    wait_cycles(RESULT_LATENCY + 2);
+    status = watched_status[fresh[0]];
+    watched_status.delete();
+    $display("BENCH lone turns, a new flow every 9 cycles in an idle block: status %0d at its 40th record", status);
+    if (status != STATUS_HIT) begin
+      fail($sformatf("lone turns: a new flow sent every 9 cycles in an idle block got status %0d at its 40th record, expected 0",
+                     status));
+    end
+    put_idle(40);
+  endtask
+
+  // A flow held alone in its table A bucket of bank_a, whose table B bucket
+  // lies in bank_b, outside the given buckets
+  function automatic key_t busy_key(logic [1:0] bank_a, logic [1:0] bank_b, logic [9:0] avoid_a, logic [9:0] avoid_b);
+    key_t key;
+    do key = key_in_banks(bank_a, bank_b);
+    while (model.bucket_held[hash_a(key)] != 0 || hash_a(key) == avoid_a || hash_b(key) == avoid_b);
+    return key;
+  endfunction
+
+  // Eight flows fill one table A bucket and one table B bucket, in banks
+  // walk_bank_a and walk_bank_b, so that a ninth flow of the pair starts a
+  // walk. Returns the family, its ninth flow last.
+  task automatic walk_family(output logic [1:0] walk_bank_a, output logic [1:0] walk_bank_b, ref key_t family [$]);
+    logic [9:0] bucket_a;
+    logic [9:0] bucket_b;
+    do begin
+      bucket_a = 10'(random32());
+      bucket_b = 10'(random32());
+      if (^bucket_a != ^bucket_b) bucket_b[0] = ~bucket_b[0];
+    end while (model.bucket_held[bucket_a] != 0 || model.bucket_held[bucket_b] != 0);
+    walk_bank_a = bucket_a[9:8];
+    walk_bank_b = bucket_b[9:8];
+    family.delete();
+    hash_family(bucket_a, bucket_b, 9, family);
+    for (int index = 0; index < 8; index++) begin
+      put(traffic_record(family[index]));
+      put_idle(30);
+    end
+  endtask
+
+  // Records of a held flow in every cycle of a period of 64 but the first,
+  // whose lookups take the walk's banks in both tables. The walk's SWAPs
+  // must wait for the free cycles, which neither count towards the 16-cycle
+  // hold nor let it end the walk. The ninth flow comes once in cycle 65 and
+  // again in cycle 4000, and must then hit. The counters are read while the
+  // traffic lasts.
+  task automatic walk_busy_banks();
+    key_t family [$];
+    key_t hot;
+    logic [1:0] bank_a;
+    logic [1:0] bank_b;
+    logic [31:0] kicks_start;
+    logic [31:0] kicks_end;
+    logic [31:0] walk_exports_start;
+    logic [31:0] walk_exports_end;
+    longint traffic_end;
+    longint read_end;
+    int status;
+
+    walk_family(bank_a, bank_b, family);
+    hot = busy_key(bank_a, bank_b, hash_a(family[0]), hash_b(family[0]));
+    put(traffic_record(hot));
+    put_idle(30);
+    settle();
+    ring_read(REG_KICKS, kicks_start);
+    ring_read(REG_WALK_EXPORTS, walk_exports_start);
+
+    watched_status.delete();
+    watched_status[family[8]] = -1;
+    fork
+      begin
+        for (int step = 0; step <= 4000; step++) begin
+          if (step % 64 == 0) put_idle(1);
+          else if (step == 65 || step == 4000) put(traffic_record(family[8]));
+          else put(traffic_record(hot));
+        end
+        drain_records();
+        traffic_end = cycle;
+      end
+      begin
+        wait_cycles(2800);
+        ring_read(REG_KICKS, kicks_end);
+        ring_read(REG_WALK_EXPORTS, walk_exports_end);
+        read_end = cycle;
+      end
+    join
+    wait_cycles(RESULT_LATENCY + 2);
+    status = watched_status[family[8]];
+    watched_status.delete();
+    $display("BENCH walk under busy banks: KICKS moved by %0d and WALK_EXPORTS by %0d by cycle 2800, the ninth flow got status %0d in cycle 4000",
+             kicks_end - kicks_start, walk_exports_end - walk_exports_start, status);
+    if (read_end > traffic_end) fail("walk under busy banks: the counters were read after the traffic ended");
+    if (kicks_end - kicks_start != 32'd8 || walk_exports_end - walk_exports_start != 32'd1) begin
+      fail($sformatf("walk under busy banks: KICKS moved by %0d and WALK_EXPORTS by %0d under traffic, expected 8 and 1",
+                     kicks_end - kicks_start, walk_exports_end - walk_exports_start));
+    end
+    if (status != STATUS_HIT) begin
+      fail($sformatf("walk under busy banks: the ninth flow got status %0d in cycle 4000, expected 0", status));
+    end
+    put_idle(40);
+  endtask
+
+  // The same traffic, with a flush written as the walk of a ninth flow
+  // starts. The flush must end and export every life it finds.
+  task automatic walk_flush_start();
+    key_t family [$];
+    key_t hot;
+    logic [1:0] bank_a;
+    logic [1:0] bank_b;
+
+    walk_family(bank_a, bank_b, family);
+    hot = busy_key(bank_a, bank_b, hash_a(family[0]), hash_b(family[0]));
+    put(traffic_record(hot));
+    put_idle(30);
+    settle();
+    fork
+      for (int step = 0; step < 3000; step++) begin
+        if (step % 64 == 0) put_idle(1);
+        else if (step == 65) put(traffic_record(family[8]));
+        else put(traffic_record(hot));
+      end
+      begin
+        wait_cycles(200);
+        flush("walk flush");
+      end
+    join
+    settle();
+    model.check_conservation(cycle, "walk flush");
+  endtask
+
   // Write buffer slots of one way must drain while a slot of that way taken
   // earlier merges again between every two free cycles. Nine flows sit in
   // way 0 of their own buckets of one bank. The first two merge in five
@@ -1722,6 +2017,8 @@
     spare_slot();
     drain_order();
     queued_phases();
+    lone_turns();
+    walk_busy_banks();
     settle();
     check_counters(0, "victims and slots");
 
@@ -1822,6 +2119,7 @@
     set_limit(LIMIT_RESET);
     settle();
     check_counters(0, "transit limit");
+    walk_flush_start();
     flush_and_check("review");
   endtask
 
