@@ -671,3 +671,52 @@ Each needed a new layout of both levels at both grades (release 1.2).
      - Sign-off's ``sdc`` and ``slack`` checks of the bank at both grades
        on the builds of release 1.2 (SIGNOFF PASS ``bfc_bank`` and
        ``bfc_bank_1450`` at ``247a095``, Layout runs of release 1.2).
+
+Faults found after release 1.2
+------------------------------
+
+Tests at the ports of ``bfc_top`` found two more faults of the resolver's
+transit set after release 1.2. The repair of row 46 had mended the cases
+that it was given but not their cause. Both faults change the top's RTL, so
+the top was laid out again at both grades (release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 49
+     - A transit candidate that was passed over, after eight kept cycles or
+       at once under rule 2, had no turn in the next cycle even when no other
+       entry could take it. A lone queued flow's turns then followed a fixed
+       pattern against the traffic. With its bank free in one cycle of every
+       nine, a flow that arrived just after a free cycle was never inserted,
+       and a new flow that came every nine cycles in an idle block never hit.
+       A walk's SWAP and a lone export were passed over in the same way.
+     - serious
+     - A candidate takes the turn again when no other entry can, and an
+       entry whose window bits show that rule 2 holds it in the next cycle
+       gets no turn, so a flow that keeps arriving takes no turns from one
+       that could be inserted.
+     - Bench run ``review``, case lone turns (one new flow at each of the
+       eight phases of a free cycle in every nine, two or three flows under
+       a free cycle in every 9 or 18, one beside a flow held by rule 2, and
+       one every nine cycles in an idle block); it failed on the RTL of
+       release 1.2.
+   * - 50
+     - The walk's 16-cycle hold counted every cycle in which the carried
+       entry was ready and not issued, also when the bank's lookup or
+       another entry took the cycle. Under a bank free less often than once
+       in 16 cycles every walk ended by the hold and started over, so new
+       flows whose two buckets were full never entered the table.
+     - serious
+     - The hold counts only cycles in which rule 2 holds the carried entry,
+       and clears when the entry is issued.
+     - Bench run ``review``, case walk under busy banks (a walk under a held
+       flow's records in 63 cycles of every 64 must make eight kicks and one
+       walk export while the traffic lasts); it failed on the RTL of release
+       1.2.

@@ -206,30 +206,39 @@ A flow in the insert queue is written into its table A bucket if that has a
 free way, else its table B bucket. When both are full the cuckoo walk swaps
 it into one bucket and carries the displaced entry (the victim) to the
 victim's other bucket, for at most eight kicks. The walk's carried entry is
-exported after the eighth kick, or when it could not be issued for 16
-cycles because the same flow kept arriving, unless the insert queue has a
-free slot for it. Which way a walk names in its SWAP is the design's choice.
-The way that a SWAP displaces follows the bank's victim rule (see the bank
-partition below), and the walk's first SWAP goes to table A.
+exported after the eighth kick, or when the same flow kept arriving so that
+its lookups held the entry back for 16 cycles since its last SWAP, unless
+the insert queue has a free slot for it. Cycles in which the SWAP waits for
+a free cycle of its bank, or for its turn, do not count. Which way a walk
+names in its SWAP is the design's choice. The way that a SWAP displaces
+follows the bank's victim rule (see the bank partition below), and the
+walk's first SWAP goes to table A.
 
-Queued flows that wait for an INSERT take turns in a fixed rotation over the
-entries of the insert queue. A flow whose turn comes while a lookup of its
-key is in flight waits for its next turn. A flow whose turn comes while its
-table's lookup takes its bank keeps the turn for up to eight cycles in a
-row, and is inserted in the first of them that leaves its bank free.
-Exports and the walk's SWAPs go ahead of the rotation and never move it. So
-a flow that waits never gets a second turn before every other flow that
-waited as long has had one. The order between the INSERTs of different
-flows is seen at the ports only where two of them meet the last free way of
-a bucket. A queued flow whose banks are busy in every cycle can wait, and
-hold back the queue, for as long as that traffic lasts, so under such
-traffic new flows can meet a full queue. A queued flow is held back only
-while a lookup of its key is in flight, or its bank has no cycle free of its
-table's lookups or no write buffer slot for the INSERT. With a free cycle in
-every eight and a slot to spare, it is inserted while that traffic lasts. A
-record's lookup counts as in flight for eight cycles, so a new flow whose
-records come at most eight cycles apart stays in the insert queue, merging
-there, until a gap of at least nine cycles.
+One transit entry has the turn in each cycle. Exports go first, then the
+walk's SWAP, then the queued flows that wait for an INSERT, which take turns
+in a fixed rotation over the entries of the insert queue. Exports and SWAPs
+never move the rotation, so a flow that waits never gets a second turn
+before every other flow that waited as long has had one. A flow cannot use a
+turn while a lookup of its key is in flight, and the turn then goes to the
+next entry that can take it. A flow whose turn comes while its table's
+lookup takes its bank keeps the turn for up to eight cycles in a row, and is
+inserted in the first of them that leaves its bank free. The turn then
+passes to the next entry that can take it, and stays with the flow when no
+other entry can, so a lone flow is tried in every cycle. The order between
+the INSERTs of different flows is seen at the ports only where two of them
+meet the last free way of a bucket.
+
+A queued flow is therefore held back only while a lookup of its key is in
+flight, its bank has no cycle free of its table's lookups or no write buffer
+slot for the INSERT, or another transit entry has the turn. A lone queued
+flow sends its INSERT in the first cycle in which neither a lookup of its
+key nor its table's lookup holds it, and with a free cycle in every eight
+and a slot to spare every queued flow is inserted while that traffic lasts.
+A queued flow whose banks are busy in every cycle can wait, and hold back
+the queue, for as long as that traffic lasts, so under such traffic new
+flows can meet a full queue. A record's lookup counts as in flight for eight
+cycles, so a new flow whose records come at most eight cycles apart stays in
+the insert queue, merging there, until a gap of at least nine cycles.
 
 The packet limit is the ``PKT_LIMIT`` register. An entry restarts when its
 packet count before the merge is at or above it. Because a count is at most

@@ -182,8 +182,12 @@ operation goes to a bank only in a cycle in which that table's lookup goes to
 another bank. The transit entry whose turn it is, chosen a cycle ahead, keeps
 its turn for up to eight cycles in a row while the lookup takes its bank, so
 that it meets a free cycle of its bank whatever the phase of the traffic. An
-entry held back by rule 2 below gives its turn to the next at once. The response crossbar brings back the lookup's and the
-operation's responses of each table.
+entry held back by rule 2 below gives its turn to the next at once, and an
+entry that the lookups already in the window will hold in the next cycle
+gets no turn. When no other entry can take the turn, the entry whose turn
+it was takes it again, so a lone entry is tried in every cycle. The response
+crossbar brings back the lookup's and the operation's responses of each
+table.
 
 The transit set
 ~~~~~~~~~~~~~~~
@@ -209,7 +213,8 @@ one place.
    one bucket and carries the victim to the victim's other bucket, for at most
    eight kicks. One walk runs at a time. The entry still carried after the
    eighth kick is exported. A carried entry that rule 2 has held for 16 cycles
-   ends the walk. It moves to the insert queue when a slot is free and is
+   since its last SWAP ends the walk. Cycles in which it waits for its bank
+   or its turn do not count. It moves to the insert queue when a slot is free and is
    otherwise exported as the walk's end entry, so a flow that is active every
    few cycles never holds the walk engine (the review, finding 3).
 5. A new flow that finds the insert queue full is exported alone and counted.

@@ -248,7 +248,18 @@ review          lookups 1 to 12 cycles behind an INSERT of    review 1, 2, 6, 9,
                 flows), and a bank whose way 0 slot is
                 merged between every two free cycles while
                 six more way-0 slots must drain (a held
-                flow, then five queued flows, must get in)
+                flow, then five queued flows, must get in),
+                a new flow at each of the eight busy phases
+                of a free cycle in every nine, alone or
+                beside a flow that rule 2 keeps queued, two
+                or three under a free cycle in every 9 or
+                18 (each must hit 1,800 cycles on), a new
+                flow every nine cycles in an idle block
+                (its 40th record must hit), a walk under a
+                held flow's records in 63 cycles of every
+                64 (eight kicks and one walk export while
+                the traffic lasts, and the new flow hits),
+                and a flush written as such a walk starts
 random          six rounds of mixed traffic, a hot pair, new  all of the above at random
                 flows, random limit writes and flushes, each
                 with a random collector
@@ -490,9 +501,9 @@ applied to a copy of the RTL:
   pulse. The resolver and the settings share one reset, so no pulse can
   meet an idle engine. The traces are the same as the RTL's.
 * Mutant 99 (``rtl/bfc_resolver_transit.sv``, line 309) inverts bit 4 of
-  the 5-bit hold counter where it is read. The counter only counts up from 0
-  or returns to 0, and the inverted count reads 16, 1, 18, 3 and so on, so it
-  reads 15 after exactly 15 steps, as the true count does. The mutant is
+  the 5-bit hold counter where it is read. The counter only counts up from 0,
+  keeps its count or returns to 0, and the inverted count reads 16, 1, 18, 3
+  and so on, so it reads 15 after exactly 15 steps, as the true count does. The mutant is
   equivalent from reset. The prover did not decide it within its minute, so
   the check lists it as a survivor.
 * Mutant 106 (``rtl/bfc_resolver_transit.sv``, line 575) lets an export move
@@ -599,3 +610,15 @@ Not checked
 * The walk case's failure message reads ``KICKS`` and ``WALK_EXPORTS`` over
   the ring, which can lag by up to 1 us. The pass itself is taken at the
   export port.
+* The bounds of the cases added for release 1.3 (a new flow hits 1,800
+  cycles after it arrived, or at its 40th record, and a walk under busy
+  banks has made its eight kicks by cycle 2,800) were taken from the cases
+  as they were reported, not from the interface, which states none.
+* The walk under busy banks reads ``KICKS`` and ``WALK_EXPORTS`` over the
+  ring during traffic, from cycle 2,800, with up to 1 us of lag. The walk
+  ends near cycle 700, so the lag is covered, but a walk that ended between
+  cycles 1,450 and 2,800 could be read as not ended.
+* Two or more queued flows whose blocks of eight kept cycles alternate can
+  hold one of them back for as long as the traffic lasts, where its bank is
+  free only in the other flows' blocks and theirs never is. The interface
+  allows it (another transit entry has the turn), and no case drives it.
