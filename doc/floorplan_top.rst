@@ -15,7 +15,8 @@ Figures without a run name are those of run t21, the flow as committed.
 .. image:: images/bfc_top_placed.png
    :width: 100%
 
-The picture is drawn by ``make picture-top`` from the placed DEF. It shows
+The picture is drawn by ``make picture-top`` from the placed DEF of
+release 1.3's build at 1.35 GHz (``9609f3a``). It shows
 the banks, the hub column, the row gap with its repeaters, the two register
 sites at the ends of the gap and the result feed site east of the hub. The
 tie rows beside the outer banks are 0.378 um wide and too thin to show at
@@ -578,16 +579,15 @@ The routed picture is drawn from the final DEF by
 without the rails, the power grid and the vias: the hub column full of
 wires, the record, result and export buses along the row gap, and the
 straight links across the four channels between the outer and inner banks.
-The banks themselves show only their obstructions. The picture is of the release build (``make signoff`` on
-``d112bee``); the figures above are those of the runs they name.
+The banks themselves show only their obstructions. The picture is of
+release 1.3's build at 1.35 GHz (``9609f3a``); the figures above are those
+of the runs they name.
 
 .. image:: images/bfc_top_routed_1450.png
    :width: 100%
 
-The 1.45 GHz grade's top (``make picture-routed-top GRADE=1450``, from the
-final DEF of ``67a33a0``'s layout, built in a scratch folder; the final
-DEF of ``make signoff GRADE=1450`` on ``67a33a0`` is the same,
-``e705fe7028324ff4...``) has the same outline, banks, pins and grid, with
+The 1.45 GHz grade's top (``flow/top/picture_routed.tcl`` on the final DEF
+of release 1.3's build at that grade, ``9609f3a``) has the same outline, banks, pins and grid, with
 the M3 strap pairs along both hub edges and across the row gap's west end
 that its ECO draws (1.45 GHz grade: closure runs, Static drop at the top);
 at this scale they lie on the hub's edges and at the die's west edge. Its

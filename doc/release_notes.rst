@@ -1,3 +1,90 @@
+Release 1.3
+===========
+
+Release 1.3 repairs two faults of the resolver's transit set that tests at
+the ports of ``bfc_top`` found after release 1.2 (Design review, Faults
+found after release 1.2). Only the top's RTL changed. The bank's netlists
+are release 1.2's, and so are its final DEFs, byte for byte, at both grades.
+The top was laid out again at both grades from the changed RTL, with
+release 1.2's flow, outline, pins, latency, corners and drop shares. No
+functional ECO was made.
+
+Both grades of release 1.3 are the builds of commit ``9609f3a`` in clean
+checkouts, step by step (Verdicts). Later commits add only documents,
+pictures and records.
+
+What changed
+------------
+
+* Transit turns (Interface, What happens to a record): when no other entry
+  can take the turn, the entry whose turn it was takes it again, so a lone
+  queued flow, a lone walk SWAP or a lone export is tried in every cycle
+  and meets any free cycle of its bank. An entry that the lookups already in
+  rule 2's window will hold in the next cycle gets no turn, so a flow that
+  keeps arriving takes no turns from one that could be inserted (row 49).
+* Walk hold: the 16-cycle hold counts only cycles in which rule 2 holds the
+  carried entry, and clears when the entry is issued. Cycles that the
+  bank's lookup or another entry takes no longer end a walk under busy
+  banks (row 50).
+* Tests (run ``review``): lone turns (a new flow at each of the eight busy
+  phases of a free cycle in every nine, alone and beside a flow that rule 2
+  keeps queued, two or three flows under a free cycle in every 9 or 18, and
+  a flow every nine cycles in an idle block), a walk under busy banks, and a
+  flush written as such a walk starts. The first two failed on the RTL of
+  release 1.2, and the case beside a flow held by rule 2 also failed with
+  the take-again change alone.
+
+Verdicts
+--------
+
+::
+
+   9609f3a, 1.35 GHz grade, steps of make signoff one by one
+   SIGNOFF PASS bfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS equiv-final-bank, equiv-final-top, scan-shift-bank, scan-shift-top,
+        four-state, bench, check-targets (8 of 8), flat-timing
+
+   9609f3a, 1.45 GHz grade, steps of make signoff one by one
+   SIGNOFF PASS bfc_bank_1450: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bfc_top_1450: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS equiv-final-bank, equiv-final-top, scan-shift-bank, scan-shift-top,
+        four-state, bench, check-targets (8 of 8), flat-timing
+
+   .ci/run on 9609f3a from a clean checkout: ci: 22 passed, 0 failed
+
+Figures
+-------
+
+========================================== ===================== =====================
+Figure (sign-off's reports)                1.35 GHz              1.45 GHz
+========================================== ===================== =====================
+bank setup at SS, hold at FF               +26.3, +16.3 ps       +24.4, +0.8 ps
+top setup at SS, hold at FF                +10.4, +2.1 ps        +15.2, +4.1 ps
+flat func setup at SS, hold at FF          +18.0, +2.1 ps        +23.1, +0.8 ps
+flat shift setup at SS, hold at FF         +337.5, +2.1 ps       +310.6, +0.8 ps
+static drop, bank and top                  0.69%, 1.89%          0.48%, 1.76%
+top clock at SS, skew                      593.3, 152.4 ps       583.8, 132.4 ps
+port registers from the mean, bank, top    16.6, 24.3 ps         17.6, 17.4 ps
+SLVT share, bank and top                   7.4%, 18.8%           12.0%, 28.6%
+top cells, final                           57,562                62,155
+========================================== ===================== =====================
+
+Open
+----
+
+* One call of ``make signoff`` on release 1.3 at either grade: the steps
+  ran one by one in clean clones (Layout runs of release 1.3).
+* Release runs (``signoff run --release``) and ``make handoff`` of release
+  1.3.
+* Thin margins: the 1.45 GHz bank's hold at FF (+0.8 ps), the 1.35 GHz
+  top's hold at FF (+2.1 ps) and the top's static drop at both grades
+  (1.89% and 1.76% of the top's 2%).
+* The top's spread from build to build: at 1.35 GHz its clock tree's mean
+  came out 30 ps later on the new RTL (Layout runs of release 1.3).
+* The row gap's M3 straps stand at a fixed x (Design review, row 44).
+
+
 Release 1.2
 ===========
 

@@ -564,6 +564,13 @@ signoff`` on ``295044b``, at both grades, the check gave 30 of 30 and 20 of
 20, and 96.7% and 85.0% by the main bench alone, which is what binds at a
 release.
 
+On the RTL of release 1.3 (``9609f3a``) the top's draw gave 28 of 30 and 19
+of 20 in CI's function check and in the top's whole runs at both grades.
+Mutants 4, 13 and 99 survive as above, mutant 99 now at line 322, where the
+hold counter also keeps its count in cycles that rule 2 does not hold. The
+bank's RTL did not change, and its whole runs gave 30 of 30 and 20 of 20
+again at both grades.
+
 Not checked
 -----------
 

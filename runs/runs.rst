@@ -185,6 +185,10 @@ The runs of release 1.2, which rebuilt both levels at both grades from the
 repaired RTL, are in ``release_1_2.rst``, with the eight runs that stopped
 on the way and what each changed.
 
+The runs of release 1.3, which laid out the top again at both grades from
+the repaired transit set beside release 1.2's banks, are in
+``release_1_3.rst``.
+
 The top's own equivalence check, which ended without an answer on the
 release 1.0 build, was bisected over the stages of that build in
 ``equivalence_copies.rst``: the first stage that stops proving is the copy

@@ -34,3 +34,7 @@ date,commit,name,verdict,seconds,setup_slack_ns,hold_slack_ns,power_mw,failed,op
 2026-12-27 01:22,295044b5743f,bfc_top_1450,PASS,8442,0.016159,0.003078,344.883,,
 2026-12-27 01:41,295044b5743f,bfc_bank,PASS,5291,0.0263,0.016328,36.4472,,
 2026-12-27 03:48,295044b5743f,bfc_top,PASS,7622,0.01207,0.004502,316.797,,
+2026-12-27 08:50,9609f3aebc5e,bfc_bank_1450,PASS,11412,0.024376,0.000844,39.0804,,
+2026-12-27 09:01,9609f3aebc5e,bfc_bank,PASS,12129,0.0263,0.016328,36.4472,,
+2026-12-27 11:37,9609f3aebc5e,bfc_top_1450,PASS,10060,0.015229,0.004141,345.69,,
+2026-12-27 11:38,9609f3aebc5e,bfc_top,PASS,9352,0.010408,0.002144,316.182,,
